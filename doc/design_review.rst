@@ -1,0 +1,118 @@
+Wobble detector design review
+=============================
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. Each finding below came with a failing case that
+was checked against the plan and the kit files. The plan in *Wobble detector
+plan* carries each fix, and every finding names the testbench run (``+test=``)
+or flow report that covers it. A second reading of the plan after the memory
+map was chosen added the findings S1 to S6.
+
+Severity is serious where the case gives a wrong result or a timing failure
+that the plan would not catch, and minor where it affects a figure or a
+budget.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Test or run
+   * - R1
+     - A reset of one domain alone leaves the FIFO pointers apart. A pixel reset with both pointers at 19 (Gray 11010) clears three Gray bits at once, so the core can sample 28 and read 9 stale words. A core reset alone lets the pixel side write on, and after release the core sees phantom entries.
+     - serious
+     - Each side of the FIFO is also cleared by the other domain's reset, synchronized, and each internal reset lasts long enough for the other side to clear before it ends (Resets in the plan). The core drops the strip in progress, packets are single words, so there is no partial packet.
+     - ``resets``: each reset alone with words in the FIFO and the pointers past a wrap
+   * - R2
+     - The focus handshake across resets. A lens reset with ``lens_valid`` high drops the word while the core's request stays high, so the word is shown again after release. A core reset one lens cycle after the request rises clears the hold register while the lens side loads it.
+     - serious
+     - A lens reset makes the core withdraw its request and discard the word. After any reset the lens side takes a request only after seeing it low. The hold register has no reset and is fixed while the request is high.
+     - ``resets``: lens reset while ``lens_valid`` is high and ``lens_ack`` low, core reset one lens cycle after a request
+   * - R3
+     - The two ``lens_phase`` bits through two synchronizers can arrive in different core cycles, so a period is integrated with the wrong sign. Half and sign read at demodulation time belong to the next period, a half change inside a strip splits it, and a lens reset forces half A in mid-strip.
+     - serious
+     - Both bits cross together behind one acknowledged toggle. Each strip takes half and sign at its first word, and a half change before its last word makes it invalid. The burst carries its period's sign. The core keeps the last marker during a lens reset, with the phase marked unknown (S4).
+     - ``phase``: half and sign changed on one lens edge every period, changes at 0, 1, 4 and 7 us after the last phase-B pixel and in mid-strip, lens reset during a phase-B strip
+   * - R4
+     - Writer bandwidth during a burst. With two writer slots in four on every memory, the writer stores 77.5 Mwords/s against the bus's 100, and a phase-A row for beamlets already read overflows the FIFO. A read request on a stalled link also blocks the FIFO.
+     - serious
+     - Strip words alternate between the two memories of a group, so each memory loses at most one slot in four (S2). A FIFO drop marks its strip invalid. Read requests wait in a queue of their own and never stall the FIFO.
+     - ``overlap``: a phase-A strip for read beamlets from round 5, with no FIFO drop and correct references, and the same with ``res_ready`` low and reads queued
+   * - R5
+     - Shift-mode port registers. The chain ends are clocked through three trees of different insertion (core about 3.0 ns, pixel 3.5, lens 0.7), against sign-off's 0.6 ns window about their mean. With ``scan_en`` timed as an input, every scan flop is a port register.
+     - serious
+     - ``scan_en`` is held by case analysis in shift mode. ``scan_clk`` is delayed ahead of each domain's mux so that every domain's shift arrival is within 0.25 ns of the core's, and the lens tree is padded to the core's insertion.
+     - Shift-mode timing at slow and fast after the clock tree (clock arrival at the 32 chain ends)
+   * - R6
+     - SRAM read margin and input hold. Read data at 5.49 ns with the derate leaves 0.46 ns at zero skew, which a late SRAM clock inside the 0.6 ns skew window would consume. Input hold at slow is about 1.07 ns against 0.36 ns of clock to output.
+     - serious
+     - Every SRAM output goes straight into a register and every input comes from one. Each SRAM's clock pin is placed 0.4 to 0.6 ns ahead of its pin registers. Hold repair adds the remaining delay cells.
+     - After the tree and after routing: each SRAM's clock offset against its pin registers, paths through ``A_DOUT`` at slow, hold on ``A_DIN`` and ``A_ADDR`` at slow and fast, hold cells per SRAM
+   * - R7
+     - A window set in the core and used on ``pix_clk`` can be seen half-changed, so a row has 31 or 33 words. A change in mid-row splits a strip between windows.
+     - serious
+     - ``pixel_tap`` decodes window packets on ``pix_clk`` and applies a new window at the next frame start.
+     - ``window``: a window packet inside a strip row, every strip exactly 32 words from one window
+   * - R8
+     - ``pass_cycles`` counted from the first to the last round issue reads 896 at four lanes, and a stall of 18 cycles per round still passes.
+     - minor
+     - ``pass_cycles`` runs from the first operand issue of round 0 to one past the last issue of the last round (1,024), and ``round_gap_cycles`` is printed too.
+     - ``workload`` prints both figures, and the run fails on a gap
+   * - R9
+     - The focus-loop items summed to 113, not 115, and mixed pixel and core cycles.
+     - minor
+     - The budget is restated with the two clocks apart and the lead included (Budgets in the plan).
+     - ``workload`` prints ``loop_cycles`` against the bound
+   * - R10
+     - The hub at wall height (1,110 x 238 um) was given about 12,000 cells, 82% before the tree. The pixel clock mux at the south added 1.4 mm of clock root to a west domain.
+     - minor
+     - Only the pixel clock mux, stage 1, the tap and the FIFO stay at the west end of the hub, stage 2 at the east end. The writer moves south and the sequencer to the trunk.
+     - The floorplan check reports each region's density after placement
+   * - R11
+     - The cell estimate left out the strip pin registers, the tie cells for the SRAMs' fixed pins, the hold cells and the 64x64 SRAM interfaces.
+     - minor
+     - Estimates raised to about 108,000 cells in all.
+     - Cell counts by module at the first synthesis, tie and hold cells after repair, in the run records
+   * - R12
+     - At three or five lanes a lane reads every memory, so the quadrant floorplan holds only at four lanes.
+     - minor
+     - The floorplan is stated for four lanes. Another lane count brings a new floorplan with a central crossbar.
+     - The first synthesis records the cell count at four lanes against the 105,000-cell target
+   * - R13
+     - With stock buffer spacing the core insertion reaches about 3.6 ns at the north-west sinks, 2.8 mm from the pin.
+     - minor
+     - The trunk is planned, with strong buffers about 500 um apart on Metal4 and Metal5 under a wide, spaced rule.
+     - The per-region clock report after the tree
+   * - S1
+     - A window change during phase A applies at the next frame start, in phase B. The references and the live strips then come from different columns, and both are complete, so a false shift is reported as valid for every beamlet.
+     - serious
+     - The window change travels through the FIFO as a mark in order with the words, and the writer makes every stored strip invalid. Results stay invalid until both halves are taken with the new window.
+     - ``window``: a window change between phase A and phase B gives invalid results
+   * - S2
+     - With a whole strip in one memory, phase-A strips for beamlets 0, 1 and 2 at the full bus rate during round 2 leave the writer two slots in four, about 64 words written against 82 arriving, and the 8-word FIFO overflows.
+     - serious
+     - Even words of a strip go to memory g and odd words to memory g + 4, so successive writes alternate and each memory loses at most one slot in four.
+     - ``overlap``: phase-A strips for beamlets 0, 1 and 2 one after another during round 2, no FIFO drop
+   * - S3
+     - A reset of one domain cleared the crossing flops of the other asynchronously, so ``lens_valid`` could fall without an acknowledge and the writer could capture a mixed FIFO read pointer.
+     - serious
+     - Another domain's reset arrives only through a synchronizer as a synchronous clear, each internal reset is stretched so that it is always seen, and a word already shown on ``lens_valid`` finishes its handshake.
+     - ``resets``: core reset alone while ``lens_valid`` is high (the handshake completes), pixel reset alone with words in flight
+   * - S4
+     - During a lens reset the core kept the last marker, so every frame was stored as phase B with a valid status, bursts ran against an old reference and false results were integrated.
+     - serious
+     - The phase is unknown from a lens reset until a new marker arrives, strips opened meanwhile are invalid, the integration restarts, and each burst consumes its references, so a burst without a new reference gives invalid results.
+     - ``phase``: lens reset for several frames in phase B
+   * - S5
+     - No rule said whether a stalled result link stalls the focus loop or loses results.
+     - serious
+     - Results never stall the fit unit or demodulator. ``result_link`` holds a queue of four result packets and drops whole packets when it is full, counting them in RESULT_DROPS.
+     - ``backpressure``: ``res_ready`` low for a whole burst, focus word within the loop bound
+   * - S6
+     - The effect of an invalid result on the integration and the focus word was undefined, so eight invalid beamlets of 32 could give 0.75 of the true defocus.
+     - serious
+     - An invalid result adds nothing and clears the beamlet's defocus valid bit. A window in which a weighted beamlet is invalid sends no focus word, and FOCUS_SKIPS counts it. No normalizing division is needed.
+     - ``invalid``: one weighted beamlet invalid for one period of a window of four
