@@ -1,0 +1,222 @@
+# Detector floorplan
+
+source [file join [file dirname [info script]] settings.tcl]
+set out_dir $flow_dir/floorplan
+file mkdir $out_dir
+
+# Read the kit and the netlist
+read_lef $tech_lef
+read_lef $cell_lef
+foreach master $macro_masters {
+    read_lef $sram_dir/lef/$master.lef
+}
+read_libraries
+read_verilog $flow_dir/synth/$design.v
+link_design $design
+read_sdc $func_sdc
+set db [ord::get_db]
+set block [ord::get_db_block]
+set unit [expr {double([$block getDbUnitsPerMicron])}]
+
+# Measure the netlist, every flop as its scan twin
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[info exists scan_twin([$master getName])]} {
+        set master [$db findMaster $scan_twin([$master getName])]
+    }
+    set area [expr {[$master getWidth] * [$master getHeight] / $unit / $unit}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set drift [expr {100.0 * ($cell_area - $floorplan(cell_area)) / $floorplan(cell_area)}]
+puts [format "floorplan: cells %.0f um2 against %.0f planned (%+.1f%%), macros %.0f um2" \
+    $cell_area $floorplan(cell_area) $drift $macro_area]
+
+# Size the die at the planned utilization and aspect
+# The aspect holds for the die, so the core is solved from (w + 2m) = aspect (h + 2m) and w h = area.
+foreach lib [$db getLibs] {
+    if {[set found [$lib findSite $site]] ne "NULL"} {
+        set site_row [$found getHeight]
+        set site_width [$found getWidth]
+    }
+}
+set core_area [expr {($floorplan(cell_area) + $macro_area) / $floorplan(utilization)}]
+set skew [expr {2.0 * $floorplan(margin) * ($floorplan(aspect) - 1.0)}]
+set core_h [expr {(-$skew + sqrt($skew * $skew + 4.0 * $floorplan(aspect) * $core_area)) / (2.0 * $floorplan(aspect))}]
+set core_w [expr {$core_area / $core_h}]
+set core_h [expr {round($core_h * $unit / $site_row) * $site_row / $unit}]
+set core_w [expr {round($core_w * $unit / $site_width) * $site_width / $unit}]
+set margin_x [expr {ceil($floorplan(margin) * $unit / $site_width) * $site_width / $unit}]
+set margin_y [expr {ceil($floorplan(margin) * $unit / $site_row) * $site_row / $unit}]
+set margin [expr {max($margin_x, $margin_y)}]
+set die_w [expr {$core_w + 2 * $margin}]
+set die_h [expr {$core_h + 2 * $margin}]
+puts [format "floorplan: core %.2f x %.2f um, die %.2f x %.2f um (aspect %.3f)" $core_w $core_h $die_w $die_h [expr {$die_w / $die_h}]]
+initialize_floorplan -site $site \
+    -die_area [list 0 0 $die_w $die_h] \
+    -core_area [list $margin $margin [expr {$margin + $core_w}] [expr {$margin + $core_h}]]
+source $platform/make_tracks.tcl
+set plan [plan_geometry $block]
+
+# Place the macros by slot
+# Slots are core-relative, and a macro whose name fits no slot stops the run.
+set placed 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set name [$inst getName]
+    set slot [macro_slot $name]
+    if {$slot eq ""} {
+        error "floorplan: macro $name has no slot"
+    }
+    lassign $slot column row
+    lassign [dict get $plan slot $row] y orient
+    set x [dict get $plan slot $column]
+    place_macro -macro_name $name -location [list [expr {$margin + $x}] [expr {$margin + $y}]] -orientation $orient -exact
+    $inst setPlacementStatus FIRM
+    incr placed
+    puts [format "floorplan: %-44s %-6s %-12s %s" $name $column $row $orient]
+}
+if {$placed != 10} {
+    error "floorplan: placed $placed macros, the plan has 10"
+}
+
+# Cut the rows round the macros
+cut_rows -halo_width_x $floorplan(halo_sides) -halo_width_y $floorplan(halo_sides)
+
+# Keep the pin edges of the macros clear
+# The pin-side keep-out leaves room for about 350 pin wires to fan out on Metal2 and Metal3
+# before they meet a cell. It ends on a row boundary, so no row is left half blocked.
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set x1 [expr {max([$box xMin] / $unit - $floorplan(halo_sides), $margin)}]
+    set x2 [expr {min([$box xMax] / $unit + $floorplan(halo_sides), $margin + $core_w)}]
+    set depth $floorplan(halo_pins)
+    if {[$inst getOrient] eq "R0"} {
+        set y2 [expr {[$box yMin] / $unit}]
+        set y1 [expr {$margin + floor(($y2 - $depth - $margin) * $unit / $site_row) * $site_row / $unit}]
+        set y1 [expr {max($y1, $margin)}]
+    } else {
+        set y1 [expr {[$box yMax] / $unit}]
+        set y2 [expr {$margin + ceil(($y1 + $depth - $margin) * $unit / $site_row) * $site_row / $unit}]
+        set y2 [expr {min($y2, $margin + $core_h)}]
+    }
+    create_blockage -region [list $x1 $y1 $x2 $y2] -inst [$inst getName]
+    set keepout_end([$inst getName]) [expr {[$inst getOrient] eq "R0" ? $y1 : $y2}]
+}
+
+# Fence cells whose names match a pattern into a box, in microns
+# Only the fenced cells may then stand in the box.
+proc fence_cells {name box pattern} {
+    global unit
+    set block [ord::get_db_block]
+    lassign $box x1 y1 x2 y2
+    set fence [odb::dbRegion_create $block $name]
+    $fence setRegionType EXCLUSIVE
+    odb::dbBox_create $fence [expr {round($x1 * $unit)}] [expr {round($y1 * $unit)}] [expr {round($x2 * $unit)}] [expr {round($y2 * $unit)}]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock] && [regexp $pattern [$inst getName]]} {
+            $fence addInst $inst
+        }
+    }
+    set count [llength [$fence getRegionInsts]]
+    puts [format "floorplan: fence %-16s %5d cells in %.2f %.2f %.2f %.2f" $name $count $x1 $y1 $x2 $y2]
+    if {$count == 0} {
+        error "floorplan: fence $name holds no cells"
+    }
+}
+
+# Fence the hub for the bus
+# Only the pix clock mux, the bus stages, the tap and the FIFO keep their registers in the
+# centre at wall height, where the 144 bus wires cross from stage 1 to stage 2.
+lassign [dict get $plan region hub] x1 y1 x2 y2
+fence_cells hub [list [expr {$margin + $x1}] [expr {$margin + $y1}] [expr {$margin + $x2}] [expr {$margin + $y2}]] \
+    $floorplan(hub_units)
+
+# Fence each memory's pin registers at its pin edge
+# A read leaves the memory about 0.45 ns before the next edge, so every pin register stays in a
+# strip just beyond the pin keep-out. The state memory's strip fills what the channel leaves.
+set depth [expr {ceil($floorplan(pin_register_depth) * $unit / $site_row) * $site_row / $unit}]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set name [$inst getName]
+    set box [$inst getBBox]
+    set edge $keepout_end($name)
+    set y1 [expr {[$inst getOrient] eq "R0" ? $edge - $depth : $edge}]
+    set y2 [expr {$y1 + $depth}]
+    if {[regexp {g_ram\\?\[(\d+)\\?\]} $name -> index]} {
+        set fence_name pin_registers_$index
+        set pattern [format $floorplan(strip_registers) $index]
+    } elseif {[lindex [macro_slot $name] 1] eq "state"} {
+        set fence_name state_registers
+        set pattern $floorplan(state_registers)
+        set y2 $edge
+        set low [expr {[lindex [dict get $plan channel] 1] + $floorplan(halo_sides)}]
+        set y1 [expr {$margin + ceil($low * $unit / $site_row) * $site_row / $unit}]
+    } else {
+        set fence_name calibration_registers
+        set pattern $floorplan(calibration_registers)
+    }
+    fence_cells $fence_name [list [expr {[$box xMin] / $unit}] $y1 [expr {[$box xMax] / $unit}] $y2] $pattern
+}
+
+# Set the routing layers
+set_routing_layers -signal $floorplan(signal_layers)
+
+# Place the pins by side
+# The bus and the pix_clk domain pins lie on the Metal5 tracks of the band over the wall.
+lassign [bus_band $block $plan] band_low band_high band_tracks band_pitch
+puts [format "floorplan: bus band %.2f to %.2f um, %d tracks of %.2f um" $band_low $band_high $band_tracks $band_pitch]
+set band_low [expr {$margin + $band_low}]
+set band_high [expr {$margin + $band_high}]
+set centre_low [expr {$margin + [dict get $plan strip_w]}]
+set centre_high [expr {$margin + $core_w - [dict get $plan strip_w]}]
+set middle [expr {$die_w / 2.0}]
+
+proc ports_like {patterns} {
+    set found {}
+    foreach term [[ord::get_db_block] getBTerms] {
+        foreach pattern $patterns {
+            if {[string match $pattern [$term getName]]} {
+                lappend found [$term getName]
+                break
+            }
+        }
+    }
+    return $found
+}
+
+set west [ports_like {fe_* pix_clk pix_rst_n}]
+set east [ports_like {acq_*}]
+set north [ports_like {res_*}]
+set south_lens [ports_like {lens_* core_rst_n}]
+set south_test [ports_like {scan_* test_mode}]
+set_io_pin_constraint -pin_names $west -region left:$band_low-$band_high
+set_io_pin_constraint -pin_names $east -region right:$band_low-$band_high
+set_io_pin_constraint -pin_names $north -region top:$centre_low-[expr {$margin + [dict get $plan slot centre]}]
+set clock_gap 20.0
+set_io_pin_constraint -pin_names $south_lens -region bottom:[expr {$middle + $clock_gap}]-$centre_high
+set_io_pin_constraint -pin_names $south_test -region bottom:$centre_low-[expr {$middle - $clock_gap}]
+place_pin -pin_name core_clk -layer $floorplan(pin_layer_ns) -location [list $middle 0]
+place_pins -hor_layers $floorplan(pin_layer_ew) -ver_layers $floorplan(pin_layer_ns) \
+    -min_distance 1 -min_distance_in_tracks
+
+# Give every tie load its own tie cell
+foreach tie {sg13g2_tielo/L_LO sg13g2_tiehi/L_HI} {
+    repair_tie_fanout -separation $floorplan(tie_separation) $tie
+}
+
+# Report and save
+report_design_area
+write_db $out_dir/$design.odb
