@@ -149,15 +149,15 @@ Registers
 
 Registers are written with register write packets and read with read requests
 in space 0. Writes to read-only addresses and to unlisted addresses are
-ignored. Unlisted addresses read as zero. Every counter is 16 bits, saturates
-at 0xFFFF, and clears only at core reset.
+ignored. Unlisted addresses read as zero. Every counter but FIFO_DROPS is 16 bits
+and saturates at 0xFFFF. Counters clear only at core reset.
 
 ======= ================ ==== =========== =========================================
 Address Name             Acc. Reset       Fields
 ======= ================ ==== =========== =========================================
 0x00    CONTROL          RW   0x0000_0001 [0] enable: bursts start only when 1. [3:1] ``period_log2``: the demodulator integrates N = 2^period_log2 periods (1 to 128).
 0x01    STATUS           RO   0x0000_0000 [0] phase known, [1] current half, [2] current sign, [3] burst running, [10:4] burst count, [17:11] period index in the window.
-0x02    FIFO_DROPS       RO   0           Words dropped at the front-end because the strip FIFO was full (8-bit count, in [7:0]).
+0x02    FIFO_DROPS       RO   0           Words dropped at the front end because the strip FIFO was full, in [7:0], counting modulo 256.
 0x03    GAPS             RO   0           Strip words out of sequence or without a first word.
 0x04    OVERRUNS         RO   0           Strip words dropped because the running burst had not yet read the strip they would overwrite.
 0x05    RESULT_DROPS     RO   0           Result packets dropped because the result queue was full.
@@ -167,8 +167,10 @@ Address Name             Acc. Reset       Fields
 0x09    PASS_CYCLES      RO   0           Length of the last correlation pass in core cycles: from the first operand issue of round 0 to one past the last operand issue of the last round.
 ======= ================ ==== =========== =========================================
 
-A change of ``period_log2`` restarts the integration window at the next burst.
-Clearing ``enable`` lets a running burst finish and starts no new one.
+A write of CONTROL restarts the integration window at the next burst.
+Clearing ``enable`` lets a running burst finish and starts no new one. A
+frame end that would start a burst while ``enable`` is 0 is dropped, and so is
+a waiting one when ``enable`` is cleared.
 
 Calibration
 ~~~~~~~~~~~
@@ -184,9 +186,9 @@ Bits   Field     Format
 31:16  weight    Unsigned, 16 fraction bits (65536 would be 1.0). Weight 0 leaves the beamlet out of the focus word.
 ====== ========= ============================================================
 
-A calibration write is performed in the first core cycle in which the
-demodulator does not read the calibration memory, at most 16 cycles after the
-packet leaves the FIFO. A result whose demodulation reads the memory before the
+A calibration write is performed in the first core cycle in which neither
+the demodulator nor a read-back uses the calibration memory, at most 16 cycles
+after the packet leaves the FIFO. A result whose demodulation reads the memory before the
 write is performed uses the old word. For a write during a burst the order is
 therefore free within that burst, and every result of a later burst uses the
 new word.
@@ -244,7 +246,8 @@ Word  Bits    Field
 Result packets wait in a queue of four packets. A result that finds the queue
 full is dropped whole and counted in RESULT_DROPS. Results never stall the
 correlator, fit or demodulator, so the focus loop does not depend on
-``res_ready``. A focus packet waits in a register of its own. Read requests
+``res_ready``. A focus packet waits in a register of its own, and a newer focus packet
+replaces one that is still waiting. Read requests
 wait in a queue of four, and a request that finds it full is dropped and
 counted in READ_DROPS. A register is read when its read-back packet is formed.
 A calibration or state read waits for a cycle in which the demodulator does not
@@ -280,7 +283,8 @@ A beamlet's result in a burst is valid when all of these hold:
 * the phase marker was known at both strips' first words (it is unknown from
   core reset or lens reset until the next marker arrives);
 * no window change and no pixel reset came between the first word of the
-  reference and the burst;
+  reference and the burst's first read of this beamlet (validity is sampled
+  then, so a window change during a burst affects only later rounds);
 * no word of either strip was dropped (FIFO full or overrun).
 
 Invalid results are still sent, with their fields computed from whatever the
@@ -302,12 +306,13 @@ gain ``g``, the burst sign ``σ`` (+1 or -1) and ``t = (g × s) >>> 12``
 * at ``j`` = N-1 the defocus is ``sum >>> period_log2``, 24 bits.
 
 The focus word is the sum over the beamlets with a non-zero weight of
-``weight × defocus``, shifted right by 16 (arithmetic) and saturated to 24
-bits. It is sent to the lens port only when every beamlet with a non-zero
+``weight × defocus``, shifted right by 16 (arithmetic). It always fits 24 bits,
+because ``|t|`` is below 2^14, so ``|defocus|`` is too, and 32 products of at
+most 2^30 shifted by 16 stay below 2^21. It is sent to the lens port only when every beamlet with a non-zero
 weight has a valid defocus. Otherwise no focus word is sent, the focus packet
 says so and FOCUS_SKIPS counts it. The window restarts (``j`` = 0 at the next
 burst) after its last burst, at core reset, at lens reset and when
-``period_log2`` is written.
+CONTROL is written.
 
 The burst sign is the sign held with the live strips of the frame that started
 the burst (the sign at the frame's first strip word).

@@ -105,12 +105,14 @@ strip (valid, sign, mean, fresh).
 * Strip word 0 opens a strip in the half that is current at that moment, with
   the current sign. Opening a strip abandons one that was still open.
 * A word other than the expected one is a gap. It is counted, the word is
-  dropped and the strip is marked in error. A word with no open strip is a gap
-  too.
+  dropped, the strip is marked in error and the expected word moves past it,
+  so one lost word counts one gap. A word with no open strip is a gap too.
 * A word that arrives after the half has changed marks the strip in error.
 * A word whose strip the running burst has not yet read (its round has not
   ended) is an overrun. It is counted and dropped and the strip is marked in
   error.
+* A stored strip stays valid until the first word of its successor reaches
+  the memory.
 * Word 31 closes the strip. The stored status becomes valid when there was no
   error, the mean is ``(sum + 128) >> 8``, and the strip is fresh.
 * A frame-end mark closes every open strip in error. If the frame's first

@@ -1,0 +1,38 @@
+// Front-end bus pass-through
+
+module bus_stage (
+    input  logic         clock,
+    input  logic         reset_n,
+    input  logic [127:0] fe_pixel,
+    input  logic [15:0]  fe_marker,
+    output logic [127:0] acq_pixel,
+    output logic [15:0]  acq_marker,
+    output logic [127:0] tap_pixel,
+    output logic [15:0]  tap_marker
+);
+
+    logic [127:0] first_pixel;
+    logic [15:0]  first_marker;
+    logic [127:0] second_pixel;
+    logic [15:0]  second_marker;
+
+    always_ff @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            first_pixel <= '0;
+            first_marker <= '0;
+            second_pixel <= '0;
+            second_marker <= '0;
+        end else begin
+            first_pixel <= fe_pixel;
+            first_marker <= fe_marker;
+            second_pixel <= first_pixel;
+            second_marker <= first_marker;
+        end
+    end
+
+    assign tap_pixel = first_pixel;
+    assign tap_marker = first_marker;
+    assign acq_pixel = second_pixel;
+    assign acq_marker = second_marker;
+
+endmodule

@@ -1,0 +1,276 @@
+// Configuration registers and request queues
+
+module config_regs (
+    input  logic        clock,
+    input  logic        reset_n,
+    input  logic        clear,
+
+    input  logic        packet_valid,
+    // Each opcode reads only its own fields
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  logic [63:0] packet_data,
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    input  logic        gap_event,
+    input  logic        overrun_event,
+    input  logic        result_drop_event,
+    input  logic        focus_skip_event,
+    input  logic [7:0]  drop_count_gray,
+
+    input  logic        phase_known,
+    input  logic [1:0]  phase,
+    input  logic        burst_running,
+    input  logic [6:0]  burst_count,
+    input  logic [6:0]  period_index,
+    input  logic [15:0] pass_cycles,
+
+    output logic        enable,
+    output logic [2:0]  period_log2,
+    output logic        period_write,
+
+    output logic        calibration_pending,
+    output logic [4:0]  calibration_beamlet,
+    output logic [31:0] calibration_data,
+    input  logic        calibration_taken,
+
+    output logic        read_pending,
+    output logic [1:0]  read_space,
+    output logic [7:0]  read_address,
+    input  logic        read_taken,
+
+    input  logic [7:0]  register_address,
+    output logic [31:0] register_data
+);
+
+    localparam logic [3:0] OPCODE_REGISTER = 4'd2;
+    localparam logic [3:0] OPCODE_CALIBRATION = 4'd3;
+    localparam logic [3:0] OPCODE_READ = 4'd4;
+
+    localparam logic [7:0] ADDRESS_CONTROL = 8'h00;
+    localparam logic [7:0] ADDRESS_STATUS = 8'h01;
+    localparam logic [7:0] ADDRESS_FIFO_DROPS = 8'h02;
+    localparam logic [7:0] ADDRESS_GAPS = 8'h03;
+    localparam logic [7:0] ADDRESS_OVERRUNS = 8'h04;
+    localparam logic [7:0] ADDRESS_RESULT_DROPS = 8'h05;
+    localparam logic [7:0] ADDRESS_READ_DROPS = 8'h06;
+    localparam logic [7:0] ADDRESS_FOCUS_SKIPS = 8'h07;
+    localparam logic [7:0] ADDRESS_CONFIG_DROPS = 8'h08;
+    localparam logic [7:0] ADDRESS_PASS_CYCLES = 8'h09;
+
+    localparam int CALIBRATION_DEPTH = 2;
+    localparam int READ_DEPTH = 4;
+
+    logic [3:0]  opcode;
+    logic        disabled;
+    logic        register_write;
+    logic        calibration_write;
+    logic        read_request;
+
+    logic [4:0]  calibration_beamlet_queue [CALIBRATION_DEPTH];
+    logic [31:0] calibration_data_queue [CALIBRATION_DEPTH];
+    logic        calibration_head;
+    logic        calibration_tail;
+    logic [1:0]  calibration_count;
+    logic        calibration_push;
+    logic        calibration_pop;
+    logic        config_drop_event;
+
+    logic [1:0]  read_space_queue [READ_DEPTH];
+    logic [7:0]  read_address_queue [READ_DEPTH];
+    logic [1:0]  read_head;
+    logic [1:0]  read_tail;
+    logic [2:0]  read_count;
+    logic        read_push;
+    logic        read_pop;
+    logic        read_drop_event;
+
+    logic [7:0]  drop_count_synced;
+    logic [7:0]  drop_count_binary;
+    logic [7:0]  drop_count_previous;
+    logic [7:0]  drop_step;
+    logic [7:0]  drop_step_delayed;
+    logic [7:0]  fifo_drops;
+
+    logic [15:0] gaps;
+    logic [15:0] overruns;
+    logic [15:0] result_drops;
+    logic [15:0] read_drops;
+    logic [15:0] focus_skips;
+    logic [15:0] config_drops;
+
+    // Decode the packet
+
+    assign opcode = packet_data[63:60];
+    assign register_write = packet_valid && opcode == OPCODE_REGISTER;
+    assign calibration_write = packet_valid && opcode == OPCODE_CALIBRATION;
+    assign read_request = packet_valid && opcode == OPCODE_READ;
+
+    // Write CONTROL
+
+    // Enable resets to 1. It is held inverted because the kit's plain flip-flops have no set pin.
+    assign enable = !disabled;
+
+    always_ff @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            disabled <= 1'b0;
+            period_log2 <= '0;
+            period_write <= 1'b0;
+        end else begin
+            period_write <= 1'b0;
+            if (register_write && packet_data[55:48] == ADDRESS_CONTROL) begin
+                disabled <= !packet_data[0];
+                period_log2 <= packet_data[3:1];
+                period_write <= 1'b1;
+            end
+        end
+    end
+
+    // Queue calibration writes
+
+    assign calibration_push = calibration_write && calibration_count != 2'(CALIBRATION_DEPTH);
+    assign calibration_pop = calibration_taken && calibration_pending;
+    assign config_drop_event = calibration_write && !calibration_push;
+
+    always_ff @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            for (int i = 0; i < CALIBRATION_DEPTH; i++) begin
+                calibration_beamlet_queue[i] <= '0;
+                calibration_data_queue[i] <= '0;
+            end
+            calibration_head <= 1'b0;
+            calibration_tail <= 1'b0;
+            calibration_count <= '0;
+        end else begin
+            if (calibration_push) begin
+                calibration_beamlet_queue[calibration_tail] <= packet_data[52:48];
+                calibration_data_queue[calibration_tail] <= packet_data[31:0];
+                calibration_tail <= !calibration_tail;
+            end
+            if (calibration_pop) begin
+                calibration_head <= !calibration_head;
+            end
+            calibration_count <= calibration_count + 2'(calibration_push) - 2'(calibration_pop);
+        end
+    end
+
+    assign calibration_pending = calibration_count != '0;
+    assign calibration_beamlet = calibration_beamlet_queue[calibration_head];
+    assign calibration_data = calibration_data_queue[calibration_head];
+
+    // Queue read requests
+
+    assign read_push = read_request && read_count != 3'(READ_DEPTH);
+    assign read_pop = read_taken && read_pending;
+    assign read_drop_event = read_request && !read_push;
+
+    always_ff @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            for (int i = 0; i < READ_DEPTH; i++) begin
+                read_space_queue[i] <= '0;
+                read_address_queue[i] <= '0;
+            end
+            read_head <= '0;
+            read_tail <= '0;
+            read_count <= '0;
+        end else begin
+            if (read_push) begin
+                read_space_queue[read_tail] <= packet_data[57:56];
+                read_address_queue[read_tail] <= packet_data[55:48];
+                read_tail <= read_tail + 2'd1;
+            end
+            if (read_pop) begin
+                read_head <= read_head + 2'd1;
+            end
+            read_count <= read_count + 3'(read_push) - 3'(read_pop);
+        end
+    end
+
+    assign read_pending = read_count != '0;
+    assign read_space = read_space_queue[read_head];
+    assign read_address = read_address_queue[read_head];
+
+    // Count FIFO drops
+
+    sync_cell #(.WIDTH(8)) u_drop_count_sync (
+        .clock(clock),
+        .reset_n(reset_n),
+        .data_in(drop_count_gray),
+        .data_out(drop_count_synced)
+    );
+
+    always_comb begin
+        for (int i = 0; i < 8; i++) begin
+            drop_count_binary[i] = ^(drop_count_synced >> i);
+        end
+    end
+
+    assign drop_step = drop_count_binary - drop_count_previous;
+
+    // The pixel count restarts at zero at a pixel reset and may be seen mid-change for a cycle
+    // before the clear arrives. Each step is therefore applied one cycle late and discarded while
+    // the clear is high, so FIFO_DROPS keeps its value until a core reset.
+    always_ff @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            drop_count_previous <= '0;
+            drop_step_delayed <= '0;
+            fifo_drops <= '0;
+        end else begin
+            drop_count_previous <= drop_count_binary;
+            if (clear) begin
+                drop_step_delayed <= '0;
+            end else begin
+                drop_step_delayed <= drop_step;
+                fifo_drops <= fifo_drops + drop_step_delayed;
+            end
+        end
+    end
+
+    // Count events, saturating
+    always_ff @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            gaps <= '0;
+            overruns <= '0;
+            result_drops <= '0;
+            read_drops <= '0;
+            focus_skips <= '0;
+            config_drops <= '0;
+        end else begin
+            if (gap_event && gaps != 16'hFFFF) begin
+                gaps <= gaps + 16'd1;
+            end
+            if (overrun_event && overruns != 16'hFFFF) begin
+                overruns <= overruns + 16'd1;
+            end
+            if (result_drop_event && result_drops != 16'hFFFF) begin
+                result_drops <= result_drops + 16'd1;
+            end
+            if (read_drop_event && read_drops != 16'hFFFF) begin
+                read_drops <= read_drops + 16'd1;
+            end
+            if (focus_skip_event && focus_skips != 16'hFFFF) begin
+                focus_skips <= focus_skips + 16'd1;
+            end
+            if (config_drop_event && config_drops != 16'hFFFF) begin
+                config_drops <= config_drops + 16'd1;
+            end
+        end
+    end
+
+    // Read a register
+    always_comb begin
+        case (register_address)
+            ADDRESS_CONTROL: register_data = {28'd0, period_log2, enable};
+            ADDRESS_STATUS: register_data = {14'd0, period_index, burst_count, burst_running, phase[1], phase[0], phase_known};
+            ADDRESS_FIFO_DROPS: register_data = {24'd0, fifo_drops};
+            ADDRESS_GAPS: register_data = {16'd0, gaps};
+            ADDRESS_OVERRUNS: register_data = {16'd0, overruns};
+            ADDRESS_RESULT_DROPS: register_data = {16'd0, result_drops};
+            ADDRESS_READ_DROPS: register_data = {16'd0, read_drops};
+            ADDRESS_FOCUS_SKIPS: register_data = {16'd0, focus_skips};
+            ADDRESS_CONFIG_DROPS: register_data = {16'd0, config_drops};
+            ADDRESS_PASS_CYCLES: register_data = {16'd0, pass_cycles};
+            default: register_data = '0;
+        endcase
+    end
+
+endmodule

@@ -1,0 +1,99 @@
+// Strip word FIFO, pixel to core
+
+module strip_fifo (
+    input  logic        write_clock,
+    input  logic        write_reset_n,
+    input  logic        write_clear,
+    input  logic        write,
+    input  logic [77:0] write_data,
+    output logic        full,
+
+    input  logic        read_clock,
+    input  logic        read_reset_n,
+    input  logic        read_clear,
+    input  logic        read,
+    output logic        read_valid,
+    output logic [77:0] read_data
+);
+
+    localparam int DEPTH = 8;
+
+    logic [77:0] entry [DEPTH];
+
+    logic [3:0]  write_binary;
+    logic [3:0]  write_gray;
+    logic [3:0]  write_binary_next;
+    logic [3:0]  read_gray_synced;
+    logic        write_enable;
+
+    logic [3:0]  read_binary;
+    logic [3:0]  read_gray;
+    logic [3:0]  read_binary_next;
+    logic [3:0]  write_gray_synced;
+    logic        read_enable;
+
+    // Write side
+
+    assign full = write_gray == {~read_gray_synced[3:2], read_gray_synced[1:0]};
+    assign write_enable = write && !full && !write_clear;
+    assign write_binary_next = write_binary + 4'd1;
+
+    always_ff @(posedge write_clock or negedge write_reset_n) begin
+        if (!write_reset_n) begin
+            write_binary <= '0;
+            write_gray <= '0;
+        end else if (write_clear) begin
+            write_binary <= '0;
+            write_gray <= '0;
+        end else if (write_enable) begin
+            write_binary <= write_binary_next;
+            write_gray <= write_binary_next ^ (write_binary_next >> 1);
+        end
+    end
+
+    // Zero the entries at pixel reset so that a read during the reset reads kind 0
+    always_ff @(posedge write_clock or negedge write_reset_n) begin
+        if (!write_reset_n) begin
+            for (int i = 0; i < DEPTH; i++) begin
+                entry[i] <= '0;
+            end
+        end else if (write_enable) begin
+            entry[write_binary[2:0]] <= write_data;
+        end
+    end
+
+    sync_cell #(.WIDTH(4)) u_read_pointer_sync (
+        .clock(write_clock),
+        .reset_n(write_reset_n),
+        .data_in(read_gray),
+        .data_out(read_gray_synced)
+    );
+
+    // Read side
+
+    assign read_valid = read_gray != write_gray_synced && !read_clear;
+    assign read_enable = read && read_valid;
+    assign read_binary_next = read_binary + 4'd1;
+    assign read_data = entry[read_binary[2:0]];
+
+    always_ff @(posedge read_clock or negedge read_reset_n) begin
+        if (!read_reset_n) begin
+            read_binary <= '0;
+            read_gray <= '0;
+        end else if (read_clear) begin
+            read_binary <= '0;
+            read_gray <= '0;
+        end else if (read_enable) begin
+            read_binary <= read_binary_next;
+            read_gray <= read_binary_next ^ (read_binary_next >> 1);
+        end
+    end
+
+    sync_cell #(.WIDTH(4)) u_write_pointer_sync (
+        .clock(read_clock),
+        .reset_n(read_reset_n),
+        .data_in(write_gray),
+        .data_out(write_gray_synced)
+    );
+
+endmodule

@@ -1,0 +1,86 @@
+// Strip memories and their pin registers
+
+module strip_memory (
+    input  logic             clock,
+    input  logic             reset_n,
+
+    input  logic [7:0]       read_request,
+    input  logic [7:0][7:0]  read_address,
+    output logic [7:0][63:0] read_data,
+
+    input  logic [1:0]       write_valid,
+    input  logic [1:0][1:0]  write_group,
+    input  logic [1:0][7:0]  write_address,
+    input  logic [1:0][63:0] write_data,
+    output logic [1:0]       write_ready
+);
+
+    localparam int MEMORIES = 8;
+
+    // Offer each write channel its memory's free cycles
+    assign write_ready[0] = !read_request[{1'b0, write_group[0]}];
+    assign write_ready[1] = !read_request[{1'b1, write_group[1]}];
+
+    for (genvar m = 0; m < MEMORIES; m++) begin : g_ram
+        localparam int SIDE = m / 4;
+        localparam logic [1:0] GROUP = 2'(m % 4);
+
+        logic        write_here;
+        logic        pin_enable;
+        logic        pin_write;
+        logic [7:0]  pin_address;
+        logic [63:0] pin_data;
+        logic [63:0] macro_data;
+        logic [63:0] output_data;
+
+        assign write_here = write_valid[SIDE] && write_group[SIDE] == GROUP && !read_request[m];
+
+        // Load the pin registers, a read before the writer's word
+        always_ff @(posedge clock or negedge reset_n) begin
+            if (!reset_n) begin
+                pin_enable <= 1'b0;
+                pin_write <= 1'b0;
+                pin_address <= '0;
+            end else begin
+                pin_enable <= read_request[m] || write_here;
+                pin_write <= write_here;
+                if (read_request[m]) begin
+                    pin_address <= read_address[m];
+                end else if (write_here) begin
+                    pin_address <= write_address[SIDE];
+                end
+            end
+        end
+
+        always_ff @(posedge clock or negedge reset_n) begin
+            if (!reset_n) begin
+                pin_data <= '0;
+            end else if (write_here) begin
+                pin_data <= write_data[SIDE];
+            end
+        end
+
+        strip_ram u_ram (
+            .clock(clock),
+            .enable(pin_enable),
+            .write(pin_write),
+            .address(pin_address),
+            .write_data(pin_data),
+            .read_data(macro_data)
+        );
+
+        // Register the macro output every cycle
+        // A load enable would put a mux between the macro and the register, and the read
+        // leaves only about half a nanosecond at the slow corner.
+        always_ff @(posedge clock or negedge reset_n) begin
+            if (!reset_n) begin
+                output_data <= '0;
+            end else begin
+                output_data <= macro_data;
+            end
+        end
+
+        assign read_data[m] = output_data;
+    end
+
+endmodule
