@@ -26,30 +26,90 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 6.45, "target_ns": 6.45},
-    {"port": "pix_clk", "period_ns": 10.0, "target_ns": 10.0},
-    {"port": "lens_clk", "period_ns": 20.0, "target_ns": 20.0},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 20.0}
+    {
+      "port": "core_clk",
+      "period_ns": 6.45,
+      "target_ns": 6.45
+    },
+    {
+      "port": "pix_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "lens_clk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "pix_rst_n", "active": "low", "sync": false},
-    {"port": "lens_rst_n", "active": "low", "sync": false}
+    {
+      "port": "pix_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "lens_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "wobble_detector_tb",
-    "files": ["model/wobble_model.sv", "tb/wobble_bench_pkg.sv", "tb/wobble_detector_tb.sv"],
-    "inc": ["tb"],
+    "files": [
+      "model/wobble_model.sv",
+      "tb/wobble_bench_pkg.sv",
+      "tb/wobble_detector_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload +seed=1"]
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=resets +seed=2",
+      "+test=resets +seed=3",
+      "+test=phase +seed=4",
+      "+test=phase +seed=5",
+      "+test=overlap +seed=6",
+      "+test=window +seed=7",
+      "+test=drops +seed=8",
+      "+test=backpressure +seed=9",
+      "+test=invalid +seed=10",
+      "+test=edges +seed=11"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/wobble_model.sv",
-  "macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_1P_64x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "RM_IHPSG13_1P_64x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "Makefile", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_pass_cycles", "claimed": 1024},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_pass_cycles",
+    "claimed": 1024
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

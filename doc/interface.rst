@@ -159,7 +159,7 @@ Address Name             Acc. Reset       Fields
 0x01    STATUS           RO   0x0000_0000 [0] phase known, [1] current half, [2] current sign, [3] burst running, [10:4] burst count, [17:11] period index in the window.
 0x02    FIFO_DROPS       RO   0           Words dropped at the front end because the strip FIFO was full, in [7:0], counting modulo 256.
 0x03    GAPS             RO   0           Strip words out of sequence or without a first word.
-0x04    OVERRUNS         RO   0           Strip words dropped because the running burst had not yet read the strip they would overwrite.
+0x04    OVERRUNS         RO   0           Strip words dropped because the running burst had not yet read the strip they would overwrite (either half).
 0x05    RESULT_DROPS     RO   0           Result packets dropped because the result queue was full.
 0x06    READ_DROPS       RO   0           Read requests dropped because the read queue was full.
 0x07    FOCUS_SKIPS      RO   0           Integration windows that sent no focus word.
@@ -167,7 +167,9 @@ Address Name             Acc. Reset       Fields
 0x09    PASS_CYCLES      RO   0           Length of the last correlation pass in core cycles: from the first operand issue of round 0 to one past the last operand issue of the last round.
 ======= ================ ==== =========== =========================================
 
-A write of CONTROL restarts the integration window at the next burst.
+A write of CONTROL restarts the integration window at the next burst. A
+window cut short by a restart sends no focus packet and is not counted in
+FOCUS_SKIPS. FIFO_DROPS keeps its count across a pixel reset.
 Clearing ``enable`` lets a running burst finish and starts no new one. A
 frame end that would start a burst while ``enable`` is 0 is dropped, and so is
 a waiting one when ``enable`` is cleared.
@@ -177,7 +179,7 @@ Calibration
 
 Each beamlet has a 32-bit calibration word, held in the calibration memory.
 Its content after power-up is undefined, so you must write every beamlet's word
-before its results are used.
+before its results are used. A reset does not clear the memory.
 
 ====== ========= ============================================================
 Bits   Field     Format
@@ -268,7 +270,12 @@ the newer word replaces the waiting one. A word being shown is never changed.
 ``lens_phase`` is sampled on ``lens_clk``. Both bits cross to the core together,
 so the core never sees a mix of two markers. The core holds the marker it last
 received. The marker that applies to a strip is the one held in the core when
-the strip's first word reaches the strip writer.
+the strip's first word reaches the strip writer. A bus word reaches the writer
+between 60 and 150 ns after it is presented at the west pins, and a marker
+change reaches the core between 20 and 100 ns after the ``lens_clk`` edge that
+samples it, so a marker change within 150 ns of a strip word may apply to that
+word or not. The lens side sends its current marker again after every core
+reset and every lens reset, once it has sampled the port.
 
 Validity of a result
 --------------------
@@ -280,8 +287,9 @@ A beamlet's result in a burst is valid when all of these hold:
 * the reference was completed after the previous burst read this beamlet
   (each burst consumes the reference and the live strip it reads);
 * both strips were taken with the same sign;
-* the phase marker was known at both strips' first words (it is unknown from
-  core reset or lens reset until the next marker arrives);
+* the phase marker was known at every word of both strips (it is unknown
+  from core reset or lens reset until the next marker arrives, so a strip that
+  is open when the lens domain is reset is invalid);
 * no window change and no pixel reset came between the first word of the
   reference and the burst's first read of this beamlet (validity is sampled
   then, so a window change during a burst affects only later rounds);

@@ -60,8 +60,8 @@ package wobble_model_pkg;
     return (a == YES) ? MAYBE : a;
   endfunction
 
-  // Strip means
-  // Loops over pixels stay rolled, since every caller would otherwise get its own unrolled copy
+  // Sum a strip. The pixel loops stay rolled, because every caller would otherwise get its own
+  // unrolled copy.
   function automatic int strip_sum(input strip_t strip);
     int total = 0;
     /*verilator unroll_disable*/
@@ -78,7 +78,7 @@ package wobble_model_pkg;
     return (strip_sum(strip) + 128) >> 8;
   endfunction
 
-  // Mean-removed correlation, lag d = k - 8
+  // Correlate the mean-removed strips, lag d = k - 8
   function automatic void correlate(input strip_t reference, input strip_t live,
                                     output longint sums [LAGS]);
     int mean_reference = strip_mean(reference);
@@ -101,7 +101,7 @@ package wobble_model_pkg;
     end
   endfunction
 
-  // Largest sum, then smallest |d|, then the negative lag
+  // Pick the largest sum, then the smallest |d|, then the negative lag
   function automatic int pick_peak(input longint sums [LAGS]);
     int best = 8;
     /*verilator unroll_disable*/
@@ -118,7 +118,7 @@ package wobble_model_pkg;
     return best;
   endfunction
 
-  // Parabola fit and shift
+  // Fit the parabola and form the shift
   function automatic shift_result_t measure_shift(input strip_t reference, input strip_t live);
     shift_result_t result;
     longint left;
@@ -157,7 +157,7 @@ package wobble_model_pkg;
     return result;
   endfunction
 
-  // Demodulation term, t = (g x s) >>> 12 with the burst sign applied
+  // Form the term t = (g x s) >>> 12 with the burst sign
   function automatic bit [23:0] demodulation_term(bit [15:0] gain, bit [15:0] shift, bit minus);
     longint product = longint'($signed(gain)) * longint'($signed(shift));
     longint term = product >>> 12;
@@ -177,7 +177,7 @@ package wobble_model_pkg;
     return value >>> period_log2;
   endfunction
 
-  // Sum of weight x defocus, then >>> 16 and saturation to 24 bits
+  // Sum weight x defocus and shift right by 16
   function automatic bit [23:0] focus_of(input bit [15:0] weights [BEAMLETS],
                                          input bit [23:0] defocus [BEAMLETS]);
     longint total = 0;
@@ -186,14 +186,10 @@ package wobble_model_pkg;
       if (weights[b] != 0)
         total += longint'(weights[b]) * longint'($signed(defocus[b]));
     total = total >>> 16;
-    if (total > 64'sd8388607)
-      total = 64'sd8388607;
-    if (total < -64'sd8388608)
-      total = -64'sd8388608;
     return total[23:0];
   endfunction
 
-  // Front-end tap: counts, window and frame marks
+  // Front-end tap
   typedef struct {
     bit        end_before;
     bit        window_before;
@@ -257,7 +253,7 @@ package wobble_model_pkg;
       if (!marker[0])
         return event_out;
 
-      // Packets do not count
+      // Skip packets in the counts
       if (marker[1]) begin
         if (pixel[63:60] == 4'd1) begin
           window_pending = 1;
@@ -269,7 +265,7 @@ package wobble_model_pkg;
         return event_out;
       end
 
-      // Frame start closes the frame, then applies a waiting window
+      // Close the frame, then apply a waiting window
       if (marker[3]) begin
         if (!end_seen)
           event_out.end_before = 1;
@@ -295,7 +291,7 @@ package wobble_model_pkg;
       if (column[beamlet] < COLUMN_LIMIT)
         column[beamlet]++;
 
-      // A word below the window closes the frame
+      // Close the frame at a word below the window
       if (line > window_row + 3) begin
         if (!end_seen) begin
           event_out.end_before = 1;
@@ -362,7 +358,7 @@ package wobble_model_pkg;
     shift_result_t measured;
   } beamlet_expectation_t;
 
-  // Strip writer: strip rules, stored status and the burst snapshot
+  // Strip writer
   class strip_writer_model;
     strip_bank banks [BEAMLETS][2];
     int        open [BEAMLETS];
@@ -403,7 +399,7 @@ package wobble_model_pkg;
       gaps_high = 0;
     endfunction
 
-    // Touch the bank or banks that a word of an open strip can reach
+    // Write the bank, or both when the half is in doubt
     function void write_bank(int beamlet, int index, bit [7:0] bytes [8], bit known);
       int r = index / 8;
       int w = index % 8;
@@ -443,7 +439,7 @@ package wobble_model_pkg;
       open[beamlet] = NO;
     endfunction
 
-    // A strip word reaching the writer. drop: the FIFO or an overrun lost it.
+    // Take a strip word; drop says whether the FIFO or an overrun lost it
     function void strip_word(int beamlet, int index, bit [7:0] bytes [8],
                              int half, int sign, int known, int drop);
       int r = index / 8;
@@ -462,7 +458,7 @@ package wobble_model_pkg;
         return;
       end
 
-      // A word that may or may not have arrived leaves the beamlet open to doubt
+      // Leave the beamlet in doubt when the word may or may not have arrived
       if (drop == MAYBE) begin
         uncertain[beamlet] = 1;
         gaps_high += STRIP_WORDS;
@@ -481,7 +477,7 @@ package wobble_model_pkg;
         return;
       end
 
-      // Word 0 opens a strip and abandons an open one
+      // Open a strip at word 0, abandoning an open one
       if (index == 0) begin
         if (open[beamlet] != NO) begin
           open_error[beamlet] = YES;
@@ -513,19 +509,23 @@ package wobble_model_pkg;
         return;
       end
 
-      // A word out of order, or with no open strip, is a gap and is dropped
+      // Count and drop a gap, and move the expected word past it
       if (open[beamlet] == NO || index != expected[beamlet]) begin
         gaps_low += 1;
         gaps_high += 1;
-        if (open[beamlet] != NO)
+        if (open[beamlet] != NO) begin
           open_error[beamlet] = YES;
+          expected[beamlet] = index + 1;
+          if (index == STRIP_WORDS - 1)
+            close_strip(beamlet);
+        end
         return;
       end
 
-      // A change of half marks the strip in error
+      // Mark the strip in error when the half changed
       open_error[beamlet] = either(open_error[beamlet], invert(same(half, open_half[beamlet])));
 
-      // The ports do not say what a marker lost in mid-strip does to the strip
+      // Leave the strip in doubt when the marker was lost in mid-strip, which the ports leave open
       if (known != YES)
         open_error[beamlet] = either(open_error[beamlet], MAYBE);
 
@@ -537,7 +537,7 @@ package wobble_model_pkg;
         close_strip(beamlet);
     endfunction
 
-    // Frame end: open strips close in error. Returns YES when a burst is requested.
+    // Close open strips in error at a frame end, and request a burst for half B
     function int frame_end(output int sign);
       int request;
       for (int b = 0; b < BEAMLETS; b++)
@@ -551,7 +551,7 @@ package wobble_model_pkg;
       return request;
     endfunction
 
-    // Window mark or pixel reset: nothing stored or open stays valid
+    // Invalidate every stored and open strip
     function void window_change();
       for (int b = 0; b < BEAMLETS; b++) begin
         banks[b][0].valid = NO;
@@ -561,7 +561,7 @@ package wobble_model_pkg;
       end
     endfunction
 
-    // Pixel reset seen in the core also drops the strips in progress
+    // Drop the strips in progress at a pixel reset
     function void drop_open_strips();
       window_change();
       for (int b = 0; b < BEAMLETS; b++)
@@ -570,7 +570,7 @@ package wobble_model_pkg;
       frame_has_word = 0;
     endfunction
 
-    // Burst: take every beamlet's outcome and consume the fresh flags
+    // Take every beamlet's outcome for a burst and consume the fresh flags
     function void burst(output beamlet_expectation_t outcome [BEAMLETS]);
       for (int b = 0; b < BEAMLETS; b++) begin
         strip_bank reference = banks[b][0];

@@ -1,0 +1,926 @@
+// Wobble detector top-level testbench
+
+`timescale 1ns/1ps
+
+module wobble_detector_tb;
+  import wobble_model_pkg::*;
+  import wobble_bench_pkg::*;
+
+  localparam real PIX_PERIOD = 10.0;
+  localparam real LENS_PERIOD = 20.0;
+  localparam real FEED_LAG = 1000.0;
+  localparam real WATCHDOG_NS = 1_500_000.0;
+  localparam int PASS_LIMIT = 1024;
+  localparam int LOOP_LIMIT = 1324;
+  localparam int PHASE_A = 0;
+  localparam int PHASE_B = 1;
+
+  // Run settings
+  string       test_name = "workload";
+  int unsigned seed = 1;
+  real         core_period = 6.45;
+  real         core_stretch = 1.0;
+  real         core_offset = 0.0;
+  real         pix_offset = 0.0;
+  real         lens_offset = 0.0;
+  bit          settings_ready = 0;
+
+  random_source       rng;
+  detector_scoreboard scoreboard;
+
+  // Ports
+  logic         core_clk = 0;
+  logic         pix_clk = 0;
+  logic         lens_clk = 0;
+  logic         scan_clk = 0;
+  logic         core_rst_n = 1;
+  logic         pix_rst_n = 1;
+  logic         lens_rst_n = 1;
+  logic         test_mode = 0;
+  logic         scan_en = 0;
+  logic [127:0] fe_pixel = 0;
+  logic [15:0]  fe_marker = 0;
+  wire  [127:0] acq_pixel;
+  wire  [15:0]  acq_marker;
+  wire  [31:0]  res_data;
+  wire          res_valid;
+  wire          res_last;
+  logic         res_ready = 0;
+  wire  [23:0]  lens_focus;
+  wire          lens_valid;
+  logic         lens_ack = 0;
+  logic [1:0]   lens_phase = 0;
+  logic [15:0]  scan_in = 0;
+  wire  [15:0]  scan_out;
+
+  wobble_detector dut (
+    .core_clk   (core_clk),
+    .pix_clk    (pix_clk),
+    .lens_clk   (lens_clk),
+    .scan_clk   (scan_clk),
+    .core_rst_n (core_rst_n),
+    .pix_rst_n  (pix_rst_n),
+    .lens_rst_n (lens_rst_n),
+    .test_mode  (test_mode),
+    .scan_en    (scan_en),
+    .fe_pixel   (fe_pixel),
+    .fe_marker  (fe_marker),
+    .acq_pixel  (acq_pixel),
+    .acq_marker (acq_marker),
+    .res_data   (res_data),
+    .res_valid  (res_valid),
+    .res_last   (res_last),
+    .res_ready  (res_ready),
+    .lens_focus (lens_focus),
+    .lens_valid (lens_valid),
+    .lens_ack   (lens_ack),
+    .lens_phase (lens_phase),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  // Print progress
+  function automatic void note(string message);
+    $display("[%9.3f us] %s: %s", $realtime / 1000.0, test_name, message);
+  endfunction
+
+  // Read the settings and draw the clock phases
+  initial begin : settings
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("period_ns=%f", core_period))
+      core_period = 6.45;
+    rng = new(seed);
+    scoreboard = new(core_period);
+    stimulus = new(rng);
+    core_offset = real'(rng.below(1000)) * core_period / 1000.0;
+    pix_offset = real'(rng.below(1000)) * PIX_PERIOD / 1000.0;
+    lens_offset = real'(rng.below(1000)) * LENS_PERIOD / 1000.0;
+    $display("BENCH %s seed %0d: core_clk %0.3f ns, phases core %0.3f pix %0.3f lens %0.3f ns",
+             test_name, seed, core_period, core_offset, pix_offset, lens_offset);
+    settings_ready = 1;
+  end
+
+  // Generate the clocks
+  initial begin : core_clock
+    wait (settings_ready);
+    #(core_offset);
+    forever begin
+      core_clk = 1;
+      #(core_period * core_stretch / 2.0);
+      core_clk = 0;
+      #(core_period * core_stretch / 2.0);
+    end
+  end
+
+  initial begin : pix_clock
+    wait (settings_ready);
+    #(pix_offset);
+    forever begin
+      pix_clk = 1;
+      #(PIX_PERIOD / 2.0);
+      pix_clk = 0;
+      #(PIX_PERIOD / 2.0);
+    end
+  end
+
+  initial begin : lens_clock
+    wait (settings_ready);
+    #(lens_offset);
+    forever begin
+      lens_clk = 1;
+      #(LENS_PERIOD / 2.0);
+      lens_clk = 0;
+      #(LENS_PERIOD / 2.0);
+    end
+  end
+
+  // Stop a run that hangs
+  initial begin : watchdog
+    wait (settings_ready);
+    #(WATCHDOG_NS);
+    fail($sformatf("watchdog: %s did not finish within %0.0f us", test_name, WATCHDOG_NS / 1000.0));
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  // Domain edges since each reset port rose
+  longint core_cycle = 0;
+  int     core_edges = 0;
+  int     pix_edges = 0;
+  int     lens_edges = 0;
+  bit     core_wake_pending = 0;
+  int     core_wake_count = 3;
+
+  // Reset requests, applied at the falling edge of the domain's own clock
+  bit core_assert_request = 0;
+  bit core_release_request = 0;
+  bit pix_assert_request = 0;
+  bit pix_release_request = 0;
+  bit lens_assert_request = 0;
+  bit lens_release_request = 0;
+  int lens_pulse_request = 0;
+
+  // Where words were lost to a reset
+  typedef struct {
+    real assert_time;
+    real store_from;
+  } core_gap_t;
+
+  core_gap_t core_gaps [$];
+  real       pix_reset_times [$];
+
+  // Phase marker as the core will see it
+  typedef struct {
+    real at;
+    int  half;
+    int  sign;
+    int  known;
+  } phase_event_t;
+
+  phase_event_t phase_events [$];
+  bit           phase_request = 0;
+  bit [1:0]     phase_request_value = 0;
+  bit           phase_record = 0;
+  bit           lens_first_armed = 0;
+  bit [1:0]     lens_first_value = 0;
+
+  // Drive every reset port low once after time zero, because a flop with an asynchronous
+  // reset acts only on its edge
+  initial begin : power_up_reset
+    core_gap_t gap;
+    #(0.2);
+    core_rst_n = 0;
+    pix_rst_n = 0;
+    lens_rst_n = 0;
+    gap.assert_time = $realtime;
+    gap.store_from = 1.0e30;
+    core_gaps.push_back(gap);
+  end
+
+  // Feed the model a fixed lag behind the ports, so that every reset and marker change near a
+  // word is known when the word is judged
+  typedef struct {
+    real       time_pin;
+    bus_word_t word;
+  } fed_word_t;
+
+  localparam int EVENT_PIX = 0;
+  localparam int EVENT_CORE = 1;
+  localparam int EVENT_LENS = 2;
+
+  typedef struct {
+    real at;
+    int  kind;
+  } reset_event_t;
+
+  typedef struct {
+    real       at;
+    int        kind;
+    bit [31:0] words [3];
+    longint    cycle;
+  } arrival_t;
+
+  fed_word_t    fed_words [$];
+  reset_event_t reset_events [$];
+  arrival_t     arrivals [$];
+
+  function automatic void reset_event(int kind);
+    reset_event_t event_in;
+    event_in.at = $realtime;
+    event_in.kind = kind;
+    reset_events.push_back(event_in);
+  endfunction
+
+  function automatic void phase_event(real at, int half, int sign, int known);
+    phase_event_t event_in;
+    event_in.at = at;
+    event_in.half = half;
+    event_in.sign = sign;
+    event_in.known = known;
+    for (int i = phase_events.size(); i >= 0; i--)
+      if (i == 0 || phase_events[i - 1].at <= at) begin
+        phase_events.insert(i, event_in);
+        break;
+      end
+  endfunction
+
+  // Marker at a word: events well before it apply, events near it leave the field open. A word
+  // reaches the writer at most 150 ns after the pins, a marker the core at least 5 ns after its edge.
+  task automatic phase_at(input real time_pin, output int half, output int sign, output int known);
+    half = MAYBE;
+    sign = MAYBE;
+    known = NO;
+    foreach (phase_events[i]) begin
+      phase_event_t event_in = phase_events[i];
+      if (event_in.at > time_pin + 150.0)
+        continue;
+      if (event_in.at < time_pin - 100.0) begin
+        if (event_in.half >= 0)
+          half = event_in.half;
+        if (event_in.sign >= 0)
+          sign = event_in.sign;
+        known = event_in.known;
+      end else begin
+        if (event_in.half >= 0 && event_in.half != half)
+          half = MAYBE;
+        if (event_in.sign >= 0 && event_in.sign != sign)
+          sign = MAYBE;
+        if (event_in.known != known)
+          known = MAYBE;
+      end
+    end
+  endtask
+
+  // Classify whether a word at the pins reached the core
+  function automatic int stored_class(real time_pin);
+    int result = YES;
+    foreach (core_gaps[i]) begin
+      real start = core_gaps[i].assert_time;
+      if (time_pin >= start - 15.0 && time_pin < core_gaps[i].store_from)
+        return NO;
+      if (time_pin >= start - 250.0 && time_pin < start - 15.0)
+        result = MAYBE;
+    end
+    foreach (pix_reset_times[i]) begin
+      real start = pix_reset_times[i];
+      if (time_pin >= start - 6.0 && time_pin < start)
+        return NO;
+      if (time_pin >= start - 250.0 && time_pin < start - 6.0)
+        result = MAYBE;
+    end
+    return result;
+  endfunction
+
+  task automatic process_feed(real limit);
+    forever begin
+      real word_time = fed_words.size() ? fed_words[0].time_pin : 1.0e30;
+      real reset_time = reset_events.size() ? reset_events[0].at : 1.0e30;
+      real arrival_time = arrivals.size() ? arrivals[0].at : 1.0e30;
+      // Take link words stamped with a reset's own time first, since they crossed the edge before it
+      if (reset_time < limit && reset_time <= word_time && reset_time < arrival_time) begin
+        reset_event_t event_in = reset_events.pop_front();
+        if (event_in.kind == EVENT_PIX)
+          scoreboard.reset_pixel(event_in.at);
+        else if (event_in.kind == EVENT_CORE)
+          scoreboard.reset_core(event_in.at);
+        else
+          scoreboard.reset_lens();
+      end else if (word_time < limit && word_time <= arrival_time) begin
+        fed_word_t fed = fed_words.pop_front();
+        int half;
+        int sign;
+        int known;
+        phase_at(fed.time_pin, half, sign, known);
+        scoreboard.bus_word(fed.time_pin, fed.word.pixel, fed.word.marker, fed.word.tag,
+                    stored_class(fed.time_pin), half, sign, known);
+      end else if (arrival_time < limit) begin
+        arrival_t arrival = arrivals.pop_front();
+        if (arrival.kind == 1)
+          scoreboard.result_packet(arrival.words, arrival.cycle);
+        else if (arrival.kind == 2)
+          scoreboard.focus_packet('{arrival.words[0], arrival.words[1]});
+        else if (arrival.kind == 3)
+          scoreboard.readback_packet('{arrival.words[0], arrival.words[1]});
+        else if (arrival.kind == 4)
+          scoreboard.lens_shown(arrival.words[0][23:0], arrival.at);
+        else
+          scoreboard.lens_free(arrival.at);
+      end else begin
+        break;
+      end
+    end
+  endtask
+
+  initial begin : feed
+    wait (settings_ready);
+    forever begin
+      #(100.0);
+      process_feed($realtime - FEED_LAG);
+    end
+  end
+
+  // Core domain
+  int  ready_policy = 0;
+  bit  link_checks = 0;
+  bit  previous_valid = 0;
+  bit  previous_ready = 0;
+  bit  previous_last = 0;
+  bit [31:0] previous_data = 0;
+  bit [31:0] packet_words [$];
+  int  packet_length = 0;
+  longint packet_cycle = 0;
+
+  typedef struct {
+    int     kind;
+    real    at;
+    longint cycle;
+  } packet_log_t;
+
+  packet_log_t packet_log [$];
+
+  always @(posedge core_clk) begin
+    core_cycle++;
+    if (!core_rst_n)
+      core_edges = 0;
+    else
+      core_edges++;
+    if (core_rst_n && core_edges == 16) begin
+      core_wake_pending = 1;
+      core_wake_count = 0;
+      phase_event($realtime + 100.0, lens_phase[0], lens_phase[1], YES);
+    end
+  end
+
+  function automatic void link_word(bit [31:0] data, bit last, longint cycle);
+    arrival_t arrival;
+    packet_log_t entry;
+    if (packet_words.size() == 0) begin
+      int kind = int'(data[31:28]);
+      packet_length = (kind == 1) ? 3 : (kind == 2 || kind == 3) ? 2 : 0;
+      packet_cycle = cycle;
+      if (packet_length == 0) begin
+        fail($sformatf("link word %h starts a packet of unknown type %0d", data, kind));
+        packet_length = 1;
+      end
+    end
+    packet_words.push_back(data);
+    if (last != (packet_words.size() == packet_length)) begin
+      fail($sformatf("res_last %0d on word %0d of a %0d-word packet (type %0d)", last,
+                     packet_words.size() - 1, packet_length, packet_words[0][31:28]));
+      if (last)
+        packet_words = {};
+      return;
+    end
+    if (!last)
+      return;
+    arrival.at = $realtime;
+    arrival.kind = int'(packet_words[0][31:28]);
+    arrival.cycle = packet_cycle;
+    arrival.words[0] = packet_words[0];
+    arrival.words[1] = packet_words[1];
+    arrival.words[2] = (packet_words.size() > 2) ? packet_words[2] : 32'h0;
+    arrivals.push_back(arrival);
+    entry.kind = arrival.kind;
+    entry.at = $realtime;
+    entry.cycle = packet_cycle;
+    packet_log.push_back(entry);
+    packet_words = {};
+  endfunction
+
+  always @(negedge core_clk) begin
+    // Check the link hold rule and frame the words
+    if (!core_rst_n) begin
+      if (link_checks)
+        assert (res_valid === 1'b0)
+          else fail("res_valid high while the core domain is in reset");
+      packet_words = {};
+      previous_valid = 0;
+    end else if (link_checks) begin
+      assert (!$isunknown({res_valid, res_last}) && !(res_valid && $isunknown(res_data)))
+        else fail("res_valid, res_last or res_data unknown");
+      if (previous_valid && previous_ready)
+        link_word(previous_data, previous_last, core_cycle);
+      else if (previous_valid)
+        assert (res_valid && res_data == previous_data && res_last == previous_last)
+          else fail($sformatf("link word %h (last %0d) changed or withdrawn before it was taken", previous_data,
+                              previous_last));
+      previous_valid = res_valid;
+      previous_data = res_data;
+      previous_last = res_last;
+    end
+
+    // Apply core reset requests
+    if (core_assert_request) begin
+      core_rst_n = 0;
+      core_assert_request = 0;
+      begin
+        core_gap_t gap;
+        gap.assert_time = $realtime;
+        gap.store_from = 1.0e30;
+        core_gaps.push_back(gap);
+      end
+      reset_event(EVENT_CORE);
+      phase_event($realtime, MAYBE, MAYBE, NO);
+      core_wake_pending = 0;
+      core_wake_count = 3;
+    end else if (core_release_request) begin
+      core_rst_n = 1;
+      core_release_request = 0;
+    end
+
+    // Drive res_ready for the next edge
+    case (ready_policy)
+      0: res_ready = 1;
+      1: res_ready = rng.chance(70);
+      default: res_ready = 0;
+    endcase
+    previous_ready = res_ready;
+  end
+
+  // Pixel domain
+  bus_word_t  bus_queue [$];
+  bit [127:0] sent_pixel [2];
+  bit [15:0]  sent_marker [2];
+  bit [1:0]   take_history = 0;
+  bit         pass_checks = 0;
+  int         current_tag = 0;
+  bit         pix_first_armed = 0;
+  bus_word_t  pix_first_word;
+  bit         core_first_armed = 0;
+  bus_word_t  core_first_word;
+  real        first_access_time = 0.0;
+  real        mark_times [int];
+
+  always @(posedge pix_clk) begin
+    bit takes;
+    fed_word_t fed;
+    if (!pix_rst_n)
+      pix_edges = 0;
+    else
+      pix_edges++;
+    takes = pix_rst_n && pix_edges >= 5;
+    take_history = {take_history[0], takes};
+
+    // Note the third pixel edge after the core leaves reset, the first one stored
+    if (core_wake_pending) begin
+      core_wake_count++;
+      if (core_wake_count == 3) begin
+        core_gaps[core_gaps.size() - 1].store_from = $realtime;
+        core_wake_pending = 0;
+      end
+    end
+
+    if (takes) begin
+      fed.time_pin = $realtime;
+      fed.word.pixel = fe_pixel;
+      fed.word.marker = fe_marker;
+      fed.word.tag = current_tag;
+      fed.word.action = 0;
+      fed.word.argument = 0;
+      fed_words.push_back(fed);
+    end
+  end
+
+  task automatic word_action(bus_word_t word);
+    case (word.action)
+      ACTION_PHASE: begin
+        phase_request_value = word.argument;
+        phase_request = 1;
+      end
+      ACTION_LENS_RESET:
+        lens_pulse_request = word.argument;
+      ACTION_SLOW_CORE: begin
+        slow_window_t window;
+        window.start_time = $realtime + PIX_PERIOD / 2.0;
+        window.end_time = 1.0e30;
+        window.factor = real'(word.argument) / 10.0;
+        window.entries = 0;
+        scoreboard.slow_windows.push_back(window);
+        core_stretch = window.factor;
+      end
+      ACTION_NORMAL_CORE: begin
+        scoreboard.slow_windows[scoreboard.slow_windows.size() - 1].end_time = $realtime + PIX_PERIOD / 2.0;
+        core_stretch = 1.0;
+      end
+      ACTION_MARK_TIME:
+        mark_times[word.argument] = $realtime + PIX_PERIOD / 2.0;
+      default: ;
+    endcase
+  endtask
+
+  always @(negedge pix_clk) begin
+    bus_word_t word;
+    bit [127:0] expected_pixel;
+    bit [15:0] expected_marker;
+
+    // Check the pass-through
+    if (pass_checks) begin
+      if (pix_rst_n && take_history == 2'b11) begin
+        expected_pixel = sent_pixel[1];
+        expected_marker = sent_marker[1];
+      end else begin
+        expected_pixel = 0;
+        expected_marker = 0;
+      end
+      assert (acq_pixel === expected_pixel && acq_marker === expected_marker)
+        else fail($sformatf("acq_marker %h acq_pixel %h, expected %h %h", acq_marker, acq_pixel,
+                            expected_marker, expected_pixel));
+      assert (scan_out === 16'h0)
+        else fail($sformatf("scan_out %h in functional mode", scan_out));
+    end
+
+    if (pix_assert_request) begin
+      pix_rst_n = 0;
+      pix_assert_request = 0;
+      pix_reset_times.push_back($realtime);
+      reset_event(EVENT_PIX);
+    end else if (pix_release_request) begin
+      pix_rst_n = 1;
+      pix_release_request = 0;
+    end
+
+    // Drive the next word
+    if (pix_first_armed && pix_rst_n && pix_edges == 4) begin
+      word = pix_first_word;
+      pix_first_armed = 0;
+      first_access_time = $realtime + PIX_PERIOD / 2.0;
+    end else if (core_first_armed && core_wake_count == 2) begin
+      word = core_first_word;
+      core_first_armed = 0;
+      first_access_time = $realtime + PIX_PERIOD / 2.0;
+    end else if (bus_queue.size() != 0) begin
+      word = bus_queue.pop_front();
+    end else begin
+      word = idle_word(rng);
+    end
+    fe_pixel = word.pixel;
+    fe_marker = word.marker;
+    current_tag = word.tag;
+    word_action(word);
+    sent_pixel[1] = sent_pixel[0];
+    sent_marker[1] = sent_marker[0];
+    sent_pixel[0] = word.pixel;
+    sent_marker[0] = word.marker;
+  end
+
+  // Lens domain
+  int        ack_policy = 0;
+  int        ack_wait = 0;
+  bit        lens_checks = 0;
+  bit        lens_previous_valid = 0;
+  bit        lens_previous_ack = 0;
+  bit [23:0] lens_previous_focus = 0;
+  int        lens_acked_cycles = 0;
+  bit        lens_seen_word = 0;
+  int        lens_rises = 0;
+
+  always @(posedge lens_clk) begin
+    if (!lens_rst_n)
+      lens_edges = 0;
+    else
+      lens_edges++;
+    if (phase_record && lens_rst_n && lens_edges >= 4) begin
+      phase_event($realtime, lens_phase[0], lens_phase[1], YES);
+    end
+    phase_record = 0;
+  end
+
+  function automatic void lens_fall();
+    arrival_t arrival;
+    arrival.at = $realtime - LENS_PERIOD / 2.0;
+    arrival.kind = 5;
+    arrival.words[0] = 0;
+    arrival.cycle = core_cycle;
+    arrivals.push_back(arrival);
+  endfunction
+
+  always @(negedge lens_clk) begin
+    // Check the focus handshake
+    if (!lens_rst_n) begin
+      if (lens_checks)
+        assert (lens_valid === 1'b0)
+          else fail("lens_valid high while the lens domain is in reset");
+      if (lens_previous_valid)
+        lens_fall();
+      lens_previous_valid = 0;
+      lens_acked_cycles = 0;
+    end else if (lens_checks) begin
+      assert (!$isunknown(lens_valid) && !(lens_valid && $isunknown(lens_focus)))
+        else fail("lens_valid or lens_focus unknown");
+      if (lens_previous_valid && !lens_previous_ack && lens_acked_cycles == 0)
+        assert (lens_valid && lens_focus == lens_previous_focus)
+          else fail($sformatf("lens word %h changed or withdrawn before lens_ack", lens_previous_focus));
+      if (lens_previous_valid && lens_previous_ack)
+        lens_acked_cycles++;
+      if (lens_acked_cycles > 0 && lens_valid) begin
+        assert (lens_acked_cycles < 2 && lens_focus == lens_previous_focus)
+          else fail("lens_valid still high two cycles after lens_ack was sampled");
+      end
+      if (!lens_valid)
+        lens_acked_cycles = 0;
+      if (lens_previous_valid && !lens_valid)
+        lens_fall();
+      if (lens_seen_word && !lens_previous_valid && !lens_valid)
+        assert (lens_focus == lens_previous_focus)
+          else fail($sformatf("lens_focus changed from %0d to %0d while lens_valid was low", $signed(lens_previous_focus),
+                              $signed(lens_focus)));
+      if (!lens_previous_valid && lens_valid) begin
+        arrival_t arrival;
+        arrival.at = $realtime - LENS_PERIOD / 2.0;
+        arrival.kind = 4;
+        arrival.words[0] = {8'h0, lens_focus};
+        arrival.cycle = core_cycle;
+        arrivals.push_back(arrival);
+        lens_seen_word = 1;
+        lens_rises++;
+      end
+      lens_previous_valid = lens_valid;
+      lens_previous_focus = lens_focus;
+    end
+
+    // Apply lens reset requests
+    if (lens_assert_request || lens_pulse_request != 0) begin
+      if (lens_rst_n) begin
+        lens_rst_n = 0;
+        reset_event(EVENT_LENS);
+        phase_event($realtime, -1, -1, NO);
+      end
+      lens_assert_request = 0;
+      if (lens_pulse_request > 0) begin
+        lens_pulse_request--;
+        if (lens_pulse_request == 0)
+          lens_release_request = 1;
+      end
+    end else if (lens_release_request) begin
+      lens_rst_n = 1;
+      lens_release_request = 0;
+      phase_event($realtime, -1, -1, MAYBE);
+    end
+
+    // Change half and sign on one edge. Only a change is recorded, since an unchanged value
+    // sends no marker.
+    if (lens_first_armed && lens_rst_n && lens_edges == 3) begin
+      phase_record = (lens_phase != lens_first_value);
+      lens_phase = lens_first_value;
+      lens_first_armed = 0;
+    end else if (phase_request) begin
+      phase_record = (lens_phase != phase_request_value);
+      lens_phase = phase_request_value;
+      phase_request = 0;
+    end
+
+    // Drive the acknowledge
+    if (!lens_rst_n) begin
+      lens_ack = rng.chance(50);
+    end else if (!lens_valid) begin
+      lens_ack = 0;
+      ack_wait = rng.below(3);
+    end else if (ack_policy == 0 && !lens_ack) begin
+      if (ack_wait == 0)
+        lens_ack = 1;
+      else
+        ack_wait--;
+    end
+    lens_previous_ack = lens_ack && lens_rst_n;
+  end
+
+  // Stimulus helpers
+  task automatic push(bus_word_t word);
+    bus_queue.push_back(word);
+  endtask
+
+  task automatic push_idle(int count);
+    repeat (count)
+      push(idle_word(rng));
+  endtask
+
+  task automatic drain_bus();
+    while (bus_queue.size() != 0)
+      @(posedge pix_clk);
+    @(posedge pix_clk);
+    @(posedge pix_clk);
+  endtask
+
+  task automatic pause(real nanoseconds);
+    #(nanoseconds);
+  endtask
+
+  task automatic set_phase(int half, int sign);
+    phase_request_value = {sign[0], half[0]};
+    phase_request = 1;
+    wait (!phase_request);
+    @(posedge lens_clk);
+  endtask
+
+  task automatic write_register(int address, bit [31:0] data);
+    push(packet_word(rng, register_payload(address, data)));
+    push_idle(2);
+  endtask
+
+  task automatic write_calibration(int beamlet, bit [31:0] data, int tag = TAG_NONE);
+    bus_word_t word = packet_word(rng, calibration_payload(beamlet, data));
+    word.tag = tag;
+    push(word);
+    push_idle(2);
+  endtask
+
+  task automatic request_read(int space, int address, int tag = TAG_NONE);
+    bus_word_t word = packet_word(rng, read_payload(space, address));
+    word.tag = tag;
+    push(word);
+    push_idle(1);
+  endtask
+
+  task automatic set_window(int row, int column);
+    push(packet_word(rng, window_payload(row, column)));
+    push_idle(1);
+  endtask
+
+  function automatic string register_name(int address);
+    case (address)
+      REG_STATUS:       return "STATUS";
+      REG_FIFO_DROPS:   return "FIFO_DROPS";
+      REG_GAPS:         return "GAPS";
+      REG_OVERRUNS:     return "OVERRUNS";
+      REG_RESULT_DROPS: return "RESULT_DROPS";
+      REG_READ_DROPS:   return "READ_DROPS";
+      REG_FOCUS_SKIPS:  return "FOCUS_SKIPS";
+      REG_CONFIG_DROPS: return "CONFIG_DROPS";
+      REG_PASS_CYCLES:  return "PASS_CYCLES";
+      default:          return "register";
+    endcase
+  endfunction
+
+  // Read a register while idle and wait for its check
+  task automatic read_quiet(int space, int address);
+    int started = scoreboard.readbacks;
+    request_read(space, address, TAG_QUIET);
+    drain_bus();
+    wait_scoreboard();
+    if (scoreboard.readbacks == started)
+      fail($sformatf("no read-back for space %0d address %h", space, address));
+    else if (space == 0 && address >= REG_STATUS && address <= REG_PASS_CYCLES)
+      note($sformatf("%s reads %0d (%h)", register_name(address), scoreboard.last_readback, scoreboard.last_readback));
+  endtask
+
+  task automatic wait_scoreboard();
+    pause(FEED_LAG + 600.0);
+  endtask
+
+  task automatic send_frame(frame_plan plan);
+    foreach (plan.words[i])
+      push(plan.words[i]);
+    drain_bus();
+  endtask
+
+  // Write random gains, and weights for the given beamlets
+  bit [31:0] calibration_words [BEAMLETS];
+
+  task automatic write_all_calibration(int weighted_first, int weighted_count);
+    for (int b = 0; b < BEAMLETS; b++) begin
+      bit [15:0] gain = 16'(rng.range(2048, 8191));
+      bit [15:0] weight = 0;
+      if (rng.chance(25))
+        gain = -gain;
+      if (b >= weighted_first && b < weighted_first + weighted_count)
+        weight = 16'(rng.range(1, 65535));
+      calibration_words[b] = {weight, gain};
+      write_calibration(b, calibration_words[b]);
+    end
+    drain_bus();
+  endtask
+
+  period_stimulus stimulus;
+
+  function automatic frame_plan plan_of(int row, int column, int first, int count, bit live);
+    return stimulus.plan(row, column, first, count, live);
+  endfunction
+
+  int current_sign = 0;
+
+  // Wait for the model's burst and its results
+  task automatic wait_results(int started_before, bit complete = 1);
+    real deadline = $realtime + 16000.0;
+    while (scoreboard.bursts_started <= started_before && $realtime < deadline)
+      pause(200.0);
+    if (scoreboard.bursts_started <= started_before) begin
+      fail($sformatf("no burst started after burst %0d", started_before));
+      return;
+    end
+    if (!complete) begin
+      pause(9000.0);
+      return;
+    end
+    while ($realtime < deadline &&
+           !(scoreboard.latest_burst.received_count == BEAMLETS &&
+             (scoreboard.latest_burst.focus_seen || !scoreboard.latest_burst.window_end)))
+      pause(200.0);
+    if (scoreboard.latest_burst.received_count != BEAMLETS)
+      fail($sformatf("burst %0d: %0d of 32 result packets", scoreboard.latest_burst.number,
+                     scoreboard.latest_burst.received_count));
+    else if (scoreboard.latest_burst.window_end && !scoreboard.latest_burst.focus_seen)
+      fail($sformatf("burst %0d: no focus packet", scoreboard.latest_burst.number));
+    pause(600.0);
+  endtask
+
+  // Release every reset in a random order
+  task automatic start_run();
+    int order [3] = '{0, 1, 2};
+    wait (settings_ready);
+    scoreboard.verbose = $test$plusargs("verbose");
+
+    // Start away from the first period's marker, so that a marker is sent for it
+    lens_phase = 2'b11;
+    repeat (4) @(posedge pix_clk);
+    repeat (3) begin
+      int first = rng.below(3);
+      int second = rng.below(3);
+      int keep = order[first];
+      order[first] = order[second];
+      order[second] = keep;
+    end
+    foreach (order[i]) begin
+      case (order[i])
+        0: begin
+          core_release_request = 1;
+          wait (!core_release_request);
+        end
+        1: begin
+          pix_release_request = 1;
+          wait (!pix_release_request);
+        end
+        default: begin
+          lens_release_request = 1;
+          wait (!lens_release_request);
+        end
+      endcase
+      pause(real'(rng.range(0, 40)));
+    end
+    wait (core_edges >= 17 && pix_edges >= 5 && lens_edges >= 4);
+    link_checks = 1;
+    pass_checks = 1;
+    lens_checks = 1;
+    ready_policy = 0;
+    note("out of reset");
+    pause(1000.0);
+  endtask
+
+  task automatic finish_run();
+    drain_bus();
+    pause(2000.0);
+    process_feed(1.0e30);
+    scoreboard.final_check();
+    if (error_count == 0) begin
+      $display("[%9.3f us] %s: %0d bursts, %0d result packets, %0d focus words at the lens",
+               $realtime / 1000.0, test_name, scoreboard.bursts_started, scoreboard.results_received, scoreboard.lens_matched);
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", error_count);
+    end
+    $finish;
+  endtask
+
+  `include "wobble_scenarios.svh"
+
+  initial begin : main
+    wait (settings_ready);
+    model_check::run();
+    case (test_name)
+      "workload":     test_workload();
+      "resets":       test_resets();
+      "phase":        test_phase();
+      "overlap":      test_overlap();
+      "window":       test_window();
+      "drops":        test_drops();
+      "backpressure": test_backpressure();
+      "invalid":      test_invalid();
+      "edges":        test_edges();
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule

@@ -1,0 +1,848 @@
+// Wobble detector testbench scenarios
+
+  localparam int MARK_LAST = 1;
+  localparam int MARK_STALE = 2;
+
+  // Timing helpers
+  task automatic pause_until(real at);
+    if (at > $realtime)
+      #(at - $realtime);
+  endtask
+
+  task automatic wait_mark(int id);
+    while (!mark_times.exists(id))
+      @(posedge pix_clk);
+  endtask
+
+  function automatic void mark_word(frame_plan plan, int index, int id);
+    plan.words[index].action = ACTION_MARK_TIME;
+    plan.words[index].argument = id;
+  endfunction
+
+  function automatic void mark_last(frame_plan plan);
+    mark_word(plan, plan.words.size() - 1, MARK_LAST);
+  endfunction
+
+  function automatic void set_action(frame_plan plan, int index, int action, int argument);
+    plan.words[index].action = action;
+    plan.words[index].argument = argument;
+  endfunction
+
+  // Send a live frame in half B and mark its last word. The marker changes well clear of the
+  // strip words before it, since near them the half is open to doubt.
+  task automatic send_live(frame_plan plan, bit change_phase = 1);
+    if (change_phase) begin
+      pause(400.0);
+      set_phase(PHASE_B, current_sign);
+      pause(400.0);
+    end
+    mark_times.delete(MARK_LAST);
+    plan.build(rng);
+    plan.add_idle(rng);
+    mark_last(plan);
+    send_frame(plan);
+    wait_mark(MARK_LAST);
+  endtask
+
+  task automatic send_reference(frame_plan plan, bit change_phase = 1);
+    if (change_phase) begin
+      pause(400.0);
+      set_phase(PHASE_A, current_sign);
+      pause(400.0);
+    end
+    plan.build(rng);
+    plan.add_idle(rng);
+    send_frame(plan);
+  endtask
+
+  // Start the next period, half and sign on one lens edge
+  task automatic next_period_phase();
+    current_sign = 1 - current_sign;
+    set_phase(PHASE_A, current_sign);
+  endtask
+
+  task automatic set_control(bit enable, int period_log2);
+    write_register(REG_CONTROL, {28'h0, 3'(period_log2), enable});
+    drain_bus();
+  endtask
+
+  task automatic check_counters();
+    read_quiet(0, REG_STATUS);
+    read_quiet(0, REG_FIFO_DROPS);
+    read_quiet(0, REG_GAPS);
+    read_quiet(0, REG_OVERRUNS);
+    read_quiet(0, REG_RESULT_DROPS);
+    read_quiet(0, REG_READ_DROPS);
+    read_quiet(0, REG_FOCUS_SKIPS);
+    read_quiet(0, REG_CONFIG_DROPS);
+    read_quiet(0, REG_PASS_CYCLES);
+  endtask
+
+  // Run the workload and print the figures
+  task automatic test_workload();
+    frame_plan reference;
+    frame_plan live;
+    int pass_register;
+    int pass_spacing;
+    int round_gap = 0;
+    int spacing_bursts = 0;
+    int started;
+
+    start_run();
+    note("calibration for 32 beamlets, window at line 1, word 2");
+    write_all_calibration(0, BEAMLETS);
+    set_window(1, 2);
+    drain_bus();
+    stimulus.random_defocus(0, BEAMLETS);
+
+    for (int p = 0; p < 5; p++) begin
+      if (p == 1) begin
+        note("integration window of 4 periods");
+        set_control(1, 2);
+      end
+      stimulus.make(current_sign);
+      reference = plan_of(1, 2, 0, BEAMLETS, 0);
+      live = plan_of(1, 2, 0, BEAMLETS, 1);
+      reference.interleave = 1;
+      live.interleave = 1;
+      reference.idle_percent = 5;
+      live.idle_percent = 5;
+      note($sformatf("period %0d, sign %s", p, current_sign ? "-" : "+"));
+      send_reference(reference);
+      started = scoreboard.bursts_started;
+      send_live(live);
+      wait_results(started);
+      next_period_phase();
+      stimulus.drift();
+    end
+
+    check_counters();
+    pass_register = int'(scoreboard.last_readback);
+
+    // Measure the pass from the spacing of each round's first result
+    foreach (scoreboard.bursts[i]) begin
+      burst_record burst = scoreboard.bursts[i];
+      bit complete = 1;
+      for (int k = 0; k < 8; k++)
+        complete &= burst.round_seen[k];
+      if (!complete) begin
+        fail($sformatf("burst %0d: a round has no result from lane 0", burst.number));
+        continue;
+      end
+      pass_spacing = int'(burst.round_first_cycle[7] - burst.round_first_cycle[0]) + 128;
+      for (int k = 0; k < 7; k++) begin
+        int gap = int'(burst.round_first_cycle[k + 1] - burst.round_first_cycle[k]) - 128;
+        if (gap > round_gap)
+          round_gap = gap;
+      end
+      if (pass_spacing != pass_register)
+        fail($sformatf("burst %0d: result spacing gives a pass of %0d cycles, PASS_CYCLES reads %0d",
+                       burst.number, pass_spacing, pass_register));
+      spacing_bursts++;
+    end
+    note($sformatf("pass from results of %0d bursts, focus loop from %0d words", spacing_bursts, scoreboard.loop_count));
+
+    $display("FIGURE pass_cycles %0d", pass_register);
+    $display("FIGURE round_gap_cycles %0d", round_gap);
+    $display("FIGURE loop_cycles %0d", scoreboard.loop_worst);
+    if (pass_register > PASS_LIMIT || pass_register <= 0)
+      fail($sformatf("pass_cycles %0d, limit %0d", pass_register, PASS_LIMIT));
+    if (round_gap > 0)
+      fail($sformatf("rounds are %0d cycles apart at most, the pass has no gaps", 128 + round_gap));
+    if (scoreboard.loop_count == 0 || scoreboard.loop_worst > LOOP_LIMIT || scoreboard.loop_worst < 0)
+      fail($sformatf("loop_cycles %0d over %0d words, limit %0d", scoreboard.loop_worst, scoreboard.loop_count, LOOP_LIMIT));
+  endtask
+
+  // Run one period on the given beamlets
+  task automatic plain_period(int row, int column, int first, int count, int idle = 3);
+    frame_plan reference;
+    frame_plan live;
+    int started = scoreboard.bursts_started;
+    stimulus.make(current_sign);
+    reference = plan_of(row, column, first, count, 0);
+    live = plan_of(row, column, first, count, 1);
+    reference.idle_percent = idle;
+    live.idle_percent = idle;
+    reference.interleave = rng.chance(50);
+    live.interleave = rng.chance(50);
+    send_reference(reference);
+    send_live(live);
+    wait_results(started);
+    next_period_phase();
+  endtask
+
+  // Reset each domain alone in mid-traffic
+  task automatic test_resets();
+    frame_plan reference;
+    frame_plan live;
+    int started;
+    int cut;
+    real loop_ns;
+    real last_time;
+    bus_word_t word;
+
+    start_run();
+    write_all_calibration(0, 8);
+    stimulus.random_defocus(0, 8);
+    set_window(1, 0);
+    drain_bus();
+    note("period at window line 1");
+    plain_period(1, 0, 0, 8);
+
+    // Reset the pixel domain in a reference frame, right after a stale read request
+    note("pixel reset in a reference frame, strip word 0 as the first access");
+    stimulus.make(current_sign);
+    reference = plan_of(1, 0, 0, 8, 0);
+    set_phase(PHASE_A, current_sign);
+    pause(400.0);
+    reference.build(rng);
+    cut = reference.position(rng.below(8), 2, rng.below(8));
+    for (int i = 0; i < cut; i++)
+      push(reference.words[i]);
+    word = packet_word(rng, read_payload(0, REG_CONTROL));
+    word.action = ACTION_MARK_TIME;
+    word.argument = MARK_STALE;
+    mark_times.delete(MARK_STALE);
+    push(word);
+    wait_mark(MARK_STALE);
+    pix_assert_request = 1;
+    wait (!pix_rst_n);
+    repeat (rng.range(2, 4)) @(negedge pix_clk);
+
+    // Send the new frames at line 0, the window's reset value
+    reference = plan_of(0, 0, 0, 8, 0);
+    reference.build(rng);
+    pix_first_word = reference.words[0];
+    pix_first_armed = 1;
+    pix_release_request = 1;
+    wait (!pix_first_armed);
+    for (int i = 1; i < reference.words.size(); i++)
+      push(reference.words[i]);
+    drain_bus();
+    note($sformatf("first word after the pixel reset at %0.1f ns", first_access_time));
+    started = scoreboard.bursts_started;
+    live = plan_of(0, 0, 0, 8, 1);
+    send_live(live);
+    wait_results(started);
+    next_period_phase();
+
+    // Reset the pixel domain in a live frame, with a read request as the first access
+    note("pixel reset in a live frame, read request as the first access");
+    stimulus.make(current_sign);
+    reference = plan_of(0, 0, 0, 8, 0);
+    send_reference(reference);
+    live = plan_of(0, 0, 0, 8, 1);
+    pause(400.0);
+    set_phase(PHASE_B, current_sign);
+    pause(400.0);
+    live.build(rng);
+    cut = live.position(rng.below(8), 1, rng.below(8));
+    for (int i = 0; i < cut; i++)
+      push(live.words[i]);
+    word = packet_word(rng, read_payload(0, REG_CONTROL));
+    word.action = ACTION_MARK_TIME;
+    word.argument = MARK_STALE;
+    mark_times.delete(MARK_STALE);
+    push(word);
+    wait_mark(MARK_STALE);
+    pix_assert_request = 1;
+    wait (!pix_rst_n);
+    repeat (rng.range(2, 4)) @(negedge pix_clk);
+    pix_first_word = packet_word(rng, read_payload(1, 3));
+    pix_first_armed = 1;
+    pix_release_request = 1;
+    wait (!pix_first_armed);
+    push_idle(20);
+    drain_bus();
+    set_phase(PHASE_A, current_sign);
+    plain_period(0, 0, 0, 8);
+
+    // Reset the core in a reference frame while a focus word waits for lens_ack
+    note("core reset with lens_valid high, read request as the first access");
+    ack_policy = 1;
+    plain_period(0, 0, 0, 8);
+    wait (lens_valid);
+    stimulus.make(current_sign);
+    reference = plan_of(0, 0, 0, 8, 0);
+    set_phase(PHASE_A, current_sign);
+    pause(400.0);
+    reference.build(rng);
+    cut = reference.position(rng.below(8), 1, rng.below(8));
+    for (int i = 0; i < cut; i++)
+      push(reference.words[i]);
+    word = packet_word(rng, read_payload(0, REG_CONTROL));
+    word.action = ACTION_MARK_TIME;
+    word.argument = MARK_STALE;
+    mark_times.delete(MARK_STALE);
+    push(word);
+    wait_mark(MARK_STALE);
+    core_assert_request = 1;
+    wait (!core_rst_n);
+    for (int i = cut; i < cut + 12 && i < reference.words.size(); i++)
+      push(reference.words[i]);
+    request_read(0, REG_STATUS);
+    repeat (rng.range(3, 6)) @(negedge core_clk);
+    core_first_word = packet_word(rng, read_payload(0, REG_CONTROL));
+    core_first_armed = 1;
+    core_release_request = 1;
+    wait (!core_first_armed);
+    note($sformatf("first word after the core reset at %0.1f ns", first_access_time));
+    pause(300.0);
+    if (!lens_valid)
+      fail("the focus word shown before the core reset was withdrawn without lens_ack");
+    ack_policy = 0;
+    wait (!lens_valid);
+    pause(1000.0);
+    write_all_calibration(0, 8);
+    set_phase(PHASE_A, current_sign);
+    plain_period(0, 0, 0, 8);
+    read_quiet(0, REG_STATUS);
+
+    // Reset the core just after the focus request rises
+    loop_ns = 1177.0 * core_period;
+    if (scoreboard.latest_burst != null)
+      if (scoreboard.latest_burst.loop_cycles > 0)
+        loop_ns = real'(scoreboard.latest_burst.loop_cycles) * core_period;
+    note($sformatf("core reset about one lens cycle before lens_valid, %0.0f ns after the last pixel", loop_ns));
+    stimulus.make(current_sign);
+    send_reference(plan_of(0, 0, 0, 8, 0));
+    live = plan_of(0, 0, 0, 8, 1);
+    send_live(live);
+    last_time = mark_times[MARK_LAST];
+    pause_until(last_time + loop_ns - real'(rng.range(15, 45)));
+    core_assert_request = 1;
+    wait (!core_rst_n);
+    repeat (rng.range(2, 5)) @(negedge core_clk);
+    core_release_request = 1;
+    wait (core_rst_n);
+    pause(3000.0);
+    write_all_calibration(0, 8);
+    next_period_phase();
+    plain_period(0, 0, 0, 8);
+
+    // Reset the lens domain while a word is shown, with a marker as the first access
+    note("lens reset with lens_valid high and lens_ack low, marker as the first access");
+    ack_policy = 1;
+    plain_period(0, 0, 0, 8);
+    wait (lens_valid);
+    pause(real'(rng.range(0, 200)));
+    lens_assert_request = 1;
+    wait (!lens_rst_n);
+    repeat (rng.range(2, 4)) @(negedge lens_clk);
+    current_sign = 1 - current_sign;
+    lens_first_value = {current_sign[0], 1'b0};
+    lens_first_armed = 1;
+    lens_release_request = 1;
+    wait (!lens_first_armed);
+    ack_policy = 0;
+    started = lens_rises;
+    pause(2000.0);
+    if (lens_rises != started)
+      fail("lens_valid rose again after the lens reset with no new window");
+    read_quiet(0, REG_STATUS);
+    plain_period(0, 0, 0, 8);
+    check_counters();
+  endtask
+
+  // Change the marker after the last live pixel and in mid-strip, and reset the lens domain
+  task automatic test_phase();
+    int delays [4] = '{0, 1000, 4000, 7000};
+    frame_plan reference;
+    frame_plan live;
+    int started;
+    int split;
+
+    start_run();
+    write_all_calibration(0, 8);
+    stimulus.random_defocus(0, 8);
+    drain_bus();
+
+    // Change half and sign at several times after the last live pixel
+    for (int i = 0; i < 4; i++) begin
+      int pick = rng.below(4 - i) + i;
+      int keep = delays[i];
+      delays[i] = delays[pick];
+      delays[pick] = keep;
+    end
+    foreach (delays[i]) begin
+      note($sformatf("marker change %0d ns after the last live pixel", delays[i]));
+      stimulus.make(current_sign);
+      send_reference(plan_of(0, 0, 0, 8, 0));
+      started = scoreboard.bursts_started;
+      live = plan_of(0, 0, 0, 8, 1);
+      pause(400.0);
+      set_phase(PHASE_B, current_sign);
+      pause(400.0);
+      live.build(rng);
+      live.add_idle(rng);
+      if (delays[i] == 0) begin
+        mark_word(live, live.words.size() - 2, MARK_LAST);
+        set_action(live, live.words.size() - 1, ACTION_PHASE, {~current_sign[0], 1'b0});
+      end else begin
+        mark_last(live);
+      end
+      mark_times.delete(MARK_LAST);
+      send_frame(live);
+      wait_mark(MARK_LAST);
+      if (delays[i] != 0) begin
+        pause_until(mark_times[MARK_LAST] + real'(delays[i]));
+        set_phase(PHASE_A, 1 - current_sign);
+      end
+      current_sign = 1 - current_sign;
+      wait_results(started);
+    end
+
+    // Change the half in the last row of a reference frame, then of a live frame
+    note("half changes in mid-strip, reference frame");
+    stimulus.make(current_sign);
+    set_phase(PHASE_A, current_sign);
+    pause(400.0);
+    reference = plan_of(0, 0, 0, 8, 0);
+    reference.build(rng);
+    split = rng.range(4, 7);
+    set_action(reference, reference.position(split, 3, 0), ACTION_PHASE, {current_sign[0], 1'b1});
+    send_frame(reference);
+    pause(400.0);
+    started = scoreboard.bursts_started;
+    send_live(plan_of(0, 0, 0, 8, 1), 0);
+    wait_results(started);
+
+    note("half changes in mid-strip, live frame");
+    next_period_phase();
+    stimulus.make(current_sign);
+    send_reference(plan_of(0, 0, 0, 8, 0));
+    pause(400.0);
+    set_phase(PHASE_B, current_sign);
+    pause(400.0);
+    live = plan_of(0, 0, 0, 8, 1);
+    live.build(rng);
+    split = rng.range(4, 7);
+    set_action(live, live.position(split, 3, 0), ACTION_PHASE, {~current_sign[0], 1'b0});
+    started = scoreboard.bursts_started;
+    send_frame(live);
+    current_sign = 1 - current_sign;
+    wait_results(started);
+
+    // Reset the lens domain in a live strip, inside a window of two
+    note("lens reset in a live strip, window of 2");
+    set_control(1, 1);
+    plain_period(0, 0, 0, 8);
+    stimulus.make(current_sign);
+    send_reference(plan_of(0, 0, 0, 8, 0));
+    live = plan_of(0, 0, 0, 8, 1);
+    pause(400.0);
+    set_phase(PHASE_B, current_sign);
+    pause(400.0);
+    live.build(rng);
+    set_action(live, live.position(rng.below(8), 1, rng.below(8)), ACTION_LENS_RESET, 3);
+    started = scoreboard.bursts_started;
+    send_frame(live);
+    wait_results(started);
+    pause(1000.0);
+    next_period_phase();
+    repeat (3)
+      plain_period(0, 0, 0, 8);
+
+    // Hold the lens domain in reset over two live frames
+    note("lens reset held over two live frames");
+    set_control(1, 0);
+    stimulus.make(current_sign);
+    send_reference(plan_of(0, 0, 0, 8, 0));
+    pause(400.0);
+    set_phase(PHASE_B, current_sign);
+    pause(400.0);
+    lens_assert_request = 1;
+    wait (!lens_rst_n);
+    pause(400.0);
+    repeat (2) begin
+      started = scoreboard.bursts_started;
+      send_live(plan_of(0, 0, 0, 8, 1), 0);
+      wait_results(started);
+    end
+    lens_first_value = {~current_sign[0], 1'b0};
+    lens_first_armed = 1;
+    lens_release_request = 1;
+    wait (!lens_first_armed);
+    current_sign = 1 - current_sign;
+    pause(1000.0);
+    read_quiet(0, REG_STATUS);
+    plain_period(0, 0, 0, 8);
+    check_counters();
+  endtask
+
+  // Send reference frames during a burst for beamlets it has read
+  task automatic test_overlap();
+    frame_plan reference;
+    int started;
+    real last_time;
+    int packets_before;
+
+    start_run();
+    write_all_calibration(0, 16);
+    stimulus.random_defocus(0, 16);
+    drain_bus();
+    stimulus.make(current_sign);
+    send_reference(plan_of(0, 0, 0, 16, 0));
+
+    for (int pass = 0; pass < 2; pass++) begin
+      note(pass ? "reference frame from round 5 with res_ready low and reads queued" :
+                  "reference frame from round 5");
+      started = scoreboard.bursts_started;
+      if (pass)
+        ready_policy = 2;
+      send_live(plan_of(0, 0, 0, 16, 1));
+      last_time = mark_times[MARK_LAST];
+      pause_until(last_time + 1000.0);
+      next_period_phase();
+      stimulus.make(current_sign);
+      reference = plan_of(0, 0, 0, 16, 0);
+      reference.build(rng);
+      if (pass)
+        for (int i = 0; i < 6; i++) begin
+          int spaces [6] = '{0, 1, 1, 3, 0, 1};
+          int addresses [6] = '{REG_CONTROL, 1, 2, 7, 8'h33, 5};
+          bus_word_t word = packet_word(rng, read_payload(spaces[i], addresses[i]));
+          word.tag = TAG_MAY_DROP;
+          reference.insert(40 + 30 * i, word);
+        end
+      pause_until(last_time + (18.0 + 37.0 + 128.0 * 5.0 + 8.0) * core_period);
+      note("reference words from round 5");
+      send_frame(reference);
+      wait_results(started, pass == 0);
+      if (pass) begin
+        pause(2000.0);
+        packets_before = packet_log.size();
+        ready_policy = 0;
+        pause(3000.0);
+        check_order(packets_before);
+      end
+      started = scoreboard.bursts_started;
+      send_live(plan_of(0, 0, 0, 16, 1));
+      wait_results(started);
+      next_period_phase();
+      stimulus.make(current_sign);
+      send_reference(plan_of(0, 0, 0, 16, 0));
+    end
+
+    // Send beamlets 0, 1 and 2 at the full bus rate from round 2
+    note("reference strips of beamlets 0, 1 and 2 from round 2");
+    started = scoreboard.bursts_started;
+    send_live(plan_of(0, 0, 0, 16, 1));
+    last_time = mark_times[MARK_LAST];
+    pause_until(last_time + 1000.0);
+    next_period_phase();
+    stimulus.make(current_sign);
+    reference = plan_of(0, 0, 0, 3, 0);
+    reference.build(rng);
+    pause_until(last_time + (18.0 + 37.0 + 128.0 * 2.0 + 8.0) * core_period);
+    send_frame(reference);
+    wait_results(started);
+    send_reference(plan_of(0, 0, 3, 13, 0), 0);
+    started = scoreboard.bursts_started;
+    send_live(plan_of(0, 0, 0, 16, 1));
+    wait_results(started);
+    next_period_phase();
+    check_counters();
+  endtask
+
+  // Check the order after res_ready rises: the waiting packet, focus, results, read-backs
+  task automatic check_order(int first);
+    int stage = 0;
+    string order = "";
+    for (int i = first; i < packet_log.size(); i++)
+      order = {order, $sformatf("%0d", packet_log[i].kind)};
+    note($sformatf("packet types after res_ready rose: %s", order));
+    for (int i = first + 1; i < packet_log.size(); i++) begin
+      int kind = packet_log[i].kind;
+      int rank = (kind == 2) ? 0 : (kind == 1) ? 1 : 2;
+      if (rank < stage)
+        fail($sformatf("packet of type %0d after one of lower priority (order %s)", kind, order));
+      if (rank > stage)
+        stage = rank;
+    end
+  endtask
+
+  // Move the window inside a row and between the halves, and leave gaps
+  task automatic test_window();
+    frame_plan live;
+    int started;
+    int index;
+
+    start_run();
+    write_all_calibration(0, 8);
+    stimulus.random_defocus(0, 8);
+    set_window(2, 3);
+    drain_bus();
+
+    note("window packet inside a live strip row");
+    stimulus.make(current_sign);
+    send_reference(plan_of(2, 3, 0, 8, 0));
+    live = plan_of(2, 3, 0, 8, 1);
+    pause(400.0);
+    set_phase(PHASE_B, current_sign);
+    pause(400.0);
+    live.build(rng);
+    index = live.position(rng.below(8), 1, rng.range(1, 6));
+    live.insert(index, packet_word(rng, window_payload(1, 1)));
+    mark_last(live);
+    started = scoreboard.bursts_started;
+    send_frame(live);
+    wait_results(started);
+    next_period_phase();
+    note("period at the new window");
+    plain_period(1, 1, 0, 8);
+
+    note("window change between the halves");
+    stimulus.make(current_sign);
+    send_reference(plan_of(1, 1, 0, 8, 0));
+    set_window(4, 0);
+    drain_bus();
+    started = scoreboard.bursts_started;
+    send_live(plan_of(4, 0, 0, 8, 1));
+    wait_results(started);
+    next_period_phase();
+    plain_period(4, 0, 0, 8);
+
+    note("live strips with a missing row and without a first word");
+    stimulus.make(current_sign);
+    send_reference(plan_of(4, 0, 0, 8, 0));
+    live = plan_of(4, 0, 0, 8, 1);
+    live.skip_row[3] = 1;
+    live.skip_row[5] = 0;
+    started = scoreboard.bursts_started;
+    send_live(live);
+    wait_results(started);
+    next_period_phase();
+    check_counters();
+  endtask
+
+  // Overflow the FIFO with the core clock slowed, then overrun a burst
+  task automatic test_drops();
+    frame_plan reference;
+    frame_plan live;
+    int started;
+    real last_time;
+
+    start_run();
+    write_all_calibration(0, 8);
+    stimulus.random_defocus(0, 32);
+    drain_bus();
+    plain_period(0, 0, 0, 8);
+
+    note("FIFO overflow: core_clk slowed tenfold inside a reference frame");
+    stimulus.make(current_sign);
+    reference = plan_of(0, 0, 0, 8, 0);
+    set_phase(PHASE_A, current_sign);
+    pause(400.0);
+    reference.build(rng);
+    set_action(reference, reference.position(2, 1, 0), ACTION_SLOW_CORE, 100);
+    set_action(reference, reference.position(6, 1, 0), ACTION_NORMAL_CORE, 0);
+    send_frame(reference);
+    pause(1000.0);
+    started = scoreboard.bursts_started;
+    send_live(plan_of(0, 0, 0, 8, 1));
+    wait_results(started);
+    next_period_phase();
+    read_quiet(0, REG_FIFO_DROPS);
+    read_quiet(0, REG_GAPS);
+
+    // Send reference words for beamlets 24 to 31 long before rounds 6 and 7 read them
+    note("overrun: reference words for beamlets 24 to 31 from round 0");
+    stimulus.make(current_sign);
+    reference = plan_of(0, 0, 0, 8, 0);
+    reference.beamlets = {0, 1, 2, 3, 4, 5, 6, 7, 24, 25, 26, 27, 28, 29, 30, 31};
+    send_reference(reference);
+    live = plan_of(0, 0, 0, 8, 1);
+    live.beamlets = {0, 1, 2, 3, 4, 5, 6, 7, 24, 25, 26, 27, 28, 29, 30, 31};
+    started = scoreboard.bursts_started;
+    send_live(live);
+    last_time = mark_times[MARK_LAST];
+    pause_until(last_time + 300.0);
+    next_period_phase();
+    stimulus.make(current_sign);
+    reference = plan_of(0, 0, 24, 8, 0);
+    reference.build(rng);
+    pause_until(last_time + 700.0);
+    send_frame(reference);
+    wait_results(started);
+    send_reference(plan_of(0, 0, 0, 8, 0), 0);
+    live = plan_of(0, 0, 0, 8, 1);
+    live.beamlets = {0, 1, 2, 3, 4, 5, 6, 7, 24, 25, 26, 27, 28, 29, 30, 31};
+    started = scoreboard.bursts_started;
+    send_live(live);
+    wait_results(started);
+    next_period_phase();
+    check_counters();
+  endtask
+
+  // Hold the link, queue reads, write calibration during bursts and walk the register map
+  task automatic test_backpressure();
+    int started;
+    int packets_before;
+    real last_time;
+
+    start_run();
+    write_all_calibration(0, 16);
+    stimulus.random_defocus(0, 16);
+    drain_bus();
+    plain_period(0, 0, 0, 16);
+
+    note("res_ready low for a whole burst, read requests queued");
+    stimulus.make(current_sign);
+    send_reference(plan_of(0, 0, 0, 16, 0));
+    ready_policy = 2;
+    started = scoreboard.bursts_started;
+    send_live(plan_of(0, 0, 0, 16, 1));
+    last_time = mark_times[MARK_LAST];
+    pause_until(last_time + 2000.0);
+    begin
+      int spaces [6] = '{0, 1, 1, 3, 0, 2};
+      int addresses [6] = '{REG_CONTROL, 1, 2, 7, 8'h33, 5};
+      for (int i = 0; i < 6; i++)
+        request_read(spaces[i], addresses[i], TAG_MAY_DROP);
+    end
+    drain_bus();
+    wait_results(started, 0);
+    packets_before = packet_log.size();
+    ready_policy = 0;
+    pause(3000.0);
+    check_order(packets_before);
+    next_period_phase();
+    check_counters();
+
+    note("res_ready at random through a burst");
+    ready_policy = 1;
+    plain_period(0, 0, 0, 16);
+    ready_policy = 0;
+
+    note("calibration writes during a burst");
+    stimulus.make(current_sign);
+    send_reference(plan_of(0, 0, 0, 16, 0));
+    started = scoreboard.bursts_started;
+    send_live(plan_of(0, 0, 0, 16, 1));
+    last_time = mark_times[MARK_LAST];
+    pause_until(last_time + 1500.0);
+    calibration_words[2] = {16'(rng.range(1, 65535)), 16'(rng.range(2048, 8191))};
+    write_calibration(2, calibration_words[2]);
+    push_idle(30);
+    calibration_words[9] = {16'(rng.range(1, 65535)), -16'(rng.range(2048, 8191))};
+    write_calibration(9, calibration_words[9]);
+    drain_bus();
+    pause_until(last_time + 3000.0);
+    for (int b = 10; b < 16; b++) begin
+      bus_word_t word;
+      calibration_words[b] = {16'(rng.range(1, 65535)), 16'(rng.range(2048, 8191))};
+      word = packet_word(rng, calibration_payload(b, calibration_words[b]));
+      word.tag = TAG_IN_DOUBT;
+      push(word);
+    end
+    drain_bus();
+    wait_results(started);
+    next_period_phase();
+    for (int b = 10; b < 16; b++)
+      read_quiet(1, b);
+    read_quiet(0, REG_CONFIG_DROPS);
+    plain_period(0, 0, 0, 16);
+
+    note("register map: read-only and unlisted addresses");
+    for (int address = 1; address < 10; address++)
+      write_register(address, 32'hFFFF_FFFF);
+    write_register(8'h20, 32'h1234_5678);
+    write_register(8'hFF, 32'hFFFF_FFFF);
+    drain_bus();
+    check_counters();
+    read_quiet(0, 8'h0A);
+    read_quiet(0, 8'h20);
+    read_quiet(0, 8'hFF);
+    read_quiet(0, REG_CONTROL);
+    read_quiet(1, 9);
+    read_quiet(2, 8'h21);
+    read_quiet(3, 8'h44);
+  endtask
+
+  // Make a weighted beamlet invalid for one period of a window of four
+  task automatic test_invalid();
+    frame_plan reference;
+    frame_plan live;
+    int started;
+    real last_time;
+
+    start_run();
+    write_all_calibration(0, 8);
+    stimulus.random_defocus(0, 8);
+    set_control(1, 2);
+
+    note("window of 4 with beamlet 5 incomplete in period 2");
+    for (int p = 0; p < 4; p++) begin
+      if (p == 1) begin
+        stimulus.make(current_sign);
+        send_reference(plan_of(0, 0, 0, 8, 0));
+        live = plan_of(0, 0, 0, 8, 1);
+        live.skip_row[5] = 3;
+        started = scoreboard.bursts_started;
+        send_live(live);
+        wait_results(started);
+        next_period_phase();
+      end else begin
+        plain_period(0, 0, 0, 8);
+      end
+    end
+    read_quiet(0, REG_FOCUS_SKIPS);
+
+    note("clean window of 4");
+    repeat (4)
+      plain_period(0, 0, 0, 8);
+    read_quiet(0, REG_STATUS);
+
+    note("window of 1 with the reference of beamlet 2 incomplete");
+    set_control(1, 0);
+    stimulus.make(current_sign);
+    reference = plan_of(0, 0, 0, 8, 0);
+    reference.skip_row[2] = 2;
+    send_reference(reference);
+    started = scoreboard.bursts_started;
+    send_live(plan_of(0, 0, 0, 8, 1));
+    wait_results(started);
+    next_period_phase();
+    check_counters();
+
+    note("enable cleared during a burst");
+    stimulus.make(current_sign);
+    send_reference(plan_of(0, 0, 0, 8, 0));
+    started = scoreboard.bursts_started;
+    send_live(plan_of(0, 0, 0, 8, 1));
+    last_time = mark_times[MARK_LAST];
+    pause_until(last_time + 2000.0);
+    set_control(0, 0);
+    wait_results(started);
+    next_period_phase();
+    stimulus.make(current_sign);
+    send_reference(plan_of(0, 0, 0, 8, 0));
+    send_live(plan_of(0, 0, 0, 8, 1));
+    pause(10000.0);
+    if (scoreboard.bursts_started != started + 1)
+      fail("a burst started while enable was clear");
+    read_quiet(0, REG_STATUS);
+  endtask
+
+  // Place peaks at the edge lags, a flat image and exact ties
+  task automatic test_edges();
+    int started;
+
+    start_run();
+    write_all_calibration(0, 12);
+    stimulus.random_defocus(0, 12);
+    drain_bus();
+    for (int p = 0; p < 3; p++) begin
+      note($sformatf("edge lags, flat image and ties, period %0d", p));
+      stimulus.make(current_sign);
+      stimulus.special(p);
+      started = scoreboard.bursts_started;
+      send_reference(plan_of(0, 0, 0, 12, 0));
+      send_live(plan_of(0, 0, 0, 12, 1));
+      wait_results(started);
+      next_period_phase();
+    end
+    for (int address = 0; address < 12; address++)
+      read_quiet(0, address);
+  endtask
