@@ -58,7 +58,7 @@ Port               Dir   Clock    Function
 ``lens_ack``         in  lens_clk Focus word taken by the lens driver.
 ``lens_phase[1:0]``  in  lens_clk Wobble marker: bit 0 is the half (0 for A, 1 for B), bit 1 the sign (0 for +, 1 for -).
 ``scan_in[15:0]``    in  scan_clk Scan chain inputs, shift mode only.
-``scan_out[15:0]``   out scan_clk Scan chain outputs, shift mode only. Low in functional mode.
+``scan_out[15:0]``   out scan_clk Scan chain outputs, shift mode only. In functional mode they follow each chain's last flop and carry no data.
 ================== ===== ======== =================================================
 
 The block samples and drives every signal port on the rising edge of its

@@ -230,8 +230,9 @@ gates (``sg13g2_slgcp_1`` behind ``clock_gate``): one per lane, one for the
 strip memories, writer and crossbar, and one for the fit unit and demodulator.
 Each enable is a register in ``burst_sequencer`` placed beside its gate, with
 no logic after it, and it is decided one cycle ahead. The lanes run only during
-a burst. The memory region runs while the FIFO holds a word, the writer is busy
-or a burst runs. The fit region runs during a burst, while a calibration write
+a burst. The memory region runs while the FIFO holds a word, the writer is busy,
+a burst runs or the phase is unknown (so that the writer marks open strips
+invalid at once). The fit region runs during a burst, while a calibration write
 or a memory read-back waits, and while its own units are busy. Each enable
 stays high for four cycles after the last activity, and every signal that
 leaves a gated region is registered and idle before its clock stops.
@@ -268,7 +269,15 @@ Each domain has its own reset port, asserted asynchronously and released
 through ``reset_sync``, a shift register of 16 (core), 4 (pixel) or 3 (lens)
 stages. Another domain's reset reaches a domain only through a ``sync_cell``,
 as a synchronous clear, so the logic that keeps running sees no asynchronous
-change. The lengths make each domain's reset long enough for the others to see
+change. These four synchronizers have no reset of their own: they keep
+sampling while their own domain is in reset, so that a domain leaving reset
+sees the other domain's true state at once.
+
+The regional gate enables are registers without a reset that load 1 while the
+core is in reset, so every gated region is clocked during a core reset. A flop
+with an asynchronous reset in a stopped region would otherwise keep its
+power-up value in simulation when the reset never has an edge, and in silicon
+the region's first edge after the reset would act on it with no clock. The lengths make each domain's reset long enough for the others to see
 it before it ends:
 
 ========== ============================== ===================================

@@ -44,6 +44,7 @@ module burst_sequencer #(
     input  logic                   fifo_valid,
     input  logic                   writer_busy,
     input  logic                   pixel_clear,
+    input  logic                   phase_known,
     input  logic                   fit_busy,
     input  logic                   demodulator_busy,
     input  logic                   calibration_pending,
@@ -446,20 +447,27 @@ module burst_sequencer #(
     end
 
     assign lane_activity = tag_valid[2] | lane_in_use;
-    assign memory_activity = fifo_valid || writer_busy || running || pixel_clear;
+    // Run the strip writer while the phase is unknown, so that it spoils the strips left open
+    assign memory_activity = fifo_valid || writer_busy || running || pixel_clear || !phase_known;
     assign fit_activity = running || fit_busy || demodulator_busy || calibration_pending || memory_read_request;
 
+    // The enable registers have no reset and load the reset level as data, which holds every
+    // gate open during a core reset. A gated flop whose clock is stopped would otherwise keep its
+    // power-up value in simulation, where the synchronized reset may be low from time zero and
+    // never fall.
     for (genvar i = 0; i < LANES; i++) begin : g_lane_enable
         logic [2:0] tail;
 
         always_ff @(posedge clock or negedge reset_n) begin
             if (!reset_n) begin
                 tail <= '0;
-                lane_enable[i] <= 1'b0;
             end else begin
                 tail <= lane_activity[i] ? 3'(TAIL) : tail - 3'(tail != '0);
-                lane_enable[i] <= lane_activity[i] || tail != '0;
             end
+        end
+
+        always_ff @(posedge clock) begin
+            lane_enable[i] <= !reset_n || lane_activity[i] || tail != '0;
         end
     end
 
@@ -469,25 +477,26 @@ module burst_sequencer #(
     always_ff @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             memory_tail <= '0;
-            memory_enable <= 1'b0;
             fit_tail <= '0;
-            fit_enable <= 1'b0;
         end else begin
             memory_tail <= memory_activity ? 3'(TAIL) : memory_tail - 3'(memory_tail != '0);
-            memory_enable <= memory_activity || memory_tail != '0;
             fit_tail <= fit_activity ? 3'(TAIL) : fit_tail - 3'(fit_tail != '0);
-            fit_enable <= fit_activity || fit_tail != '0;
         end
     end
 
+    always_ff @(posedge clock) begin
+        memory_enable <= !reset_n || memory_activity || memory_tail != '0;
+        fit_enable <= !reset_n || fit_activity || fit_tail != '0;
+    end
+
     // Check that every transfer into a gated region meets its clock
-    reads_meet_memory_clock : assert property (@(posedge clock)
+    reads_meet_memory_clock : assert property (@(posedge clock) disable iff (!reset_n)
         (|read_request || |select_valid || |fresh_clear) |-> memory_enable);
 
-    issues_meet_lane_clock : assert property (@(posedge clock)
+    issues_meet_lane_clock : assert property (@(posedge clock) disable iff (!reset_n)
         (mac_enable & ~lane_enable) == '0);
 
-    reports_meet_fit_clock : assert property (@(posedge clock)
+    reports_meet_fit_clock : assert property (@(posedge clock) disable iff (!reset_n)
         (round_done || burst_done) |-> fit_enable);
 
 endmodule

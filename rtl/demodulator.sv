@@ -83,6 +83,7 @@ module demodulator (
     logic               item_last;
     logic               item_window_start;
     logic               item_window_end;
+    logic               item_first;
 
     logic               state_enable;
     logic               state_write;
@@ -213,6 +214,7 @@ module demodulator (
             item_last <= 1'b0;
             item_window_start <= 1'b0;
             item_window_end <= 1'b0;
+            item_first <= 1'b0;
         end else if (fit_valid) begin
             item_beamlet <= fit_beamlet;
             item_shift <= fit_shift;
@@ -222,6 +224,7 @@ module demodulator (
             item_last <= fit_last;
             item_window_start <= index_now == 7'd0;
             item_window_end <= window_end_now;
+            item_first <= burst_start;
         end
     end
 
@@ -454,16 +457,20 @@ module demodulator (
     // stays within that, and a 24-bit sum that wraps (N of 64 or 128) is shifted by 6 or 7. The 32
     // weighted terms therefore stay below 2^39 and the word always fits 24 bits, so a saturation to
     // 24 bits would never act and is left out.
+    // The first result of a burst restarts the sum and the send decision, so neither depends on
+    // an earlier burst or on the power-up state.
     always_ff @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             focus_total <= '0;
             focus_complete <= 1'b1;
-        end else if (stage[STAGE_ACCUMULATE] && weight_used) begin
-            focus_total <= focus_total + weighted;
-            focus_complete <= focus_complete && window_valid;
-        end else if (stage[STAGE_FOCUS] && item_last && item_window_end) begin
-            focus_total <= '0;
-            focus_complete <= 1'b1;
+        end else if (stage[STAGE_ACCUMULATE]) begin
+            if (item_first) begin
+                focus_total <= weight_used ? weighted : 40'd0;
+                focus_complete <= !weight_used || window_valid;
+            end else if (weight_used) begin
+                focus_total <= focus_total + weighted;
+                focus_complete <= focus_complete && window_valid;
+            end
         end
     end
 
@@ -497,7 +504,7 @@ module demodulator (
     end
 
     // Check the result spacing and the defocus bound
-    assert property (@(posedge clock) fit_valid |-> stage[STAGE_FOCUS-1:1] == '0);
-    assert property (@(posedge clock) stage[STAGE_WRITE] |-> defocus >= -24'sd262144 && defocus <= 24'sd262144);
+    assert property (@(posedge clock) disable iff (!reset_n) fit_valid |-> stage[STAGE_FOCUS-1:1] == '0);
+    assert property (@(posedge clock) disable iff (!reset_n) stage[STAGE_WRITE] |-> defocus >= -24'sd262144 && defocus <= 24'sd262144);
 
 endmodule

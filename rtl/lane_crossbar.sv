@@ -29,7 +29,7 @@ module lane_crossbar #(
         if (LANES == 4) begin : g_fixed
             assign group = 2'(i);
 
-            group_is_lane : assert property (@(posedge clock)
+            group_is_lane : assert property (@(posedge clock) disable iff (!reset_n)
                 select_valid[i] |-> select_group[i] == group);
         end else begin : g_selected
             assign group = select_group[i];

@@ -33,6 +33,7 @@ module lens_port (
 
     logic        request_synced;
     logic        acknowledge;
+    logic        show_word;
     logic        armed;
     logic [1:0]  lens_settle;
 
@@ -122,9 +123,10 @@ module lens_port (
     // A request is taken only when the lens side is armed, which needs the request seen low after
     // a reset, a clear or the previous transfer. A word whose request was withdrawn while it was
     // shown (core reset) is completed without an acknowledge.
+    assign show_word = !lens_valid && !acknowledge && !core_clear_lens && armed && request_synced;
+
     always_ff @(posedge lens_clock or negedge lens_reset_n) begin
         if (!lens_reset_n) begin
-            lens_focus <= '0;
             lens_valid <= 1'b0;
             acknowledge <= 1'b0;
             armed <= 1'b0;
@@ -146,9 +148,15 @@ module lens_port (
         end else if (!armed) begin
             armed <= !request_synced && lens_settle[1];
         end else if (request_synced) begin
-            lens_focus <= hold_word;
             lens_valid <= 1'b1;
             armed <= 1'b0;
+        end
+    end
+
+    // Keep the last word through a lens reset
+    always_ff @(posedge lens_clock) begin
+        if (show_word) begin
+            lens_focus <= hold_word;
         end
     end
 

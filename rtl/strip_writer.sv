@@ -260,7 +260,7 @@ module strip_writer (
             head_open = strip_open[head_beamlet] && !frame_end;
             head_bank = strip_bank[head_beamlet];
             head_sign = strip_sign[head_beamlet];
-            head_good = strip_good[head_beamlet] && !window_change;
+            head_good = strip_good[head_beamlet] && !window_change && phase_known;
             head_expected = strip_expected[head_beamlet];
         end
     end
@@ -321,11 +321,13 @@ module strip_writer (
     assign bank = first ? phase[0] : word_bank;
     assign strip_sign_now = first ? phase[1] : word_sign;
 
+    // A lens reset spoils every open strip and every word taken before the marker returns. The
+    // core holds the last marker through the reset, so the half check alone would pass them.
     always_comb begin
         if (first) begin
             good_next = phase_known && !overrun;
         end else begin
-            good_next = good_now && in_order && !half_changed && !overrun;
+            good_next = good_now && in_order && phase_known && !half_changed && !overrun;
         end
     end
 
@@ -351,7 +353,7 @@ module strip_writer (
                     if (frame_end) begin
                         strip_open[b] <= 1'b0;
                     end
-                    if (window_change) begin
+                    if (window_change || !phase_known) begin
                         strip_good[b] <= 1'b0;
                     end
                 end
@@ -630,7 +632,7 @@ module strip_writer (
     end
 
     // Check the pop lookahead
-    buffer_never_overflows : assert property (@(posedge clock)
+    buffer_never_overflows : assert property (@(posedge clock) disable iff (!reset_n)
         take |-> buffer_count != 2'd2 || advance);
 
 endmodule

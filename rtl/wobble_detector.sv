@@ -85,7 +85,10 @@ module wobble_detector #(
 
     // Bring each reset into the domains it clears
     // The raw active-low reset is synchronized and inverted after the last stage, so that no
-    // gate stands in front of a first stage.
+    // gate stands in front of a first stage. These synchronizers have no reset and keep sampling
+    // while their own domain is in reset, so the domain sees the other one's true state when it
+    // is released. With a local reset they would report the other domain in reset for two more
+    // cycles, and the first transfers after a reset of one domain alone would be lost.
     logic pix_running_core;
     logic lens_running_core;
     logic core_running_pix;
@@ -97,28 +100,28 @@ module wobble_detector #(
 
     sync_cell u_pix_reset_core_sync (
         .clock    (core_clock),
-        .reset_n  (core_reset_n),
+        .reset_n  (1'b1),
         .data_in  (pix_reset_n),
         .data_out (pix_running_core)
     );
 
     sync_cell u_lens_reset_core_sync (
         .clock    (core_clock),
-        .reset_n  (core_reset_n),
+        .reset_n  (1'b1),
         .data_in  (lens_reset_n),
         .data_out (lens_running_core)
     );
 
     sync_cell u_core_reset_pix_sync (
         .clock    (pix_clock),
-        .reset_n  (pix_reset_n),
+        .reset_n  (1'b1),
         .data_in  (core_reset_n),
         .data_out (core_running_pix)
     );
 
     sync_cell u_core_reset_lens_sync (
         .clock    (lens_clock),
-        .reset_n  (lens_reset_n),
+        .reset_n  (1'b1),
         .data_in  (core_reset_n),
         .data_out (core_running_lens)
     );
@@ -381,6 +384,7 @@ module wobble_detector #(
         .fifo_valid          (fifo_valid),
         .writer_busy         (writer_busy),
         .pixel_clear         (pix_clear_core),
+        .phase_known         (phase_known),
         .fit_busy            (fit_busy),
         .demodulator_busy    (demodulator_busy),
         .calibration_pending (calibration_pending),
