@@ -276,8 +276,8 @@ sees the other domain's true state at once.
 The regional gate enables are registers without a reset that load 1 while the
 core is in reset, so every gated region is clocked during a core reset. A flop
 with an asynchronous reset in a stopped region would otherwise keep its
-power-up value in simulation when the reset never has an edge, and in silicon
-the region's first edge after the reset would act on it with no clock. The lengths make each domain's reset long enough for the others to see
+power-up value in simulation when the reset never has an edge. Silicon would
+reset it without a clock, but the netlist simulations must agree with it. The lengths make each domain's reset long enough for the others to see
 it before it ends:
 
 ========== ============================== ===================================
