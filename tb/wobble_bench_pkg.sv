@@ -75,6 +75,8 @@ package wobble_bench_pkg;
   localparam int ACTION_SLOW_CORE = 3;
   localparam int ACTION_NORMAL_CORE = 4;
   localparam int ACTION_MARK_TIME = 5;
+  localparam int ACTION_STOP_CORE = 6;
+  localparam int ACTION_START_CORE = 7;
 
   function automatic bus_word_t idle_word(random_source rng);
     bus_word_t word;
@@ -443,6 +445,8 @@ package wobble_bench_pkg;
     calibration_t         calibration [BEAMLETS];
     bit                   received [BEAMLETS];
     int                   received_count;
+    bit                   valid_seen [BEAMLETS];
+    int                   valid_count;
     bit                   focus_seen;
     bit                   focus_sent;
     bit [23:0]            focus_word;
@@ -458,6 +462,7 @@ package wobble_bench_pkg;
 
     function new();
       received_count = 0;
+      valid_count = 0;
       focus_seen = 0;
       finalized = 0;
       abandoned = 0;
@@ -465,18 +470,21 @@ package wobble_bench_pkg;
       lens_replaceable = 0;
       loop_checked = 1;
       loop_cycles = -1;
-      for (int b = 0; b < BEAMLETS; b++)
+      for (int b = 0; b < BEAMLETS; b++) begin
         received[b] = 0;
+        valid_seen[b] = 0;
+      end
       for (int k = 0; k < 8; k++)
         round_seen[k] = 0;
     endfunction
   endclass
 
-  // A stretch of slowed core clock, during which the FIFO fills
+  // A stretch of slowed or stopped core clock, during which the FIFO fills
   typedef struct {
     real start_time;
     real end_time;
     real factor;
+    bit  stopped;
     int  entries;
   } slow_window_t;
 
@@ -742,7 +750,7 @@ package wobble_bench_pkg;
       return burst_known && time_pin < burst_start_time + 1400.0 * core_period;
     endfunction
 
-    // Classify FIFO drops while the core clock is slowed
+    // Classify FIFO drops while the core clock is slowed or stopped
     function int fifo_class(real time_pin);
       int result = NO;
       foreach (slow_windows[i]) begin
@@ -751,6 +759,20 @@ package wobble_bench_pkg;
         real reads;
         if (time_pin < start || time_pin > finish + 800.0)
           continue;
+
+        // Keep the first eight entries after a stop and drop the rest. The scenario leaves the
+        // FIFO empty at the stop and the bus idle for 200 ns after the restart.
+        if (slow_windows[i].stopped) begin
+          if (time_pin + 50.0 > finish && time_pin < finish + 200.0)
+            result = either(result, MAYBE);
+          else if (time_pin <= finish) begin
+            slow_windows[i].entries++;
+            if (slow_windows[i].entries > 8)
+              result = YES;
+          end
+          continue;
+        end
+
         slow_windows[i].entries++;
         if (time_pin > finish) begin
           result = either(result, MAYBE);
@@ -767,6 +789,15 @@ package wobble_bench_pkg;
       return result;
     endfunction
 
+    // Tell whether a word met a stopped core clock
+    function bit core_stopped_at(real time_pin);
+      foreach (slow_windows[i])
+        if (slow_windows[i].stopped && time_pin >= slow_windows[i].start_time &&
+            time_pin <= slow_windows[i].end_time + 200.0)
+          return 1;
+      return 0;
+    endfunction
+
     // Take a word from the west pins
     function void bus_word(real time_pin, bit [127:0] pixel, bit [15:0] marker, int tag, int stored,
                            int half, int sign, int known);
@@ -778,6 +809,8 @@ package wobble_bench_pkg;
       event_in = tap.process(pixel, marker);
       if (stored == NO)
         return;
+      if ((event_in.end_before || event_in.window_before || event_in.end_after) && core_stopped_at(time_pin))
+        fail($sformatf("bench: frame or window mark at %0.1f ns while core_clk is stopped", time_pin));
 
       if (event_in.end_before)
         frame_end(time_pin);
@@ -959,6 +992,9 @@ package wobble_bench_pkg;
       end
       burst.received[beamlet] = 1;
       burst.received_count++;
+      burst.valid_seen[beamlet] = valid;
+      if (valid)
+        burst.valid_count++;
       if (beamlet % 4 == 0 && !burst.round_seen[beamlet / 4]) begin
         burst.round_seen[beamlet / 4] = 1;
         burst.round_first_cycle[beamlet / 4] = cycle;

@@ -24,6 +24,8 @@ module wobble_detector_tb;
   real         pix_offset = 0.0;
   real         lens_offset = 0.0;
   bit          settings_ready = 0;
+  bit          resets_applied = 0;
+  bit          core_stopped = 0;
 
   random_source       rng;
   detector_scoreboard scoreboard;
@@ -104,10 +106,13 @@ module wobble_detector_tb;
   end
 
   // Generate the clocks
+  // Hold every clock low until the power-up reset is applied. A phase drawn below the reset time
+  // would otherwise clock the power-up contents, which the RTL assertions reject.
   initial begin : core_clock
-    wait (settings_ready);
+    wait (settings_ready && resets_applied);
     #(core_offset);
     forever begin
+      wait (!core_stopped);
       core_clk = 1;
       #(core_period * core_stretch / 2.0);
       core_clk = 0;
@@ -116,7 +121,7 @@ module wobble_detector_tb;
   end
 
   initial begin : pix_clock
-    wait (settings_ready);
+    wait (settings_ready && resets_applied);
     #(pix_offset);
     forever begin
       pix_clk = 1;
@@ -127,7 +132,7 @@ module wobble_detector_tb;
   end
 
   initial begin : lens_clock
-    wait (settings_ready);
+    wait (settings_ready && resets_applied);
     #(lens_offset);
     forever begin
       lens_clk = 1;
@@ -198,6 +203,7 @@ module wobble_detector_tb;
     gap.assert_time = $realtime;
     gap.store_from = 1.0e30;
     core_gaps.push_back(gap);
+    resets_applied = 1;
   end
 
   // Feed the model a fixed lag behind the ports, so that every reset and marker change near a
@@ -517,6 +523,7 @@ module wobble_detector_tb;
         window.start_time = $realtime + PIX_PERIOD / 2.0;
         window.end_time = 1.0e30;
         window.factor = real'(word.argument) / 10.0;
+        window.stopped = 0;
         window.entries = 0;
         scoreboard.slow_windows.push_back(window);
         core_stretch = window.factor;
@@ -524,6 +531,20 @@ module wobble_detector_tb;
       ACTION_NORMAL_CORE: begin
         scoreboard.slow_windows[scoreboard.slow_windows.size() - 1].end_time = $realtime + PIX_PERIOD / 2.0;
         core_stretch = 1.0;
+      end
+      ACTION_STOP_CORE: begin
+        slow_window_t window;
+        window.start_time = $realtime + PIX_PERIOD / 2.0;
+        window.end_time = 1.0e30;
+        window.factor = 0.0;
+        window.stopped = 1;
+        window.entries = 0;
+        scoreboard.slow_windows.push_back(window);
+        core_stopped = 1;
+      end
+      ACTION_START_CORE: begin
+        scoreboard.slow_windows[scoreboard.slow_windows.size() - 1].end_time = $realtime + PIX_PERIOD / 2.0;
+        core_stopped = 0;
       end
       ACTION_MARK_TIME:
         mark_times[word.argument] = $realtime + PIX_PERIOD / 2.0;

@@ -341,6 +341,27 @@
       fail("lens_valid rose again after the lens reset with no new window");
     read_quiet(0, REG_STATUS);
     plain_period(0, 0, 0, 8);
+
+    // Reset the core between the halves, so that the live strips meet references stored before it
+    note("core reset after the reference frame, live frame without new references");
+    stimulus.make(current_sign);
+    send_reference(plan_of(0, 0, 0, 8, 0));
+    pause(1000.0);
+    core_assert_request = 1;
+    wait (!core_rst_n);
+    repeat (rng.range(2, 5)) @(negedge core_clk);
+    core_release_request = 1;
+    wait (core_rst_n);
+    pause(3000.0);
+    started = scoreboard.bursts_started;
+    send_live(plan_of(0, 0, 0, 8, 1));
+    wait_results(started);
+    if (scoreboard.latest_burst != null && scoreboard.bursts_started > started)
+      if (scoreboard.latest_burst.valid_count != 0)
+        fail($sformatf("%0d valid results against references stored before the core reset",
+                       scoreboard.latest_burst.valid_count));
+    next_period_phase();
+    plain_period(0, 0, 0, 8);
     check_counters();
   endtask
 
@@ -621,6 +642,8 @@
     frame_plan reference;
     frame_plan live;
     int started;
+    int kept;
+    int index;
     real last_time;
 
     start_run();
@@ -628,6 +651,48 @@
     stimulus.random_defocus(0, 32);
     drain_bus();
     plain_period(0, 0, 0, 8);
+
+    // Stop core_clk with the FIFO empty and let idle cycles pass, then send the last live rows of
+    // two beamlets. Only the first beamlet's eight words fit, so FIFO_DROPS rises by exactly eight.
+    note("FIFO overflow: core_clk stopped in the last live row");
+    stimulus.make(current_sign);
+    send_reference(plan_of(0, 0, 0, 8, 0));
+    pause(400.0);
+    set_phase(PHASE_B, current_sign);
+    pause(400.0);
+    live = plan_of(0, 0, 0, 8, 1);
+    live.build(rng);
+    kept = rng.below(7);
+
+    // Leave 12 idle cycles before the restart and 28 after it
+    index = live.position(kept + 1, 3, 7) + 1;
+    for (int i = 0; i < 40; i++)
+      live.insert(index, idle_word(rng));
+    set_action(live, index + 12, ACTION_START_CORE, 0);
+
+    // Leave 20 idle cycles before the stop and 12 after it
+    index = live.position(kept, 3, 0);
+    for (int i = 0; i < 32; i++)
+      live.insert(index, idle_word(rng));
+    set_action(live, index + 20, ACTION_STOP_CORE, 0);
+
+    mark_last(live);
+    mark_times.delete(MARK_LAST);
+    started = scoreboard.bursts_started;
+    send_frame(live);
+    wait_mark(MARK_LAST);
+    wait_results(started);
+    if (scoreboard.latest_burst != null && scoreboard.bursts_started > started)
+      if (!scoreboard.latest_burst.valid_seen[kept] || scoreboard.latest_burst.valid_seen[kept + 1])
+        fail($sformatf("beamlets %0d and %0d: valid %0d and %0d after the stop, expected 1 and 0", kept,
+                       kept + 1, scoreboard.latest_burst.valid_seen[kept],
+                       scoreboard.latest_burst.valid_seen[kept + 1]));
+    next_period_phase();
+    read_quiet(0, REG_FIFO_DROPS);
+    if (scoreboard.fifo_drops_low != 8 || scoreboard.fifo_drops_high != 8)
+      fail($sformatf("bench: the stop should drop exactly 8 words, the model allows %0d to %0d",
+                     scoreboard.fifo_drops_low, scoreboard.fifo_drops_high));
+    read_quiet(0, REG_GAPS);
 
     note("FIFO overflow: core_clk slowed tenfold inside a reference frame");
     stimulus.make(current_sign);
@@ -765,6 +830,8 @@
     frame_plan reference;
     frame_plan live;
     int started;
+    bit [7:0] stale;
+    string stale_list;
     real last_time;
 
     start_run();
@@ -805,6 +872,36 @@
     wait_results(started);
     next_period_phase();
     check_counters();
+
+    // Leave out the live strips of one beamlet per lane, and keep the sign over two periods so
+    // that only their freshness makes these results invalid
+    stale = 0;
+    stale_list = "";
+    for (int lane = 0; lane < 4; lane++) begin
+      int beamlet = lane + 4 * rng.below(2);
+      stale[beamlet] = 1;
+      stale_list = {stale_list, $sformatf(" %0d", beamlet)};
+    end
+    note($sformatf("window of 1 with the live strips of beamlets%s left from the last burst", stale_list));
+    plain_period(0, 0, 0, 8);
+    current_sign = 1 - current_sign;
+    stimulus.make(current_sign);
+    send_reference(plan_of(0, 0, 0, 8, 0));
+    live = plan_of(0, 0, 0, 8, 1);
+    live.beamlets = {};
+    for (int b = 0; b < 8; b++)
+      if (!stale[b])
+        live.beamlets.push_back(b);
+    started = scoreboard.bursts_started;
+    send_live(live);
+    wait_results(started);
+    if (scoreboard.latest_burst != null && scoreboard.bursts_started > started)
+      for (int b = 0; b < 8; b++)
+        if (scoreboard.latest_burst.valid_seen[b] == stale[b])
+          fail($sformatf("beamlet %0d: valid %0d with a %s live strip", b, scoreboard.latest_burst.valid_seen[b],
+                         stale[b] ? "stale" : "new"));
+    next_period_phase();
+    read_quiet(0, REG_FOCUS_SKIPS);
 
     note("enable cleared during a burst");
     stimulus.make(current_sign);
