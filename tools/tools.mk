@@ -13,5 +13,9 @@ PNR_RUN = $(PNR) -exit -no_splash -threads $(THREADS)
 VIEWER := openroad
 VIEWER_RUN = QT_QPA_PLATFORM=offscreen $(VIEWER) -exit -no_splash
 
+# GDS stream and merge
+STREAM := klayout
+STREAM_RUN = $(STREAM) -zz
+
 # Versions, part of every stage's stamp
 TOOL_VERSIONS := $(shell $(SYNTH) --version 2>&1; $(PNR) --version 2>&1; $(VIEWER) -version 2>&1)
