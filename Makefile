@@ -37,17 +37,35 @@ NETLIST := $(FLOW_DIR)/synth/$(DESIGN).v
 FLOORPLAN_DB := $(FLOW_DIR)/floorplan/$(DESIGN).odb
 SCAN_DB := $(FLOW_DIR)/scan/$(DESIGN).odb
 PDN_DB := $(FLOW_DIR)/pdn/$(DESIGN).odb
+GLOBAL_DB := $(FLOW_DIR)/global/$(DESIGN).odb
+STITCH_DB := $(FLOW_DIR)/stitch/$(DESIGN).odb
+CHAINS := $(FLOW_DIR)/scan/chains.txt
 PLACE_DB := $(FLOW_DIR)/place/$(DESIGN).odb
 PLACE_DEF := $(FLOW_DIR)/place/$(DESIGN).def
 PLACE_PNG := $(FLOW_DIR)/place/$(DESIGN).png
+CTS_DB := $(FLOW_DIR)/cts/$(DESIGN).odb
+ROUTE_DB := $(FLOW_DIR)/route/$(DESIGN).odb
+FINAL_DB := $(FLOW_DIR)/final/$(DESIGN).odb
+FINAL_DEF := $(FLOW_DIR)/final/$(DESIGN).def
+FINAL_NETLIST := $(FLOW_DIR)/final/$(DESIGN).v
+FINAL_GDS := $(FLOW_DIR)/final/$(DESIGN).gds
+FINAL_PNG := $(FLOW_DIR)/final/$(DESIGN).png
+CORNER_VIEWS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+	$(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
 
-.PHONY: synth floorplan scan pdn place check-floorplan clean FORCE
+.PHONY: synth floorplan scan pdn global stitch place cts route gds final clock-report utilization check-floorplan clean FORCE
 
 synth: $(NETLIST)
 floorplan: $(FLOORPLAN_DB)
 scan: $(SCAN_DB)
 pdn: $(PDN_DB)
+global: $(GLOBAL_DB)
+stitch: $(STITCH_DB)
 place: $(PLACE_DB) $(PLACE_PNG)
+cts: $(CTS_DB)
+route: $(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST)
+gds: $(FINAL_GDS) $(FINAL_PNG)
+final: gds utilization clock-report
 
 # Stamp a stage with the hash of its inputs
 # The stamp is rewritten only when the hash changes, so a stage reruns when the content of its
@@ -88,9 +106,23 @@ $(FLOW_DIR)/pdn/inputs.sha: $(SCAN_DB) flow/pdn.tcl $(FLOW_COMMON) FORCE
 $(PDN_DB): $(FLOW_DIR)/pdn/inputs.sha
 	$(PNR_RUN) flow/pdn.tcl 2>&1 | tee $(FLOW_DIR)/pdn/pdn.log
 
+# Global placement, with the regional gates fixed at the trunk
+$(FLOW_DIR)/global/inputs.sha: $(PDN_DB) flow/global_place.tcl $(FLOW_COMMON) FORCE
+	$(call stamp,$(PDN_DB) flow/global_place.tcl $(FLOW_COMMON))
+
+$(GLOBAL_DB): $(FLOW_DIR)/global/inputs.sha
+	$(PNR_RUN) flow/global_place.tcl 2>&1 | tee $(FLOW_DIR)/global/global.log
+
+# Scan chains, stitched on the global places
+$(FLOW_DIR)/stitch/inputs.sha: $(GLOBAL_DB) flow/scan_stitch.tcl $(FLOW_COMMON) FORCE
+	$(call stamp,$(GLOBAL_DB) flow/scan_stitch.tcl $(FLOW_COMMON))
+
+$(STITCH_DB) $(CHAINS) &: $(FLOW_DIR)/stitch/inputs.sha
+	$(PNR_RUN) flow/scan_stitch.tcl 2>&1 | tee $(FLOW_DIR)/stitch/stitch.log
+
 # Placement
-$(FLOW_DIR)/place/inputs.sha: $(PDN_DB) flow/place.tcl $(FLOW_COMMON) FORCE
-	$(call stamp,$(PDN_DB) flow/place.tcl $(FLOW_COMMON))
+$(FLOW_DIR)/place/inputs.sha: $(STITCH_DB) flow/place.tcl $(FLOW_COMMON) FORCE
+	$(call stamp,$(STITCH_DB) flow/place.tcl $(FLOW_COMMON))
 
 $(PLACE_DB) $(PLACE_DEF) &: $(FLOW_DIR)/place/inputs.sha
 	$(PNR_RUN) flow/place.tcl 2>&1 | tee $(FLOW_DIR)/place/place.log
@@ -98,9 +130,73 @@ $(PLACE_DB) $(PLACE_DEF) &: $(FLOW_DIR)/place/inputs.sha
 $(PLACE_PNG): $(PLACE_DEF) flow/picture.tcl
 	$(VIEWER_RUN) flow/picture.tcl 2>&1 | tee $(FLOW_DIR)/place/picture.log
 
+# Clock trees and timing repair at both corners
+$(FLOW_DIR)/cts/inputs.sha: $(PLACE_DB) flow/cts.tcl $(CORNER_VIEWS) $(FLOW_COMMON) FORCE
+	$(call stamp,$(PLACE_DB) flow/cts.tcl $(CORNER_VIEWS) $(FLOW_COMMON))
+
+$(CTS_DB): $(FLOW_DIR)/cts/inputs.sha
+	$(PNR_RUN) flow/cts.tcl 2>&1 | tee $(FLOW_DIR)/cts/cts.log
+
+# Routing, fill and the final views
+$(FLOW_DIR)/route/inputs.sha: $(CTS_DB) flow/route.tcl $(CORNER_VIEWS) $(FLOW_COMMON) FORCE
+	$(call stamp,$(CTS_DB) flow/route.tcl $(CORNER_VIEWS) $(FLOW_COMMON))
+
+$(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST) &: $(FLOW_DIR)/route/inputs.sha
+	$(PNR_RUN) flow/route.tcl 2>&1 | tee $(FLOW_DIR)/route/route.log
+
+# Stream the GDS from the final DEF
+# The technology file names its LEFs relative to the DEF's folder, so it is written there.
+FINAL_LYT := $(FLOW_DIR)/final/$(DESIGN).lyt
+LAYER_MAP := $(PLATFORM_DIR)/sg13g2.map
+CELL_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(SRAM_DIR)/gds/$(macro).gds)
+
+$(FINAL_LYT): $(PLATFORM_DIR)/sg13g2.lyt $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(LAYER_MAP)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+		--lef-files $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) --reference-dir $(FLOW_DIR)/final \
+		--map-files $(LAYER_MAP)
+
+# The memories' GDS leaves the corner and edge cells of their bit arrays empty.
+$(FINAL_GDS): export GDS_ALLOW_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+$(FINAL_GDS): $(FINAL_DEF) $(FINAL_LYT) $(CELL_GDS)
+	$(STREAM_RUN) -rd design_name=$(DESIGN) -rd in_def=$(FINAL_DEF) -rd in_files="$(CELL_GDS)" \
+		-rd seal_file="" -rd out_file=$@ -rd tech_file=$(FINAL_LYT) -rd layer_map=$(LAYER_MAP) \
+		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(FLOW_DIR)/final/gds.log
+	@! grep -q "ERROR" $(FLOW_DIR)/final/gds.log
+
+$(FINAL_PNG): $(FINAL_DEF) flow/route_picture.tcl
+	$(VIEWER_RUN) flow/route_picture.tcl 2>&1 | tee $(FLOW_DIR)/final/picture.log
+
+# Clock report after the tree and after routing
+clock-report: $(CTS_DB) $(FINAL_DB)
+	CLOCK_STAGE=cts $(PNR_RUN) scripts/clock_report.tcl 2>&1 | tee $(FLOW_DIR)/cts/clock_report.log
+	CLOCK_STAGE=final $(PNR_RUN) scripts/clock_report.tcl 2>&1 | tee $(FLOW_DIR)/final/clock_report.log
+
+# Utilization from the scan swap, region density after placement and after the tree
+utilization: $(SCAN_DB) $(PLACE_DB) $(CTS_DB)
+	for stage in scan place cts; do \
+		UTILIZATION_STAGE=$$stage $(PNR_RUN) scripts/utilization.tcl 2>&1 | tee $(FLOW_DIR)/$$stage/utilization.log; \
+	done
+
 # Floorplan check on the placed design
 check-floorplan: $(PLACE_DB)
 	$(PNR_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(FLOW_DIR)/place/check_floorplan.log
 
 clean:
 	rm -rf $(FLOW_DIR)
+
+# Routed design against the pending list
+check-flow: $(FINAL_DB)
+	python3 scripts/check_flow.py
+
+# Whole sign-off on the routed design, then the project's own checks
+signoff: final
+	signoff run signoff/wobble_detector.toml -j $(THREADS) --out build/signoff/wobble_detector
+	$(MAKE) check-flow checks
+
+# Test command
+ci:
+	bash scripts/ci.sh
+
+.PHONY: check-flow signoff ci
+
+include tools/checks.mk

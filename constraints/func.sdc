@@ -24,10 +24,13 @@ set_clock_uncertainty -hold 0.05 [get_clocks lens_clk]
 array set port_clock {core core_clk pix pix_clk lens lens_clk}
 source [file join [file dirname [info script]] interfaces.sdc]
 
-# Leave the scan outputs untimed
-# The tester reads scan_out only in shift mode, so the paths from the chain ends to it carry
-# nothing in this mode.
-set_false_path -to [get_ports {scan_out*}]
+# Bound the scan pins
+# The scan pins move only in shift mode, so here they are static pins treated like asynchronous
+# ones: each path keeps a 6.0 ns bound and has no hold check.
+set_max_delay 6.0 -ignore_clock_latency -from [get_ports {scan_in*}]
+set_false_path -hold -from [get_ports {scan_in*}]
+set_max_delay 6.0 -ignore_clock_latency -to [get_ports {scan_out*}]
+set_false_path -hold -to [get_ports {scan_out*}]
 
 # Crossings
 # Every crossing enters a synchronizer or carries held data behind a synchronized signal, so each

@@ -5,19 +5,18 @@ set out_dir $flow_dir/place
 file mkdir $out_dir
 
 read_libraries
-read_db $flow_dir/pdn/$design.odb
+read_db $flow_dir/stitch/$design.odb
 read_sdc $func_sdc
 source $platform/setRC.tcl
 set_dont_use $place(dont_use)
 set block [ord::get_db_block]
 
-# Spread the cells
-global_placement -timing_driven -density $place(density)
-
 # Rebuild the reset trees
 # The timing-driven placer buffers each domain reset, some 19,500 loads in all, as chains of up to
-# 40 buffers that fail recovery. Their buffers are removed here, and repair builds the trees anew.
-# The walk starts at the synchronizer stages and passes buffers, inverters and the test-mode OR.
+# 40 buffers that fail recovery, and repair left alone builds chains of 25. Their buffers are
+# removed here, and the tree builder makes balanced trees of fanout 8 in their place, about 1.5 ns
+# deep. The walk starts at the synchronizer stages and passes buffers, inverters and the
+# test-mode OR.
 set reset_buffers {}
 set front {}
 foreach inst [$block getInsts] {
@@ -52,6 +51,31 @@ while {[llength $front] > 0} {
 }
 puts "place: [llength $reset_buffers] buffers removed from the reset trees"
 remove_buffers [get_cells $reset_buffers]
+
+set reset_nets {}
+foreach inst [$block getInsts] {
+    if {[regexp $place(reset_stages) [$inst getName]] && [$inst findITerm Q] ne "NULL"} {
+        foreach load [[[$inst findITerm Q] getNet] getITerms] {
+            set gate [$load getInst]
+            if {![$load isInputSignal] || ![regexp $place(reset_passes) [[$gate getMaster] getName]]} {
+                continue
+            }
+            foreach pin [$gate getITerms] {
+                set net [$pin getNet]
+                if {[$pin isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] > $cts(leaf_fanout) + 1} {
+                    lappend reset_nets [$net getName]
+                }
+            }
+        }
+    }
+}
+if {[llength $reset_nets] != 3} {
+    error "place: found [llength $reset_nets] reset nets, one for each of the three domains expected"
+}
+estimate_parasitics -placement
+clock_tree_synthesis -clk_nets $reset_nets -sink_clustering_size $cts(leaf_fanout) -apply_ndr none
+unset_propagated_clock [all_clocks]
+puts "place: [join_fences] reset leaf buffers moved into the fences of their registers"
 
 # Buffer the ports and repair the nets
 # Repair leaves the nets of ports under case analysis unbuffered, so the case analysis on the test

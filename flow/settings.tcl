@@ -13,6 +13,7 @@ set sram_dir $::env(SRAM_DIR)
 set tech_lef $platform/lef/sg13g2_tech.lef
 set cell_lef $platform/lef/sg13g2_stdcell.lef
 set cell_lib $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set cell_fast_lib $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 set strip_master RM_IHPSG13_1P_256x64_c2_bm_bist
 set state_master RM_IHPSG13_1P_64x64_c2_bm_bist
 set macro_masters [list $strip_master $state_master]
@@ -82,19 +83,331 @@ set pdn(pin_pitch) 75.6
 set pdn(pin_offset) 37.8
 
 # Placement
+# Global placement runs alone first, so that the chains are stitched on its places before the
+# cells are legalized.
 set place(density) 0.65
 set place(max_region_density) 0.70
 set place(dont_use) {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 set place(reset_stages) {^u_(core|pix|lens)_reset_sync\.stage}
 set place(reset_passes) {^sg13g2_(buf|inv|or2)_}
 
-# Kit views for timing
+# Scan stitching
+# Chains 0 to 12 take the core flops, 13 and 14 the pixel flops and 15 the lens flops, in the
+# order of scan(chains). The stages of a synchronizer stay together in their own order, so that
+# a first stage drives nothing but its next stage, and no chain ends on one.
+set scan(in_port) scan_in
+set scan(out_port) scan_out
+set scan(sync_stages) {\.first_stage|_reset_sync\.stage}
+
+# Clock tree
+# The core trunk runs north from the clock pin at the centre of the core, with a tap at the
+# middle of the south lane bands, one just above the hub and one at the middle of the north
+# lane bands. Each regional gate sits at the tap of its region, west or east of the trunk as its
+# region lies, with its enable register beside it.
+set cts(trunk_buffer) sg13g2_buf_16
+set cts(branch_buffer) sg13g2_buf_8
+set cts(gate_offset) 10.0
+set cts(hub_clearance) 8.0
+set cts(gates) {
+    {^g_lane\\?\[0\\?\]\.u_lane_gate\.} north -1
+    {^g_lane\\?\[1\\?\]\.u_lane_gate\.} north 1
+    {^g_lane\\?\[2\\?\]\.u_lane_gate\.} south -1
+    {^g_lane\\?\[3\\?\]\.u_lane_gate\.} south 1
+    {^u_memory_gate\.} middle 1
+    {^u_fit_gate\.} north 0
+}
+set cts(gate_master) sg13g2_slgcp_1
+set cts(trunk_layers) Metal4-Metal5
+set cts(leaf_fanout) 8
+set cts(max_skew) 0.3
+set cts(max_insertion) 3.0
+set cts(target_skew) 0.6
+set cts(pix_insertion) 2.7
+set cts(pix_skew) 0.5
+set cts(shift_window) 0.25
+set cts(gated_share) 0.85
+set cts(padding_tolerance) 0.1
+set cts(fence_fill) 0.6
+set cts(lead_margin) 0.05
+set cts(sram_lead) {0.4 0.6}
+set cts(delay_cell) sg13g2_buf_2
+set cts(hold_margin) 0.1
+
+# Routing
+# Metal2 and Metal3 keep the most room in hand, because crowding them slows the detailed router.
+# Larger cuts overflow at the channel ends and the memory pin fields.
+set route(adjustments) {Metal2 0.2 Metal3 0.1 Metal4 0.05 Metal5 0.05}
+set route(diode) sg13g2_antennanp
+set route(fill_cells) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set route(time_limit) 5400
+
+# Clock mux behind a clock port
+# Delay cells that stand ahead of the mux are passed.
+proc clock_mux_of {port} {
+    set net [[[ord::get_db_block] findBTerm $port] getNet]
+    for {set depth 0} {$depth < 60 && $net ne "NULL"} {incr depth} {
+        set next "NULL"
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq "A0"} {
+                return $inst
+            }
+            if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+                set next [[$inst findITerm X] getNet]
+            }
+        }
+        set net $next
+    }
+    error "no clock mux behind $port"
+}
+
+# Clock pins of registers and memories below a net, through buffers and delay cells
+# The walk stops at any other cell, so a gate ends it.
+proc sinks_below {net} {
+    set pins {}
+    set front [list $net]
+    while {[llength $front] > 0} {
+        set next {}
+        foreach current $front {
+            foreach iterm [$current getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                if {[$inst findITerm SCD] ne "NULL" || [$inst findITerm A_CLK] ne "NULL"} {
+                    lappend pins $iterm
+                } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} {
+                    foreach output [$inst getITerms] {
+                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                            lappend next [$output getNet]
+                        }
+                    }
+                }
+            }
+        }
+        set front $next
+    }
+    return $pins
+}
+
+# Clock pins of the registers that drive a memory's inputs or take its outputs
+# Hold and repair buffers between a register and the memory are passed.
+proc pin_registers {memory} {
+    set registers {}
+    foreach iterm [$memory getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [[$iterm getMTerm] getName] eq "A_CLK"} {
+            continue
+        }
+        set front [list $net]
+        for {set depth 0} {$depth < 12 && [llength $front] > 0} {incr depth} {
+            set next {}
+            foreach current $front {
+                foreach other [$current getITerms] {
+                    set inst [$other getInst]
+                    if {$inst eq $memory} {
+                        continue
+                    }
+                    set pin [[$other getMTerm] getName]
+                    set buffer [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]
+                    if {[$inst findITerm SCD] ne "NULL" && (($pin eq "Q" && [$iterm isInputSignal]) ||
+                            ($pin eq "D" && [$iterm isOutputSignal]))} {
+                        lappend registers [$inst findITerm CLK]
+                    } elseif {$buffer && [$iterm isInputSignal] && [$other isOutputSignal]} {
+                        lappend next [[$inst findITerm A] getNet]
+                    } elseif {$buffer && [$iterm isOutputSignal] && [$other isInputSignal]} {
+                        lappend next [[$inst findITerm X] getNet]
+                    }
+                }
+            }
+            set front $next
+        }
+    }
+    return [lsort -unique $registers]
+}
+
+proc pin_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Late clock arrival at each pin, in ns
+proc arrivals {iterms} {
+    return [lmap iterm $iterms {get_property [get_pins [pin_name $iterm]] arrival_max_rise}]
+}
+
+proc mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# Delay a clock by a chain of buffers until a set of sinks arrives by a given time
+# Each new buffer stands just ahead of the given pins, which share one net. It is legalized at
+# once and joins the fence of the cell it serves, so that the arrival measured is the one that
+# stays. Wires are estimated from the places, or from the global routes once there are any.
+proc update_estimates {} {
+    global routed_estimates
+    if {[info exists routed_estimates] && $routed_estimates} {
+        global_route -start_incremental
+        global_route -end_incremental
+        estimate_parasitics -global_routing
+    } else {
+        estimate_parasitics -placement
+    }
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+proc pad_pins {pins sinks target} {
+    global cts
+    set unit [[ord::get_db_block] getDbUnitsPerMicron]
+    set served [[lindex $pins 0] getInst]
+    set box [[lindex $pins 0] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $unit}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $unit}]
+    set added 0
+    while {[mean [arrivals $sinks]] < $target && $added < 40} {
+        insert_buffer -buffer_cell $cts(delay_cell) -load_pins [get_pins [lmap iterm $pins {pin_name $iterm}]] \
+            -buffer_name clock_delay -location [list $x $y]
+        set buffer [driver_of [[lindex $pins 0] getNet]]
+        if {[$served getRegion] ne "NULL"} {
+            [$served getRegion] addInst $buffer
+        }
+        detailed_placement
+        update_estimates
+        incr added
+    }
+    return $added
+}
+
+proc flops_of {pins} {
+    set flops {}
+    foreach pin $pins {
+        if {[[$pin getInst] findITerm SCD] ne "NULL"} {
+            lappend flops $pin
+        }
+    }
+    return $flops
+}
+
+# Move the leaf buffers of fenced registers into their fences
+# The tree builder puts its buffers outside the fences, so every leaf of a fenced strip would enter
+# it through its ends, and repair then strings buffers along the detour. A buffer whose loads all
+# lie in one fence joins it while the fence stays below the fill that the legalizer can still
+# meet.
+proc fence_fill {region} {
+    set area 0.0
+    foreach box [$region getBoundaries] {
+        set area [expr {$area + double([$box getDX]) * [$box getDY]}]
+    }
+    set used 0.0
+    foreach inst [$region getRegionInsts] {
+        set master [$inst getMaster]
+        set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
+    }
+    return [expr {$used / $area}]
+}
+
+proc join_fences {} {
+    global cts
+    set joined 0
+    foreach driver [[ord::get_db_block] getInsts] {
+        if {![string match clkbuf* [$driver getName]] || [$driver getRegion] ne "NULL"} {
+            continue
+        }
+        set regions {}
+        foreach output [$driver getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                foreach iterm [[$output getNet] getITerms] {
+                    if {[$iterm isInputSignal]} {
+                        lappend regions [[$iterm getInst] getRegion]
+                    }
+                }
+            }
+        }
+        set regions [lsort -unique $regions]
+        if {[llength $regions] != 1 || [lindex $regions 0] eq "NULL" ||
+                [fence_fill [lindex $regions 0]] > $cts(fence_fill)} {
+            continue
+        }
+        [lindex $regions 0] addInst $driver
+        incr joined
+    }
+    return $joined
+}
+
+# Kit views for timing, slow corner
 proc read_libraries {} {
     global cell_lib sram_dir macro_masters
     read_liberty $cell_lib
     foreach master $macro_masters {
         read_liberty $sram_dir/lib/${master}_slow_1p08V_125C.lib
     }
+}
+
+# Kit views for timing, slow and fast corners
+proc read_corner_libraries {} {
+    global cell_lib cell_fast_lib sram_dir macro_masters
+    define_corners slow fast
+    read_liberty -corner slow $cell_lib
+    read_liberty -corner fast $cell_fast_lib
+    foreach master $macro_masters {
+        read_liberty -corner slow $sram_dir/lib/${master}_slow_1p08V_125C.lib
+        read_liberty -corner fast $sram_dir/lib/${master}_fast_1p32V_m55C.lib
+    }
+}
+
+# Taps of the core trunk in core microns: name, height
+proc trunk_taps {plan} {
+    global cts
+    lassign [dict get $plan region lane_2] x1 south_low x2 south_high
+    lassign [dict get $plan region lane_0] x1 north_low x2 north_high
+    lassign [dict get $plan region hub] x1 hub_low x2 hub_high
+    return [list \
+        south [expr {($south_low + $south_high) / 2.0}] \
+        middle [expr {$hub_high + $cts(hub_clearance)}] \
+        north [expr {($north_low + $north_high) / 2.0}]]
+}
+
+# Tap and side of a regional gate, from its instance name
+proc gate_tap {name} {
+    global cts
+    foreach {pattern tap side} $cts(gates) {
+        if {[regexp $pattern $name]} {
+            return [list $tap $side]
+        }
+    }
+    return {}
+}
+
+# Place a cell with its lower left corner near x y (DBU), on the row there, and fix it
+proc place_on_row {block inst x y} {
+    set best ""
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {$x < [$box xMin] || $x >= [$box xMax]} {
+            continue
+        }
+        set distance [expr {abs([$box yMin] - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $row
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        error "no row under [$inst getName] at $x $y"
+    }
+    set site [[$best getSite] getWidth]
+    set origin [lindex [$best getOrigin] 0]
+    set x [expr {$origin + round(double($x - $origin) / $site) * $site}]
+    $inst setOrient [$best getOrient]
+    $inst setLocation $x [[$best getBBox] yMin]
+    $inst setPlacementStatus FIRM
 }
 
 # Plan of the core in microns, from the core size and the macro masters

@@ -1,0 +1,382 @@
+# Detector clock trees
+
+source [file join [file dirname [info script]] settings.tcl]
+set out_dir $flow_dir/cts
+file mkdir $out_dir
+
+read_corner_libraries
+read_db $flow_dir/place/$design.odb
+read_sdc $func_sdc
+source $platform/setRC.tcl
+set_dont_use $place(dont_use)
+set db [ord::get_db]
+set block [ord::get_db_block]
+set unit [expr {double([$block getDbUnitsPerMicron])}]
+set core [$block getCoreArea]
+set plan [plan_geometry $block]
+
+proc output_net {inst pin} {
+    return [[$inst findITerm $pin] getNet]
+}
+
+proc new_net {name} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $net setSigType CLOCK
+    return $net
+}
+
+proc new_cell {master name x y} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    place_on_row $block $inst [expr {$x - [[$inst getMaster] getWidth] / 2}] $y
+    return $inst
+}
+
+proc move_load {iterm net} {
+    $iterm disconnect
+    $iterm connect $net
+}
+
+# Find the clock roots
+set core_mux [clock_mux_of core_clk]
+set pix_mux [clock_mux_of pix_clk]
+set lens_mux [clock_mux_of lens_clk]
+set core_root [output_net $core_mux X]
+set pix_root [output_net $pix_mux X]
+set lens_root [output_net $lens_mux X]
+
+# Place the trunk buffers above the clock pin
+# One buffer stands at the pin and one at each tap. Each tap also gets a branch buffer for the
+# ungated flops nearest to it.
+set clock_pin [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+set trunk_x [expr {([$clock_pin xMin] + [$clock_pin xMax]) / 2}]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set taps [trunk_taps $plan]
+set driver [new_cell $cts(trunk_buffer) core_trunk_pin $trunk_x [expr {[$core yMin] + 2 * $row_height}]]
+[$driver findITerm A] connect $core_root
+set trunk_nets {}
+set upstream [new_net core_trunk_pin_net]
+[$driver findITerm X] connect $upstream
+lappend trunk_nets $upstream
+foreach {tap height} $taps {
+    set y [expr {[$core yMin] + round($height * $unit)}]
+    set buffer [new_cell $cts(trunk_buffer) core_trunk_$tap $trunk_x $y]
+    [$buffer findITerm A] connect $upstream
+    set net [new_net core_trunk_${tap}_net]
+    [$buffer findITerm X] connect $net
+    lappend trunk_nets $net
+    set branch [new_cell $cts(branch_buffer) core_branch_$tap $trunk_x [expr {$y - $row_height}]]
+    [$branch findITerm A] connect $net
+    set branch_net [new_net core_ungated_$tap]
+    [$branch findITerm X] connect $branch_net
+    dict set tap_net $tap $net
+    dict set tap_height $tap $y
+    dict set ungated_net $tap $branch_net
+    set upstream $net
+}
+
+# Hang the gates and the ungated flops on the taps
+# A flop goes to the tap nearest to it in height.
+set gated_nets {}
+set gates {}
+foreach iterm [$core_root getITerms] {
+    if {![$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} {
+        continue
+    }
+    set inst [$iterm getInst]
+    if {$inst eq $driver || $inst eq $core_mux} {
+        continue
+    }
+    if {[[$inst getMaster] getName] eq $cts(gate_master)} {
+        lassign [gate_tap [$inst getName]] tap
+        move_load $iterm [dict get $tap_net $tap]
+        lappend gated_nets [output_net $inst GCLK]
+        lappend gates $inst
+        continue
+    }
+    set y [lindex [$inst getLocation] 1]
+    set nearest ""
+    dict for {tap height} $tap_height {
+        if {$nearest eq "" || abs($y - $height) < $distance} {
+            set nearest $tap
+            set distance [expr {abs($y - $height)}]
+        }
+    }
+    move_load $iterm [dict get $ungated_net $nearest]
+}
+if {[llength $gated_nets] != 6} {
+    error "cts: found [llength $gated_nets] regional gates, the plan has 6"
+}
+foreach net [concat [list $core_root] $trunk_nets] {
+    puts [format "cts: trunk net %-22s %d loads" [$net getName] [expr {[llength [$net getITerms]] - 1}]]
+}
+
+# Route the trunk wide and spaced on the upper layers
+create_ndr -name clock_trunk -width {Metal4:Metal5 *2} -spacing {Metal4:Metal5 *2}
+foreach net [concat [list $core_root] $trunk_nets] {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    set_net_routing -layers $cts(trunk_layers) [get_nets [$net getName]]
+}
+
+# Give the memories of each gate a tree of their own
+# The memories of a gate hang on a buffer beside it, so that their tree starts where the
+# registers' tree starts. The registers' side is then delayed below that point until each memory
+# leads its pin registers by the planned time.
+set memory_roots {}
+foreach gate $gates net $gated_nets {
+    set clock_pins {}
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            lappend clock_pins $iterm
+        }
+    }
+    if {[llength $clock_pins] == 0} {
+        continue
+    }
+    lassign [$gate getLocation] x y
+    set root [new_cell $cts(branch_buffer) memory_root_[$gate getId] $x [expr {$y + $row_height}]]
+    $root setPlacementStatus PLACED
+    [$root findITerm A] connect $net
+    set memory_net [new_net memory_clock_[$gate getId]]
+    [$root findITerm X] connect $memory_net
+    foreach iterm $clock_pins {
+        move_load $iterm $memory_net
+    }
+    dict set memory_roots [$gate getName] [list $root $memory_net $gate]
+    puts [format "cts: %d memories of %s on a tree of their own" [llength $clock_pins] [$gate getName]]
+}
+
+# Build the leaf trees
+set tree_nets [concat [dict values $ungated_net] $gated_nets [lmap {gate root} $memory_roots {lindex $root 1}] [list $pix_root $lens_root]]
+estimate_parasitics -placement
+clock_tree_synthesis -clk_nets [lmap net $tree_nets {$net getName}] \
+    -sink_clustering_size $cts(leaf_fanout) -max_skew $cts(max_skew) -apply_ndr none
+set_propagated_clock [all_clocks]
+
+# Hang each memory tree on its gate
+# The tree builder takes the memory root for one more sink of the gate's net, so the root is moved
+# from the leaf that it got back to the gate's output.
+dict for {gate_name root} $memory_roots {
+    lassign $root buffer memory_net gate
+    set input [$buffer findITerm A]
+    $input disconnect
+    $input connect [[$gate findITerm GCLK] getNet]
+}
+
+# Move the leaf buffers of fenced registers into their fences
+puts "cts: [join_fences] leaf buffers moved into the fences of their registers"
+detailed_placement
+estimate_parasitics -placement
+
+# Loads of a branch root that lead to its registers, leaving out its memories' tree
+proc register_side {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![string match memory_root_* [[$iterm getInst] getName]]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+# Give each memory its lead on its pin registers
+# A gate whose memories lead by too little gets delay cells on its registers' side, with a margin
+# for the later repairs. A memory that leads by too much after the balancing gets delay cells at
+# its own clock pin.
+lassign $cts(sram_lead) lead_low lead_high
+proc memory_leads {gate_name} {
+    global memory_roots
+    set leads {}
+    foreach iterm [sinks_below [lindex [dict get $memory_roots $gate_name] 1]] {
+        set memory [$iterm getInst]
+        if {[[$memory getMaster] isBlock]} {
+            set registers [pin_registers $memory]
+            dict set leads [$memory getName] [list $iterm $registers \
+                [expr {[mean [arrivals $registers]] - [lindex [arrivals [list $iterm]] 0]}]]
+        }
+    }
+    return $leads
+}
+
+proc least_lead {gate_name} {
+    set least 1e9
+    dict for {name lead} [memory_leads $gate_name] {
+        set least [expr {min($least, [lindex $lead 2])}]
+    }
+    return $least
+}
+
+dict for {gate_name root} $memory_roots {
+    set gate_net [[[lindex $root 2] findITerm GCLK] getNet]
+    set added 0
+    while {[least_lead $gate_name] < $lead_low + $cts(lead_margin) && $added < 20} {
+        set sinks [flops_of [sinks_below $gate_net]]
+        incr added [pad_pins [register_side $gate_net] $sinks [expr {[mean [arrivals $sinks]] + 0.01}]]
+    }
+    puts [format "cts: %s delayed by %d cells for its memories" $gate_name $added]
+}
+
+# Balance the core branches
+# The trees below the gates and branch buffers are built apart, so every branch whose mean
+# arrival lies more than a tenth of the skew target before the latest one is padded at its root.
+# A gate is padded behind its output, which keeps the gate itself early for its enable.
+set branches {}
+foreach gate $gates net $gated_nets {
+    dict set branches [$gate getName] [list $net [flops_of [sinks_below $net]]]
+}
+dict for {tap net} $ungated_net {
+    dict set branches core_branch_$tap [list $net [flops_of [sinks_below $net]]]
+}
+set latest 0.0
+dict for {name branch} $branches {
+    set latest [expr {max($latest, [mean [arrivals [lindex $branch 1]]])}]
+}
+set target [expr {$latest - 0.1 * $cts(target_skew)}]
+dict for {name branch} $branches {
+    lassign $branch root sinks
+    set before [mean [arrivals $sinks]]
+    set added [pad_pins [register_side $root] $sinks $target]
+    puts [format "cts: branch %-34s %5d sinks, mean %.3f ns, %d delay cells, now %.3f ns" \
+        $name [llength $sinks] $before $added [mean [arrivals $sinks]]]
+}
+
+# Trim the memory leads after the balancing
+# A memory that leads by too little delays its gate's registers by one more cell, and one that
+# leads by too much gets delay cells at its own clock pin, until every lead is in its window.
+# Both ends keep a margin, because the routed wires move a lead by up to about 0.05 ns either
+# way, but the window stays wider than one delay cell, about 0.1 ns, so that the trimming ends.
+dict for {gate_name root} $memory_roots {
+    set gate_net [[[lindex $root 2] findITerm GCLK] getNet]
+    for {set round 0} {$round < 10} {incr round} {
+        set leads [memory_leads $gate_name]
+        if {[least_lead $gate_name] < $lead_low + $cts(lead_margin)} {
+            set sinks [flops_of [sinks_below $gate_net]]
+            pad_pins [register_side $gate_net] $sinks [expr {[mean [arrivals $sinks]] + 0.01}]
+            continue
+        }
+        set trimmed 0
+        dict for {name lead} $leads {
+            lassign $lead clock_pin registers value
+            if {$value > $lead_high - $cts(lead_margin) / 2} {
+                set register_arrival [mean [arrivals $registers]]
+                pad_pins [list $clock_pin] [list $clock_pin] [expr {$register_arrival - ($lead_low + $lead_high) / 2 - $cts(lead_margin) / 2}]
+                incr trimmed
+            }
+        }
+        if {$trimmed == 0} {
+            break
+        }
+    }
+    dict for {name lead} [memory_leads $gate_name] {
+        puts [format "cts: memory %-44s lead %.3f ns on %d registers" $name [lindex $lead 2] [llength [lindex $lead 1]]]
+    }
+}
+
+# Pad the pixel tree to its planned mean insertion
+# The padding stands ahead of the mux on the functional input, so it leaves the shift mode alone.
+set pix_sinks [flops_of [sinks_below $pix_root]]
+set added [pad_pins [list [$pix_mux findITerm A0]] $pix_sinks [expr {$cts(pix_insertion) - $cts(padding_tolerance) / 2}]]
+puts [format "cts: pix_clk mean insertion %.3f ns, %d delay cells" [mean [arrivals $pix_sinks]] $added]
+
+# Pad the lens tree to the core's mean insertion
+set core_sinks {}
+dict for {name branch} $branches {
+    lappend core_sinks {*}[lindex $branch 1]
+}
+set core_mean [mean [arrivals $core_sinks]]
+set lens_sinks [flops_of [sinks_below $lens_root]]
+set added [pad_pins [list [$lens_mux findITerm A0]] $lens_sinks [expr {$core_mean - $cts(padding_tolerance) / 2}]]
+puts [format "cts: lens_clk mean insertion %.3f ns against the core's %.3f, %d delay cells" \
+    [mean [arrivals $lens_sinks]] $core_mean $added]
+
+# Balance the domains in shift mode
+# With test_mode high every mux passes scan_clk. Each domain is padded on the scan input of its
+# mux until its mean arrival lies within a third of the window of the latest domain.
+set_case_analysis 1 [get_ports test_mode]
+create_clock -name scan_clk -period 20.0 [get_ports scan_clk]
+set_propagated_clock [get_clocks scan_clk]
+set domains [list core $core_mux $core_sinks pix $pix_mux $pix_sinks lens $lens_mux $lens_sinks]
+set latest 0.0
+foreach {name mux sinks} $domains {
+    set latest [expr {max($latest, [mean [arrivals $sinks]])}]
+}
+foreach {name mux sinks} $domains {
+    set added [pad_pins [list [$mux findITerm A1]] $sinks [expr {$latest - $cts(shift_window) / 3.0}]]
+    puts [format "cts: shift mode %-5s mean arrival %.3f ns, %d delay cells" $name [mean [arrivals $sinks]] $added]
+}
+
+# Hold the clock network as built
+# Timing repair would otherwise resize and move its cells for skew on purpose, which undoes the
+# balance and the memory leads. The walk runs from the clock ports through every buffer, mux and
+# gate down to the registers.
+set front [lmap port {core_clk pix_clk lens_clk scan_clk} {[$block findBTerm $port] getNet}]
+set held 0
+while {[llength $front] > 0} {
+    set next {}
+    foreach net $front {
+        if {[$net isDoNotTouch]} {
+            continue
+        }
+        $net setDoNotTouch 1
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || [$inst findITerm SCD] ne "NULL" || [[$inst getMaster] isBlock]} {
+                continue
+            }
+            if {[[$iterm getMTerm] getName] in {S GATE SCE}} {
+                continue
+            }
+            if {![$inst isDoNotTouch]} {
+                $inst setDoNotTouch 1
+                incr held
+            }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend next [$output getNet]
+                }
+            }
+        }
+    }
+    set front $next
+}
+puts "cts: $held clock network cells held"
+
+# Time the built trees
+# The constraints are read again, so that the port budgets count from the mean arrival of the
+# built trees, and the shift-mode settings above are undone.
+set ::clock_tree_built 1
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Repair setup at the slow corner and hold at both
+# scan_en is left free for the hold repair, so that every chain link gets its delay cells.
+repair_timing -setup -skip_last_gasp
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $cts(hold_margin)
+set_case_analysis 0 [get_ports scan_en]
+
+# Legalize
+detailed_placement
+check_placement -verbose
+
+# Report timing by corner
+estimate_parasitics -placement
+set report [open $out_dir/timing.txt w]
+puts $report "corner  check  worst slack (ns)  total negative slack (ns)"
+foreach corner {slow fast} {
+    foreach {check delay} {setup max hold min} {
+        set ends [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1 -sort_by_slack]
+        set worst [expr {[llength $ends] ? [format %.3f [get_property [lindex $ends 0] slack]] : "none"}]
+        set total [format %.3f [expr {1e9 * [sta::total_negative_slack_scene_cmd [sta::find_scene $corner] $delay]}]]
+        puts $report [format "%-7s %-6s %16s %26s" $corner $check $worst $total]
+        puts [format "cts: %-5s %-5s worst %s ns, total %s ns" $corner $check $worst $total]
+    }
+}
+close $report
+report_checks -path_delay max -corner slow -group_path_count 3 -format full_clock_expanded > $out_dir/setup_paths.txt
+report_checks -path_delay min -corner fast -group_path_count 3 -format full_clock_expanded > $out_dir/hold_paths.txt
+report_design_area
+report_design_area > $out_dir/area.txt
+
+write_db $out_dir/$design.odb

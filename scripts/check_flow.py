@@ -1,0 +1,108 @@
+#!/usr/bin/env python3
+"""Routed-design check against the pending list."""
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+
+def fail(message):
+    print(f"check_flow: FAIL: {message}")
+    sys.exit(1)
+
+
+def read_timing(path):
+    # Read worst and total slack by corner and check
+    if not path.is_file():
+        fail(f"{path} is missing")
+    figures = {}
+    lines = path.read_text().splitlines()
+    if not lines or not lines[0].startswith("corner"):
+        fail(f"{path} has no header line")
+    for line in lines[1:]:
+        if not line.strip():
+            continue
+        fields = line.split()
+        if len(fields) != 4:
+            fail(f"{path}: cannot read '{line}'")
+        corner, check, worst, total = fields
+        try:
+            figures[f"{check}_{corner}"] = (float(worst), float(total))
+        except ValueError:
+            fail(f"{path}: cannot read '{line}'")
+    for key in ("setup_slow", "hold_slow", "setup_fast", "hold_fast"):
+        if key not in figures:
+            fail(f"{path} has no {key.replace('_', ' at ')} line")
+    return figures
+
+
+def count_router_markers(path):
+    # Count the router's violation markers
+    if not path.is_file():
+        fail(f"{path} is missing")
+    text = path.read_text()
+    return len(re.findall(r"^\s*violation type", text, re.MULTILINE))
+
+
+def count_antennas(path):
+    # Count nets that break an antenna rule
+    if not path.is_file():
+        fail(f"{path} is missing")
+    return len(re.findall(r"^Net:", path.read_text(), re.MULTILINE))
+
+
+def read_pending(path):
+    # Collect the project's own pending keys
+    keys = {}
+    if not path.is_file():
+        return keys
+    for line in path.read_text().splitlines():
+        if not line.strip() or line.lstrip().startswith("#"):
+            continue
+        key = line.split()[0]
+        if key.startswith("flow_"):
+            keys[key] = line
+    return keys
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--route-dir", default="build/flow/route")
+    parser.add_argument("--pending", default="signoff/pending")
+    arguments = parser.parse_args()
+    route_dir = Path(arguments.route_dir)
+
+    print(f"check_flow: reading {route_dir}")
+    timing = read_timing(route_dir / "timing.txt")
+    markers = count_router_markers(route_dir / "drc.rpt")
+    antennas = count_antennas(route_dir / "antenna.rpt")
+
+    misses = {}
+    for key, (worst, total) in timing.items():
+        print(f"check_flow: {key.replace('_', ' at ')} worst {worst:.3f} ns, total {total:.3f} ns")
+        if worst < 0:
+            misses[f"flow_{key}"] = f"worst slack {worst:.3f} ns"
+    print(f"check_flow: {markers} router violation markers, {antennas} antenna violations")
+    if markers:
+        misses["flow_router_drc"] = f"{markers} markers"
+    if antennas:
+        misses["flow_antenna"] = f"{antennas} nets"
+
+    pending = read_pending(Path(arguments.pending))
+    unlisted = [key for key in misses if key not in pending]
+    stale = [key for key in pending if key not in misses]
+    passed = len(timing) + 2 - len(misses)
+    for key in sorted(misses):
+        state = "listed as pending" if key in pending else "NOT LISTED"
+        print(f"check_flow: miss {key}: {misses[key]} ({state})")
+    for key in stale:
+        print(f"check_flow: pending row {key} has nothing under it: remove it")
+    print(f"{passed} passed, {len(misses)} failed")
+    if unlisted or stale:
+        fail("the routed design and the pending list disagree")
+    print("check_flow: PASS")
+
+
+if __name__ == "__main__":
+    main()

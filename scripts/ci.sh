@@ -1,0 +1,33 @@
+#!/usr/bin/env bash
+# Test run of the detector
+set -euo pipefail
+
+THREADS=${THREADS:-8}
+steps=0
+
+step() {
+    echo
+    echo "=== $*"
+    steps=$((steps + 1))
+}
+
+step "sign-off: lock, design, testbench and mutants"
+signoff run signoff/wobble_detector.toml --only lock,design,bench,mutants -j "$THREADS" --out build/signoff/ci_function
+
+step "flow at full size through routing and GDS"
+make final THREADS="$THREADS"
+
+step "routed design against the pending list"
+make check-flow
+
+step "own checks: reset X check, scan shift, equivalence"
+make checks THREADS="$THREADS"
+
+step "floorplan and scan targets"
+make check-floorplan THREADS="$THREADS"
+
+step "early sign-off on the placed design"
+signoff run signoff/wobble_detector.toml --early build/flow/place/wobble_detector.def --out build/signoff/ci_early
+
+echo
+echo "$steps passed, 0 failed"

@@ -1,0 +1,159 @@
+# Clock report by region
+
+source [file join [file dirname [info script]] .. flow settings.tcl]
+
+# Read the database of the stage named by CLOCK_STAGE, at the slow corner
+set stage [expr {[info exists ::env(CLOCK_STAGE)] ? $::env(CLOCK_STAGE) : "final"}]
+set source $flow_dir/$stage/$design.odb
+if {![file exists $source]} {
+    puts "clock: no database $source"
+    exit 1
+}
+puts "clock: reading $source"
+read_libraries
+read_db $source
+set ::clock_tree_built 1
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set block [ord::get_db_block]
+
+# Extract the routed wires, or estimate them from the places
+set routed 0
+foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+if {$routed} {
+    extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+} else {
+    estimate_parasitics -placement
+}
+
+set failures 0
+set lines {}
+
+proc result {name ok detail} {
+    global failures lines
+    set verdict [expr {$ok ? "ok" : "MISSED"}]
+    lappend lines [format "%-40s %-6s %s" $name $verdict $detail]
+    puts "clock: $name $verdict ($detail)"
+    if {!$ok} {
+        incr failures
+    }
+}
+
+proc spread {pins} {
+    set times [arrivals $pins]
+    set low [tcl::mathfunc::min {*}$times]
+    set high [tcl::mathfunc::max {*}$times]
+    return [list $low [mean $times] $high [expr {$high - $low}]]
+}
+
+# Gather the regions
+set core_mux [clock_mux_of core_clk]
+set pix_mux [clock_mux_of pix_clk]
+set lens_mux [clock_mux_of lens_clk]
+set regions {}
+set gated {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $cts(gate_master)} {
+        set flops [flops_of [sinks_below [[$inst findITerm GCLK] getNet]]]
+        dict set regions [$inst getName] $flops
+        lappend gated {*}$flops
+    }
+}
+if {[dict size $regions] != 6} {
+    puts "clock: found [dict size $regions] regional gates, the plan has 6"
+    exit 1
+}
+set ungated {}
+foreach pin [flops_of [sinks_below [[$core_mux findITerm X] getNet]]] {
+    lappend ungated $pin
+}
+dict set regions "core_clk ungated" $ungated
+set core [concat $gated $ungated]
+set pix [flops_of [sinks_below [[$pix_mux findITerm X] getNet]]]
+set lens [flops_of [sinks_below [[$lens_mux findITerm X] getNet]]]
+dict set regions pix_clk $pix
+dict set regions lens_clk $lens
+foreach {name pins} [list core $core pix $pix lens $lens] {
+    if {[llength $pins] == 0} {
+        puts "clock: no $name flops found below the clock mux"
+        exit 1
+    }
+}
+
+# Tabulate each region
+set table [list [format "%-40s %6s %8s %8s %8s %8s" region flops min mean max skew]]
+dict for {name pins} [concat $regions [list core_clk $core]] {
+    if {[llength $pins] == 0} {
+        puts "clock: region $name has no flops"
+        exit 1
+    }
+    lassign [spread $pins] low average high skew
+    lappend table [format "%-40s %6d %8.3f %8.3f %8.3f %8.3f" $name [llength $pins] $low $average $high $skew]
+    set figures($name) [list $low $average $high $skew]
+}
+
+# Check the core tree
+lassign $figures(core_clk) low core_mean high skew
+result core_insertion [expr {$high <= $cts(max_insertion)}] \
+    [format "latest %.3f ns, at most %.1f" $high $cts(max_insertion)]
+result core_skew [expr {$skew <= $cts(target_skew)}] [format "%.3f ns, at most %.1f" $skew $cts(target_skew)]
+set share [expr {double([llength $gated]) / [llength $core]}]
+result gated_share [expr {$share >= $cts(gated_share)}] \
+    [format "%d of %d core flops, %.1f%%, at least %.0f%%" [llength $gated] [llength $core] [expr {100 * $share}] [expr {100 * $cts(gated_share)}]]
+
+# Check the pixel and lens trees
+lassign $figures(pix_clk) low average high skew
+result pix_insertion [expr {abs($average - $cts(pix_insertion)) <= $cts(padding_tolerance)}] \
+    [format "mean %.3f ns, %.1f within %.2f" $average $cts(pix_insertion) $cts(padding_tolerance)]
+result pix_skew [expr {$skew <= $cts(pix_skew)}] [format "%.3f ns, at most %.1f" $skew $cts(pix_skew)]
+lassign $figures(lens_clk) low average high skew
+result lens_insertion [expr {abs($average - $core_mean) <= $cts(padding_tolerance)}] \
+    [format "mean %.3f ns, the core's %.3f within %.2f" $average $core_mean $cts(padding_tolerance)]
+
+# Check each memory's lead on its pin registers
+lassign $cts(sram_lead) lead_low lead_high
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set registers [pin_registers $inst]
+    if {[llength $registers] == 0} {
+        result "lead [$inst getName]" 0 "no pin registers found"
+        continue
+    }
+    set lead [expr {[mean [arrivals $registers]] - [lindex [arrivals [list [$inst findITerm A_CLK]]] 0]}]
+    result "lead [$inst getName]" [expr {$lead >= $lead_low && $lead <= $lead_high}] \
+        [format "%.3f ns ahead of %d registers, %.1f to %.1f" $lead [llength $registers] $lead_low $lead_high]
+}
+
+# Check the shift-mode arrivals against the core's
+set_case_analysis 1 [get_ports test_mode]
+create_clock -name scan_clk -period 20.0 [get_ports scan_clk]
+set_propagated_clock [get_clocks scan_clk]
+set shift_core [mean [arrivals $core]]
+foreach {name pins} [list pix $pix lens $lens] {
+    set shift_mean [mean [arrivals $pins]]
+    result "shift $name" [expr {abs($shift_mean - $shift_core) <= $cts(shift_window)}] \
+        [format "mean %.3f ns against the core's %.3f, within %.2f" $shift_mean $shift_core $cts(shift_window)]
+}
+
+# Write the report
+set report [open $flow_dir/$stage/clock_report.txt w]
+puts $report "Clock arrivals at the slow corner from $source, 5% late derate in, ns"
+puts $report ""
+puts $report [join $table \n]
+puts $report ""
+puts $report [join $lines \n]
+close $report
+puts [join $table \n]
+if {$failures > 0} {
+    puts "clock: $failures figures missed their targets"
+    exit 1
+}
+puts "clock: every figure met its target"
