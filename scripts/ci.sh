@@ -11,8 +11,8 @@ step() {
     steps=$((steps + 1))
 }
 
-step "sign-off: lock, design, testbench and mutants"
-signoff run signoff/wobble_detector.toml --only lock,design,bench,mutants -j "$THREADS" --out build/signoff/ci_function
+step "sign-off: lock, design, testbench, coverage and mutants"
+signoff run signoff/wobble_detector.toml --only lock,design,bench,coverage,mutants -j "$THREADS" --out build/signoff/ci_function
 
 step "flow at full size through routing and GDS"
 make final THREADS="$THREADS"
