@@ -52,6 +52,22 @@ def count_antennas(path):
     return len(re.findall(r"^Net:", path.read_text(), re.MULTILINE))
 
 
+def read_verdicts(path, prefix):
+    # Collect the ok and MISSED lines of a flow report
+    if not path.is_file():
+        fail(f"{path} is missing")
+    verdicts = {}
+    for line in path.read_text().splitlines():
+        match = re.match(r"^(\S+(?: \S+)*?)\s+(ok|MISSED)\b\s*(.*)$", line)
+        if not match:
+            continue
+        name = re.sub(r"[^A-Za-z0-9]+", "_", match.group(1)).strip("_")
+        verdicts[f"{prefix}_{name}"] = (match.group(2) == "ok", line.strip())
+    if not verdicts:
+        fail(f"{path} holds no verdict line")
+    return verdicts
+
+
 def read_pending(path):
     # Collect the project's own pending keys
     keys = {}
@@ -69,6 +85,7 @@ def read_pending(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--route-dir", default="build/flow/route")
+    parser.add_argument("--flow-dir", default="build/flow")
     parser.add_argument("--pending", default="signoff/pending")
     arguments = parser.parse_args()
     route_dir = Path(arguments.route_dir)
@@ -89,10 +106,21 @@ def main():
     if antennas:
         misses["flow_antenna"] = f"{antennas} nets"
 
+    flow_dir = Path(arguments.flow_dir)
+    reports = {}
+    for stage in ("cts", "final"):
+        reports.update(read_verdicts(flow_dir / stage / "clock_report.txt", f"flow_clock_{stage}"))
+    for stage in ("scan", "place"):
+        reports.update(read_verdicts(flow_dir / stage / "utilization.txt", f"flow_utilization_{stage}"))
+    for key, (ok, line) in reports.items():
+        if not ok:
+            misses[key] = line
+    print(f"check_flow: {len(reports)} clock and utilization figures read")
+
     pending = read_pending(Path(arguments.pending))
     unlisted = [key for key in misses if key not in pending]
     stale = [key for key in pending if key not in misses]
-    passed = len(timing) + 2 - len(misses)
+    passed = len(timing) + 2 + len(reports) - len(misses)
     for key in sorted(misses):
         state = "listed as pending" if key in pending else "NOT LISTED"
         print(f"check_flow: miss {key}: {misses[key]} ({state})")
