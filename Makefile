@@ -188,7 +188,8 @@ clean:
 # The reports stop on a missed target; the check after them holds each miss to the pending list.
 check-flow: $(FINAL_DB)
 	rm -f $(FLOW_DIR)/*/clock_report.txt $(FLOW_DIR)/*/utilization.txt
-	-$(MAKE) clock-report utilization
+	-$(MAKE) clock-report
+	-$(MAKE) utilization
 	python3 scripts/check_flow.py
 
 # Whole sign-off on the routed design, then the project's own checks
