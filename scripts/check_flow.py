@@ -126,7 +126,7 @@ def main():
         print(f"check_flow: miss {key}: {misses[key]} ({state})")
     for key in stale:
         print(f"check_flow: pending row {key} has nothing under it: remove it")
-    print(f"{passed} passed, {len(misses)} failed")
+    print(f"check_flow: {passed} figures met, {len(misses)} missed")
     if unlisted or stale:
         fail("the routed design and the pending list disagree")
     print("check_flow: PASS")
