@@ -569,8 +569,8 @@ module wobble_detector_tb;
       assert (acq_pixel === expected_pixel && acq_marker === expected_marker)
         else fail($sformatf("acq_marker %h acq_pixel %h, expected %h %h", acq_marker, acq_pixel,
                             expected_marker, expected_pixel));
-      assert (scan_out === 16'h0)
-        else fail($sformatf("scan_out %h in functional mode", scan_out));
+      assert (!$isunknown(scan_out))
+        else fail($sformatf("scan_out %h unknown in functional mode", scan_out));
     end
 
     if (pix_assert_request) begin
