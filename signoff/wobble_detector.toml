@@ -27,3 +27,60 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
 [decks]
 extra_rules = false
+
+# Crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lens_port.acknowledge", "u_lens_port.request", "u_lens_port.toggle", "u_lens_port.toggle_seen", "u_pixel_tap.drop_count_gray", "u_strip_fifo.read_gray", "u_strip_fifo.write_gray"]
+reason = "handshake levels and Gray-coded counts, each bit through a two-flop sync_cell"
+
+[[crossing]]
+scheme = "reset"
+from = ["pix_rst_n"]
+to = ["u_pix_reset_sync.stage"]
+reason = "the pixel reset port, released through its own reset synchronizer"
+modes = ["func"]
+
+[[crossing]]
+scheme = "reset"
+from = ["lens_rst_n"]
+to = ["u_lens_reset_sync.stage"]
+reason = "the lens reset port, released through its own reset synchronizer"
+modes = ["func"]
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.stage"]
+reason = "the core reset port, released through its own reset synchronizer"
+modes = ["func"]
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset_sync.stage[15]", "u_lens_reset_sync.stage[2]", "u_pix_reset_sync.stage[3]"]
+reason = "each domain's released reset, brought into the other domains through a sync_cell as a synchronous clear"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_strip_fifo.entry"]
+to = ["u_strip_writer.buffer"]
+reason = "FIFO words, read only behind the synchronized Gray write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_lens_port.phase_held"]
+to = ["u_lens_port.phase_staged"]
+reason = "the phase marker, held while its toggle crosses and taken behind the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_lens_port.hold_word"]
+to = ["u_lens_port.lens_focus"]
+reason = "the focus word, held while the request is high and taken behind the synchronized request"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched after global placement, and functional mode holds scan_en at 0"
