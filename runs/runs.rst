@@ -16,6 +16,8 @@ Routed, flow report                    b265cc1 routing               +0.223    0
 First whole sign-off (04)              f0c9d15 GDS, sign-off         +0.361    0       +0.051 func  0          0    2,550,841 cells
                                                                      (-0.423                 (-0.128
                                                                      recovery)                shift)
+CI flow (routed, flow report)          6226b8c routing               +0.565    0       +0.078       0          0    -
+Second whole sign-off (05)             6226b8c sign-off, no decks    +0.487    0       -0.167 shift 0          0    -
 ====================================== ======= ===================== ========= ======= ============ ========== ================
 
 The clock-tree and routed rows come from flow runs made while the clock-tree
