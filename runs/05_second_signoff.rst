@@ -23,6 +23,8 @@ Excerpt of the report::
           [[inserted]] entry yet)
     OPEN  gatesim      final netlist: "scan_out 0004 in functional mode"
     OPEN  power, ir    the workload fails on the final netlist on the same check
+    OPEN  clocks       slew at typical: 164.79 ps (at most 150), u_demodulator.state_read[27]/CLK
+    PASS  routing, sdc, constrained, exceptions
 
 What changed against the first run. The rename cured the netlist reader, so
 structure and parasitics pass, and recovery now passes as well (the layout
