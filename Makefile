@@ -44,6 +44,7 @@ PLACE_DB := $(FLOW_DIR)/place/$(DESIGN).odb
 PLACE_DEF := $(FLOW_DIR)/place/$(DESIGN).def
 PLACE_PNG := $(FLOW_DIR)/place/$(DESIGN).png
 CTS_DB := $(FLOW_DIR)/cts/$(DESIGN).odb
+SHIFT_DB := $(FLOW_DIR)/shift/$(DESIGN).odb
 ROUTE_DB := $(FLOW_DIR)/route/$(DESIGN).odb
 FINAL_DB := $(FLOW_DIR)/final/$(DESIGN).odb
 FINAL_DEF := $(FLOW_DIR)/final/$(DESIGN).def
@@ -53,7 +54,7 @@ FINAL_PNG := $(FLOW_DIR)/final/$(DESIGN).png
 CORNER_VIEWS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 	$(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
 
-.PHONY: synth floorplan scan pdn global stitch place cts route gds final clock-report utilization check-floorplan clean FORCE
+.PHONY: synth floorplan scan pdn global stitch place cts shift route gds final clock-report utilization check-floorplan clean FORCE
 
 synth: $(NETLIST)
 floorplan: $(FLOORPLAN_DB)
@@ -63,6 +64,7 @@ global: $(GLOBAL_DB)
 stitch: $(STITCH_DB)
 place: $(PLACE_DB) $(PLACE_PNG)
 cts: $(CTS_DB)
+shift: $(SHIFT_DB)
 route: $(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST)
 gds: $(FINAL_GDS) $(FINAL_PNG)
 final: gds
@@ -137,9 +139,16 @@ $(FLOW_DIR)/cts/inputs.sha: $(PLACE_DB) flow/cts.tcl $(CORNER_VIEWS) $(FLOW_COMM
 $(CTS_DB): $(FLOW_DIR)/cts/inputs.sha
 	$(PNR_RUN) flow/cts.tcl 2>&1 | tee $(FLOW_DIR)/cts/cts.log
 
+# Hold repair in shift mode
+$(FLOW_DIR)/shift/inputs.sha: $(CTS_DB) flow/shift_hold.tcl $(CORNER_VIEWS) $(FLOW_COMMON) FORCE
+	$(call stamp,$(CTS_DB) flow/shift_hold.tcl $(CORNER_VIEWS) $(FLOW_COMMON))
+
+$(SHIFT_DB): $(FLOW_DIR)/shift/inputs.sha
+	$(PNR_RUN) flow/shift_hold.tcl 2>&1 | tee $(FLOW_DIR)/shift/shift.log
+
 # Routing, fill and the final views
-$(FLOW_DIR)/route/inputs.sha: $(CTS_DB) flow/route.tcl $(CORNER_VIEWS) $(FLOW_COMMON) FORCE
-	$(call stamp,$(CTS_DB) flow/route.tcl $(CORNER_VIEWS) $(FLOW_COMMON))
+$(FLOW_DIR)/route/inputs.sha: $(SHIFT_DB) flow/route.tcl $(CORNER_VIEWS) $(FLOW_COMMON) FORCE
+	$(call stamp,$(SHIFT_DB) flow/route.tcl $(CORNER_VIEWS) $(FLOW_COMMON))
 
 $(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST) &: $(FLOW_DIR)/route/inputs.sha
 	$(PNR_RUN) flow/route.tcl 2>&1 | tee $(FLOW_DIR)/route/route.log

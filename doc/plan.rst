@@ -318,11 +318,17 @@ in the run records.
 Row                  West (x 0 to 785)       Centre                                          East (x 1,895 to 2,680)
 ==================== ======================= =============================================== =======================
 North edge           strip 0, R0             state SRAM R0 at the edge, calibration SRAM R0  strip 1, R0
-                                             under it with a 70 um channel
+                                             under it with a 100 um channel
 Middle wall          strip 4 MX over         open (the hub)                                  strip 5 MX over
                      strip 6 R0                                                              strip 7 R0
 South edge           strip 2, MX             open                                            strip 3, MX
 ==================== ======================= =============================================== =======================
+
+The channel between the two centre memories was planned at 70 um and widened
+to 100 um: the state memory's pin registers stand in it and all their wires
+leave by its two ends, since the calibration memory below blocks Metal2 to
+Metal4, and at 70 um global routing overflowed at both ends (run record "State
+memory channel").
 
 The three rows take 475 um of the 1,650 um height, leaving two lane bands of
 about 587 um. Lane i sits in the band between memories i and i + 4, whose pins

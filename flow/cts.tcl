@@ -163,53 +163,26 @@ dict for {gate_name root} $memory_roots {
     $input connect [[$gate findITerm GCLK] getNet]
 }
 
+# Keep the memory trees on the upper layers
+# Their wires run up to 1.5 mm from the trunk to the corner memories, as far as the trunk's.
+foreach net [memory_tree_nets] {
+    set_net_routing -layers $cts(trunk_layers) [get_nets [$net getName]]
+}
+
 # Move the leaf buffers of fenced registers into their fences
 puts "cts: [join_fences] leaf buffers moved into the fences of their registers"
 detailed_placement
 estimate_parasitics -placement
-
-# Loads of a branch root that lead to its registers, leaving out its memories' tree
-proc register_side {net} {
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && ![string match memory_root_* [[$iterm getInst] getName]]} {
-            lappend loads $iterm
-        }
-    }
-    return $loads
-}
 
 # Give each memory its lead on its pin registers
 # A gate whose memories lead by too little gets delay cells on its registers' side, with a margin
 # for the later repairs. A memory that leads by too much after the balancing gets delay cells at
 # its own clock pin.
 lassign $cts(sram_lead) lead_low lead_high
-proc memory_leads {gate_name} {
-    global memory_roots
-    set leads {}
-    foreach iterm [sinks_below [lindex [dict get $memory_roots $gate_name] 1]] {
-        set memory [$iterm getInst]
-        if {[[$memory getMaster] isBlock]} {
-            set registers [pin_registers $memory]
-            dict set leads [$memory getName] [list $iterm $registers \
-                [expr {[mean [arrivals $registers]] - [lindex [arrivals [list $iterm]] 0]}]]
-        }
-    }
-    return $leads
-}
-
-proc least_lead {gate_name} {
-    set least 1e9
-    dict for {name lead} [memory_leads $gate_name] {
-        set least [expr {min($least, [lindex $lead 2])}]
-    }
-    return $least
-}
-
 dict for {gate_name root} $memory_roots {
     set gate_net [[[lindex $root 2] findITerm GCLK] getNet]
     set added 0
-    while {[least_lead $gate_name] < $lead_low + $cts(lead_margin) && $added < 20} {
+    while {[least_lead [lindex $root 2]] < $lead_low + $cts(lead_margin) && $added < 20} {
         set sinks [flops_of [sinks_below $gate_net]]
         incr added [pad_pins [register_side $gate_net] $sinks [expr {[mean [arrivals $sinks]] + 0.01}]]
     }
@@ -241,35 +214,8 @@ dict for {name branch} $branches {
 }
 
 # Trim the memory leads after the balancing
-# A memory that leads by too little delays its gate's registers by one more cell, and one that
-# leads by too much gets delay cells at its own clock pin, until every lead is in its window.
-# Both ends keep a margin, because the routed wires move a lead by up to about 0.05 ns either
-# way, but the window stays wider than one delay cell, about 0.1 ns, so that the trimming ends.
 dict for {gate_name root} $memory_roots {
-    set gate_net [[[lindex $root 2] findITerm GCLK] getNet]
-    for {set round 0} {$round < 10} {incr round} {
-        set leads [memory_leads $gate_name]
-        if {[least_lead $gate_name] < $lead_low + $cts(lead_margin)} {
-            set sinks [flops_of [sinks_below $gate_net]]
-            pad_pins [register_side $gate_net] $sinks [expr {[mean [arrivals $sinks]] + 0.01}]
-            continue
-        }
-        set trimmed 0
-        dict for {name lead} $leads {
-            lassign $lead clock_pin registers value
-            if {$value > $lead_high - $cts(lead_margin) / 2} {
-                set register_arrival [mean [arrivals $registers]]
-                pad_pins [list $clock_pin] [list $clock_pin] [expr {$register_arrival - ($lead_low + $lead_high) / 2 - $cts(lead_margin) / 2}]
-                incr trimmed
-            }
-        }
-        if {$trimmed == 0} {
-            break
-        }
-    }
-    dict for {name lead} [memory_leads $gate_name] {
-        puts [format "cts: memory %-44s lead %.3f ns on %d registers" $name [lindex $lead 2] [llength [lindex $lead 1]]]
-    }
+    trim_memory_leads [lindex $root 2] cts:
 }
 
 # Pad the pixel tree to its planned mean insertion
@@ -357,23 +303,13 @@ repair_timing -hold -hold_margin $cts(hold_margin)
 set_case_analysis 0 [get_ports scan_en]
 
 # Legalize
+puts "cts: [join_memory_fences] cells on memory pins moved into the fences of their pin registers"
 detailed_placement
 check_placement -verbose
 
 # Report timing by corner
 estimate_parasitics -placement
-set report [open $out_dir/timing.txt w]
-puts $report "corner  check  worst slack (ns)  total negative slack (ns)"
-foreach corner {slow fast} {
-    foreach {check delay} {setup max hold min} {
-        set ends [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1 -sort_by_slack]
-        set worst [expr {[llength $ends] ? [format %.3f [get_property [lindex $ends 0] slack]] : "none"}]
-        set total [format %.3f [expr {1e9 * [sta::total_negative_slack_scene_cmd [sta::find_scene $corner] $delay]}]]
-        puts $report [format "%-7s %-6s %16s %26s" $corner $check $worst $total]
-        puts [format "cts: %-5s %-5s worst %s ns, total %s ns" $corner $check $worst $total]
-    }
-}
-close $report
+report_timing_by_corner cts: $out_dir/timing.txt
 report_checks -path_delay max -corner slow -group_path_count 3 -format full_clock_expanded > $out_dir/setup_paths.txt
 report_checks -path_delay min -corner fast -group_path_count 3 -format full_clock_expanded > $out_dir/hold_paths.txt
 report_design_area

@@ -104,6 +104,7 @@ repair_design
 foreach port {test_mode scan_en} {
     set_case_analysis 0 [get_ports $port]
 }
+puts "place: [join_memory_fences] cells on memory pins moved into the fences of their pin registers"
 detailed_placement
 check_placement -verbose
 

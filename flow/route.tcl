@@ -6,7 +6,7 @@ set final_dir $flow_dir/final
 file mkdir $out_dir $final_dir
 
 read_corner_libraries
-read_db $flow_dir/cts/$design.odb
+read_db $flow_dir/shift/$design.odb
 set ::clock_tree_built 1
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
@@ -14,21 +14,6 @@ source $platform/setRC.tcl
 set_dont_use $place(dont_use)
 set db [ord::get_db]
 set block [ord::get_db_block]
-
-proc report_timing_by_corner {stage file} {
-    set report [open $file w]
-    puts $report "corner  check  worst slack (ns)  total negative slack (ns)"
-    foreach corner {slow fast} {
-        foreach {check delay} {setup max hold min} {
-            set ends [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1 -sort_by_slack]
-            set worst [expr {[llength $ends] ? [format %.3f [get_property [lindex $ends 0] slack]] : "none"}]
-            set total [format %.3f [expr {1e9 * [sta::total_negative_slack_scene_cmd [sta::find_scene $corner] $delay]}]]
-            puts $report [format "%-7s %-6s %16s %26s" $corner $check $worst $total]
-            puts [format "route: %-14s %-5s %-5s worst %s ns, total %s ns" $stage $corner $check $worst $total]
-        }
-    }
-    close $report
-}
 
 # Guard the memory pins against antennas
 # The memories' abstracts carry no antenna values, so the router can't see a long wire into one
@@ -104,11 +89,15 @@ global_connect
 detailed_placement
 check_placement -verbose
 
-# Keep the core trunk on the upper layers
+# Keep the core trunk and the memory trees on the upper layers
+set upper_nets [memory_tree_nets]
 foreach net [$block getNets] {
     if {[$net getNonDefaultRule] ne "NULL"} {
-        set_net_routing -layers $cts(trunk_layers) [get_nets [$net getName]]
+        lappend upper_nets $net
     }
+}
+foreach net $upper_nets {
+    set_net_routing -layers $cts(trunk_layers) [get_nets [$net getName]]
 }
 
 # Route globally
@@ -119,31 +108,21 @@ global_route -congestion_report_file $out_dir/congestion.rpt -verbose
 
 # Repair on the global routes
 estimate_parasitics -global_routing
-report_timing_by_corner global_route $out_dir/timing_global.txt
+report_timing_by_corner {route: global routes,} $out_dir/timing_global.txt
 repair_design
 repair_timing -setup -skip_last_gasp
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $cts(hold_margin)
 set_case_analysis 0 [get_ports scan_en]
 
-# Repair hold in shift mode
-# The scan ports are timed only in shift mode, against the mean arrival of the chain ends, so
-# their hold is repaired with the shift constraints read for a while. Deleting scan_clk takes
-# its port delays with it before the functional constraints are read again.
-read_sdc $shift_sdc
-set_propagated_clock [all_clocks]
-report_timing_by_corner shift_mode $out_dir/timing_shift_global.txt
-repair_timing -hold -hold_margin $cts(hold_margin)
-delete_clock [get_clocks scan_clk]
-read_sdc $func_sdc
-set_propagated_clock [all_clocks]
-
+# Legalize and route the changes
+puts "route: [join_memory_fences] cells on memory pins moved into the fences of their pin registers"
 detailed_placement
 check_placement -verbose
 global_route -start_incremental
 global_route -end_incremental
 estimate_parasitics -global_routing
-report_timing_by_corner repaired $out_dir/timing_repaired.txt
+report_timing_by_corner {route: repaired,} $out_dir/timing_repaired.txt
 
 # Free the clock nets
 # The nets were held against timing repair, but a held net gets neither padding nor an antenna
@@ -156,7 +135,9 @@ foreach net [$block getNets] {
 
 # Pad the pixel and lens trees again on the global routes
 # The long pix_clk wire from the west pin reads about 0.4 ns faster on its routes than on the
-# placement estimate that the tree was padded on.
+# placement estimate that the tree was padded on. The extracted wires then add about 0.1 ns to
+# the pixel tree alone, so its padding aims that much lower. The lens tree follows the core's,
+# which moves with it.
 set routed_estimates 1
 set core_sinks [flops_of [sinks_below [[[clock_mux_of core_clk] findITerm X] getNet]]]
 foreach gate [get_cells -filter "ref_name == $cts(gate_master)" *] {
@@ -164,15 +145,66 @@ foreach gate [get_cells -filter "ref_name == $cts(gate_master)" *] {
     lappend core_sinks {*}[flops_of [sinks_below [[$inst findITerm GCLK] getNet]]]
 }
 set core_mean [mean [arrivals $core_sinks]]
-foreach {port target} [list pix_clk $cts(pix_insertion) lens_clk $core_mean] {
+set pix_target [expr {$cts(pix_insertion) - $route(pix_extraction_gain)}]
+foreach {port target} [list pix_clk $pix_target lens_clk $core_mean] {
     set mux [clock_mux_of $port]
     set sinks [flops_of [sinks_below [[$mux findITerm X] getNet]]]
-    $mux setDoNotTouch 0
     set added [pad_pins [list [$mux findITerm A0]] $sinks [expr {$target - $cts(padding_tolerance) / 2}]]
-    $mux setDoNotTouch 1
     puts [format "route: %s mean insertion %.3f ns against %.3f, %d more delay cells" \
         $port [mean [arrivals $sinks]] $target $added]
 }
+
+# Trim the memory leads again on the global routes
+# The routed wires move a memory's lead on its pin registers by up to about 0.05 ns from the
+# placement estimate that the tree stage trimmed it on.
+foreach gate [get_cells -filter "ref_name == $cts(gate_master)" *] {
+    trim_memory_leads [$block findInst [get_full_name $gate]] route:
+}
+
+# Buffer every data input port again
+# Timing repair may rebuffer a port's net so that a register's pin hangs on the port itself, as it
+# did for core_rst_n. A port whose loads are not one buffer gets a new one just inside its pin,
+# which takes over all its loads, antenna guards included.
+set unit [$block getDbUnitsPerMicron]
+set clock_ports [lmap clock [all_clocks] {get_property [get_property $clock sources] full_name}]
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in $clock_ports} {
+        continue
+    }
+    set loads {}
+    set logic {}
+    set held 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+            if {[[$iterm getInst] getMaster] ne $diode_master} {
+                lappend logic $iterm
+            }
+            if {[[$iterm getInst] isDoNotTouch]} {
+                set held 1
+            }
+        }
+    }
+    # test_mode meets the held clock muxes, which take no buffer ahead of them; it is a constant
+    # in every mode.
+    if {$held} {
+        puts "route: [$bterm getName] meets held cells and keeps its buffering"
+        continue
+    }
+    if {[llength $logic] == 1 && [regexp {^sg13g2_buf_} [[[[lindex $logic 0] getInst] getMaster] getName]]} {
+        continue
+    }
+    set pin_box [$bterm getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $unit}]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $unit}]
+    insert_buffer -buffer_cell $route(port_buffer) -load_pins [get_pins [lmap iterm $loads {pin_name $iterm}]] \
+        -buffer_name port_buffer -location [list $x $y]
+    puts "route: [$bterm getName] had [llength $logic] loads that are not one buffer, now behind a $route(port_buffer)"
+}
+detailed_placement
+global_route -start_incremental
+global_route -end_incremental
 
 # Repair antennas on the global routes
 repair_antennas $route(diode)
@@ -203,13 +235,9 @@ write_verilog -remove_cells $route(fill_cells) $final_dir/$design.v
 
 # Report timing on the extracted wires
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
-report_timing_by_corner extracted $out_dir/timing.txt
+report_timing_by_corner {route: extracted,} $out_dir/timing.txt
 report_checks -path_delay max -corner slow -group_path_count 3 -format full_clock_expanded > $out_dir/setup_paths.txt
 report_checks -path_delay min -corner fast -group_path_count 3 -format full_clock_expanded > $out_dir/hold_paths.txt
 report_design_area
 report_design_area > $out_dir/area.txt
 
-# Report timing in shift mode
-read_sdc $shift_sdc
-set_propagated_clock [all_clocks]
-report_timing_by_corner shift_extracted $out_dir/timing_shift.txt

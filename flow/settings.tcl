@@ -31,7 +31,11 @@ set floorplan(cell_area) 2406000.0
 set floorplan(utilization) 0.62
 set floorplan(aspect) 1.6
 set floorplan(margin) 30.0
-set floorplan(channel) 70.0
+# The channel under the state memory holds its pin registers, and all their wires leave by its
+# two ends, because the calibration memory below blocks Metal2 to Metal4. At the planned 70 um
+# global routing overflowed by 613 tracks at both ends (run record "State memory channel"),
+# and 100 um leaves those ends clear.
+set floorplan(channel) 100.0
 set floorplan(halo_pins) 40.0
 set floorplan(halo_sides) 10.0
 set floorplan(signal_layers) Metal2-Metal5
@@ -128,10 +132,14 @@ set cts(shift_window) 0.25
 set cts(gated_share) 0.85
 set cts(padding_tolerance) 0.1
 set cts(fence_fill) 0.6
+set cts(fence_feeders) {^sg13g2_(tie|buf_|dlygate)}
 set cts(lead_margin) 0.05
 set cts(sram_lead) {0.4 0.6}
 set cts(delay_cell) sg13g2_buf_2
 set cts(hold_margin) 0.1
+
+# Shift-mode hold repair
+set shift(port_hold_extra) 0.2
 
 # Routing
 # Metal2 and Metal3 keep the most room in hand, because crowding them slows the detailed router.
@@ -140,6 +148,8 @@ set route(adjustments) {Metal2 0.2 Metal3 0.1 Metal4 0.05 Metal5 0.05}
 set route(diode) sg13g2_antennanp
 set route(fill_cells) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route(time_limit) 5400
+set route(pix_extraction_gain) 0.1
+set route(port_buffer) sg13g2_buf_2
 
 # Clock mux behind a clock port
 # Delay cells that stand ahead of the mux are passed.
@@ -272,11 +282,23 @@ proc pad_pins {pins sinks target} {
     set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $unit}]
     set added 0
     while {[mean [arrivals $sinks]] < $target && $added < 40} {
+        # A held cell takes no new buffer ahead of it, so it is freed for the insertion.
+        set held {}
+        foreach pin $pins {
+            if {[[$pin getInst] isDoNotTouch]} {
+                lappend held [$pin getInst]
+                [$pin getInst] setDoNotTouch 0
+            }
+        }
         insert_buffer -buffer_cell $cts(delay_cell) -load_pins [get_pins [lmap iterm $pins {pin_name $iterm}]] \
             -buffer_name clock_delay -location [list $x $y]
         set buffer [driver_of [[lindex $pins 0] getNet]]
-        if {[$served getRegion] ne "NULL"} {
-            [$served getRegion] addInst $buffer
+        foreach inst $held {
+            $inst setDoNotTouch 1
+        }
+        set region [fence_of $served]
+        if {$region ne "NULL"} {
+            $region addInst $buffer
         }
         detailed_placement
         update_estimates
@@ -339,6 +361,193 @@ proc join_fences {} {
         incr joined
     }
     return $joined
+}
+
+# Fence of a cell: its own, or for a memory the fence of its pin registers
+proc fence_of {inst} {
+    if {![[$inst getMaster] isBlock]} {
+        return [$inst getRegion]
+    }
+    foreach clock_pin [pin_registers $inst] {
+        set region [[$clock_pin getInst] getRegion]
+        if {$region ne "NULL"} {
+            return $region
+        }
+    }
+    return "NULL"
+}
+
+# Move the cells that feed a memory's inputs into the fence of its pin registers
+# Tie cells, clock delay cells and repair or hold buffers ahead of a memory input belong to no
+# fence, so the legalizer puts them outside the fences and keep-outs at the memory's pin edge.
+# Under the state memory the whole channel is fenced and kept out, so they went round the
+# calibration memory and strung wires of up to 1.5 mm back to the pins. A tie, buffer or delay
+# cell that serves only the memory and its fence joins it, and so does each such cell behind it,
+# while the fence stays below the fill that the legalizer can still meet. Logic on the memory's
+# outputs stays where the placer put it, since its other inputs come from outside.
+# Antenna diodes on its outputs don't count as loads.
+proc serves_only {inst region} {
+    global route
+    foreach output [$inst getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+            continue
+        }
+        foreach load [[$output getNet] getITerms] {
+            set other [$load getInst]
+            if {[$load isInputSignal] && ![[$other getMaster] isBlock] && [$other getRegion] ne $region &&
+                    [[$other getMaster] getName] ne $route(diode)} {
+                return 0
+            }
+        }
+    }
+    return 1
+}
+
+proc join_memory_fences {} {
+    global cts
+    set joined 0
+    foreach memory [[ord::get_db_block] getInsts] {
+        if {![[$memory getMaster] isBlock]} {
+            continue
+        }
+        set region [fence_of $memory]
+        if {$region eq "NULL"} {
+            continue
+        }
+        foreach iterm [$memory getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+                continue
+            }
+            for {set depth 0} {$depth < 8} {incr depth} {
+                set driver [driver_of $net]
+                if {$driver eq "" || [$driver getRegion] ne "NULL" || [$driver isFixed] ||
+                        ![regexp $cts(fence_feeders) [[$driver getMaster] getName]] ||
+                        [fence_fill $region] > $cts(fence_fill)} {
+                    break
+                }
+                if {![serves_only $driver $region]} {
+                    break
+                }
+                $region addInst $driver
+                incr joined
+                set input [$driver findITerm A]
+                if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+                    break
+                }
+                set net [$input getNet]
+            }
+        }
+    }
+    return $joined
+}
+
+# Nets of the memory clock trees, from each memory root buffer down to the memory pins
+proc memory_tree_nets {} {
+    set nets {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match memory_root_* [$inst getName]]} {
+            continue
+        }
+        set front [list [[$inst findITerm X] getNet]]
+        while {[llength $front] > 0} {
+            set next {}
+            foreach net $front {
+                lappend nets $net
+                foreach iterm [$net getITerms] {
+                    set load [$iterm getInst]
+                    if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|inv)} [[$load getMaster] getName]]} {
+                        lappend next [[$load findITerm [expr {[$load findITerm X] ne "NULL" ? "X" : "Y"}]] getNet]
+                    }
+                }
+            }
+            set front $next
+        }
+    }
+    return $nets
+}
+
+# Loads of a gated branch root that lead to its registers, leaving out its memories' tree
+proc register_side {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![string match memory_root_* [[$iterm getInst] getName]]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+# Lead of each memory behind a gate on its pin registers: name {clock pin, registers, lead}
+proc memory_leads {gate} {
+    set leads {}
+    foreach iterm [sinks_below [[$gate findITerm GCLK] getNet]] {
+        set memory [$iterm getInst]
+        if {[[$memory getMaster] isBlock]} {
+            set registers [pin_registers $memory]
+            dict set leads [$memory getName] [list $iterm $registers \
+                [expr {[mean [arrivals $registers]] - [lindex [arrivals [list $iterm]] 0]}]]
+        }
+    }
+    return $leads
+}
+
+proc least_lead {gate} {
+    set least 1e9
+    dict for {name lead} [memory_leads $gate] {
+        set least [expr {min($least, [lindex $lead 2])}]
+    }
+    return $least
+}
+
+# Bring the memories behind a gate into their lead window
+# A memory that leads by too little delays the gate's registers by one more cell, and one that
+# leads by too much gets delay cells at its own clock pin, until every lead is in its window.
+# Both ends keep a margin for the wires still to come, but the window stays wider than one delay
+# cell, about 0.1 ns, so that the trimming ends.
+proc trim_memory_leads {gate label} {
+    global cts
+    lassign $cts(sram_lead) lead_low lead_high
+    set gate_net [[$gate findITerm GCLK] getNet]
+    for {set round 0} {$round < 10} {incr round} {
+        if {[least_lead $gate] < $lead_low + $cts(lead_margin)} {
+            set sinks [flops_of [sinks_below $gate_net]]
+            pad_pins [register_side $gate_net] $sinks [expr {[mean [arrivals $sinks]] + 0.01}]
+            continue
+        }
+        set trimmed 0
+        dict for {name lead} [memory_leads $gate] {
+            lassign $lead clock_pin registers value
+            if {$value > $lead_high - $cts(lead_margin) / 2} {
+                set register_arrival [mean [arrivals $registers]]
+                pad_pins [list $clock_pin] [list $clock_pin] \
+                    [expr {$register_arrival - ($lead_low + $lead_high) / 2 - $cts(lead_margin) / 2}]
+                incr trimmed
+            }
+        }
+        if {$trimmed == 0} {
+            break
+        }
+    }
+    dict for {name lead} [memory_leads $gate] {
+        puts [format "%s memory %-44s lead %.3f ns on %d registers" $label $name [lindex $lead 2] [llength [lindex $lead 1]]]
+    }
+}
+
+# Worst and total negative slack by corner, to a file and the log
+proc report_timing_by_corner {label file} {
+    set report [open $file w]
+    puts $report "corner  check  worst slack (ns)  total negative slack (ns)"
+    foreach corner {slow fast} {
+        foreach {check delay} {setup max hold min} {
+            set ends [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1 -sort_by_slack]
+            set worst [expr {[llength $ends] ? [format %.3f [get_property [lindex $ends 0] slack]] : "none"}]
+            set total [format %.3f [expr {1e9 * [sta::total_negative_slack_scene_cmd [sta::find_scene $corner] $delay]}]]
+            puts $report [format "%-7s %-6s %16s %26s" $corner $check $worst $total]
+            puts [format "%s %-5s %-5s worst %s ns, total %s ns" $label $corner $check $worst $total]
+        }
+    }
+    close $report
 }
 
 # Kit views for timing, slow corner
