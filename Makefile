@@ -176,15 +176,21 @@ $(FINAL_PNG): $(FINAL_DEF) flow/route_picture.tcl
 	$(VIEWER_RUN) flow/route_picture.tcl 2>&1 | tee $(FLOW_DIR)/final/picture.log
 
 # Clock report after the tree and after routing
+# Each stage is reported even when an earlier one misses, and the target fails after them.
 clock-report: $(CTS_DB) $(FINAL_DB)
-	CLOCK_STAGE=cts $(PNR_RUN) scripts/clock_report.tcl 2>&1 | tee $(FLOW_DIR)/cts/clock_report.log
-	CLOCK_STAGE=final $(PNR_RUN) scripts/clock_report.tcl 2>&1 | tee $(FLOW_DIR)/final/clock_report.log
+	status=0; \
+	for stage in cts final; do \
+		CLOCK_STAGE=$$stage $(PNR_RUN) scripts/clock_report.tcl 2>&1 | tee $(FLOW_DIR)/$$stage/clock_report.log || status=1; \
+	done; \
+	exit $$status
 
 # Utilization from the scan swap, region density after placement and after the tree
 utilization: $(SCAN_DB) $(PLACE_DB) $(CTS_DB)
+	status=0; \
 	for stage in scan place cts; do \
-		UTILIZATION_STAGE=$$stage $(PNR_RUN) scripts/utilization.tcl 2>&1 | tee $(FLOW_DIR)/$$stage/utilization.log; \
-	done
+		UTILIZATION_STAGE=$$stage $(PNR_RUN) scripts/utilization.tcl 2>&1 | tee $(FLOW_DIR)/$$stage/utilization.log || status=1; \
+	done; \
+	exit $$status
 
 # Floorplan check on the placed design
 check-floorplan: $(PLACE_DB)
