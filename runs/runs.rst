@@ -18,6 +18,10 @@ First whole sign-off (04)              f0c9d15 GDS, sign-off         +0.361    0
                                                                      recovery)                shift)
 CI flow (routed, flow report)          6226b8c routing               +0.565    0       +0.078       0          0    -
 Second whole sign-off (05)             6226b8c sign-off, no decks    +0.487    0       -0.167 shift 0          0    -
+Third whole sign-off (06)              e124756 sign-off              +0.485    0       -0.029 shift 613        0    -
+Failed flow run (06)                   -       global routing        -         -       -            2,249      -    -
+Flow at 7415967 (06)                   7415967 routing               +0.353    0       +0.035       6          0    3,413,951
+Fourth whole sign-off (07)             88d3821 sign-off, PASS        +0.322    0       +0.026       6          0    2,567,500 cells
 ====================================== ======= ===================== ========= ======= ============ ========== ================
 
 The clock-tree and routed rows come from flow runs made while the clock-tree
