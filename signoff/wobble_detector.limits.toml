@@ -76,12 +76,13 @@ name = ["*"]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
-# Correlator pass at four lanes, 8 rounds of 128 cycles
+# Correlator pass at three lanes, the count nearest the planned 105,000 cells:
+# ceil(32 / 3) = 11 rounds of 128 cycles
 [[goal]]
 figure = "bench_pass_cycles"
-max = 1024
+max = 1408
 
 # Focus loop, at most 300 cycles beyond the pass
 [[goal]]
 figure = "bench_loop_cycles"
-max = 1324
+max = 1708
