@@ -6,7 +6,9 @@ requirements and the plan. Each finding below came with a failing case that
 was checked against the plan and the kit files. The plan in *Wobble detector
 plan* carries each fix, and every finding names the testbench run (``+test=``)
 or flow report that covers it. A second reading of the plan after the memory
-map was chosen added the findings S1 to S6.
+map was chosen added the findings S1 to S6. The change to three lanes, with the
+crossbar, the five regional gates and the new floorplan, was reviewed in the
+same way and added the findings T1 to T5.
 
 Severity is serious where the case gives a wrong result or a timing failure
 that the plan would not catch, and minor where it affects a figure or a
@@ -116,3 +118,28 @@ budget.
      - serious
      - An invalid result adds nothing and clears the beamlet's defocus valid bit. A window in which a weighted beamlet is invalid sends no focus word, and FOCUS_SKIPS counts it. No normalizing division is needed.
      - ``invalid``: one weighted beamlet invalid for one period of a window of four
+   * - T1
+     - The plan said that the writer offers one word per cycle. Taken as written, a single in-order writer that retries its head word meets even memories read at phases 0 and 4 and odd ones at 2 and 6, falls into wait-then-write pairs and stores 0.5 words per cycle against the bus's 0.65, so back-to-back phase-A windows of read groups drop a FIFO word after 24 words.
+     - serious
+     - The writer has two write queues, one for the even and one for the odd memories, each two entries deep, and each writes whenever its memory is free. Each side then takes 0.325 words per cycle against at least 0.75 free cycles. The plan now states this (Strip memory).
+     - ``overlap``: phase-A strips of beamlets whose groups are being read, at the full bus rate, no FIFO drop
+   * - T2
+     - The plan said that the power grid leaves the bus band free across the hub. With no Metal5 and no via stacks there, 23 of the hub's 63 rows would reach no TopMetal1 strap.
+     - serious
+     - The grid keeps Metal5 straps off the band only over the two walls. In the hub the rails reach the TopMetal1 straps through via stacks, and the bus wires pass between them. The plan now says so (Floorplan).
+     - ``check_power_grid`` on VDD and VSS in the power-grid and placement stages, and the sign-off ``grid`` and ``ir`` items
+   * - T3
+     - The plan called the mark that starts a burst a frame end. If it came at the end of the frame, every line below the window would fall inside the focus loop, 397 core cycles for one line of 256 words, and the loop would reach 1,930 cycles against 1,708.
+     - serious
+     - The mark is the end of the frame's strips: the last strip word of every beamlet, a pixel word below the window or a frame start, whichever comes first (*Wobble detector interface*, section Strip window). The plan now uses that term.
+     - ``workload`` and ``phase``: loop_cycles at most 1,708
+   * - T4
+     - The crossbar read budget ended at a register in the middle of the hub and left out the path onward to a lane. The longest read, strip 1 to lane 0, is 2.3 to 2.5 mm.
+     - minor
+     - The lane's input register is the crossbar's output register and stands in the hub. The budget now names it and adds the path from it into the lane, about 3.6 ns against 5.7 ns.
+     - ``report_checks`` from the strip output registers to the crossbar registers after placement (run record of the three-lane floorplan)
+   * - T5
+     - At three lanes round 10 ends 1,445 core cycles (9.3 us) after the burst starts, against 1,061 at four lanes. A phase-A word of beamlet 30 or 31 that arrives earlier is an overrun and makes the next period's result of that beamlet invalid. No document gave the front end this figure.
+     - minor
+     - *Wobble detector interface* states, for each beamlet, how long after a burst start its phase-A words may arrive, and the integration notes repeat it.
+     - ``overlap``: phase-A strips during the burst, overruns counted only for beamlets whose round has not ended

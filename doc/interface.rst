@@ -123,6 +123,15 @@ arrives whose line is past the window; a word with ``frame_start`` arrives. It
 is seen once per frame. A frame whose strips were taken in wobble half B starts
 a correlation burst when it ends.
 
+A burst correlates beamlet ``b`` in round ``floor(b / 3)``. A strip word of
+beamlet ``b`` that reaches the writer while the burst has not yet released that
+round is an overrun: it is dropped and counted in OVERRUNS, and that strip is
+invalid. Round ``k`` is released at the latest ``165 + 128 k`` core cycles after
+the burst starts (one cycle past its last operand issue). The front end must
+therefore hold back the next phase-A window of beamlets 30 and 31 for at least
+1,445 core cycles (9.3 us) after the phase-B strips end, and proportionally
+less for lower beamlets.
+
 Configuration packets
 ~~~~~~~~~~~~~~~~~~~~~
 

@@ -27,10 +27,10 @@ Unit                Clock      Function
 ``strip_fifo``      pix, core  Asynchronous FIFO of 8 words of 78 bits with Gray pointers.
 ``strip_writer``    core       Strip rules, strip addresses, half and sign of each strip, strip means, burst request.
 ``config_regs``     core       Packet decode, registers, counters, calibration write queue, read request queue.
-``strip_memory``    core       Eight ``strip_ram`` wrappers with pin registers and the slot rule.
-``lane_crossbar``   core       Read data to the lanes, with the strip mean as a tag.
+``strip_memory``    core       Eight ``strip_ram`` wrappers with pin registers, the slot rule and a ``band_select`` for each group.
+``lane_crossbar``   core       A 4:1 select of band data for each lane, with the strip mean as a tag.
 ``burst_sequencer`` core       Rounds, read addresses, lane controls, validity, regional gate enables.
-``correlator_lane`` core       Mean removal, 16 lags of two-pixel multiply-accumulate, peak search. Four instances.
+``correlator_lane`` core       Mean removal, 16 lags of two-pixel multiply-accumulate, peak search. Three instances.
 ``subpixel_fit``    core       Parabola fit through the peak with one shared ``divider``.
 ``demodulator``     core       Sign, gain and integration, defocus, focus word, the state and calibration SRAMs.
 ``result_link``     core       Result queue, read-backs, packet arbiter, valid/ready port.
@@ -51,8 +51,11 @@ keeps the upper byte of each pixel and writes one FIFO entry per window word or
 packet. Window packets are decoded here, on ``pix_clk``, and a new window
 applies at the next frame start, so a strip is never split between two windows.
 
-Two marks travel through the FIFO in order with the words: the frame end and
-the window change. A pending mark rides on the next entry that is written, or on
+Two marks travel through the FIFO in order with the words: the end of the
+frame's strips and the window change. The strips end at the first of these:
+the last strip word of every beamlet, a pixel word below the window, or a frame
+start (*Wobble detector interface*, section Strip window). A burst therefore
+starts as soon as the window has passed, whatever lines follow it in the frame. A pending mark rides on the next entry that is written, or on
 an entry of its own when no word is written in that cycle. A word that finds the
 FIFO full is dropped and counted, but a mark is never dropped.
 
@@ -64,8 +67,8 @@ Bits Field   Use
 70:69 row     Strip row r
 73:71 word    Strip word w in the row
 75:74 kind    0 marks only, 1 strip word, 2 packet
-76   end     A frame end precedes this entry
-77   window  A window change precedes this entry (after the frame end)
+76   end     The end of the frame's strips precedes this entry
+77   window  A window change precedes this entry (after the strips' end)
 ==== ======= ===========================================================
 
 Strip memory
@@ -73,26 +76,28 @@ Strip memory
 
 A strip word (beamlet b, half h, row r, word w) is stored in strip memory
 ``m = (b mod 4) + 4 (w mod 2)`` at address ``{h, b div 4, r, w div 2}``. The
-four beamlets of a group (``b mod 4``) share a pair of memories, even words in
+eight beamlets of a group (``b mod 4``) share a pair of memories, even words in
 memory g and odd words in memory g + 4. Each memory holds 8 beamlets x 2 halves
 x 16 words, exactly its 256 words.
 
-The pairing follows the lanes: at four lanes, lane i handles only beamlets of
-group i, so it reads only memories i and i + 4, and both face its band. The
-even/odd split lets the writer keep up during a burst. A lane reads each of its
-two memories once every four cycles (slot rule below), and successive strip
-words of any beamlet alternate between the two memories. The writer therefore
-loses at most one cycle in four on each memory, while the bus delivers at most
-100 / 155 = 0.65 words per core cycle. Storing a whole strip in one memory, as
-a first draft did, left the writer two slots in four on a memory that a lane
-reads, 77.5 Mwords/s against the bus's 100, and an 8-word FIFO overflowed
-within one strip.
+The even/odd split lets the writer keep up during a burst. Successive strip
+words of any beamlet alternate between the two memories of its group, and the
+burst reads a memory at most twice in each eight-cycle frame (schedule below),
+so the writer keeps at least three cycles in four on every memory. The bus
+delivers at most 100 / 155 = 0.65 words per core cycle. Storing a whole strip
+in one memory, as a first draft did, left the writer two slots in four on a
+memory that a lane reads, 77.5 Mwords/s against the bus's 100, and an 8-word
+FIFO overflowed within one strip.
 
 Every SRAM input comes from a register and every output goes straight into a
 register, at the macro's pin edge. A read requested in cycle t is in the output
 register at the end of t + 2 and reaches the lane's input register at the end
-of t + 3. A lane read always wins its cycle. The writer offers one word per
-cycle and it is taken only in a cycle in which no read goes to that memory.
+of t + 3. A lane read always wins its cycle. The writer has two write queues,
+one for the even memories and one for the odd ones, each two entries deep. Each
+offers its head word every cycle, and the word is taken in any cycle in which no
+read goes to its memory. A strip word waits in the writer only while the queue
+of its side is full, so each side has to store 0.325 words per cycle against at
+least 0.75 free cycles of its memory.
 
 Writer
 ------
@@ -115,7 +120,7 @@ strip (valid, sign, mean, fresh).
   the memory.
 * Word 31 closes the strip. The stored status becomes valid when there was no
   error, the mean is ``(sum + 128) >> 8``, and the strip is fresh.
-* A frame-end mark closes every open strip in error. If the frame's first
+* A strips-end mark closes every open strip in error. If the frame's first
   strip word was taken in half B, the writer requests a burst with that word's
   sign.
 * A window mark, or a pixel reset seen in the core, makes every stored and
@@ -129,29 +134,73 @@ Burst schedule
 --------------
 
 A burst correlates all 32 beamlets in ``R = ceil(32 / L)`` rounds of 128
-cycles, L being the lane count (``LANES``). In round k, lane i handles beamlet
-``k L + i``. The schedule runs in frames of eight cycles. In each frame a lane
-reads two live words (phases 0 and 2, even then odd memory) and two reference
-words (phases 4 and 6), the reference one row ahead of the live strip. The
-reference of the next round's first row is read during the last row of the
-current one, so rounds follow each other without a gap. Four lead frames before
-round 0 read the first reference row.
+cycles, L being the lane count (``LANES``, 3). In round k, lane i handles
+beamlet ``3k + i``, so a burst has 11 rounds, and in the last one (beamlets 30
+and 31) lane 2 is idle. The schedule runs in frames of eight cycles. In each
+frame a lane reads two live words (phases 0 and 2, even then odd memory) and
+two reference words (phases 4 and 6), the reference one row ahead of the live
+strip. The reference of the next round's first row is read during the last row
+of the current one, so rounds follow each other without a gap. Four lead
+frames before round 0 read the first reference row.
 
 ================ ============================= ==================================
-Burst cycle      Event                         At L = 4
+Burst cycle      Event                         At L = 3
 ================ ============================= ==================================
 4                first reference read          4
 37               first operand issue           37
-37 + 128 R - 1   last operand issue            1,060
-37 + 128 R       one past the last issue       1,061
+37 + 128 R - 1   last operand issue            1,444
+37 + 128 R       one past the last issue       1,445
 ================ ============================= ==================================
 
-The pass therefore takes ``128 R`` cycles (1,024 at four lanes), which
+The pass therefore takes ``128 R`` cycles (1,408 at three lanes), which
 PASS_CYCLES records. Operand issue j (0 to 7) of a frame comes 5 + j cycles
 after the frame starts, one cycle after the live word has reached the lane.
 
-At four lanes every memory is read once every four cycles during a burst, at
-phases 0 and 4 for the even memory of a pair and 2 and 6 for the odd one.
+Memory reads. Lane i reads group ``g = (3k + i) mod 4`` in round k, memory g
+at phases 0 and 4 and memory g + 4 at phases 2 and 6. The three groups of a
+round are consecutive, so they are distinct, and the fourth group is idle.
+In the last row of a round the reference reads (phases 4 and 6) are for the
+next round's beamlet ``3k + 3 + i``, whose group ``(g - 1) mod 4`` is lane i -
+1's group for lanes 1 and 2 and the idle group for lane 0. A memory is
+therefore read at most twice in a frame, once live and once for a reference,
+and never by two lanes in one cycle. The groups repeat every four rounds:
+
+======= ============ ============ ============ ========== ========================
+Round   Lane 0       Lane 1       Lane 2       Idle       Next reference, lane 0
+======= ============ ============ ============ ========== ========================
+0       group 0      group 1      group 2      group 3    group 3
+1       group 3      group 0      group 1      group 2    group 2
+2       group 2      group 3      group 0      group 1    group 1
+3       group 1      group 2      group 3      group 0    group 0
+10      group 2      group 3      idle         0 and 1    none
+======= ============ ============ ============ ========== ========================
+
+Writer slots. The writer takes any cycle in which no read goes to the memory
+of its word. During a burst a read memory gives it six cycles of eight, an
+idle memory all eight, and outside a burst every memory gives it every cycle.
+Words of one strip alternate between the even and the odd memory, so the
+writer stores at least 0.75 words per core cycle (116 Mwords/s) against the
+bus's 100 Mwords/s, and the FIFO covers only the crossing.
+
+Crossbar
+--------
+
+Every lane reads every memory. The two memories of a group face one band, and
+the schedule reads even memories only at phases 0 and 4 and odd ones only at 2
+and 6, so in any cycle at most one memory of a band is read. A ``band_select``
+at the group's wall-side memory (g + 4) follows that memory's read to its
+output register and passes on the read data of whichever memory of the band
+was read, 64 bits a band. ``lane_crossbar`` then selects, for each lane, one of
+the four bands by the group that the sequencer sends three cycles after the
+request (``select_group``), and registers it with the strip mean and the
+reference flag in the lane's input register. A read requested in cycle t is in
+the memory's output register at the end of t + 2 and in the lane's input
+register at the end of t + 3, as at any lane count.
+
+The band selects halve the wires that run from the bands to the crossbar, from
+512 to 256. The crossbar has no register stage of its own, because the read
+path from the farthest memory's output register meets the clock with about
+2.2 ns to spare (Budgets).
 
 Correlator lane
 ---------------
@@ -225,9 +274,12 @@ lens_clk   20.0 ns  South pin                           Padded to the core's ins
 scan_clk   20.0 ns  South pin                           Through each domain's clock mux, balanced across domains
 ========== ======== =================================== ================================
 
-The core trunk runs north from the south-centre pin and carries six regional
-gates (``sg13g2_slgcp_1`` behind ``clock_gate``): one per lane, one for the
-strip memories, writer and crossbar, and one for the fit unit and demodulator.
+The core trunk runs north from the south-centre pin and carries five regional
+gates (``sg13g2_slgcp_1`` behind ``clock_gate``): one for each of the three
+lanes, one for the strip memories, writer and crossbar, and one for the fit
+unit and demodulator. The gates of lanes 0 and 1 sit at the north tap, west and
+east of the trunk, the gate of lane 2 at the south tap, the memory gate at the
+tap just above the hub and the fit gate on the trunk at the north tap.
 Each enable is a register in ``burst_sequencer`` placed beside its gate, with
 no logic after it, and it is decided one cycle ahead. The lanes run only during
 a burst. The memory region runs while the FIFO holds a word, the writer is busy,
@@ -237,8 +289,8 @@ or a memory read-back waits, and while its own units are busy. Each enable
 stays high for four cycles after the last activity, and every signal that
 leaves a gated region is registered and idle before its clock stops.
 
-The gated share is estimated at over 90% of the core flops: the lanes hold
-about 11,000, the memory region about 3,000 and the fit region about 1,300,
+The gated share is estimated at about 90% of the core flops: the three lanes
+hold about 9,100, the memory region about 3,000 and the fit region about 1,300,
 against about 1,300 ungated ones (sequencer, configuration, link, FIFO read
 side, lens port and synchronizers).
 
@@ -308,21 +360,30 @@ Floorplan
 
 The outline is a 1.6:1 rectangle, long side east-west, at 62% starting
 utilization (standard cells after scan insertion plus macros, over the core).
-With about 1.9 mm2 of cells and 0.846 mm2 of macros (8 x 784.48 x 118.78 um
-plus 2 x 784.48 x 64.36 um) the core needs ``(1.9 + 0.846) / 0.62 = 4.43``
-mm2, which at 1.6:1 is about 2,680 x 1,650 um inside a die of about 2,740 x
-1,710 um. The final figures are set from the first full synthesis and recorded
-in the run records.
+The three-lane netlist has 1,928,500 um2 of cells with every flop counted as
+its scan twin, and the macros take 846,423 um2 (8 x 784.48 x 118.78 um plus 2 x
+784.48 x 64.36 um), so the core needs ``(1.929 + 0.846) / 0.62 = 4.476`` mm2.
+With a 30 um margin that gives a core of 2,694.24 x 1,659.42 um inside a die of
+2,754.72 x 1,719.90 um.
 
 ==================== ======================= =============================================== =======================
-Row                  West (x 0 to 785)       Centre                                          East (x 1,895 to 2,680)
+Row                  West (x 0 to 784)       Centre                                          East (x 1,910 to 2,694)
 ==================== ======================= =============================================== =======================
 North edge           strip 0, R0             state SRAM R0 at the edge, calibration SRAM R0  strip 1, R0
                                              under it with a 100 um channel
-Middle wall          strip 4 MX over         open (the hub)                                  strip 5 MX over
+Middle wall          strip 4 MX over         the hub                                         strip 5 MX over
                      strip 6 R0                                                              strip 7 R0
-South edge           strip 2, MX             open                                            strip 3, MX
+South edge           strip 2, MX             lane 2                                          strip 3, MX
 ==================== ======================= =============================================== =======================
+
+The macro rows stay where the bus and the memory pins need them. The bus
+crosses the wall on Metal5, the only layer that can pass over a macro, and the
+pin edges of each group's two memories face one band: group 0 the north-west
+band, group 1 the north-east, group 2 the south-west and group 3 the
+south-east. Every SRAM input comes from a register and every output goes into
+one, in a 22.7 um strip just beyond the 40 um pin keep-out. Each group's band
+select stands in the strip of its wall-side memory, the one nearer the hub, so
+the read data of all eight memories leaves the four bands there.
 
 The channel between the two centre memories was planned at 70 um and widened
 to 100 um: the state memory's pin registers stand in it and all their wires
@@ -330,22 +391,47 @@ leave by its two ends, since the calibration memory below blocks Metal2 to
 Metal4, and at 70 um global routing overflowed at both ends (run record "State
 memory channel").
 
-The three rows take 475 um of the 1,650 um height, leaving two lane bands of
-about 587 um. Lane i sits in the band between memories i and i + 4, whose pins
-both face it. A lane band of 785 x 587 um plus about 220 um of the centre strip
-offers about 0.59 mm2 for a lane of about 0.36 mm2 of cells. The centre strip
-holds the trunk with its gates and the sequencer, the hub at wall height, the
-fit unit, demodulator and result link at the north and the writer, lens port,
-clock muxes and test logic at the south.
+Crossbar and hub. Each lane reads every memory, so the crossbar's 256 input
+wires come from the band selects of all four bands, and the point nearest to
+all of them is the middle of the core at wall height. The crossbar therefore stands in the hub,
+between the pix clock mux, stage 1, the tap and the FIFO at the hub's west end
+and stage 2 at its east end. The hub is 1,125 x 238 um and holds about 0.15
+mm2 of cells, 59% of its rows. The bus crosses the walls on Metal5 in a band of
+183 tracks (87.8 um) centred on the wall height, which the power grid keeps
+free of Metal5 straps over the walls. In the hub the rails reach the TopMetal1
+straps through via stacks, and the bus wires pass between them. The
+crossbar's wires reach it from the bands on Metal3 and enter it from north and
+south on Metal2 and Metal4, so they cross the bus at right angles on other
+layers and take none of its tracks. The crossbar's 216 output wires leave the
+hub northward to lanes 0 and 1 and southward to lane 2.
 
-The bus runs east-west over the middle wall on Metal5, the only layer that can
-cross a macro, in a band of tracks that the power grid leaves free. Its west and
-east pins lie within the wall's height. The pix clock mux, stage 1, the tap and
-the FIFO sit at the west end of the hub and stage 2 at its east end, so each
-785 um run over the wall is a single unbuffered wire, and nothing else is
-placed in the hub. The floorplan holds for four lanes. At another lane count a
-lane reads every memory pair, so a change of ``LANES`` brings a new floorplan
-with a central crossbar.
+Lanes. A lane has about 0.395 mm2 of cells, and global placement adds about
+0.044 mm2 of buffers to its nets, because the kit's sign-off holds every net to
+a fanout of eight. Each lane region is sized at 0.654 mm2, 67% after placement.
+Lanes 0 and 1 take the north-west and north-east bands between the pin-register
+strips, 657.7 um high, from the core edge to the halo of the centre memories
+(944.7 um wide), and below the calibration memory's keep-out they reach 60 um
+further towards the trunk. Lane 2 takes the centre below the hub, 1,105 x 520
+um, and reaches 130 um into each south band. The wall is not at mid-height but
+638.8 um above the core's south edge, the height at which the south lane's
+region equals a north one. The regions guide global placement only, so that the
+buffers that repair adds to a lane's nets may stand beside them.
+
+The rest of the logic fills what the lanes leave. The fit unit, demodulator,
+result link and configuration registers sit in the centre north around the
+trunk, below the centre memories, and the writer, sequencer and lens port sit
+in the south bands and beside the trunk. No region is planned above 70%
+density after placement.
+
+================ ================== ============================================
+Region           Planned share      Contents
+================ ================== ============================================
+lane_0, lane_1   67% each           one lane each
+lane_2           67%                lane 2
+hub              59%                bus stages, tap, FIFO, crossbar
+centre_north     about 62%          fit, demodulator, link, configuration
+south bands      about 60%          writer, sequencer, lens port, test logic
+================ ================== ============================================
 
 Power and layers
 ----------------
@@ -372,6 +458,21 @@ against about 0.36 ns of clock to output. The early SRAM clock recovers 0.4 to
 0.6 ns of that, and the rest, about 0.3 ns, is one delay cell at each input,
 added by hold repair.
 
+Crossbar read. The lane's input register is the crossbar's output register and
+stands in the hub. The farthest read runs from the output register at the far
+end of strip 1 (north-east corner), down the band to the band select at strip
+5 and on to the crossbar register at the west side of the hub, up to 2.5 mm in
+all. Clock to output takes about 0.45 ns, the buffered wire
+about 0.6 ns per mm at the slow corner (1.5 ns) and the band select with the
+two levels of the 4:1 select about 0.9 ns, 3.0 ns in all with the 5% derate.
+The pin registers sit at the late edge of the 0.6 ns skew window, so the
+crossbar register may see the clock 0.6 ns earlier, which leaves ``6.45 - 0.19
+- 0.6 - 0.4 = 5.26`` ns against a setup of 0.4 ns, and about 2.2 ns to spare.
+From the crossbar register the word runs up to 1.5 mm into a lane and through
+the mean subtraction to the lane's first register, about 3.6 ns against 5.7 ns.
+A register stage in the crossbar would add a cycle of read latency and about
+200 registers for no gain, so there is none.
+
 Ports. The budgets count from the mean clock arrival at the port registers.
 
 =============== ========== ========== ======================================================
@@ -394,16 +495,17 @@ Step                                               Pix cycles   Core cycles
 ================================================== ============ ===========
 Bus stage 1, tap and FIFO write                    5            8
 Pointer synchronizer and FIFO read                              4
-Writer, frame end, burst request and start                      6
+Writer, strips-end mark, burst request and start                6
 Lead: first reference row and first issue                       37
 Last round's drain and peak search                              8
-Four fit slots of 14 cycles                                     56
+Two fit slots of 14 cycles (beamlets 30 and 31)                 28
 Demodulator and focus sum                                       20
 Lens handshake (two lens synchronizer stages + one)             14
-Total beyond the pass                                           153
+Total beyond the pass                                           125
 ================================================== ============ ===========
 
-The plan thus leaves about 147 cycles of the 300 unused. Pipelining the
+The plan thus leaves about 175 cycles of the 300 unused. The last round holds
+only two beamlets, so it has two fit slots where a full round has three. Pipelining the
 pass-through stages or the loop would not help, because the neighbours fix the
 two-cycle bus latency and the servo fixes the loop bound.
 
