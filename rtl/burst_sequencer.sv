@@ -1,7 +1,7 @@
 // Burst sequencer and regional clock enables
 
 module burst_sequencer #(
-    parameter int LANES = 4
+    parameter int LANES = 3
 ) (
     input  logic                   clock,
     input  logic                   reset_n,
@@ -21,7 +21,6 @@ module burst_sequencer #(
     output logic [7:0][7:0]        read_address,
 
     output logic [LANES-1:0]       select_valid,
-    output logic [LANES-1:0]       select_odd,
     output logic [LANES-1:0][1:0]  select_group,
     output logic [LANES-1:0]       select_reference,
     output logic [LANES-1:0][7:0]  select_mean,
@@ -98,7 +97,6 @@ module burst_sequencer #(
 
     // Tag and issue pipelines
     logic [2:0][LANES-1:0]      tag_valid;
-    logic [2:0][LANES-1:0]      tag_odd;
     logic [2:0][LANES-1:0][1:0] tag_group;
     logic [2:0][LANES-1:0]      tag_reference;
     logic [2:0][LANES-1:0][7:0] tag_mean;
@@ -260,36 +258,42 @@ module burst_sequencer #(
         end
     end
 
+    // Check that no two lanes read one memory in a cycle
+    for (genvar m = 0; m < MEMORIES; m++) begin : g_memory_check
+        logic [LANES-1:0] readers;
+
+        for (genvar i = 0; i < LANES; i++) begin : g_reader
+            assign readers[i] = lane_read[i] && lane_memory[i] == 3'(m);
+        end
+
+        one_reader : assert property (@(posedge clock) disable iff (!reset_n) $onehot0(readers));
+    end
+
     // Delay the crossbar selects to the read data
     always_ff @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             tag_valid <= '0;
-            tag_odd <= '0;
             tag_group <= '0;
             tag_reference <= '0;
             tag_mean <= '0;
             select_valid <= '0;
-            select_odd <= '0;
             select_group <= '0;
             select_reference <= '0;
             select_mean <= '0;
         end else begin
             for (int i = 0; i < LANES; i++) begin
                 tag_valid[0][i] <= lane_read[i];
-                tag_odd[0][i] <= lane_memory[i][2];
                 tag_group[0][i] <= lane_memory[i][1:0];
                 tag_reference[0][i] <= reference_slot;
                 tag_mean[0][i] <= lane_mean[i];
             end
             for (int s = 1; s < 3; s++) begin
                 tag_valid[s] <= tag_valid[s-1];
-                tag_odd[s] <= tag_odd[s-1];
                 tag_group[s] <= tag_group[s-1];
                 tag_reference[s] <= tag_reference[s-1];
                 tag_mean[s] <= tag_mean[s-1];
             end
             select_valid <= tag_valid[2];
-            select_odd <= tag_odd[2];
             select_group <= tag_group[2];
             select_reference <= tag_reference[2];
             select_mean <= tag_mean[2];

@@ -1,15 +1,14 @@
 // Strip read data to the lanes
 
 module lane_crossbar #(
-    parameter int LANES = 4
+    parameter int LANES = 3
 ) (
     input  logic                  clock,
     input  logic                  reset_n,
 
-    input  logic [7:0][63:0]      read_data,
+    input  logic [3:0][63:0]      band_data,
 
     input  logic [LANES-1:0]      select_valid,
-    input  logic [LANES-1:0]      select_odd,
     input  logic [LANES-1:0][1:0] select_group,
     input  logic [LANES-1:0]      select_reference,
     input  logic [LANES-1:0][7:0] select_mean,
@@ -21,21 +20,10 @@ module lane_crossbar #(
 );
 
     for (genvar i = 0; i < LANES; i++) begin : g_lane
-        logic [1:0]  group;
         logic [63:0] selected_data;
 
-        // Fix the group at four lanes
-        // Lane i then only ever reads memories i and i + 4, so its select is a 2:1 mux.
-        if (LANES == 4) begin : g_fixed
-            assign group = 2'(i);
-
-            group_is_lane : assert property (@(posedge clock) disable iff (!reset_n)
-                select_valid[i] |-> select_group[i] == group);
-        end else begin : g_selected
-            assign group = select_group[i];
-        end
-
-        assign selected_data = read_data[{select_odd[i], group}];
+        // Select the band that the lane's read went to
+        assign selected_data = band_data[select_group[i]];
 
         // Register the word and its tags
         always_ff @(posedge clock or negedge reset_n) begin

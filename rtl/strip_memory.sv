@@ -6,7 +6,7 @@ module strip_memory (
 
     input  logic [7:0]       read_request,
     input  logic [7:0][7:0]  read_address,
-    output logic [7:0][63:0] read_data,
+    output logic [3:0][63:0] band_data,
 
     input  logic [1:0]       write_valid,
     input  logic [1:0][1:0]  write_group,
@@ -16,6 +16,9 @@ module strip_memory (
 );
 
     localparam int MEMORIES = 8;
+
+    logic [7:0][63:0] memory_data;
+    logic [7:0]       memory_read;
 
     // Offer each write channel its memory's free cycles
     assign write_ready[0] = !read_request[{1'b0, write_group[0]}];
@@ -80,7 +83,25 @@ module strip_memory (
             end
         end
 
-        assign read_data[m] = output_data;
+        assign memory_data[m] = output_data;
+        assign memory_read[m] = pin_enable && !pin_write;
+
+        // Select the band's read data at its wall-side memory
+        // Both memories of a group face one band, and the schedule reads the even ones and the odd
+        // ones in different cycles, so one 64-bit select per band halves the wires to the crossbar.
+        if (SIDE == 1) begin : g_band
+            band_select u_band_select (
+                .clock(clock),
+                .reset_n(reset_n),
+                .odd_read(memory_read[m]),
+                .even_data(memory_data[m - 4]),
+                .odd_data(output_data),
+                .band_data(band_data[m - 4])
+            );
+
+            one_read_per_band : assert property (@(posedge clock) disable iff (!reset_n)
+                !(memory_read[m] && memory_read[m - 4]));
+        end
     end
 
 endmodule

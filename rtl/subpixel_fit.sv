@@ -1,7 +1,7 @@
 // Sub-pixel peak fit
 
 module subpixel_fit #(
-    parameter int LANES = 4
+    parameter int LANES = 3
 ) (
     input  logic                   clock,
     input  logic                   reset_n,

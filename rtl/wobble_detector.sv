@@ -1,7 +1,7 @@
 // Focus-wobble servo detector
 
 module wobble_detector #(
-    parameter int LANES = 4
+    parameter int LANES = 3
 ) (
     input  logic         core_clk,
     input  logic         core_rst_n,
@@ -288,14 +288,14 @@ module wobble_detector #(
     // Strip memories
     logic [7:0]       read_request;
     logic [7:0][7:0]  read_address;
-    logic [7:0][63:0] read_data;
+    logic [3:0][63:0] band_data;
 
     strip_memory u_strip_memory (
         .clock         (memory_clock),
         .reset_n       (core_reset_n),
         .read_request  (read_request),
         .read_address  (read_address),
-        .read_data     (read_data),
+        .band_data     (band_data),
         .write_valid   (write_valid),
         .write_group   (write_group),
         .write_address (write_address),
@@ -305,7 +305,6 @@ module wobble_detector #(
 
     // Read data to the lanes
     logic [LANES-1:0]       select_valid;
-    logic [LANES-1:0]       select_odd;
     logic [LANES-1:0][1:0]  select_group;
     logic [LANES-1:0]       select_reference;
     logic [LANES-1:0][7:0]  select_mean;
@@ -317,9 +316,8 @@ module wobble_detector #(
     lane_crossbar #(.LANES(LANES)) u_lane_crossbar (
         .clock             (memory_clock),
         .reset_n           (core_reset_n),
-        .read_data         (read_data),
+        .band_data         (band_data),
         .select_valid      (select_valid),
-        .select_odd        (select_odd),
         .select_group      (select_group),
         .select_reference  (select_reference),
         .select_mean       (select_mean),
@@ -364,7 +362,6 @@ module wobble_detector #(
         .read_request        (read_request),
         .read_address        (read_address),
         .select_valid        (select_valid),
-        .select_odd          (select_odd),
         .select_group        (select_group),
         .select_reference    (select_reference),
         .select_mean         (select_mean),
