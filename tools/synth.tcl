@@ -24,8 +24,12 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # Keep the units apart in the counting pass
+# The netlist keeps the lanes and the hub's units whole, so that every one of their cells carries
+# the unit's path and the floorplan can guide or fence it.
 if {$pass eq "counts"} {
     set_keep_hierarchy -all
+} else {
+    set_keep_hierarchy correlator_lane lane_crossbar band_select bus_stage pixel_tap strip_fifo
 }
 
 # Read the design
@@ -50,7 +54,7 @@ proc write_netlist_reports {out_dir design} {
     report_results
     report_results > $out_dir/results.txt
     report_cell_usage > $out_dir/cell_usage.txt
-    write_netlist $out_dir/$design.v
+    write_netlist -flat -paths $out_dir/$design.v
 }
 
 # Count cells by unit instance
