@@ -7,6 +7,7 @@
     "rtl/reset_sync.sv",
     "rtl/strip_ram.sv",
     "rtl/state_ram.sv",
+    "rtl/band_select.sv",
     "rtl/bus_stage.sv",
     "rtl/pixel_tap.sv",
     "rtl/strip_fifo.sv",
@@ -106,7 +107,7 @@
   },
   "goal": {
     "figure": "bench_pass_cycles",
-    "claimed": 1024
+    "claimed": 1408
   },
   "lineage": {
     "kind": "own",

@@ -12,6 +12,26 @@ package wobble_model_pkg;
   localparam int LINE_LIMIT = 1023;
   localparam int COLUMN_LIMIT = 127;
 
+  // Burst schedule
+  localparam int LANES = 3;
+  localparam int GROUPS = 4;
+  localparam int ROUNDS = (BEAMLETS + LANES - 1) / LANES;
+  localparam int ROUND_CYCLES = 128;
+  localparam int PASS_CYCLES = ROUNDS * ROUND_CYCLES;
+  localparam int LOOP_LIMIT = PASS_CYCLES + 300;
+
+  function automatic int round_of(int beamlet);
+    return beamlet / LANES;
+  endfunction
+
+  function automatic int lane_of(int beamlet);
+    return beamlet % LANES;
+  endfunction
+
+  function automatic int group_of(int beamlet);
+    return beamlet % GROUPS;
+  endfunction
+
   // Outcomes that the ports can leave open are carried as a third value
   localparam int NO = 0;
   localparam int YES = 1;

@@ -78,6 +78,16 @@ package wobble_bench_pkg;
   localparam int ACTION_STOP_CORE = 6;
   localparam int ACTION_START_CORE = 7;
 
+  // Burst timing in core cycles after the last live pixel at the pins
+  // A word meets the writer 9 to 23 cycles after the pins, and the burst starts 6 cycles after the
+  // last pixel does. Round k is released after its last read, 154 + 128 k cycles into the burst, and
+  // at the latest at 165 + 128 k, so the overrun classes leave 40 cycles either side of ROUND_LEAD +
+  // 128 (k + 1) open, which covers both ends.
+  localparam int BURST_LEAD = 18;
+  localparam int FIRST_ISSUE = BURST_LEAD + 37;
+  localparam int ROUND_LEAD = 43;
+  localparam int LOOP_PLANNED = PASS_CYCLES + 125;
+
   function automatic bus_word_t idle_word(random_source rng);
     bus_word_t word;
     word.pixel = rng.wide();
@@ -453,8 +463,8 @@ package wobble_bench_pkg;
     bit                   finalized;
     bit                   abandoned;
     longint               first_result_cycle [$];
-    longint               round_first_cycle [8];
-    bit                   round_seen [8];
+    longint               round_first_cycle [ROUNDS];
+    bit                   round_seen [ROUNDS];
     bit                   lens_optional;
     bit                   lens_replaceable;
     bit                   loop_checked;
@@ -474,7 +484,7 @@ package wobble_bench_pkg;
         received[b] = 0;
         valid_seen[b] = 0;
       end
-      for (int k = 0; k < 8; k++)
+      for (int k = 0; k < ROUNDS; k++)
         round_seen[k] = 0;
     endfunction
   endclass
@@ -652,7 +662,7 @@ package wobble_bench_pkg;
       lens_matched = 0;
       loop_worst = -1;
       loop_count = 0;
-      loop_limit = 1324;
+      loop_limit = LOOP_LIMIT;
       lens_free_time = 0.0;
       reads_may_drop = 0;
       calibration_may_drop = 0;
@@ -736,9 +746,9 @@ package wobble_bench_pkg;
       real margin = 40.0 * core_period;
       if (!burst_known)
         return NO;
-      if (time_pin > burst_start_time + 1300.0 * core_period)
+      if (time_pin > burst_start_time + real'(LOOP_LIMIT) * core_period)
         return NO;
-      round_end = burst_start_time + real'(43 + 128 * (beamlet / 4 + 1)) * core_period;
+      round_end = burst_start_time + real'(ROUND_LEAD + ROUND_CYCLES * (round_of(beamlet) + 1)) * core_period;
       if (time_pin < round_end - margin)
         return YES;
       if (time_pin > round_end + margin)
@@ -747,7 +757,7 @@ package wobble_bench_pkg;
     endfunction
 
     function bit burst_active(real time_pin);
-      return burst_known && time_pin < burst_start_time + 1400.0 * core_period;
+      return burst_known && time_pin < burst_start_time + real'(LOOP_LIMIT + 100) * core_period;
     endfunction
 
     // Classify FIFO drops while the core clock is slowed or stopped
@@ -995,9 +1005,9 @@ package wobble_bench_pkg;
       burst.valid_seen[beamlet] = valid;
       if (valid)
         burst.valid_count++;
-      if (beamlet % 4 == 0 && !burst.round_seen[beamlet / 4]) begin
-        burst.round_seen[beamlet / 4] = 1;
-        burst.round_first_cycle[beamlet / 4] = cycle;
+      if (lane_of(beamlet) == 0 && !burst.round_seen[round_of(beamlet)]) begin
+        burst.round_seen[round_of(beamlet)] = 1;
+        burst.round_first_cycle[round_of(beamlet)] = cycle;
       end
 
       outcome = burst.outcome[beamlet];
@@ -1470,11 +1480,11 @@ package wobble_bench_pkg;
           high = config_drops_low + config_drops_high;
         end
         REG_PASS_CYCLES: begin
-          low = pass_done ? 1024 : 0;
-          high = pass_done ? 1024 : 0;
+          low = pass_done ? PASS_CYCLES : 0;
+          high = pass_done ? PASS_CYCLES : 0;
           if (!expectation.quiet && bursts_started != 0) begin
             low = 0;
-            high = 1024;
+            high = PASS_CYCLES;
           end
         end
         default: begin

@@ -10,8 +10,6 @@ module wobble_detector_tb;
   localparam real LENS_PERIOD = 20.0;
   localparam real FEED_LAG = 1000.0;
   localparam real WATCHDOG_NS = 1_500_000.0;
-  localparam int PASS_LIMIT = 1024;
-  localparam int LOOP_LIMIT = 1324;
   localparam int PHASE_A = 0;
   localparam int PHASE_B = 1;
 
@@ -852,7 +850,7 @@ module wobble_detector_tb;
       return;
     end
     if (!complete) begin
-      pause(9000.0);
+      pause(real'(LOOP_LIMIT) * core_period);
       return;
     end
     while ($realtime < deadline &&

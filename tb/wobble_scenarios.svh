@@ -119,36 +119,42 @@
     check_counters();
     pass_register = int'(scoreboard.last_readback);
 
-    // Measure the pass from the spacing of each round's first result
+    // Measure the pass from the spacing of each round's first result, which lane 0 gives
     foreach (scoreboard.bursts[i]) begin
       burst_record burst = scoreboard.bursts[i];
       bit complete = 1;
-      for (int k = 0; k < 8; k++)
+      for (int k = 0; k < ROUNDS; k++)
         complete &= burst.round_seen[k];
       if (!complete) begin
         fail($sformatf("burst %0d: a round has no result from lane 0", burst.number));
         continue;
       end
-      pass_spacing = int'(burst.round_first_cycle[7] - burst.round_first_cycle[0]) + 128;
-      for (int k = 0; k < 7; k++) begin
-        int gap = int'(burst.round_first_cycle[k + 1] - burst.round_first_cycle[k]) - 128;
-        if (gap > round_gap)
-          round_gap = gap;
+      pass_spacing = int'(burst.round_first_cycle[ROUNDS - 1] - burst.round_first_cycle[0]) + ROUND_CYCLES;
+      for (int k = 0; k + 1 < ROUNDS; k++) begin
+        int spacing = int'(burst.round_first_cycle[k + 1] - burst.round_first_cycle[k]);
+        if (spacing - ROUND_CYCLES > round_gap)
+          round_gap = spacing - ROUND_CYCLES;
+        if (spacing < ROUND_CYCLES)
+          fail($sformatf("burst %0d: rounds %0d and %0d report %0d cycles apart, a round takes %0d",
+                         burst.number, k, k + 1, spacing, ROUND_CYCLES));
       end
       if (pass_spacing != pass_register)
         fail($sformatf("burst %0d: result spacing gives a pass of %0d cycles, PASS_CYCLES reads %0d",
                        burst.number, pass_spacing, pass_register));
       spacing_bursts++;
     end
-    note($sformatf("pass from results of %0d bursts, focus loop from %0d words", spacing_bursts, scoreboard.loop_count));
+    note($sformatf("pass from results of %0d bursts of %0d rounds at %0d lanes, focus loop from %0d words",
+                   spacing_bursts, ROUNDS, LANES, scoreboard.loop_count));
 
     $display("FIGURE pass_cycles %0d", pass_register);
     $display("FIGURE round_gap_cycles %0d", round_gap);
     $display("FIGURE loop_cycles %0d", scoreboard.loop_worst);
-    if (pass_register > PASS_LIMIT || pass_register <= 0)
-      fail($sformatf("pass_cycles %0d, limit %0d", pass_register, PASS_LIMIT));
+    if (pass_register != PASS_CYCLES)
+      fail($sformatf("pass_cycles %0d, expected %0d rounds of %0d cycles", pass_register, ROUNDS, ROUND_CYCLES));
+    if (spacing_bursts == 0)
+      fail("no burst gave a result from lane 0 in every round");
     if (round_gap > 0)
-      fail($sformatf("rounds are %0d cycles apart at most, the pass has no gaps", 128 + round_gap));
+      fail($sformatf("rounds are %0d cycles apart at most, the pass has no gaps", ROUND_CYCLES + round_gap));
     if (scoreboard.loop_count == 0 || scoreboard.loop_worst > LOOP_LIMIT || scoreboard.loop_worst < 0)
       fail($sformatf("loop_cycles %0d over %0d words, limit %0d", scoreboard.loop_worst, scoreboard.loop_count, LOOP_LIMIT));
   endtask
@@ -299,7 +305,7 @@
     read_quiet(0, REG_STATUS);
 
     // Reset the core just after the focus request rises
-    loop_ns = 1177.0 * core_period;
+    loop_ns = real'(LOOP_PLANNED) * core_period;
     if (scoreboard.latest_burst != null)
       if (scoreboard.latest_burst.loop_cycles > 0)
         loop_ns = real'(scoreboard.latest_burst.loop_cycles) * core_period;
@@ -491,12 +497,67 @@
     check_counters();
   endtask
 
-  // Send reference frames during a burst for beamlets it has read
+  // Require exact counts of FIFO drops (none) and overruns from the model, then read both counters
+  task automatic expect_exact_loss(int overruns);
+    if (scoreboard.fifo_drops_high != 0 || scoreboard.overruns_low != overruns || scoreboard.overruns_high != overruns)
+      fail($sformatf("bench: the model allows %0d FIFO drops and %0d to %0d overruns in an overlap case, not 0 and %0d",
+                     scoreboard.fifo_drops_high, scoreboard.overruns_low, scoreboard.overruns_high, overruns));
+    read_quiet(0, REG_FIFO_DROPS);
+    read_quiet(0, REG_OVERRUNS);
+  endtask
+
+  // Require a valid result with a known shift for each beamlet of the last burst
+  task automatic expect_valid(int beamlets [$]);
+    burst_record burst = scoreboard.latest_burst;
+    if (burst == null)
+      return;
+    foreach (beamlets[i]) begin
+      int b = beamlets[i];
+      if (burst.outcome[b].valid != YES || !burst.outcome[b].shift_known)
+        fail($sformatf("bench: burst %0d leaves beamlet %0d open (valid %0d, shift known %0d)", burst.number, b,
+                       burst.outcome[b].valid, burst.outcome[b].shift_known));
+      else if (!burst.received[b] || !burst.valid_seen[b])
+        fail($sformatf("burst %0d beamlet %0d: no valid result from the references stored during the last burst",
+                       burst.number, b));
+    end
+  endtask
+
+  // Require an invalid result for each beamlet of the last burst
+  task automatic expect_invalid(int beamlets [$]);
+    burst_record burst = scoreboard.latest_burst;
+    if (burst == null)
+      return;
+    foreach (beamlets[i]) begin
+      int b = beamlets[i];
+      if (burst.outcome[b].valid != NO)
+        fail($sformatf("bench: burst %0d does not hold beamlet %0d invalid (valid %0d)", burst.number, b,
+                       burst.outcome[b].valid));
+      else if (!burst.received[b] || burst.valid_seen[b])
+        fail($sformatf("burst %0d beamlet %0d: no invalid result after an overrun of its reference", burst.number, b));
+    end
+  endtask
+
+  function automatic string list_beamlets(int beamlets [$]);
+    string text = "";
+    foreach (beamlets[i])
+      text = {text, $sformatf(" %0d", beamlets[i])};
+    return text;
+  endfunction
+
+  // Send reference frames at the full bus rate during a burst, for beamlets it has read
   task automatic test_overlap();
     frame_plan reference;
+    frame_plan live;
     int started;
     real last_time;
     int packets_before;
+    int sixteen [$];
+    int first_round = round_of(15) + 1;
+    int lane_round = 2;
+    int chosen [$];
+    int rest [$];
+    int last_two [$] = {30, 31};
+    string groups = "";
 
     start_run();
     write_all_calibration(0, 16);
@@ -504,10 +565,22 @@
     drain_bus();
     stimulus.make(current_sign);
     send_reference(plan_of(0, 0, 0, 16, 0));
+    for (int b = 0; b < 16; b++)
+      sixteen.push_back(b);
+    for (int k = first_round; k < ROUNDS; k++) begin
+      string read = $sformatf("%0d", group_of(LANES * k));
+      for (int lane = 1; lane < LANES && LANES * k + lane < BEAMLETS; lane++)
+        read = {read, $sformatf(" %0d", group_of(LANES * k + lane))};
+      groups = {groups, " (", read, ")"};
+    end
 
+    // Beamlets 0 to 15 cover every group, and three of the four groups are read in each round
     for (int pass = 0; pass < 2; pass++) begin
-      note(pass ? "reference frame from round 5 with res_ready low and reads queued" :
-                  "reference frame from round 5");
+      if (pass)
+        note($sformatf("reference frame of beamlets 0 to 15 from round %0d, res_ready low and reads queued",
+                       first_round));
+      else
+        note($sformatf("reference frame of beamlets 0 to 15 from round %0d", first_round));
       started = scoreboard.bursts_started;
       if (pass)
         ready_policy = 2;
@@ -526,8 +599,8 @@
           word.tag = TAG_MAY_DROP;
           reference.insert(40 + 30 * i, word);
         end
-      pause_until(last_time + (18.0 + 37.0 + 128.0 * 5.0 + 8.0) * core_period);
-      note("reference words from round 5");
+      pause_until(last_time + real'(FIRST_ISSUE + ROUND_CYCLES * first_round + 8) * core_period);
+      note($sformatf("reference words from round %0d, rounds to the end read groups%s", first_round, groups));
       send_frame(reference);
       wait_results(started, pass == 0);
       if (pass) begin
@@ -537,31 +610,53 @@
         pause(3000.0);
         check_order(packets_before);
       end
+      expect_exact_loss(0);
       started = scoreboard.bursts_started;
       send_live(plan_of(0, 0, 0, 16, 1));
       wait_results(started);
+      expect_valid(sixteen);
       next_period_phase();
       stimulus.make(current_sign);
       send_reference(plan_of(0, 0, 0, 16, 0));
     end
 
-    // Send beamlets 0, 1 and 2 at the full bus rate from round 2
-    note("reference strips of beamlets 0, 1 and 2 from round 2");
+    // Take for each lane the first beamlet of the group it reads in the round, already read in round 0 or 1
+    for (int lane = 0; lane < LANES; lane++)
+      if (!(group_of(LANES * lane_round + lane) inside {chosen}))
+        chosen.push_back(group_of(LANES * lane_round + lane));
+    chosen.sort();
+    foreach (sixteen[i])
+      if (!(sixteen[i] inside {chosen}))
+        rest.push_back(sixteen[i]);
+
+    // Add beamlets 30 and 31, whose round ends last, so that only their words are overruns
+    note($sformatf("reference strips of beamlets%s from round %0d, which reads their groups, and of 30 and 31",
+                   list_beamlets(chosen), lane_round));
     started = scoreboard.bursts_started;
     send_live(plan_of(0, 0, 0, 16, 1));
     last_time = mark_times[MARK_LAST];
     pause_until(last_time + 1000.0);
     next_period_phase();
     stimulus.make(current_sign);
-    reference = plan_of(0, 0, 0, 3, 0);
+    reference = plan_of(0, 0, 0, LANES, 0);
+    reference.beamlets = {chosen, last_two};
     reference.build(rng);
-    pause_until(last_time + (18.0 + 37.0 + 128.0 * 2.0 + 8.0) * core_period);
+    pause_until(last_time + real'(FIRST_ISSUE + ROUND_CYCLES * lane_round + 8) * core_period);
     send_frame(reference);
     wait_results(started);
-    send_reference(plan_of(0, 0, 3, 13, 0), 0);
+    expect_exact_loss(2 * STRIP_WORDS);
+
+    // Complete the references of beamlets 0 to 15 and correlate them with 30 and 31
+    reference = plan_of(0, 0, 0, 16, 0);
+    reference.beamlets = rest;
+    send_reference(reference, 0);
+    live = plan_of(0, 0, 0, 16, 1);
+    live.beamlets = {sixteen, last_two};
     started = scoreboard.bursts_started;
-    send_live(plan_of(0, 0, 0, 16, 1));
+    send_live(live);
     wait_results(started);
+    expect_valid(sixteen);
+    expect_invalid(last_two);
     next_period_phase();
     check_counters();
   endtask
@@ -711,7 +806,7 @@
     read_quiet(0, REG_FIFO_DROPS);
     read_quiet(0, REG_GAPS);
 
-    // Send reference words for beamlets 24 to 31 long before rounds 6 and 7 read them
+    // Send reference words for beamlets 24 to 31 long before the last rounds read them
     note("overrun: reference words for beamlets 24 to 31 from round 0");
     stimulus.make(current_sign);
     reference = plan_of(0, 0, 0, 8, 0);
@@ -877,8 +972,8 @@
     // that only their freshness makes these results invalid
     stale = 0;
     stale_list = "";
-    for (int lane = 0; lane < 4; lane++) begin
-      int beamlet = lane + 4 * rng.below(2);
+    for (int lane = 0; lane < LANES; lane++) begin
+      int beamlet = lane + LANES * rng.below((8 - lane + LANES - 1) / LANES);
       stale[beamlet] = 1;
       stale_list = {stale_list, $sformatf(" %0d", beamlet)};
     end
