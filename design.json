@@ -89,7 +89,8 @@
       "+test=drops +seed=8",
       "+test=backpressure +seed=9",
       "+test=invalid +seed=10",
-      "+test=edges +seed=11"
+      "+test=edges +seed=11",
+      "+test=held +seed=12"
     ]
   },
   "spec": "doc/plan.rst",

@@ -86,6 +86,7 @@ package wobble_bench_pkg;
   localparam int BURST_LEAD = 18;
   localparam int FIRST_ISSUE = BURST_LEAD + 37;
   localparam int ROUND_LEAD = 43;
+  localparam int BURST_CYCLES = 37 + PASS_CYCLES;
   localparam int LOOP_PLANNED = PASS_CYCLES + 125;
 
   function automatic bus_word_t idle_word(random_source rng);
@@ -257,6 +258,8 @@ package wobble_bench_pkg;
     bit       interleave;
     int       idle_percent;
     bit       close_below;
+    int       trailing_lines;
+    bit       alternate;
     int       skip_row [BEAMLETS];
     int       beamlet_of [$];
     int       line_of [$];
@@ -269,6 +272,8 @@ package wobble_bench_pkg;
       interleave = 0;
       idle_percent = 0;
       close_below = 0;
+      trailing_lines = 0;
+      alternate = 0;
       for (int b = 0; b < BEAMLETS; b++)
         skip_row[b] = -1;
     endfunction
@@ -290,7 +295,7 @@ package wobble_bench_pkg;
       if (spare == BEAMLETS)
         spare = beamlets[0];
 
-      for (int line = 0; line <= window_row + 3; line++) begin
+      for (int line = 0; line <= window_row + 3 + trailing_lines; line++) begin
         int order_beamlet [$];
         int order_column [$];
         int next_column [BEAMLETS];
@@ -312,6 +317,10 @@ package wobble_bench_pkg;
             next_column[beamlet]++;
             if (next_column[beamlet] == window_column + 8)
               pending.delete(pick);
+            else if (alternate) begin
+              pending.delete(pick);
+              pending.push_back(beamlet);
+            end
           end
           if (order_beamlet.size() == 0) begin
             order_beamlet.push_back(spare);
@@ -325,7 +334,7 @@ package wobble_bench_pkg;
           int row = line - window_row;
           for (int k = 0; k < 8; k++)
             bytes[k] = rng.next();
-          if (line >= window_row && column >= window_column && beamlet != spare)
+          if (line >= window_row && line <= window_row + 3 && column >= window_column && beamlet != spare)
             for (int k = 0; k < 8; k++)
               bytes[k] = strips[beamlet][byte_offset(row, 8 * (column - window_column) + k) +: 8];
           words.push_back(pixel_word(rng, beamlet, bytes, i == 0 && line != 0, i == 0 && line == 0));
@@ -469,6 +478,7 @@ package wobble_bench_pkg;
     bit                   lens_replaceable;
     bit                   loop_checked;
     int                   loop_cycles;
+    bit                   held;
 
     function new();
       received_count = 0;
@@ -480,6 +490,7 @@ package wobble_bench_pkg;
       lens_replaceable = 0;
       loop_checked = 1;
       loop_cycles = -1;
+      held = 0;
       for (int b = 0; b < BEAMLETS; b++) begin
         received[b] = 0;
         valid_seen[b] = 0;
@@ -620,6 +631,14 @@ package wobble_bench_pkg;
     burst_record        latest_burst;
     real                burst_start_time;
     bit                 burst_known;
+    real                last_strip_time;
+    bit                 held_pending;
+    int                 held_sign;
+    real                held_request_time;
+    real                held_strip_time;
+    real                held_start_time;
+    int                 held_requests;
+    int                 held_replaced;
 
     int                 overruns_low;
     int                 overruns_high;
@@ -697,6 +716,10 @@ package wobble_bench_pkg;
       bursts_started = 0;
       pass_done = 0;
       burst_known = 0;
+      last_strip_time = 0.0;
+      held_pending = 0;
+      held_requests = 0;
+      held_replaced = 0;
       for (int b = 0; b < BEAMLETS; b++) begin
         integration_state_t state;
         state.sum = 0;
@@ -751,6 +774,10 @@ package wobble_bench_pkg;
       round_end = burst_start_time + real'(ROUND_LEAD + ROUND_CYCLES * (round_of(beamlet) + 1)) * core_period;
       if (time_pin < round_end - margin)
         return YES;
+
+      // A held burst starts some cycles after the one before it ends, which the ports leave open
+      if (latest_burst != null && latest_burst.held)
+        return MAYBE;
       if (time_pin > round_end + margin)
         return NO;
       return MAYBE;
@@ -816,9 +843,12 @@ package wobble_bench_pkg;
       int overrun;
       int fifo_drop;
 
+      start_held(time_pin);
       event_in = tap.process(pixel, marker);
       if (stored == NO)
         return;
+      if (event_in.kind == KIND_STRIP)
+        last_strip_time = time_pin;
       if ((event_in.end_before || event_in.window_before || event_in.end_after) && core_stopped_at(time_pin))
         fail($sformatf("bench: frame or window mark at %0.1f ns while core_clk is stopped", time_pin));
 
@@ -881,6 +911,8 @@ package wobble_bench_pkg;
         if (address == REG_CONTROL) begin
           restart_pending = 1;
           control = payload[31:0];
+          if (!control[0])
+            held_pending = 0;
         end
       end else if (opcode == 3) begin
         int beamlet = int'(payload[52:48]);
@@ -918,18 +950,42 @@ package wobble_bench_pkg;
       calibration[beamlet].options = options;
     endfunction
 
-    // End a frame and start a burst when it was taken in half B
+    // End a frame and start a burst when it was taken in half B. A request that meets a running
+    // burst is held, and a later one replaces it.
     function void frame_end(real time_pin);
       int request;
       int sign;
-      burst_record burst;
       request = writer.frame_end(sign);
       if (request == MAYBE)
         fail($sformatf("bench: frame ending at %0.1f ns has an unknown half", time_pin));
       if (request != YES || !control[0])
         return;
-      if (burst_active(time_pin))
-        fail($sformatf("bench: burst request at %0.1f ns while a burst runs", time_pin));
+      if (held_pending || (burst_known && time_pin < burst_start_time + real'(BURST_CYCLES) * core_period)) begin
+        if (held_pending)
+          held_replaced++;
+        else
+          held_start_time = burst_start_time + real'(BURST_CYCLES) * core_period;
+        held_pending = 1;
+        held_sign = sign;
+        held_request_time = time_pin;
+        held_strip_time = last_strip_time;
+        held_requests++;
+        if (verbose)
+          $display("[%10.1f ns] model: burst request held, sign %0d, %0d replaced", time_pin, sign, held_replaced);
+        return;
+      end
+      start_burst(time_pin, sign, last_strip_time, 0);
+    endfunction
+
+    function void start_held(real time_pin);
+      if (!held_pending || time_pin < held_start_time)
+        return;
+      held_pending = 0;
+      start_burst(held_start_time, held_sign, held_strip_time, 1);
+    endfunction
+
+    function void start_burst(real start, int sign, real strip_time, bit held);
+      burst_record burst;
 
       // Place the burst in its window
       if (restart_pending) begin
@@ -947,25 +1003,30 @@ package wobble_bench_pkg;
       burst.period_log2 = period_log2;
       burst.window_end = (window_index == (1 << period_log2) - 1);
       burst.sign = sign;
-      burst.start_time = time_pin;
-      burst.last_pixel_time = time_pin;
+      burst.start_time = start;
+      burst.last_pixel_time = strip_time;
+      burst.held = held;
+
+      // The focus loop bound is stated from the last pixel, which a held burst waits past
+      burst.loop_checked = !held;
       writer.burst(burst.outcome);
       pass_done = 1;
       for (int b = 0; b < BEAMLETS; b++)
         burst.calibration[b].options = calibration[b].options;
       window_index = burst.window_end ? 0 : window_index + 1;
 
-      // Close the previous burst, whose results are all in by now
-      foreach (bursts[i])
-        if (!bursts[i].finalized)
-          finalize(bursts[i]);
+      // Close earlier bursts, whose results are all in by now, but not the one a held burst follows
+      if (!held)
+        foreach (bursts[i])
+          if (!bursts[i].finalized)
+            finalize(bursts[i]);
       bursts.push_back(burst);
       latest_burst = burst;
-      burst_start_time = time_pin;
+      burst_start_time = start;
       burst_known = 1;
       if (verbose)
-        $display("[%10.1f ns] model: burst %0d, window index %0d of %0d, sign %0d",
-                 time_pin, burst.number, burst.window_index, 1 << burst.period_log2, burst.sign);
+        $display("[%10.1f ns] model: burst %0d%s, window index %0d of %0d, sign %0d", start, burst.number,
+                 held ? " (held)" : "", burst.window_index, 1 << burst.period_log2, burst.sign);
     endfunction
 
     function burst_record find_burst(int number);
@@ -1523,6 +1584,8 @@ package wobble_bench_pkg;
 
     // Check that nothing is still owed
     function void final_check();
+      if (held_pending)
+        fail($sformatf("held burst request of %0.1f ns never started", held_request_time));
       foreach (bursts[i])
         if (!bursts[i].finalized)
           finalize(bursts[i]);

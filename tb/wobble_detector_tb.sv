@@ -937,6 +937,7 @@ module wobble_detector_tb;
       "backpressure": test_backpressure();
       "invalid":      test_invalid();
       "edges":        test_edges();
+      "held":         test_held();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -2,6 +2,12 @@
 
   localparam int MARK_LAST = 1;
   localparam int MARK_STALE = 2;
+  localparam int MARK_FIRST = 3;
+
+  // Hold-back margins about the stated 1,445 cycles, in core cycles at the pins
+  localparam int HOLD_BACK = 165 + ROUND_CYCLES * (ROUNDS - 1);
+  localparam int HOLD_MARGIN_AFTER = 4;
+  localparam int HOLD_MARGIN_BEFORE = 20;
 
   // Timing helpers
   task automatic pause_until(real at);
@@ -374,6 +380,8 @@
   // Change the marker after the last live pixel and in mid-strip, and reset the lens domain
   task automatic test_phase();
     int delays [4] = '{0, 1000, 4000, 7000};
+    int trailing [2] = '{1, 10};
+    int loop;
     frame_plan reference;
     frame_plan live;
     int started;
@@ -495,6 +503,30 @@
     read_quiet(0, REG_STATUS);
     plain_period(0, 0, 0, 8);
     check_counters();
+
+    // Follow the window with lines of bus words, so that the strips end well before the frame does
+    set_window(2, 1);
+    drain_bus();
+    foreach (trailing[i]) begin
+      note($sformatf("window ends %0d lines above the frame's last line, all 32 beamlets", trailing[i]));
+      stimulus.make(current_sign);
+      send_reference(plan_of(2, 1, 0, BEAMLETS, 0));
+      live = plan_of(2, 1, 0, BEAMLETS, 1);
+      live.trailing_lines = trailing[i];
+      started = scoreboard.bursts_started;
+      send_live(live);
+      wait_results(started);
+      pause(FEED_LAG + 2000.0);
+      if (scoreboard.latest_burst == null || scoreboard.bursts_started <= started)
+        continue;
+      loop = scoreboard.latest_burst.loop_cycles;
+      note($sformatf("loop_cycles %0d with %0d lines after the window, limit %0d", loop, trailing[i], LOOP_LIMIT));
+      if (loop < 0)
+        fail($sformatf("no focus word measured with %0d lines after the window", trailing[i]));
+      else if (loop > LOOP_LIMIT)
+        fail($sformatf("loop_cycles %0d with %0d lines after the window, limit %0d", loop, trailing[i], LOOP_LIMIT));
+      next_period_phase();
+    end
   endtask
 
   // Require exact counts of FIFO drops (none) and overruns from the model, then read both counters
@@ -543,6 +575,90 @@
       text = {text, $sformatf(" %0d", beamlets[i])};
     return text;
   endfunction
+
+  // Send the next reference of beamlets 27 to 31 about the stated hold-back after the strips end.
+  // Round 9 is long released either way, so only beamlets 30 and 31 can lose words.
+  task automatic hold_back_case(bit late);
+    int beamlets [$] = {30, 31, 27, 28, 29};
+    int round_nine [$] = {27, 28, 29};
+    frame_plan reference;
+    frame_plan live;
+    int started;
+    int overruns_before;
+    int overruns_added;
+    real last_time;
+    real target;
+    real offset;
+
+    // Take both halves and start the burst
+    stimulus.make(current_sign);
+    reference = plan_of(0, 0, 0, 5, 0);
+    reference.beamlets = beamlets;
+    send_reference(reference);
+    read_quiet(0, REG_OVERRUNS);
+    overruns_before = int'(scoreboard.last_readback);
+    live = plan_of(0, 0, 0, 5, 1);
+    live.beamlets = beamlets;
+    started = scoreboard.bursts_started;
+    send_live(live);
+    last_time = mark_times[MARK_LAST];
+
+    // Time the first reference word at the pins, one pixel cycle of resolution
+    pause_until(last_time + 1000.0);
+    next_period_phase();
+    stimulus.make(current_sign);
+    reference = plan_of(0, 0, 0, 5, 0);
+    reference.beamlets = beamlets;
+    reference.alternate = 1;
+    reference.build(rng);
+    mark_word(reference, 0, MARK_FIRST);
+    mark_times.delete(MARK_FIRST);
+    if (late) begin
+      target = last_time + real'(HOLD_BACK + HOLD_MARGIN_AFTER) * core_period;
+      pause_until(target - 3.0 * PIX_PERIOD);
+      while ($realtime + PIX_PERIOD < target)
+        @(posedge pix_clk);
+    end else begin
+      target = last_time + real'(HOLD_BACK - HOLD_MARGIN_BEFORE) * core_period;
+      pause_until(target - 3.0 * PIX_PERIOD);
+      while ($realtime + 2.0 * PIX_PERIOD <= target)
+        @(posedge pix_clk);
+    end
+    send_frame(reference);
+    wait_mark(MARK_FIRST);
+    offset = (mark_times[MARK_FIRST] - last_time) / core_period;
+    note($sformatf("first reference word of beamlet 30 %0.1f cycles after the strips end, bound %0d",
+                   offset, HOLD_BACK));
+    if (late && (offset < real'(HOLD_BACK + HOLD_MARGIN_AFTER) || offset > real'(HOLD_BACK + HOLD_MARGIN_AFTER) + 2.0))
+      fail($sformatf("bench: late reference word at %0.1f cycles", offset));
+    if (!late && (offset > real'(HOLD_BACK - HOLD_MARGIN_BEFORE) || offset < real'(HOLD_BACK - HOLD_MARGIN_BEFORE) - 2.0))
+      fail($sformatf("bench: early reference word at %0.1f cycles", offset));
+    wait_results(started);
+
+    // Count the lost words
+    read_quiet(0, REG_OVERRUNS);
+    overruns_added = int'(scoreboard.last_readback) - overruns_before;
+    if (late && overruns_added != 0)
+      fail($sformatf("%0d overruns with the reference %0.1f cycles after the strips end, bound %0d",
+                     overruns_added, offset, HOLD_BACK));
+    if (!late && (overruns_added < 2 || overruns_added > 2 * STRIP_WORDS))
+      fail($sformatf("%0d overruns with the reference of beamlets 30 and 31 %0.1f cycles after the strips end, expected 2 to %0d",
+                     overruns_added, offset, 2 * STRIP_WORDS));
+
+    // Correlate the references just taken
+    live = plan_of(0, 0, 0, 5, 1);
+    live.beamlets = beamlets;
+    started = scoreboard.bursts_started;
+    send_live(live);
+    wait_results(started);
+    expect_valid(round_nine);
+    if (scoreboard.latest_burst != null && scoreboard.bursts_started > started)
+      for (int b = 30; b < BEAMLETS; b++)
+        if (scoreboard.latest_burst.valid_seen[b] != late)
+          fail($sformatf("beamlet %0d: valid %0d with its reference %0.1f cycles after the strips end, bound %0d",
+                         b, scoreboard.latest_burst.valid_seen[b], offset, HOLD_BACK));
+    next_period_phase();
+  endtask
 
   // Send reference frames at the full bus rate during a burst, for beamlets it has read
   task automatic test_overlap();
@@ -658,6 +774,12 @@
     expect_valid(sixteen);
     expect_invalid(last_two);
     next_period_phase();
+    check_counters();
+
+    note($sformatf("reference of beamlets 27 to 31 %0d cycles after the bound of %0d", HOLD_MARGIN_AFTER, HOLD_BACK));
+    hold_back_case(1);
+    note($sformatf("reference of beamlets 27 to 31 %0d cycles before the bound of %0d", HOLD_MARGIN_BEFORE, HOLD_BACK));
+    hold_back_case(0);
     check_counters();
   endtask
 
@@ -1037,4 +1159,108 @@
     end
     for (int address = 0; address < 12; address++)
       read_quiet(0, address);
+  endtask
+
+  // Meet a running burst with two burst requests. The first is held and the second replaces it.
+  task automatic test_held();
+    frame_plan plans [4];
+    int started;
+    int first_sign;
+    int spacing;
+    int pass_spacing;
+    real last_time;
+    real deadline;
+    burst_record running;
+    burst_record held;
+    int pair [$] = {0, 1};
+
+    start_run();
+    write_all_calibration(0, 2);
+    stimulus.random_defocus(0, 8);
+    stimulus.defocus_q8[0] = -900;
+    stimulus.defocus_q8[1] = 700;
+    drain_bus();
+    plain_period(0, 0, 0, 8);
+
+    note("live frame of beamlets 0 to 7 starts a burst");
+    first_sign = current_sign;
+    stimulus.make(current_sign);
+    send_reference(plan_of(0, 0, 0, 8, 0));
+    started = scoreboard.bursts_started;
+    send_live(plan_of(0, 0, 0, 8, 1));
+    last_time = mark_times[MARK_LAST];
+
+    // Build both halves of beamlet 0 in this sign and of beamlet 1 in the other
+    stimulus.make(first_sign);
+    plans[0] = plan_of(0, 0, 0, 1, 0);
+    plans[1] = plan_of(0, 0, 0, 1, 1);
+    stimulus.make(1 - first_sign);
+    plans[2] = plan_of(0, 0, 1, 1, 0);
+    plans[3] = plan_of(0, 0, 1, 1, 1);
+
+    // Send them once round 0 has been released, each pair ending in a burst request
+    pause_until(last_time + 600.0);
+    note("beamlet 0 in half A and B, sign held, burst request while the burst runs");
+    send_reference(plans[0]);
+    send_live(plans[1]);
+    current_sign = 1 - first_sign;
+    note("beamlet 1 in half A and B, other sign, a second request replaces the held one");
+    send_reference(plans[2]);
+    send_live(plans[3]);
+    note($sformatf("last request %0.0f ns after the burst started, which runs %0.0f ns",
+                   mark_times[MARK_LAST] - last_time, real'(BURST_CYCLES) * core_period));
+    if (mark_times[MARK_LAST] - last_time > real'(BURST_CYCLES - 200) * core_period)
+      fail("bench: the second request comes too close to the end of the running burst");
+
+    // Wait for the held burst and all its results
+    deadline = last_time + 40000.0;
+    while ($realtime < deadline && !(scoreboard.bursts_started >= started + 2 &&
+           scoreboard.latest_burst.received_count == BEAMLETS && scoreboard.latest_burst.focus_seen))
+      pause(200.0);
+    pause(2000.0);
+    if (scoreboard.bursts_started != started + 2) begin
+      fail($sformatf("%0d bursts after two requests met a running burst, expected 2",
+                     scoreboard.bursts_started - started));
+      return;
+    end
+    if (scoreboard.held_requests != 2 || scoreboard.held_replaced != 1)
+      fail($sformatf("bench: the model held %0d requests and replaced %0d, not 2 and 1", scoreboard.held_requests,
+                     scoreboard.held_replaced));
+    running = scoreboard.bursts[scoreboard.bursts.size() - 2];
+    held = scoreboard.latest_burst;
+    if (!held.held || held.sign != 1 - first_sign)
+      fail($sformatf("bench: the model's second burst is held %0d with sign %0d", held.held, held.sign));
+    if (held.received_count != BEAMLETS || !held.focus_seen)
+      fail($sformatf("held burst %0d: %0d result packets, focus packet %0d", held.number, held.received_count,
+                     held.focus_seen));
+
+    // Require a shift large enough that the burst sign shows in the defocus
+    foreach (pair[i])
+      if ($signed(held.outcome[pair[i]].measured.shift) > -16 && $signed(held.outcome[pair[i]].measured.shift) < 16)
+        fail($sformatf("bench: beamlet %0d shift %0d is too small to show the burst sign", pair[i],
+                       $signed(held.outcome[pair[i]].measured.shift)));
+    expect_valid(pair);
+
+    // Check that the held burst runs after the running one, for a whole pass
+    if (running.round_seen[0] && held.round_seen[0] && held.round_seen[ROUNDS - 1]) begin
+      spacing = int'(held.round_first_cycle[0] - running.round_first_cycle[0]);
+      pass_spacing = int'(held.round_first_cycle[ROUNDS - 1] - held.round_first_cycle[0]) + ROUND_CYCLES;
+      note($sformatf("held burst starts %0d cycles after the running one, which runs %0d; its pass takes %0d",
+                     spacing, BURST_CYCLES, pass_spacing));
+      if (spacing < BURST_CYCLES)
+        fail($sformatf("held burst %0d cycles after the running one, which runs %0d", spacing, BURST_CYCLES));
+      if (pass_spacing != PASS_CYCLES)
+        fail($sformatf("held burst: result spacing gives a pass of %0d cycles, expected %0d", pass_spacing,
+                       PASS_CYCLES));
+    end else begin
+      fail("round 0 or round 10 of the two bursts gave no result from lane 0");
+    end
+    expect_exact_loss(0);
+    read_quiet(0, REG_PASS_CYCLES);
+    read_quiet(0, REG_STATUS);
+    next_period_phase();
+
+    note("normal period after the held burst");
+    plain_period(0, 0, 0, 8);
+    check_counters();
   endtask
