@@ -54,7 +54,7 @@ FINAL_PNG := $(FLOW_DIR)/final/$(DESIGN).png
 CORNER_VIEWS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 	$(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
 
-.PHONY: synth floorplan scan pdn global stitch place cts shift route gds final clock-report utilization check-floorplan clean FORCE
+.PHONY: synth floorplan scan pdn global stitch place cts shift route eco gds final clock-report utilization check-floorplan clean FORCE
 
 synth: $(NETLIST)
 floorplan: $(FLOORPLAN_DB)
@@ -65,7 +65,8 @@ stitch: $(STITCH_DB)
 place: $(PLACE_DB) $(PLACE_PNG)
 cts: $(CTS_DB)
 shift: $(SHIFT_DB)
-route: $(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST)
+route: $(ROUTE_DB)
+eco: $(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST)
 gds: $(FINAL_GDS) $(FINAL_PNG)
 final: gds
 
@@ -150,8 +151,15 @@ $(SHIFT_DB): $(FLOW_DIR)/shift/inputs.sha
 $(FLOW_DIR)/route/inputs.sha: $(SHIFT_DB) flow/route.tcl $(CORNER_VIEWS) $(FLOW_COMMON) FORCE
 	$(call stamp,$(SHIFT_DB) flow/route.tcl $(CORNER_VIEWS) $(FLOW_COMMON))
 
-$(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST) &: $(FLOW_DIR)/route/inputs.sha
+$(ROUTE_DB): $(FLOW_DIR)/route/inputs.sha
 	$(PNR_RUN) flow/route.tcl 2>&1 | tee $(FLOW_DIR)/route/route.log
+
+# Hold repair on the routed layout, which writes the final views
+$(FLOW_DIR)/eco/inputs.sha: $(ROUTE_DB) flow/eco.tcl $(CORNER_VIEWS) $(FLOW_COMMON) FORCE
+	$(call stamp,$(ROUTE_DB) flow/eco.tcl $(CORNER_VIEWS) $(FLOW_COMMON))
+
+$(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST) &: $(FLOW_DIR)/eco/inputs.sha
+	$(PNR_RUN) flow/eco.tcl 2>&1 | tee $(FLOW_DIR)/eco/eco.log
 
 # Stream the GDS from the final DEF
 # The technology file names its LEFs relative to the DEF's folder, so it is written there.
@@ -196,6 +204,18 @@ utilization: $(SCAN_DB) $(PLACE_DB) $(CTS_DB)
 check-floorplan: $(PLACE_DB)
 	$(PNR_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(FLOW_DIR)/place/check_floorplan.log
 
+# Feed points of the static IR analysis, from the routed layout
+# The sign-off configuration includes the committed copy, which must match the layout.
+POWER_SOURCES := $(FLOW_DIR)/final/power_sources.toml
+
+$(POWER_SOURCES): $(FINAL_DB) scripts/power_sources.tcl flow/settings.tcl
+	SOURCES_DB=$(FINAL_DB) SOURCES_FILE=$@ $(PNR_RUN) scripts/power_sources.tcl 2>&1 | tee $(FLOW_DIR)/final/power_sources.log
+
+power-sources: $(POWER_SOURCES)
+	@cmp -s $(POWER_SOURCES) signoff/power_sources.toml || \
+		{ echo "power-sources: signoff/power_sources.toml differs from $(POWER_SOURCES)"; exit 1; }
+	@echo "power-sources: signoff/power_sources.toml matches the layout"
+
 clean:
 	rm -rf $(FLOW_DIR)
 
@@ -206,6 +226,7 @@ check-flow: $(FINAL_DB)
 	-$(MAKE) clock-report
 	-$(MAKE) utilization
 	python3 scripts/check_flow.py
+	$(MAKE) power-sources
 
 # Whole sign-off on the routed design, then the project's own checks
 signoff: final
@@ -216,6 +237,6 @@ signoff: final
 ci:
 	bash scripts/ci.sh
 
-.PHONY: check-flow signoff ci
+.PHONY: check-flow signoff ci power-sources
 
 include tools/checks.mk

@@ -417,6 +417,13 @@ um, and reaches 130 um into each south band. The wall is not at mid-height but
 region equals a north one. The regions guide global placement only, so that the
 buffers that repair adds to a lane's nets may stand beside them.
 
+The core and lens clock muxes are fixed beside their pins at the centre of
+the south edge before global placement, so the core trunk starts at its pin.
+The bus pins lie beside the walls, where no cell can stand, so the buffers of
+the ``fe_`` and ``acq_`` ports stand beside the stage 1 and stage 2 registers
+in the hub, and each bus wire runs straight over its wall on Metal5 from the
+pin.
+
 The rest of the logic fills what the lanes leave. The fit unit, demodulator,
 result link and configuration registers sit in the centre north around the
 trunk, below the centre memories, and the writer, sequencer and lens port sit

@@ -104,8 +104,8 @@ foreach iterm [$core_root getITerms] {
     }
     move_load $iterm [dict get $ungated_net $nearest]
 }
-if {[llength $gated_nets] != 6} {
-    error "cts: found [llength $gated_nets] regional gates, the plan has 6"
+if {[llength $gated_nets] != $cts(gate_count)} {
+    error "cts: found [llength $gated_nets] regional gates, the plan has $cts(gate_count)"
 }
 foreach net [concat [list $core_root] $trunk_nets] {
     puts [format "cts: trunk net %-22s %d loads" [$net getName] [expr {[llength [$net getITerms]] - 1}]]
@@ -220,8 +220,12 @@ dict for {gate_name root} $memory_roots {
 
 # Pad the pixel tree to its planned mean insertion
 # The padding stands ahead of the mux on the functional input, so it leaves the shift mode alone.
+# It stops at the first cell that reaches the low end of the window, so it overshoots by up to
+# one delay cell, about 0.09 ns, and the repairs and legalization below then added up to 0.07 ns.
+# Aimed at the middle of the window, the two together reached 2.804 ns against 2.8, so the aim is
+# the low end.
 set pix_sinks [flops_of [sinks_below $pix_root]]
-set added [pad_pins [list [$pix_mux findITerm A0]] $pix_sinks [expr {$cts(pix_insertion) - $cts(padding_tolerance) / 2}]]
+set added [pad_pins [list [$pix_mux findITerm A0]] $pix_sinks [expr {$cts(pix_insertion) - $cts(padding_tolerance)}]]
 puts [format "cts: pix_clk mean insertion %.3f ns, %d delay cells" [mean [arrivals $pix_sinks]] $added]
 
 # Pad the lens tree to the core's mean insertion

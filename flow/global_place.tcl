@@ -64,11 +64,50 @@ foreach inst [$block getInsts] {
     puts [format "global: %-34s at %s tap, enable %s beside it" $name $tap [$register getName]]
     incr placed
 }
-if {$placed != 6} {
-    error "global: placed $placed regional gates, the plan has 6"
+if {$placed != $cts(gate_count)} {
+    error "global: placed $placed regional gates, the plan has $cts(gate_count)"
+}
+
+# Fix the core and lens clock muxes beside their pins
+# The south lane's guide keeps other cells out of the centre of the south edge, and the placer
+# then put each mux some 700 um from its pin, which added that wire twice to the insertion.
+foreach port {core_clk lens_clk} {
+    set mux [clock_mux_of $port]
+    set pin [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2 - [[$mux getMaster] getWidth] / 2}]
+    place_on_row $block $mux $x [$core yMin]
+    puts [format "global: %-34s beside the %s pin" [$mux getName] $port]
+}
+
+# Guide each lane into its planned region
+# The guides hold only during global placement. They are removed after it, so that the buffers
+# that repair adds to a lane's nets may stand beside them, which a lasting fence would forbid.
+set guides {}
+foreach {name pattern} $place(lane_guides) {
+    set guide [odb::dbRegion_create $block guide_$name]
+    $guide setRegionType EXCLUSIVE
+    foreach {x1 y1 x2 y2} [dict get $plan region $name] {
+        odb::dbBox_create $guide [expr {[$core xMin] + round($x1 * $unit)}] [expr {[$core yMin] + round($y1 * $unit)}] \
+            [expr {[$core xMin] + round($x2 * $unit)}] [expr {[$core yMin] + round($y2 * $unit)}]
+    }
+    foreach inst [$block getInsts] {
+        if {![$inst isFixed] && [regexp $pattern [$inst getName]]} {
+            $guide addInst $inst
+        }
+    }
+    puts [format "global: guide %-8s %6d cells in %s" $name [llength [$guide getRegionInsts]] \
+        [lmap value [dict get $plan region $name] {format %.2f $value}]]
+    if {[llength [$guide getRegionInsts]] == 0} {
+        error "global: guide $name holds no cells"
+    }
+    lappend guides $guide
 }
 
 # Spread the cells
 global_placement -timing_driven -density $place(density)
+
+foreach guide $guides {
+    odb::dbRegion_destroy $guide
+}
 
 write_db $out_dir/$design.odb

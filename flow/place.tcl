@@ -16,7 +16,7 @@ set block [ord::get_db_block]
 # 40 buffers that fail recovery, and repair left alone builds chains of 25. Their buffers are
 # removed here, and the tree builder makes balanced trees of fanout 8 in their place, about 1.5 ns
 # deep. The walk starts at the synchronizer stages and passes buffers, inverters and the
-# test-mode OR.
+# test-mode OR, which synthesis may build as a NOR and an inverter.
 set reset_buffers {}
 set front {}
 foreach inst [$block getInsts] {
@@ -52,26 +52,53 @@ while {[llength $front] > 0} {
 puts "place: [llength $reset_buffers] buffers removed from the reset trees"
 remove_buffers [get_cells $reset_buffers]
 
+# Find the reset nets that the trees will drive
+# A domain's reset may pass a buffer, an inverter or a test-mode OR before it fans out, and the
+# units that synthesis keeps whole take it through gates of their own, so the walk goes on
+# until a net drives more than a leaf's worth of loads.
 set reset_nets {}
-foreach inst [$block getInsts] {
-    if {[regexp $place(reset_stages) [$inst getName]] && [$inst findITerm Q] ne "NULL"} {
-        foreach load [[[$inst findITerm Q] getNet] getITerms] {
-            set gate [$load getInst]
-            if {![$load isInputSignal] || ![regexp $place(reset_passes) [[$gate getMaster] getName]]} {
+foreach domain {core pix lens} {
+    set found 0
+    set front {}
+    foreach inst [$block getInsts] {
+        if {[regexp "^u_${domain}_reset_sync\\.stage" [$inst getName]] && [$inst findITerm Q] ne "NULL"} {
+            lappend front [$inst findITerm Q]
+        }
+    }
+    while {[llength $front] > 0} {
+        set next {}
+        foreach output $front {
+            set net [$output getNet]
+            if {$net eq "NULL"} {
                 continue
             }
-            foreach pin [$gate getITerms] {
-                set net [$pin getNet]
-                if {[$pin isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] > $cts(leaf_fanout) + 1} {
-                    lappend reset_nets [$net getName]
+            foreach load [$net getITerms] {
+                set gate [$load getInst]
+                if {![$load isInputSignal] || ![regexp $place(reset_passes) [[$gate getMaster] getName]]} {
+                    continue
+                }
+                foreach pin [$gate getITerms] {
+                    set gate_net [$pin getNet]
+                    if {![$pin isOutputSignal] || $gate_net eq "NULL"} {
+                        continue
+                    }
+                    if {[llength [$gate_net getITerms]] > $cts(leaf_fanout) + 1} {
+                        lappend reset_nets [$gate_net getName]
+                        incr found
+                    } else {
+                        lappend next $pin
+                    }
                 }
             }
         }
+        set front $next
+    }
+    puts "place: $domain reset fans out on $found nets"
+    if {$found == 0} {
+        error "place: found no reset net of the $domain domain"
     }
 }
-if {[llength $reset_nets] != 3} {
-    error "place: found [llength $reset_nets] reset nets, one for each of the three domains expected"
-}
+set reset_nets [lsort -unique $reset_nets]
 estimate_parasitics -placement
 clock_tree_synthesis -clk_nets $reset_nets -sink_clustering_size $cts(leaf_fanout) -apply_ndr none
 unset_propagated_clock [all_clocks]
@@ -105,6 +132,54 @@ foreach port {test_mode scan_en} {
     set_case_analysis 0 [get_ports $port]
 }
 puts "place: [join_memory_fences] cells on memory pins moved into the fences of their pin registers"
+
+# Move the bus port buffers beside the bus stages
+# The bus pins lie beside the walls, where no cell can stand, so a port buffer kept near its pin
+# stood above or below the wall, and each of the 288 bus wires ran up to 200 um along the die
+# edge, where global routing overflowed. Each input buffer moves to the stage 1 register that it
+# drives and each output buffer to the stage 2 register that drives it, so the wire from the pin
+# runs straight over the wall on Metal5. They are held, so that no later repair moves them back.
+set moved 0
+foreach bterm [$block getBTerms] {
+    if {![regexp $place(bus_ports) [$bterm getName]]} {
+        continue
+    }
+
+    # Follow the port through its buffers to the bus register
+    set input [expr {[$bterm getIoType] eq "INPUT"}]
+    set net [$bterm getNet]
+    set chain {}
+    set register ""
+    for {set depth 0} {$depth < 8 && $register eq ""} {incr depth} {
+        set next ""
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {$input != [$iterm isInputSignal]} {
+                continue
+            }
+            if {[$inst findITerm SCD] ne "NULL" && [[$iterm getMTerm] getName] eq ($input ? "D" : "Q")} {
+                set register $inst
+            } elseif {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+                lappend chain $inst
+                set next [[$inst findITerm [expr {$input ? "X" : "A"}]] getNet]
+            }
+        }
+        if {$register eq "" && $next eq ""} {
+            break
+        }
+        set net $next
+    }
+    if {$register eq ""} {
+        error "place: port [$bterm getName] reaches no bus register through buffers"
+    }
+    foreach buffer $chain {
+        $buffer setLocation {*}[$register getLocation]
+        $buffer setPlacementStatus PLACED
+        $buffer setDoNotTouch 1
+        incr moved
+    }
+}
+puts "place: $moved bus port buffers moved beside their registers"
 detailed_placement
 check_placement -verbose
 

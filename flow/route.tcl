@@ -2,8 +2,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 set out_dir $flow_dir/route
-set final_dir $flow_dir/final
-file mkdir $out_dir $final_dir
+file mkdir $out_dir
 
 read_corner_libraries
 read_db $flow_dir/shift/$design.odb
@@ -119,8 +118,11 @@ set_case_analysis 0 [get_ports scan_en]
 puts "route: [join_memory_fences] cells on memory pins moved into the fences of their pin registers"
 detailed_placement
 check_placement -verbose
-global_route -start_incremental
-global_route -end_incremental
+
+# Route globally again
+# The routes kept through repair overflowed by some 2,300 tracks, which incremental routing
+# leaves in place, so every net is routed again.
+global_route -congestion_report_file $out_dir/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_timing_by_corner {route: repaired,} $out_dir/timing_repaired.txt
 
@@ -134,10 +136,11 @@ foreach net [$block getNets] {
 }
 
 # Pad the pixel and lens trees again on the global routes
-# The long pix_clk wire from the west pin reads about 0.4 ns faster on its routes than on the
-# placement estimate that the tree was padded on. The extracted wires then add about 0.1 ns to
-# the pixel tree alone, so its padding aims that much lower. The lens tree follows the core's,
-# which moves with it.
+# The long pix_clk wire from the west pin reads faster on its routes than on the placement
+# estimate that the tree was padded on. The extracted wires then differ from the global routes by
+# the setting below, which the four-lane floorplan measured at +0.1 ns and the three-lane one at
+# -0.015 ns, so the padding aims that much lower. The lens tree follows the core's, which moves
+# with it.
 set routed_estimates 1
 set core_sinks [flops_of [sinks_below [[[clock_mux_of core_clk] findITerm X] getNet]]]
 foreach gate [get_cells -filter "ref_name == $cts(gate_master)" *] {
@@ -229,9 +232,7 @@ if {$antennas > 0} {
 }
 
 # Save the routed design before extraction, which drops the router's patches
-write_db $final_dir/$design.odb
-write_def $final_dir/$design.def
-write_verilog -remove_cells $route(fill_cells) $final_dir/$design.v
+write_db $out_dir/$design.odb
 
 # Report timing on the extracted wires
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules

@@ -24,10 +24,10 @@ set func_sdc $project/constraints/func.sdc
 set shift_sdc $project/constraints/shift.sdc
 
 # Floorplan
-# The outline is fixed from the standard-cell area of the first full synthesis (144,027 cells),
+# The outline is fixed from the standard-cell area of the three-lane synthesis (111,332 cells),
 # with every flop counted as its scan twin. The floorplan stage reports how far the netlist has
 # moved from it.
-set floorplan(cell_area) 2406000.0
+set floorplan(cell_area) 1928500.0
 set floorplan(utilization) 0.62
 set floorplan(aspect) 1.6
 set floorplan(margin) 30.0
@@ -58,7 +58,7 @@ set floorplan(bus_spare) 1.25
 # The hub keeps the registers of the bus units, and each memory's pin registers stay at its pin
 # edge. A strip memory's wrapper holds 138 registers, about 7,000 um2, which a strip of 785 x
 # 22.7 um beyond the keep-out holds at about 40% density.
-set floorplan(hub_units) {^u_(pix_clock_mux|bus_stage|pixel_tap|strip_fifo)\.}
+set floorplan(hub_units) {^u_(pix_clock_mux|bus_stage|pixel_tap|strip_fifo|lane_crossbar)\.}
 set floorplan(strip_registers) {^u_strip_memory\.g_ram\\?\[%d\\?\]\.}
 set floorplan(state_registers) {^u_demodulator\.state_(enable|write|address|write_data|read)(\\?\[|\$)}
 set floorplan(calibration_registers) {^u_demodulator\.calibration_(enable|write|address|write_data|read)(\\?\[|\$)}
@@ -91,9 +91,17 @@ set pdn(pin_offset) 37.8
 # cells are legalized.
 set place(density) 0.65
 set place(max_region_density) 0.70
+set floorplan(north_lane_reach) 60.0
+set floorplan(south_lane_reach) 130.0
+set place(lane_guides) {
+    lane_0 {^g_lane\\?\[0\\?\]\.u_lane\.}
+    lane_1 {^g_lane\\?\[1\\?\]\.u_lane\.}
+    lane_2 {^g_lane\\?\[2\\?\]\.u_lane\.}
+}
 set place(dont_use) {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 set place(reset_stages) {^u_(core|pix|lens)_reset_sync\.stage}
-set place(reset_passes) {^sg13g2_(buf|inv|or2)_}
+set place(bus_ports) {^(fe|acq)_}
+set place(reset_passes) {^sg13g2_(buf|inv|or2|nor2)_}
 
 # Scan stitching
 # Chains 0 to 12 take the core flops, 13 and 14 the pixel flops and 15 the lens flops, in the
@@ -116,11 +124,11 @@ set cts(gates) {
     {^g_lane\\?\[0\\?\]\.u_lane_gate\.} north -1
     {^g_lane\\?\[1\\?\]\.u_lane_gate\.} north 1
     {^g_lane\\?\[2\\?\]\.u_lane_gate\.} south -1
-    {^g_lane\\?\[3\\?\]\.u_lane_gate\.} south 1
     {^u_memory_gate\.} middle 1
     {^u_fit_gate\.} north 0
 }
 set cts(gate_master) sg13g2_slgcp_1
+set cts(gate_count) [expr {[llength $cts(gates)] / 3}]
 set cts(trunk_layers) Metal4-Metal5
 set cts(leaf_fanout) 8
 set cts(max_skew) 0.3
@@ -148,8 +156,11 @@ set route(adjustments) {Metal2 0.2 Metal3 0.1 Metal4 0.05 Metal5 0.05}
 set route(diode) sg13g2_antennanp
 set route(fill_cells) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route(time_limit) 5400
-set route(pix_extraction_gain) 0.1
+set route(pix_extraction_gain) 0.0
 set route(port_buffer) sg13g2_buf_2
+
+# Hold repair on the routed layout
+set eco(hold_margin) 0.05
 
 # Clock mux behind a clock port
 # Delay cells that stand ahead of the mux are passed.
@@ -574,8 +585,8 @@ proc read_corner_libraries {} {
 # Taps of the core trunk in core microns: name, height
 proc trunk_taps {plan} {
     global cts
-    lassign [dict get $plan region lane_2] x1 south_low x2 south_high
-    lassign [dict get $plan region lane_0] x1 north_low x2 north_high
+    lassign [dict get $plan band 2] x1 south_low x2 south_high
+    lassign [dict get $plan band 0] x1 north_low x2 north_high
     lassign [dict get $plan region hub] x1 hub_low x2 hub_high
     return [list \
         south [expr {($south_low + $south_high) / 2.0}] \
@@ -634,8 +645,22 @@ proc plan_geometry {block} {
     set state_w [expr {[$state getWidth] / $unit}]
     set state_h [expr {[$state getHeight] / $unit}]
     set row [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / $unit}]
-    set seam [expr {round($height / 2.0 / $row) * $row}]
     set centre_x [expr {round(($width - $state_w) / 2.0 / 0.48) * 0.48}]
+
+    # Place the wall so that the south lane gets the area of a north one
+    # A north lane takes its band between the pin-register strips, up to the centre memories, and
+    # below their keep-out reaches further towards the trunk. The south lane takes the centre below
+    # the hub and reaches into both south bands. Each area is linear in the wall height.
+    set keep [expr {$floorplan(halo_pins) + ceil($floorplan(pin_register_depth) / $row) * $row}]
+    set north_w [expr {$centre_x - $floorplan(halo_sides)}]
+    set reach $floorplan(north_lane_reach)
+    set memory_low [expr {$height - 2 * $state_h - $floorplan(channel) - $keep}]
+    set south_w [expr {$width - 2 * ($strip_w + $floorplan(halo_sides))}]
+    set side_w [expr {2 * ($floorplan(south_lane_reach) + $floorplan(halo_sides))}]
+    set fixed [expr {$north_w * ($height - 2 * $strip_h - 2 * $keep) + $reach * ($memory_low - $strip_h - $keep) \
+        + $south_w * $strip_h + $side_w * (2 * $strip_h + 2 * $keep)}]
+    set seam [expr {$fixed / ($north_w + $reach + $south_w + $side_w)}]
+    set seam [expr {round($seam / $row) * $row}]
 
     dict set plan width $width
     dict set plan height $height
@@ -654,20 +679,38 @@ proc plan_geometry {block} {
     dict set plan slot state [list [expr {$height - $state_h}] R0]
     dict set plan slot calibration [list [expr {$height - 2 * $state_h - $floorplan(channel)}] R0]
 
-    # Planned regions: x1 y1 x2 y2
+    # Bands between the macro rows, each faced by the pin edges of one group's memories
     set west_end $strip_w
     set east_start [expr {$width - $strip_w}]
-    set lane_north_low [expr {$seam + $strip_h}]
-    set lane_north_high [expr {$height - $strip_h}]
-    set lane_south_low $strip_h
-    set lane_south_high [expr {$seam - $strip_h}]
-    dict set plan region lane_0 [list 0.0 $lane_north_low $west_end $lane_north_high]
-    dict set plan region lane_1 [list $east_start $lane_north_low $width $lane_north_high]
-    dict set plan region lane_2 [list 0.0 $lane_south_low $west_end $lane_south_high]
-    dict set plan region lane_3 [list $east_start $lane_south_low $width $lane_south_high]
-    dict set plan region hub [list $west_end $lane_south_high $east_start $lane_north_low]
-    dict set plan region centre_north [list $west_end $lane_north_low $east_start $height]
-    dict set plan region centre_south [list $west_end 0.0 $east_start $lane_south_high]
+    set wall_low [expr {$seam - $strip_h}]
+    set wall_high [expr {$seam + $strip_h}]
+    set north_edge [expr {$height - $strip_h}]
+    dict set plan band 0 [list 0.0 $wall_high $west_end $north_edge]
+    dict set plan band 1 [list $east_start $wall_high $width $north_edge]
+    dict set plan band 2 [list 0.0 $strip_h $west_end $wall_low]
+    dict set plan band 3 [list $east_start $strip_h $width $wall_low]
+
+    # Planned regions, each a list of boxes x1 y1 x2 y2
+    # The three lane regions also guide global placement.
+    set lane_low [expr {$wall_high + $keep}]
+    set lane_high [expr {$north_edge - $keep}]
+    set east_lane [expr {$centre_x + $state_w + $floorplan(halo_sides)}]
+    set south_reach [expr {$west_end - $floorplan(south_lane_reach)}]
+    set band_low [expr {$strip_h + $keep}]
+    set band_high [expr {$wall_low - $keep}]
+    dict set plan region lane_0 [list 0.0 $lane_low $north_w $lane_high \
+        $north_w $lane_low [expr {$north_w + $reach}] $memory_low]
+    dict set plan region lane_1 [list $east_lane $lane_low $width $lane_high \
+        [expr {$east_lane - $reach}] $lane_low $east_lane $memory_low]
+    dict set plan region lane_2 [list [expr {$west_end + $floorplan(halo_sides)}] 0.0 \
+        [expr {$east_start - $floorplan(halo_sides)}] $wall_low \
+        $south_reach $band_low [expr {$west_end + $floorplan(halo_sides)}] $band_high \
+        [expr {$east_start - $floorplan(halo_sides)}] $band_low [expr {$width - $south_reach}] $band_high]
+    dict set plan region hub [list $west_end $wall_low $east_start $wall_high]
+    dict set plan region centre_north [list [expr {$north_w + $reach}] $wall_high [expr {$east_lane - $reach}] $memory_low \
+        $north_w $memory_low $east_lane $height]
+    dict set plan region south_west [list 0.0 $strip_h $south_reach $wall_low]
+    dict set plan region south_east [list [expr {$width - $south_reach}] $strip_h $width $wall_low]
     set channel_low [expr {$height - $state_h - $floorplan(channel)}]
     dict set plan channel [list $centre_x $channel_low [expr {$centre_x + $state_w}] [expr {$height - $state_h}]]
     return $plan
@@ -709,10 +752,13 @@ proc region_density {block plan} {
     set unit [expr {double([$block getDbUnitsPerMicron])}]
     set core [$block getCoreArea]
     set regions [dict get $plan region]
-    dict for {region box} $regions {
-        lassign $box x1 y1 x2 y2
-        dict set boxes $region [list [expr {[$core xMin] + round($x1 * $unit)}] [expr {[$core yMin] + round($y1 * $unit)}] \
-            [expr {[$core xMin] + round($x2 * $unit)}] [expr {[$core yMin] + round($y2 * $unit)}]]
+    dict for {region box_list} $regions {
+        set dbu_boxes {}
+        foreach {x1 y1 x2 y2} $box_list {
+            lappend dbu_boxes [list [expr {[$core xMin] + round($x1 * $unit)}] [expr {[$core yMin] + round($y1 * $unit)}] \
+                [expr {[$core xMin] + round($x2 * $unit)}] [expr {[$core yMin] + round($y2 * $unit)}]]
+        }
+        dict set boxes $region $dbu_boxes
         dict set cells $region 0.0
         dict set free $region 0.0
     }
@@ -726,19 +772,21 @@ proc region_density {block plan} {
     foreach row [$block getRows] {
         set box [$row getBBox]
         set row_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        dict for {region region_box} $boxes {
-            set part [box_overlap $row_box $region_box]
-            if {$part eq ""} {
-                continue
-            }
-            set area [box_area $part]
-            foreach blocked $hard {
-                set cut [box_overlap $part $blocked]
-                if {$cut ne ""} {
-                    set area [expr {$area - [box_area $cut]}]
+        dict for {region region_boxes} $boxes {
+            foreach region_box $region_boxes {
+                set part [box_overlap $row_box $region_box]
+                if {$part eq ""} {
+                    continue
                 }
+                set area [box_area $part]
+                foreach blocked $hard {
+                    set cut [box_overlap $part $blocked]
+                    if {$cut ne ""} {
+                        set area [expr {$area - [box_area $cut]}]
+                    }
+                }
+                dict set free $region [expr {[dict get $free $region] + $area / $unit / $unit}]
             }
-            dict set free $region [expr {[dict get $free $region] + $area / $unit / $unit}]
         }
     }
     foreach inst [$block getInsts] {
@@ -749,9 +797,15 @@ proc region_density {block plan} {
         set box [$inst getBBox]
         set x [expr {([$box xMin] + [$box xMax]) / 2}]
         set y [expr {([$box yMin] + [$box yMax]) / 2}]
-        dict for {region region_box} $boxes {
-            lassign $region_box x1 y1 x2 y2
-            if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} {
+        foreach region [dict keys $boxes] {
+            set inside 0
+            foreach region_box [dict get $boxes $region] {
+                lassign $region_box x1 y1 x2 y2
+                if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} {
+                    set inside 1
+                }
+            }
+            if {$inside} {
                 set area [expr {[$master getWidth] * [$master getHeight] / $unit / $unit}]
                 dict set cells $region [expr {[dict get $cells $region] + $area}]
                 break

@@ -109,8 +109,8 @@ foreach inst $macros {
         $name $at_x $at_y [$inst getOrient] [$inst getPlacementStatus] $column $row $x $y $orient]
 }
 
-# Check that each strip memory's pins face its lane band
-# Lane i lies between memories i and i + 4, whose pin edges both border its band.
+# Check that each strip memory's pins face the band of its group
+# Memories g and g + 4 hold group g, and their pin edges both border band g.
 foreach inst $macros {
     set name [$inst getName]
     if {![regexp {g_ram\\?\[(\d+)\\?\]} $name -> index]} {
@@ -119,9 +119,9 @@ foreach inst $macros {
     set box [$inst getBBox]
     set pin_y [microns [expr {([$inst getOrient] eq "R0" ? [$box yMin] : [$box yMax]) - [$core yMin]}]]
     set centre_x [microns [expr {([$box xMin] + [$box xMax]) / 2 - [$core xMin]}]]
-    lassign [dict get $plan region lane_[expr {$index % 4}]] x1 y1 x2 y2
+    lassign [dict get $plan band [expr {$index % 4}]] x1 y1 x2 y2
     set ok [expr {$centre_x > $x1 && $centre_x < $x2 && (abs($pin_y - $y1) < 0.01 || abs($pin_y - $y2) < 0.01)}]
-    result pins_face_lane $ok [format "%s pin edge at y %.2f, lane %d band %.2f to %.2f" $name $pin_y [expr {$index % 4}] $y1 $y2]
+    result pins_face_band $ok [format "%s pin edge at y %.2f, band %d from %.2f to %.2f" $name $pin_y [expr {$index % 4}] $y1 $y2]
 }
 
 # Check the keep-outs

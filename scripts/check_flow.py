@@ -84,7 +84,7 @@ def read_pending(path):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--route-dir", default="build/flow/route")
+    parser.add_argument("--route-dir", default="build/flow/eco")
     parser.add_argument("--flow-dir", default="build/flow")
     parser.add_argument("--pending", default="signoff/pending")
     arguments = parser.parse_args()

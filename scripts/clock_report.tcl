@@ -65,8 +65,8 @@ foreach inst [$block getInsts] {
         lappend gated {*}$flops
     }
 }
-if {[dict size $regions] != 6} {
-    puts "clock: found [dict size $regions] regional gates, the plan has 6"
+if {[dict size $regions] != $cts(gate_count)} {
+    puts "clock: found [dict size $regions] regional gates, the plan has $cts(gate_count)"
     exit 1
 }
 set ungated {}
