@@ -1,4 +1,4 @@
-include = "signoff/wobble_detector.limits.toml"
+include = ["signoff/wobble_detector.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 # Layout folder, so that a copy of a finished run can be judged while the flow goes on
