@@ -24,13 +24,26 @@ foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
+# Repair slew and capacitance on the extracted wires
+# The scan enable tree into one lane and three bus output wires passed on the global routes and
+# missed the kit's limits of 2.507 ns and 0.3 pF on their routed wires. The test controls' case
+# analysis is lifted, as at placement, so that their nets are repaired too. The margins cover
+# the sign-off's slow corner, which scales the extracted capacitance by 1.12.
+global_route -start_incremental
+remove_fillers
+foreach port {test_mode scan_en} {
+    unset_case_analysis [get_ports $port]
+}
+repair_design -slew_margin $eco(design_margin) -cap_margin $eco(design_margin)
+foreach port {test_mode scan_en} {
+    set_case_analysis 0 [get_ports $port]
+}
+
 # Repair hold at both corners on the extracted wires
 # Hold repair on the global routes keeps a margin of 0.1 ns, but the routed wires of a few scan
 # links into the memory pin registers, whose clock comes late for the memory's lead, came out up
 # to 0.2 ns faster than their estimate. scan_en is left free, so that the chain links are repaired
 # too. Setup is not repaired here, since the routed layout meets it.
-global_route -start_incremental
-remove_fillers
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $eco(hold_margin)
 set_case_analysis 0 [get_ports scan_en]

@@ -172,6 +172,10 @@ foreach bterm [$block getBTerms] {
     if {$register eq ""} {
         error "place: port [$bterm getName] reaches no bus register through buffers"
     }
+    # Give the wire over the wall a driver that carries its load
+    if {!$input} {
+        [lindex $chain 0] swapMaster [[ord::get_db] findMaster $place(bus_output_buffer)]
+    }
     foreach buffer $chain {
         $buffer setLocation {*}[$register getLocation]
         $buffer setPlacementStatus PLACED

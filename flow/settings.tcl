@@ -101,6 +101,7 @@ set place(lane_guides) {
 set place(dont_use) {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 set place(reset_stages) {^u_(core|pix|lens)_reset_sync\.stage}
 set place(bus_ports) {^(fe|acq)_}
+set place(bus_output_buffer) sg13g2_buf_4
 set place(reset_passes) {^sg13g2_(buf|inv|or2|nor2)_}
 
 # Scan stitching
@@ -161,6 +162,7 @@ set route(port_buffer) sg13g2_buf_2
 
 # Hold repair on the routed layout
 set eco(hold_margin) 0.05
+set eco(design_margin) 15
 
 # Clock mux behind a clock port
 # Delay cells that stand ahead of the mux are passed.
