@@ -47,6 +47,17 @@ asynchronous to each other. Each reset may be asserted at any time and held
 for at least two periods of its own clock. The block releases each domain
 through its own synchronizer, as the interface document describes.
 
+Front end timing
+----------------
+
+The front end must leave time between a phase-B window and the next phase-A
+window of the same beamlets. A burst starts when the phase-B strips end and
+reads beamlet ``b`` in round ``floor(b / 3)``. Round ``k`` is released at the
+latest ``165 + 128 k`` core cycles after the burst starts, and a strip word
+that arrives before its beamlet's round is released is dropped as an overrun.
+Beamlets 30 and 31 therefore need at least 1,445 core cycles (9.3 us) after
+the end of the phase-B strips.
+
 Timing views
 ------------
 

@@ -59,17 +59,17 @@ starts as soon as the window has passed, whatever lines follow it in the frame. 
 an entry of its own when no word is written in that cycle. A word that finds the
 FIFO full is dropped and counted, but a mark is never dropped.
 
-==== ======= ===========================================================
-Bits Field   Use
-==== ======= ===========================================================
-63:0 data    Eight upper bytes (byte k from pixel k), or a packet payload
+===== ======= ===========================================================
+Bits  Field   Use
+===== ======= ===========================================================
+63:0  data    Eight upper bytes (byte k from pixel k), or a packet payload
 68:64 beamlet Strip word's beamlet
 70:69 row     Strip row r
 73:71 word    Strip word w in the row
 75:74 kind    0 marks only, 1 strip word, 2 packet
-76   end     The end of the frame's strips precedes this entry
-77   window  A window change precedes this entry (after the strips' end)
-==== ======= ===========================================================
+76    end     The end of the frame's strips precedes this entry
+77    window  A window change precedes this entry (after the strips' end)
+===== ======= ===========================================================
 
 Strip memory
 ------------
@@ -497,19 +497,19 @@ Ports           Clock      Budget     Remaining inside the block
 Focus loop. The loop runs from the last phase-B strip pixel at the west pins
 to ``lens_valid``, within 300 core cycles beyond the pass.
 
-================================================== ============ ===========
-Step                                               Pix cycles   Core cycles
-================================================== ============ ===========
-Bus stage 1, tap and FIFO write                    5            8
-Pointer synchronizer and FIFO read                              4
-Writer, strips-end mark, burst request and start                6
-Lead: first reference row and first issue                       37
-Last round's drain and peak search                              8
-Two fit slots of 14 cycles (beamlets 30 and 31)                 28
-Demodulator and focus sum                                       20
-Lens handshake (two lens synchronizer stages + one)             14
-Total beyond the pass                                           125
-================================================== ============ ===========
+==================================================== ============ ===========
+Step                                                 Pix cycles   Core cycles
+==================================================== ============ ===========
+Bus stage 1, tap and FIFO write                      5            8
+Pointer synchronizer and FIFO read                                4
+Writer, strips-end mark, burst request and start                  6
+Lead: first reference row and first issue                         37
+Last round's drain and peak search                                8
+Two fit slots of 14 cycles (beamlets 30 and 31)                   28
+Demodulator and focus sum                                         20
+Lens handshake (two lens synchronizer stages + one)               14
+Total beyond the pass                                             125
+==================================================== ============ ===========
 
 The plan thus leaves about 175 cycles of the 300 unused. The last round holds
 only two beamlets, so it has two fit slots where a full round has three. Pipelining the
