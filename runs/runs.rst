@@ -5,25 +5,36 @@ Slacks in ns at the slow corner for setup and the fast corner for hold unless
 noted, from the flow's own reports (``build/flow/<stage>/timing.txt``) or the
 sign-off report where the run is a sign-off run. Area is the standard-cell area.
 
-====================================== ======= ===================== ========= ======= ============ ========== ================
-Run                                    Commit  Stage reached         WNS       TNS     Hold         Overflow   DRC  Area (um2)
-====================================== ======= ===================== ========= ======= ============ ========== ================
-First synthesis (01)                   9ded9cb synthesis             -1.14 est -495    not timed    -          -    2,871,414 incl. SRAMs
-First placement (02)                   fb0c701 placement             +0.111    0       not timed    -          -    3,269,262 placed
-Clock tree, first trunk                b265cc1 clock tree            -0.43     -201.7  +0.100       -          -    3,373,388
-Clock tree, repaired                   b265cc1 clock tree            +0.081    0       +0.100       -          -    3,373,388
-Routed, flow report                    b265cc1 routing               +0.223    0       +0.075       0          0    3,397,264
-First whole sign-off (04)              f0c9d15 GDS, sign-off         +0.361    0       +0.051 func  0          0    2,550,841 cells
-                                                                     (-0.423                 (-0.128
-                                                                     recovery)                shift)
-CI flow (routed, flow report)          6226b8c routing               +0.565    0       +0.078       0          0    -
-Second whole sign-off (05)             6226b8c sign-off, no decks    +0.487    0       -0.167 shift 0          0    -
-Third whole sign-off (06)              e124756 sign-off              +0.485    0       -0.029 shift 613        0    -
-Failed flow run (06)                   -       global routing        -         -       -            2,249      -    -
-Flow at 7415967 (06)                   7415967 routing               +0.353    0       +0.035       6          0    3,413,951
-Fourth whole sign-off (07)             88d3821 sign-off, PASS        +0.322    0       +0.026       6          0    2,567,500 cells
-====================================== ======= ===================== ========= ======= ============ ========== ================
+==================================== ======= =========================== ======================== ====== ========================== ======== === =====================
+Run                                  Commit  Stage reached               WNS                      TNS    Hold                       Overflow DRC Area (um2)
+==================================== ======= =========================== ======================== ====== ========================== ======== === =====================
+First synthesis (01)                 9ded9cb synthesis                   -1.14 est                -495   not timed                  -        -   2,871,414 incl. SRAMs
+First placement (02)                 fb0c701 placement                   +0.111                   0      not timed                  -        -   3,269,262 placed
+Clock tree, first trunk              b265cc1 clock tree                  -0.43                    -201.7 +0.100                     -        -   3,373,388
+Clock tree, repaired                 b265cc1 clock tree                  +0.081                   0      +0.100                     -        -   3,373,388
+Routed, flow report                  b265cc1 routing                     +0.223                   0      +0.075                     0        0   3,397,264
+First whole sign-off (04)            f0c9d15 GDS, sign-off               +0.361 (recovery -0.423) 0      +0.051 func (-0.128 shift) 0        0   2,550,841 cells
+CI flow (routed, flow report)        6226b8c routing                     +0.565                   0      +0.078                     0        0   -
+Second whole sign-off (05)           6226b8c sign-off, no decks          +0.487                   0      -0.167 shift               0        0   -
+Third whole sign-off (06)            e124756 sign-off                    +0.485                   0      -0.029 shift               613      0   -
+Failed flow run (06)                 -       global routing              -                        -      -                          2,249    -   -
+Flow at 7415967 (06)                 7415967 routing                     +0.353                   0      +0.035                     6        0   3,413,951
+Fourth whole sign-off (07)           88d3821 sign-off, PASS              +0.322                   0      +0.026                     6        0   2,567,500 cells
+Three lanes, guided (08)             b58bbbf global routing              -                        -      -                          68,596   -   -
+Three lanes, hub units whole (08)    b58bbbf global routing              -                        -      -                          2,661    -   -
+Three lanes, band selects (08)       b58bbbf routing                     +0.318                   0      +0.054                     936 adj. 0   3,013,847
+Three lanes, port buffers (08)       b58bbbf routing                     +0.263                   0      +0.053                     53 adj.  1   3,015,623
+Three lanes, full reroute (08)       b58bbbf routing                     +0.312                   0      -0.115 slow                51 adj.  0   -
+Three lanes, routed hold repair (08) ba24f97 hold repair (ECO)           +0.324                   0      +0.050                     28 adj.  0   -
+Whole sign-off, stopped (09)         97b73f4 sign-off, electrical failed met                      0      met                        -        -   -
+Whole sign-off at three lanes (09)   ba24f97 sign-off, PASS              +0.177                   0      +0.048                     28 adj.  0   2,172,390 cells
+==================================== ======= =========================== ======================== ====== ========================== ======== === =====================
 
 The clock-tree and routed rows come from flow runs made while the clock-tree
 and routing scripts of commit b265cc1 were being written. The sign-off row
-judged the layout of such a run, before the trunk nets were renamed.
+judged the layout of such a run, before the trunk nets were renamed. Rows
+marked "adj." give the tracks over the global router's adjusted capacity,
+with no gcell edge short of its real tracks. The three-lane rows before the
+routed hold repair ran while the flow scripts were being written, so their
+commit is that of the RTL, and the scripts went into commit bc48708. Their
+area is the design area that the routing stage reports.
