@@ -42,24 +42,24 @@ The effect of a reset of one domain alone is given in
 Signal ports
 ------------
 
-================== ===== ======== =================================================
-Port               Dir   Clock    Function
-================== ===== ======== =================================================
-``fe_pixel[127:0]``  in  pix_clk  Front-end image bus, eight 16-bit pixels.
-``fe_marker[15:0]``  in  pix_clk  Bus markers (table below).
-``acq_pixel[127:0]`` out pix_clk  ``fe_pixel`` delayed by exactly two ``pix_clk`` cycles.
-``acq_marker[15:0]`` out pix_clk  ``fe_marker`` delayed by exactly two ``pix_clk`` cycles.
-``res_data[31:0]``   out core_clk Result link data.
-``res_valid``        out core_clk Result link word valid.
-``res_last``         out core_clk Last word of a packet, qualified by ``res_valid``.
-``res_ready``        in  core_clk Result link ready from the host.
-``lens_focus[23:0]`` out lens_clk Focus word, two's complement.
-``lens_valid``       out lens_clk Focus word valid.
-``lens_ack``         in  lens_clk Focus word taken by the lens driver.
-``lens_phase[1:0]``  in  lens_clk Wobble marker: bit 0 is the half (0 for A, 1 for B), bit 1 the sign (0 for +, 1 for -).
-``scan_in[15:0]``    in  scan_clk Scan chain inputs, shift mode only.
-``scan_out[15:0]``   out scan_clk Scan chain outputs, shift mode only. In functional mode they follow each chain's last flop and carry no data.
-================== ===== ======== =================================================
+===================== ===== ======== =================================================
+Port                  Dir   Clock    Function
+===================== ===== ======== =================================================
+``fe_pixel[127:0]``   in    pix_clk  Front-end image bus, eight 16-bit pixels.
+``fe_marker[15:0]``   in    pix_clk  Bus markers (table below).
+``acq_pixel[127:0]``  out   pix_clk  ``fe_pixel`` delayed by exactly two ``pix_clk`` cycles.
+``acq_marker[15:0]``  out   pix_clk  ``fe_marker`` delayed by exactly two ``pix_clk`` cycles.
+``res_data[31:0]``    out   core_clk Result link data.
+``res_valid``         out   core_clk Result link word valid.
+``res_last``          out   core_clk Last word of a packet, qualified by ``res_valid``.
+``res_ready``         in    core_clk Result link ready from the host.
+``lens_focus[23:0]``  out   lens_clk Focus word, two's complement.
+``lens_valid``        out   lens_clk Focus word valid.
+``lens_ack``          in    lens_clk Focus word taken by the lens driver.
+``lens_phase[1:0]``   in    lens_clk Wobble marker: bit 0 is the half (0 for A, 1 for B), bit 1 the sign (0 for +, 1 for -).
+``scan_in[15:0]``     in    scan_clk Scan chain inputs, shift mode only.
+``scan_out[15:0]``    out   scan_clk Scan chain outputs, shift mode only. In functional mode they follow each chain's last flop and carry no data.
+===================== ===== ======== =================================================
 
 The block samples and drives every signal port on the rising edge of its
 clock.
