@@ -208,7 +208,10 @@ set_io_pin_constraint -pin_names $north -region top:$centre_low-[expr {$margin +
 set clock_gap 20.0
 set_io_pin_constraint -pin_names $south_lens -region bottom:[expr {$middle + $clock_gap}]-$centre_high
 set_io_pin_constraint -pin_names $south_test -region bottom:$centre_low-[expr {$middle - $clock_gap}]
-place_pin -pin_name core_clk -layer $floorplan(pin_layer_ns) -location [list $middle 0]
+
+# Place the core clock at the south centre
+# The location is the pin's centre, so the pin is moved onto the edge to keep it inside the die.
+place_pin -pin_name core_clk -layer $floorplan(pin_layer_ns) -location [list $middle 0] -force_to_die_boundary
 place_pins -hor_layers $floorplan(pin_layer_ew) -ver_layers $floorplan(pin_layer_ns) \
     -min_distance 1 -min_distance_in_tracks
 
