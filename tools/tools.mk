@@ -19,3 +19,7 @@ STREAM_RUN = $(STREAM) -zz
 
 # Versions, part of every stage's stamp
 TOOL_VERSIONS := $(shell $(SYNTH) --version 2>&1; $(PNR) --version 2>&1; $(VIEWER) -version 2>&1)
+
+# Timing of the hand-off views, by a timer apart from the place-and-route tool
+TIMER := sta
+TIMER_RUN = $(TIMER) -no_init -exit -threads $(THREADS)
