@@ -162,7 +162,8 @@ $(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST) &: $(FLOW_DIR)/eco/inputs.sha
 	$(PNR_RUN) flow/eco.tcl 2>&1 | tee $(FLOW_DIR)/eco/eco.log
 
 # Stream the GDS from the final DEF
-# The technology file names its LEFs relative to the DEF's folder, so it is written there.
+# The technology file names its LEFs relative to the DEF's folder, so it is written there. The
+# writer's dates are cleared afterwards, so that two builds of one layout give one checksum.
 FINAL_LYT := $(FLOW_DIR)/final/$(DESIGN).lyt
 LAYER_MAP := $(PLATFORM_DIR)/sg13g2.map
 CELL_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(SRAM_DIR)/gds/$(macro).gds)
@@ -179,6 +180,7 @@ $(FINAL_GDS): $(FINAL_DEF) $(FINAL_LYT) $(CELL_GDS)
 		-rd seal_file="" -rd out_file=$@ -rd tech_file=$(FINAL_LYT) -rd layer_map=$(LAYER_MAP) \
 		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(FLOW_DIR)/final/gds.log
 	@! grep -q "ERROR" $(FLOW_DIR)/final/gds.log
+	python3 scripts/gds_dates.py $@
 
 $(FINAL_PNG): $(FINAL_DEF) flow/route_picture.tcl
 	$(VIEWER_RUN) flow/route_picture.tcl 2>&1 | tee $(FLOW_DIR)/final/picture.log
@@ -215,6 +217,127 @@ power-sources: $(POWER_SOURCES)
 	@cmp -s $(POWER_SOURCES) signoff/power_sources.toml || \
 		{ echo "power-sources: signoff/power_sources.toml differs from $(POWER_SOURCES)"; exit 1; }
 	@echo "power-sources: signoff/power_sources.toml matches the layout"
+
+# Hand-off views of the routed design
+# Each view is made from the final database and the committed files alone. The timing models are
+# written one mode and one corner to a session, from the constraints without the port drivers
+# and the derates, which the chip applies to the block's arcs itself.
+HANDOFF_DIR := build/handoff
+VIEW_RUN = VIEW_DIR=$(HANDOFF_DIR) $(PNR_RUN) flow/views.tcl
+VIEW_MODES := func shift
+VIEW_CORNERS := slow fast
+HANDOFF_LEF := $(HANDOFF_DIR)/lef/$(DESIGN).lef
+HANDOFF_NETLISTS := $(HANDOFF_DIR)/verilog/$(DESIGN).v $(HANDOFF_DIR)/verilog/$(DESIGN)_power.v
+HANDOFF_GDS := $(HANDOFF_DIR)/gds/$(DESIGN).gds
+HANDOFF_SPEF := $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/spef/$(DESIGN)_$(corner).spef)
+HANDOFF_SDC := $(foreach mode,$(VIEW_MODES),$(HANDOFF_DIR)/sdc/$(DESIGN)_$(mode).sdc)
+HANDOFF_LIBS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/lib/$(DESIGN)_$(mode)_$(corner).lib))
+HANDOFF_VIEWS := $(HANDOFF_GDS) $(HANDOFF_LEF) $(HANDOFF_NETLISTS) $(HANDOFF_SPEF) $(HANDOFF_SDC) $(HANDOFF_LIBS)
+VIEW_CONSTRAINTS := $(foreach file,$(notdir $(SDC_FILES)),$(HANDOFF_DIR)/constraints/$(file))
+
+# The extraction rules are nominal. The slow corner takes maximum RC and the fast corner minimum
+# RC, with the capacitance 12% above and below nominal, as the sign-off times them.
+CAP_SCALE_slow := 1.12
+CAP_SCALE_fast := 0.88
+
+$(HANDOFF_DIR)/inputs.sha: $(FINAL_DB) flow/views.tcl flow/settings.tcl $(SDC_FILES) $(CORNER_VIEWS) $(KIT_VIEWS) FORCE
+	$(call stamp,$(FINAL_DB) flow/views.tcl flow/settings.tcl $(SDC_FILES) $(CORNER_VIEWS) $(KIT_VIEWS))
+
+$(HANDOFF_LEF) $(HANDOFF_NETLISTS) $(HANDOFF_DIR)/spef/nominal.spef &: $(HANDOFF_DIR)/inputs.sha
+	VIEW_STEP=layout $(VIEW_RUN) 2>&1 | tee $(HANDOFF_DIR)/layout.log
+
+$(HANDOFF_GDS): $(FINAL_GDS)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/spef/$(DESIGN)_%.spef: $(HANDOFF_DIR)/spef/nominal.spef
+	test "$$(grep -c '^\*C_UNIT 1 PF$$' $<)" = 1 || { echo "handoff: no capacitance unit of 1 PF in $<"; exit 1; }
+	sed 's/^\*C_UNIT 1 PF$$/*C_UNIT $(CAP_SCALE_$*) PF/' $< > $@
+
+# Constraints for the timing models, without the port drivers and the derates
+$(HANDOFF_DIR)/constraints/interfaces.sdc: constraints/interfaces.sdc
+	@mkdir -p $(@D)
+	grep -v -e '^set_driving_cell ' -e '^set_timing_derate ' $< > $@
+	test $$(( $$(wc -l < $<) - $$(wc -l < $@) )) -eq 5 || { echo "handoff: expected one driver and four derates in $<"; exit 1; }
+
+$(HANDOFF_DIR)/constraints/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/sdc/$(DESIGN)_%.sdc: $(HANDOFF_DIR)/spef/$(DESIGN)_slow.spef $(HANDOFF_DIR)/inputs.sha
+	@mkdir -p $(@D)
+	VIEW_STEP=sdc VIEW_MODE=$* $(VIEW_RUN) 2>&1 | tee $(HANDOFF_DIR)/sdc_$*.log
+
+define timing_model
+$(HANDOFF_DIR)/lib/$(DESIGN)_$(1)_$(2).lib: $(HANDOFF_DIR)/spef/$(DESIGN)_$(2).spef $(VIEW_CONSTRAINTS) $(HANDOFF_DIR)/inputs.sha
+	@mkdir -p $$(@D)
+	VIEW_STEP=liberty VIEW_MODE=$(1) VIEW_CORNER=$(2) $$(VIEW_RUN) 2>&1 | tee $(HANDOFF_DIR)/lib_$(1)_$(2).log
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call timing_model,$(mode),$(corner)))))
+
+# Clock report document from the routed layout
+# The regions are measured twice at the slow corner: on wires extracted at nominal RC, where the
+# flow's clock targets are judged, and with the hand-off parasitics at maximum RC.
+CLOCK_DOC_DIR := $(HANDOFF_DIR)/clock
+CLOCK_DOCUMENT := doc/clock_report.rst
+
+clock-document: $(FINAL_DB) $(FINAL_DEF) $(HANDOFF_DIR)/spef/$(DESIGN)_slow.spef scripts/clock_report.tcl scripts/clock_document.py
+	@mkdir -p $(CLOCK_DOC_DIR)
+	CLOCK_STAGE=final CLOCK_REPORT=$(CLOCK_DOC_DIR)/nominal.txt CLOCK_DATA=$(CLOCK_DOC_DIR)/nominal.tsv \
+		$(PNR_RUN) scripts/clock_report.tcl 2>&1 | tee $(CLOCK_DOC_DIR)/nominal.log
+	CLOCK_STAGE=final CLOCK_SPEF=$(HANDOFF_DIR)/spef/$(DESIGN)_slow.spef CLOCK_TARGETS=report \
+		CLOCK_REPORT=$(CLOCK_DOC_DIR)/max_rc.txt CLOCK_DATA=$(CLOCK_DOC_DIR)/max_rc.tsv \
+		$(PNR_RUN) scripts/clock_report.tcl 2>&1 | tee $(CLOCK_DOC_DIR)/max_rc.log
+	python3 scripts/clock_document.py --nominal $(CLOCK_DOC_DIR)/nominal.tsv --max-rc $(CLOCK_DOC_DIR)/max_rc.tsv \
+		--layout $$(sha256sum $(FINAL_DEF) | cut -c1-16) > $(CLOCK_DOC_DIR)/clock_report.rst
+	cp $(CLOCK_DOC_DIR)/clock_report.rst $(CLOCK_DOCUMENT)
+	@echo "clock-document: $(CLOCK_DOCUMENT) written"
+
+# Views read back by the tools that use them, then held to the design
+# The check must also fail on each of four damaged copies: a pin moved to another side, a port's
+# arcs removed, the fast model given the slow delays, and a pin removed.
+READBACK_DIR := $(HANDOFF_DIR)/readback
+READBACK_LIBS_slow := $(CELL_LIB) $(MACRO_LIBS)
+READBACK_LIBS_fast := $(CORNER_VIEWS)
+VIEW_BREAKS := side arc fast port
+VIEW_BREAK_DIR := build/views_break
+CHECK_VIEWS_RUN = python3 scripts/check_views.py --rtl rtl/$(DESIGN).sv --notes doc/integration.rst
+
+check-views: $(HANDOFF_VIEWS) doc/integration.rst scripts/readback_layout.tcl scripts/readback_timing.tcl scripts/check_views.py scripts/break_views.py
+	@mkdir -p $(READBACK_DIR)
+	for step in lef plain power; do \
+		READBACK_STEP=$$step VIEW_DIR=$(HANDOFF_DIR) $(PNR_RUN) scripts/readback_layout.tcl 2>&1 | tee $(READBACK_DIR)/layout_$$step.log; \
+	done
+	for model in $(HANDOFF_LIBS); do \
+		READBACK_STEP=model READBACK_MODEL=$$model VIEW_DIR=$(HANDOFF_DIR) $(TIMER_RUN) scripts/readback_timing.tcl 2>&1 | \
+			tee $(READBACK_DIR)/$$(basename $$model .lib).log; \
+	done
+	READBACK_STEP=slow READBACK_LIBS="$(READBACK_LIBS_slow)" VIEW_DIR=$(HANDOFF_DIR) $(TIMER_RUN) scripts/readback_timing.tcl 2>&1 | \
+		tee $(READBACK_DIR)/timing_slow.log
+	READBACK_STEP=fast READBACK_LIBS="$(READBACK_LIBS_fast)" VIEW_DIR=$(HANDOFF_DIR) $(TIMER_RUN) scripts/readback_timing.tcl 2>&1 | \
+		tee $(READBACK_DIR)/timing_fast.log
+	$(CHECK_VIEWS_RUN) $(call view_files,$(HANDOFF_DIR)) 2>&1 | tee $(READBACK_DIR)/check_views.log
+	for kind in $(VIEW_BREAKS); do \
+		rm -rf $(VIEW_BREAK_DIR)/$$kind; \
+		python3 scripts/break_views.py $(HANDOFF_DIR) $(VIEW_BREAK_DIR)/$$kind $$kind; \
+		log=$(READBACK_DIR)/check_views_break_$$kind.log; status=0; \
+		$(CHECK_VIEWS_RUN) $(call view_files,$(VIEW_BREAK_DIR)/$$kind) > $$log 2>&1 || status=$$?; \
+		if [ $$status -ne 1 ] || ! grep -q '^VIEWS FAIL$$' $$log; then \
+			echo "check-views: the check did not fail on the damaged views ($$kind), see $$log"; exit 1; fi; \
+		echo "check-views: the check fails on the damaged views ($$kind): $$(grep -m1 'FAIL' $$log)"; \
+		rm -rf $(VIEW_BREAK_DIR)/$$kind; \
+	done
+	@echo "check-views: PASS"
+
+view_files = --lef $(1)/lef/$(DESIGN).lef --netlist $(1)/verilog/$(DESIGN).v \
+	--power-netlist $(1)/verilog/$(DESIGN)_power.v \
+	--liberty $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(1)/lib/$(DESIGN)_$(mode)_$(corner).lib))
+
+handoff: $(HANDOFF_VIEWS)
+	@echo "handoff: views in $(HANDOFF_DIR)"
+	@cd $(HANDOFF_DIR) && sha256sum $(patsubst $(HANDOFF_DIR)/%,%,$(HANDOFF_VIEWS)) | tee SHA256SUMS
+
+.PHONY: handoff check-views clock-document
 
 clean:
 	rm -rf $(FLOW_DIR)

@@ -20,6 +20,9 @@ make final THREADS="$THREADS"
 step "routed design against the pending list"
 make check-flow
 
+step "hand-off views, read back and held to the design"
+make handoff check-views THREADS="$THREADS"
+
 step "own checks: reset X check, scan shift, equivalence"
 make checks THREADS="$THREADS"
 

@@ -18,7 +18,7 @@ set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set block [ord::get_db_block]
 
-# Extract the routed wires, or estimate them from the places
+# Read the parasitics of a corner, extract the routed wires, or estimate them from the places
 set routed 0
 foreach net [$block getNets] {
     if {[$net getWire] ne "NULL"} {
@@ -26,7 +26,10 @@ foreach net [$block getNets] {
         break
     }
 }
-if {$routed} {
+if {[info exists ::env(CLOCK_SPEF)]} {
+    puts "clock: reading $::env(CLOCK_SPEF)"
+    read_spef $::env(CLOCK_SPEF)
+} elseif {$routed} {
     extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 } else {
     estimate_parasitics -placement
@@ -34,11 +37,13 @@ if {$routed} {
 
 set failures 0
 set lines {}
+set verdicts {}
 
 proc result {name ok detail} {
-    global failures lines
+    global failures lines verdicts
     set verdict [expr {$ok ? "ok" : "MISSED"}]
     lappend lines [format "%-40s %-6s %s" $name $verdict $detail]
+    lappend verdicts [list $name $verdict $detail]
     puts "clock: $name $verdict ($detail)"
     if {!$ok} {
         incr failures
@@ -118,6 +123,7 @@ result lens_insertion [expr {abs($average - $core_mean) <= $cts(padding_toleranc
 
 # Check each memory's lead on its pin registers
 lassign $cts(sram_lead) lead_low lead_high
+set leads {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
@@ -127,9 +133,12 @@ foreach inst [$block getInsts] {
         result "lead [$inst getName]" 0 "no pin registers found"
         continue
     }
-    set lead [expr {[mean [arrivals $registers]] - [lindex [arrivals [list [$inst findITerm A_CLK]]] 0]}]
+    set register_mean [mean [arrivals $registers]]
+    set clock_pin [lindex [arrivals [list [$inst findITerm A_CLK]]] 0]
+    set lead [expr {$register_mean - $clock_pin}]
     result "lead [$inst getName]" [expr {$lead >= $lead_low && $lead <= $lead_high}] \
         [format "%.3f ns ahead of %d registers, %.1f to %.1f" $lead [llength $registers] $lead_low $lead_high]
+    lappend leads [list [$inst getName] [llength $registers] $register_mean $clock_pin $lead]
 }
 
 # Check the shift-mode arrivals against the core's
@@ -143,15 +152,62 @@ foreach {name pins} [list pix $pix lens $lens] {
         [format "mean %.3f ns against the core's %.3f, within %.2f" $shift_mean $shift_core $cts(shift_window)]
 }
 
+# Tabulate each region on the scan clock
+lappend table "" [format "%-40s %6s %8s %8s %8s %8s" "scan_clk region" flops min mean max skew]
+dict for {name pins} [concat $regions [list core_clk $core]] {
+    lassign [spread $pins] low average high skew
+    lappend table [format "%-40s %6d %8.3f %8.3f %8.3f %8.3f" $name [llength $pins] $low $average $high $skew]
+    set shift_figures($name) [list $low $average $high $skew]
+}
+set everything [concat $core $pix $lens]
+lassign [spread $everything] low average high skew
+lappend table [format "%-40s %6d %8.3f %8.3f %8.3f %8.3f" "scan_clk" [llength $everything] $low $average $high $skew]
+set shift_figures(scan_clk) [list $low $average $high $skew]
+
 # Write the report
-set report [open $flow_dir/$stage/clock_report.txt w]
+set report_path [expr {[info exists ::env(CLOCK_REPORT)] ? $::env(CLOCK_REPORT) : "$flow_dir/$stage/clock_report.txt"}]
+set report [open $report_path w]
 puts $report "Clock arrivals at the slow corner from $source, 5% late derate in, ns"
+if {[info exists ::env(CLOCK_SPEF)]} {
+    puts $report "Parasitics from $::env(CLOCK_SPEF)"
+}
 puts $report ""
 puts $report [join $table \n]
 puts $report ""
 puts $report [join $lines \n]
 close $report
 puts [join $table \n]
+
+# Write the figures for the clock report document
+# Each line holds tab-separated fields: kind, name, then counts and times in ns.
+if {[info exists ::env(CLOCK_DATA)]} {
+    set data [open $::env(CLOCK_DATA) w]
+    foreach name [concat [dict keys $regions] core_clk] {
+        set pins [expr {$name eq "core_clk" ? $core : [dict get $regions $name]}]
+        puts $data [join [concat func [list [string map [list \\ ""] $name]] [llength $pins] $figures($name)] \t]
+        puts $data [join [concat shift [list [string map [list \\ ""] $name]] [llength $pins] $shift_figures($name)] \t]
+    }
+    puts $data [join [concat shift scan_clk [llength $everything] $shift_figures(scan_clk)] \t]
+    puts $data [join [list gated core_clk [llength $gated] [llength $core]] \t]
+    puts $data [join [concat window lead $cts(sram_lead)] \t]
+    foreach lead $leads {
+        lassign $lead name count register_mean clock_pin value
+        puts $data [join [list lead [string map [list \\ ""] $name] $count $clock_pin $register_mean $value] \t]
+    }
+    foreach verdict $verdicts {
+        puts $data [join [concat verdict [string map [list \\ ""] $verdict]] \t]
+    }
+    close $data
+    puts "clock: figures written to $::env(CLOCK_DATA)"
+}
+
+# Judge the targets, unless the figures are only reported
+# The targets are set at the nominal RC of the flow, so figures at another RC corner are reported
+# against them without failing the run.
+if {[info exists ::env(CLOCK_TARGETS)] && $::env(CLOCK_TARGETS) eq "report"} {
+    puts "clock: $failures figures outside the targets, reported only"
+    exit 0
+}
 if {$failures > 0} {
     puts "clock: $failures figures missed their targets"
     exit 1
