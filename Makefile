@@ -154,12 +154,13 @@ $(FLOW_DIR)/route/inputs.sha: $(SHIFT_DB) flow/route.tcl $(CORNER_VIEWS) $(FLOW_
 $(ROUTE_DB): $(FLOW_DIR)/route/inputs.sha
 	$(PNR_RUN) flow/route.tcl 2>&1 | tee $(FLOW_DIR)/route/route.log
 
-# Hold repair on the routed layout, which writes the final views
+# Repair on the routed layout in two rounds, the second of which writes the final views
 $(FLOW_DIR)/eco/inputs.sha: $(ROUTE_DB) flow/eco.tcl $(CORNER_VIEWS) $(FLOW_COMMON) FORCE
 	$(call stamp,$(ROUTE_DB) flow/eco.tcl $(CORNER_VIEWS) $(FLOW_COMMON))
 
 $(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST) &: $(FLOW_DIR)/eco/inputs.sha
-	$(PNR_RUN) flow/eco.tcl 2>&1 | tee $(FLOW_DIR)/eco/eco.log
+	ECO_ROUND=1 $(PNR_RUN) flow/eco.tcl 2>&1 | tee $(FLOW_DIR)/eco/eco_round1.log
+	ECO_ROUND=2 $(PNR_RUN) flow/eco.tcl 2>&1 | tee $(FLOW_DIR)/eco/eco.log
 
 # Stream the GDS from the final DEF
 # The technology file names its LEFs relative to the DEF's folder, so it is written there. The

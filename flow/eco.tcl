@@ -5,8 +5,15 @@ set out_dir $flow_dir/eco
 set final_dir $flow_dir/final
 file mkdir $out_dir $final_dir
 
+# Run in two rounds
+# Rerouting the first round's changes can lead a few wires round a memory again, so a second
+# round repairs what the first one's wires break.
+set round $::env(ECO_ROUND)
+set source [dict get [list 1 $flow_dir/route/$design.odb 2 $out_dir/${design}_round1.odb] $round]
+puts "eco: round $round from $source"
+
 read_corner_libraries
-read_db $flow_dir/route/$design.odb
+read_db $source
 set ::clock_tree_built 1
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
@@ -14,9 +21,82 @@ source $platform/setRC.tcl
 set_dont_use $place(dont_use)
 set block [ord::get_db_block]
 
+# Parasitics of the routed wires at the sign-off's slow corner
+# The extraction rules are nominal, and the sign-off's slow corner takes their capacitance
+# times 1.12. The nominal SPEF is scaled by its capacitance unit to 1.18, which leaves a margin
+# of 5% against the other extraction, and read for that corner.
+set slow_capacitance 1.18
+proc read_slow_parasitics {spef} {
+    global platform slow_capacitance
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $spef.nominal
+    set in [open $spef.nominal]
+    set out [open $spef w]
+    set scaled 0
+    for {set count 0} {$count < 50 && [gets $in line] >= 0} {incr count} {
+        if {$line eq "*C_UNIT 1 PF"} {
+            set line "*C_UNIT $slow_capacitance PF"
+            set scaled 1
+        }
+        puts $out $line
+        if {$scaled} {
+            break
+        }
+    }
+    if {!$scaled} {
+        puts "eco: no capacitance unit of 1 PF in $spef.nominal"
+        exit 1
+    }
+    fcopy $in $out
+    close $in
+    close $out
+    file delete $spef.nominal
+    read_spef -corner slow $spef
+    file delete $spef
+}
+
+# Drivers of the nets over a slew or capacitance limit
+proc limit_misses {block} {
+    with_output_to_variable text {report_check_types -max_slew -max_capacitance -violators}
+    set drivers {}
+    foreach line [split $text \n] {
+        if {![regexp {^(\S+)/(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name pin]} {
+            continue
+        }
+        puts "eco: $line"
+        set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+        if {$inst eq "NULL"} {
+            puts "eco: no instance $name"
+            exit 1
+        }
+        foreach iterm [[[$inst findITerm $pin] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                dict set drivers [[$iterm getInst] getName] [$iterm getInst]
+            }
+        }
+    }
+    return $drivers
+}
+
 # Time the routed wires
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
-report_timing_by_corner {eco: routed,} $out_dir/timing_routed.txt
+report_timing_by_corner "eco: round $round, routed," $out_dir/timing_round${round}_routed.txt
+
+# Find the drivers of nets that the routed wires bring near their limits
+# A wire that the detailed router leads round a memory can be far longer than its global route,
+# and once the incremental global router is started the repair sees the shorter estimate again.
+# So the drivers are found on the extracted wires first, at the sign-off's slow corner, and
+# upsized after the repair below.
+foreach port {test_mode scan_en} {
+    unset_case_analysis [get_ports $port]
+}
+read_slow_parasitics $out_dir/round$round.spef
+set weak_drivers [limit_misses $block]
+foreach port {test_mode scan_en} {
+    set_case_analysis 0 [get_ports $port]
+}
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+puts "eco: [dict size $weak_drivers] drivers of nets over their slew or capacitance limit at the slow corner"
 
 # Note every cell and its master before the repair
 set masters {}
@@ -37,6 +117,28 @@ foreach port {test_mode scan_en} {
 repair_design -slew_margin $eco(design_margin) -cap_margin $eco(design_margin)
 foreach port {test_mode scan_en} {
     set_case_analysis 0 [get_ports $port]
+}
+
+# Upsize the drivers found on the extracted wires by one step
+dict for {name inst} $weak_drivers {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*_)(\d+)$} $master -> family size]} {
+        puts "eco: $name ($master) has no drive strength in its name"
+        continue
+    }
+    set stronger "NULL"
+    foreach step {2 4 8} {
+        set stronger [[ord::get_db] findMaster $family[expr {$size * $step}]]
+        if {$stronger ne "NULL"} {
+            break
+        }
+    }
+    if {$stronger eq "NULL" || [$stronger getName] in $place(dont_use) || [$inst isDoNotTouch]
+            || ![$inst swapMaster $stronger]} {
+        puts "eco: $name ($master) is kept"
+        continue
+    }
+    puts "eco: $name from $master to [$stronger getName]"
 }
 
 # Repair hold at both corners on the extracted wires
@@ -86,14 +188,30 @@ if {$antennas > 0} {
 }
 
 # Save the routed design before extraction, which drops the router's patches
-write_db $final_dir/$design.odb
-write_def $final_dir/$design.def
-write_verilog -remove_cells $route(fill_cells) $final_dir/$design.v
+if {$round == 1} {
+    write_db $out_dir/${design}_round1.odb
+} else {
+    write_db $final_dir/$design.odb
+    write_def $final_dir/$design.def
+    write_verilog -remove_cells $route(fill_cells) $final_dir/$design.v
+}
+
+# Count the limit misses at the slow corner
+foreach port {test_mode scan_en} {
+    unset_case_analysis [get_ports $port]
+}
+read_slow_parasitics $out_dir/round${round}_routed.spef
+set misses [limit_misses $block]
+puts "eco: [dict size $misses] nets over their slew or capacitance limit at the slow corner after round $round"
+foreach port {test_mode scan_en} {
+    set_case_analysis 0 [get_ports $port]
+}
 
 # Report timing on the extracted wires
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
-report_timing_by_corner {eco: extracted,} $out_dir/timing.txt
-report_checks -path_delay max -corner slow -group_path_count 3 -format full_clock_expanded > $out_dir/setup_paths.txt
-report_checks -path_delay min -corner fast -group_path_count 3 -format full_clock_expanded > $out_dir/hold_paths.txt
+set suffix [expr {$round == 1 ? "_round1" : ""}]
+report_timing_by_corner "eco: round $round, extracted," $out_dir/timing$suffix.txt
+report_checks -path_delay max -corner slow -group_path_count 3 -format full_clock_expanded > $out_dir/setup_paths$suffix.txt
+report_checks -path_delay min -corner fast -group_path_count 3 -format full_clock_expanded > $out_dir/hold_paths$suffix.txt
 report_design_area
-report_design_area > $out_dir/area.txt
+report_design_area > $out_dir/area$suffix.txt
