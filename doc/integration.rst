@@ -2,9 +2,11 @@ Wobble detector integration notes
 =================================
 
 These notes are for the chip team that places ``wobble_detector`` in the
-column controller. The block is one hard macro with ten kit SRAMs inside. Its
-function and ports are specified in *Wobble detector interface*, and its plan
-in *Wobble detector plan*.
+column controller. The block is one hard macro of 2,754.72 x 1,719.90 um with
+ten kit SRAMs inside. Its function and ports are specified in *Wobble detector
+interface*, its plan in *Wobble detector plan*, and its clock arrivals in
+*Wobble detector clock report*. The figures in these notes come from release
+1.0, whose runs are recorded under ``runs/``.
 
 Placement and pins
 ------------------
@@ -12,40 +14,98 @@ Placement and pins
 The outline is a 1.6:1 rectangle with its long side east-west. The pins lie on
 the sides that face their neighbours:
 
-========== ============================================================
+========== ================================================================
 Side       Pins
-========== ============================================================
-West       ``pix_clk``, ``pix_rst_n``, ``fe_pixel``, ``fe_marker``, on Metal5 within the middle wall's height
-East       ``acq_pixel``, ``acq_marker``, on Metal5 within the middle wall's height
+========== ================================================================
+West       ``pix_clk``, ``pix_rst_n``, ``fe_pixel``, ``fe_marker``
+East       ``acq_pixel``, ``acq_marker``
 North      ``res_data``, ``res_valid``, ``res_last``, ``res_ready``
-South      ``core_clk`` at the centre, ``core_rst_n``, the lens port, ``lens_clk``, ``lens_rst_n``, the scan and test pins
-========== ============================================================
+South      ``core_clk``, ``core_rst_n``, ``lens_clk``, ``lens_rst_n``, ``lens_focus``,
+           ``lens_valid``, ``lens_ack``, ``lens_phase``, ``scan_clk``, ``test_mode``,
+           ``scan_en``, ``scan_in``, ``scan_out``
+========== ================================================================
 
 You must place the front end to the west and the acquisition block to the east
-at the wall's height, because the bus crosses the block over the SRAMs on
-Metal5 without repeaters. Signals use Metal1 to Metal5 only. TopMetal1 carries
-the block's power straps and TopMetal2 is free for the chip.
+at the height of the bus pins, because the bus crosses the block over the SRAMs
+on Metal5 without repeaters. The west and east pins are on Metal5 and the north
+and south pins on Metal4, each 0.2 um wide where it meets the edge. The table
+gives each port's side and layer and the lowest and highest pin centre along
+its edge, from the west end of the north and south edges and from the south end
+of the west and east edges. The abstract holds the exact shapes.
+
+==================== ========= ===== ====== ========= =======
+Port                 Direction Side  Layer  From (um) To (um)
+==================== ========= ===== ====== ========= =======
+``res_data[31:0]``   output    North Metal4 842.52    962.64
+``res_ready``        input     North Metal4 889.14    889.14
+``res_valid``        output    North Metal4 892.08    892.08
+``res_last``         output    North Metal4 926.52    926.52
+``acq_pixel[127:0]`` output    East  Metal5 625.44    712.80
+``acq_marker[15:0]`` output    East  Metal5 646.08    704.16
+``scan_en``          input     South Metal4 814.80    814.80
+``scan_in[15:0]``    input     South Metal4 815.22    1357.02
+``scan_clk``         input     South Metal4 868.14    868.14
+``test_mode``        input     South Metal4 1150.80   1150.80
+``scan_out[15:0]``   output    South Metal4 1269.24   1287.72
+``core_clk``         input     South Metal4 1377.18   1377.18
+``core_rst_n``       input     South Metal4 1397.76   1397.76
+``lens_ack``         input     South Metal4 1398.18   1398.18
+``lens_clk``         input     South Metal4 1398.60   1398.60
+``lens_focus[23:0]`` output    South Metal4 1399.02   1408.68
+``lens_phase[1:0]``  input     South Metal4 1409.10   1409.52
+``lens_rst_n``       input     South Metal4 1409.94   1409.94
+``lens_valid``       output    South Metal4 1410.36   1410.36
+``fe_pixel[127:0]``  input     West  Metal5 625.44    712.80
+``pix_clk``          input     West  Metal5 631.68    631.68
+``pix_rst_n``        input     West  Metal5 633.12    633.12
+``fe_marker[15:0]``  input     West  Metal5 646.56    703.20
+==================== ========= ===== ====== ========= =======
+
+Signals use Metal1 to Metal5 only, and the abstract blocks those layers over
+the whole outline. TopMetal1 carries only the block's power pins, and TopMetal2
+is free for the chip.
 
 Power
 -----
 
-The power pins are the TopMetal1 straps, running north-south. The grid inside
-the block was sized for a static drop of 3% of the supply on each rail, with
-the supply fed where the chip's TopMetal2 straps cross the TopMetal1 pins. The
-block assumes TopMetal2 straps every 200 um. A wider pitch at the chip level
-raises the drop inside the block, and the chip's own drop adds to it, so the
-chip budget must leave the block its share.
+The power pins are TopMetal1 straps 4.0 um wide that run the full height of
+the block, 35 for ``VDD`` and 36 for ``VSS``. They alternate 37.8 um apart, so
+each supply repeats every 75.6 um, with the first ``VSS`` strap at x = 66.04 um
+and the first ``VDD`` strap at x = 103.84 um. You must connect them from
+TopMetal2 straps that cross them.
+
+The grid inside the block was sized for a static drop of 3% of the supply on
+each rail with TopMetal2 straps every 200 um, and the sign-off measures the
+drop with the supply fed where such straps cross the pins. At release 1.0 the
+drop is 1.17 mV (0.097%) on ``VDD`` and 1.74 mV (0.145%) on ``VSS``. A wider TopMetal2 pitch raises
+the drop inside the block, and the chip's own drop adds to it, so the chip
+budget must leave the block its share.
 
 Clocks and resets
 -----------------
 
-``core_clk`` enters at the south centre and is balanced inside the block to
-an insertion delay of at most 3.0 ns. ``pix_clk`` is padded to a mean insertion
-of 2.7 ns so that the pass-through stages line up with the neighbours' flops,
-and ``lens_clk`` is padded to the core's insertion. The three clocks are
-asynchronous to each other. Each reset may be asserted at any time and held
-for at least two periods of its own clock. The block releases each domain
-through its own synchronizer, as the interface document describes.
+The three functional clocks are asynchronous to each other. Each is balanced
+inside the block, and the chip's trees must deliver each clock edge to the pin
+so that the block's registers see it where your neighbours' flops do. The mean
+arrivals at the slow corner, nominal RC, with the 5% late derate, are:
+
+============ ============== ===========================================================
+Clock        Mean (ns)      Notes
+============ ============== ===========================================================
+``core_clk`` 2.126          Skew 0.307 ns, 91.5% of the clock pins behind a regional gate
+``pix_clk``  2.709          Padded to 2.7 ns to line up the bus pass-through
+``lens_clk`` 2.159          Padded to the core's insertion
+``scan_clk`` 3.332          Shift mode, through the clock multiplexers
+============ ============== ===========================================================
+
+*Wobble detector clock report* gives the minimum, mean and maximum of every
+region, the figures at maximum RC and each SRAM's clock lead. The Liberty
+models carry the clock tree paths of each clock at both corners.
+
+Each reset may be asserted at any time and held for at least two periods of
+its own clock. The block releases each domain through its own synchronizer, as
+the interface document describes, so a reset needs no timing against the
+clock beyond the bound of 6.0 ns from the pin to the synchronizer.
 
 Front end timing
 ----------------
@@ -61,15 +121,70 @@ the end of the phase-B strips.
 Timing views
 ------------
 
-The port budgets are measured from the mean clock arrival at the port
-registers. The hand-off Liberty views are written one corner at a time, from
-constraints without driving cells, so that the fast view carries the fast
-clock-to-output delays.
+``make handoff`` builds every view from the routed database and the
+committed files, under ``build/handoff``:
+
+=========================================== =====================================================
+View                                        Contents
+=========================================== =====================================================
+``gds/wobble_detector.gds``                 Layout, with the kit's cells and SRAMs merged in
+``lef/wobble_detector.lef``                 Abstract: outline, pins, Metal1 to Metal5 blocked, TopMetal1 power pins
+``verilog/wobble_detector.v``               Routed netlist without fill cells
+``verilog/wobble_detector_power.v``         The same with ``VDD`` and ``VSS`` connections
+``spef/wobble_detector_slow.spef``          Parasitics at maximum RC
+``spef/wobble_detector_fast.spef``          Parasitics at minimum RC
+``sdc/wobble_detector_func.sdc``            Functional-mode constraints on the routed design
+``sdc/wobble_detector_shift.sdc``           Shift-mode constraints on the routed design
+``lib/wobble_detector_MODE_CORNER.lib``     Timing model of each mode (``func``, ``shift``) at each corner (``slow``, ``fast``)
+=========================================== =====================================================
+
+The parasitics are extracted once with the kit's nominal rules, and the
+capacitance is scaled by 1.12 for maximum RC and by 0.88 for minimum RC, as
+the sign-off times its slow and fast corners. Each timing model is written in
+a session with one corner and one mode loaded, from the routed netlist and that
+corner's parasitics, because with both corners loaded the fast model takes the
+slow clock-to-output delays. The models are written from the mode's
+constraints without the port drivers and without the 5% derates, so you must
+apply your own drivers and derates to the block's arcs. The constraints files
+count the port budgets from the mean clock arrival at the port registers, as
+*Wobble detector interface* states.
+
+``make check-views`` reads every view back: the abstract and both netlists in
+the place-and-route tool, the models and each corner's netlist with its
+parasitics and constraints in the timing tool. It then holds the views to the
+RTL and to these notes: every port once with its direction in the abstract,
+the netlists and the models, each pin on the side, layer and span that the
+pin table gives, the setup, hold and clock-to-output arcs of each port on its
+own clock in both modes, and faster delays in the fast models than in the slow
+ones. The check is also run on four damaged copies of the views, and must fail
+on each.
 
 Test
 ----
 
 In shift mode (``test_mode`` = 1, ``scan_en`` = 1) every domain runs on
-``scan_clk`` and the 16 chains shift between ``scan_in`` and ``scan_out``.
+``scan_clk``, and chain ``i`` shifts from ``scan_in[i]`` to ``scan_out[i]``.
 Hold ``test_mode`` and ``scan_en`` at 0 in functional mode. Both are static in
 each mode and are not timed as signals.
+
+========= ============ ===========
+Chains    Domain       Flops
+========= ============ ===========
+0 to 12   ``core_clk`` 1,155 or 1,156 each
+13 and 14 ``pix_clk``  721 and 722
+15        ``lens_clk`` 44
+========= ============ ===========
+
+The 16,507 flops take 1,156 shift cycles to load.
+
+Open items
+----------
+
+- The global router ends 46 tracks over its adjusted capacity on
+  44 gcell edges, all of which still have free tracks. Detailed
+  routing ends with no violation.
+- The kit's extra DRC rules and the density check were not run, and the SRAMs
+  are black boxes to DRC and LVS.
+- The IR drop is static, with ideal supplies at the assumed TopMetal2
+  crossings. No dynamic drop was run.
+- The views hold no power data and no noise or signal-integrity models.

@@ -151,12 +151,13 @@ def main():
     nominal_misses = [name for name, (verdict, _) in nominal["verdict"].items() if verdict != "ok"]
     text += ["", "Targets", "-------", ""]
     if nominal_misses:
-        text.append("At nominal RC these figures miss the plan's targets: "
+        text.append("At nominal RC, where the plan's clock targets are judged, these figures miss them: "
                     + ", ".join(f"``{name}``" for name in nominal_misses) + ".")
     else:
-        text.append("At nominal RC every figure meets the plan's clock targets.")
+        text.append("At nominal RC, where the plan's clock targets are judged, every figure meets them.")
     if misses:
-        text += ["At maximum RC these figures lie outside them:", ""]
+        text += ["At maximum RC the figures below lie outside them. The sign-off times the",
+                 "paths that they serve at every corner with the clock arrivals as built.", ""]
         text += [f"- ``{name}``: {detail}" for name, detail in misses]
     else:
         text.append("At maximum RC every figure lies within them too.")
