@@ -28,6 +28,9 @@ Three lanes, full reroute (08)       b58bbbf routing                     +0.312 
 Three lanes, routed hold repair (08) ba24f97 hold repair (ECO)           +0.324                   0      +0.050                     28 adj.  0   -
 Whole sign-off, stopped (09)         97b73f4 sign-off, electrical failed met                      0      met                        -        -   -
 Whole sign-off at three lanes (09)   ba24f97 sign-off, PASS              +0.177                   0      +0.048                     28 adj.  0   2,172,390 cells
+Clock pin inside the die (10)        4b6a167 sign-off, electrical failed +0.096                   0      +0.029                     46 adj.  0   2,159,599 cells
+Two-round routed repair (10)         da36a3c sign-off, PASS              +0.096                   0      +0.028                     46 adj.  0   2,159,825 cells
+Release 1.0 (10)                     40e2330 release sign-off, PASS      +0.096                   0      +0.028                     46 adj.  0   2,159,825 cells
 ==================================== ======= =========================== ======================== ====== ========================== ======== === =====================
 
 The clock-tree and routed rows come from flow runs made while the clock-tree
