@@ -86,3 +86,9 @@ max = 1408
 [[goal]]
 figure = "bench_loop_cycles"
 max = 1708
+
+# Outline fixed at RTL freeze: a 1.6:1 rectangle at 62% starting utilization
+# (2,754.72 x 1,719.90 um at three lanes)
+[[goal]]
+figure = "die_area_um2"
+max = 4738000
