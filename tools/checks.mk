@@ -16,9 +16,9 @@ SIM_MODELS := -nospecify +define+FUNCTIONAL \
 	$(foreach macro,$(MACROS),-v $(KIT_SRAM_MODELS)/$(macro).v)
 SIM_RUN = $(SIM) sim --timescale 1ns/1ps --threads $(CHECK_THREADS)
 
-.PHONY: checks check-xprop check-scan check-equiv
+.PHONY: checks check-xprop check-scan check-equiv check-gating
 
-checks: check-xprop check-scan check-equiv
+checks: check-xprop check-scan check-equiv check-gating
 
 # Judge a run: the exit status, then the bench's own pass line
 # $(1) check, $(2) log, $(3) pass line pattern
@@ -125,6 +125,8 @@ check-equiv: $(CHECK_NETLIST) tools/equiv/wobble_detector.yaml scripts/edit_netl
 	grep -v '^\(wire\|memory\|module\|file\|box\|warning\) ' $$work/in/ref.findings | sed 's/^/check-equiv: reference finding: /'; \
 	echo "check-equiv: netlist copy without scan_out"; \
 	tclsh scripts/edit_netlist.tcl $(CHECK_NETLIST) $$work/in/net.v remove-output scan_out; \
+	echo "check-equiv: netlist copy without the spare cells"; \
+	tclsh scripts/edit_netlist.tcl $$work/in/net.v $$work/in/net.v remove-cells spare_; \
 	if [ "$(EQUIV_BREAK)" = 1 ]; then \
 		tclsh scripts/edit_netlist.tcl $$work/in/net.v $$work/in/net.v swap-nets res_valid res_last; \
 		echo "check-equiv: EQUIV_BREAK=1, res_valid and res_last are swapped in this copy, so this run must fail"; \
@@ -141,3 +143,40 @@ check-equiv: $(CHECK_NETLIST) tools/equiv/wobble_detector.yaml scripts/edit_netl
 	if [ $$status -ne 0 ]; then echo "check-equiv: exit $$status after $$seconds s, see $$work/eqcheck.log"; exit 1; fi; \
 	grep -q 'Verdict: EQUIVALENT (exit 0)' $$work/eqcheck.log || { echo "check-equiv: no verdict in $$work/eqcheck.log"; exit 1; }; \
 	echo "check-equiv: PASS, equivalent in $$seconds s"
+
+# Lane clock gating in every run of the testbench, with a monitor bound to the lane clocks
+# GATING_BREAK=lane_in_use runs a copy of the RTL in which a lane never leaves use, and
+# GATING_BREAK=test_enable one in which lane 2's gate takes an inverted test enable. Both must fail.
+GATING_TIMEOUT ?= 300
+GATING_DIR := $(CHECK_DIR)/$(if $(GATING_BREAK),gating_break_$(GATING_BREAK),gating)
+GATING_BENCH := model/wobble_model.sv tb/wobble_bench_pkg.sv tb/wobble_detector_tb.sv tests/gating/lane_gate_check.sv
+GATING_RUNS := $(shell python3 -c "import json; print(' '.join(run.replace(' ', ',') for run in json.load(open('design.json'))['bench']['plusargs']))")
+
+check-gating: $(RTL_FILES) $(GATING_BENCH) design.json
+	@test -n "$(GATING_RUNS)" || { echo "check-gating: no testbench runs in design.json"; exit 1; }
+	@mkdir -p $(GATING_DIR)
+	@sources="$(abspath $(RTL_FILES))"; \
+	if [ -n "$(GATING_BREAK)" ]; then \
+		rm -rf $(GATING_DIR)/rtl; mkdir -p $(GATING_DIR)/rtl; cp $(RTL_FILES) $(GATING_DIR)/rtl/; \
+		case "$(GATING_BREAK)" in \
+		lane_in_use) sed -i "s/lane_in_use\[i\] <= 1'b0;/lane_in_use[i] <= 1'b1;/" $(GATING_DIR)/rtl/burst_sequencer.sv ;; \
+		test_enable) sed -i "/\.enable *(lane_enable\[lane\]),/{n;s/(test_mode)/(lane == 2 ? !test_mode : test_mode)/}" $(GATING_DIR)/rtl/wobble_detector.sv ;; \
+		*) echo "check-gating: GATING_BREAK is lane_in_use or test_enable"; exit 1 ;; \
+		esac; \
+		if diff -q rtl $(GATING_DIR)/rtl > /dev/null; then \
+			echo "check-gating: the edit for $(GATING_BREAK) was not made"; exit 1; fi; \
+		diff rtl $(GATING_DIR)/rtl | sed 's/^/check-gating: /' || true; \
+		echo "check-gating: GATING_BREAK=$(GATING_BREAK), so this run must fail"; \
+		sources="$(abspath $(GATING_DIR))/rtl/*.sv"; \
+	fi; \
+	for run in $(GATING_RUNS); do \
+		args=$$(echo $$run | tr ',' ' '); seed=$$(echo $$run | sed 's/.*seed=//'); \
+		echo "check-gating: $$args"; \
+		log=$(GATING_DIR)/$$(echo $$run | sed 's/+//g; s/=/-/g; s/,/_/g').log; status=0; \
+		( cd $(GATING_DIR) && timeout $(GATING_TIMEOUT) $(SIM_RUN) --top wobble_detector_tb --seed $$seed $(SIM_MODELS) \
+			+incdir+$(CURDIR)/tb $$sources $(addprefix $(CURDIR)/,$(GATING_BENCH)) $$args ) > $$log 2>&1 || status=$$?; \
+		grep -h '^GATING' $$log | sed 's/^/check-gating:   /' || true; \
+		$(call check_verdict,check-gating,$$log,^GATING PASS$$); \
+		grep -q '^BENCH PASS' $$log || { echo "check-gating: the testbench did not pass, see $$log"; exit 1; }; \
+	done; \
+	echo "check-gating: PASS, $(words $(GATING_RUNS)) runs in $$SECONDS s"

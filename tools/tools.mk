@@ -23,3 +23,7 @@ TOOL_VERSIONS := $(shell $(SYNTH) --version 2>&1; $(PNR) --version 2>&1; $(VIEWE
 # Timing of the hand-off views, by a timer apart from the place-and-route tool
 TIMER := sta
 TIMER_RUN = $(TIMER) -no_init -exit -threads $(THREADS)
+
+# Parasitics of the hand-off views, extracted as the sign-off extracts them
+EXTRACTOR := openroad
+EXTRACT_RUN = $(EXTRACTOR) -exit -no_splash -threads $(THREADS)
