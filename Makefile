@@ -37,6 +37,7 @@ NETLIST := $(FLOW_DIR)/synth/$(DESIGN).v
 FLOORPLAN_DB := $(FLOW_DIR)/floorplan/$(DESIGN).odb
 SCAN_DB := $(FLOW_DIR)/scan/$(DESIGN).odb
 PDN_DB := $(FLOW_DIR)/pdn/$(DESIGN).odb
+SPARES_DB := $(FLOW_DIR)/spares/$(DESIGN).odb
 GLOBAL_DB := $(FLOW_DIR)/global/$(DESIGN).odb
 STITCH_DB := $(FLOW_DIR)/stitch/$(DESIGN).odb
 CHAINS := $(FLOW_DIR)/scan/chains.txt
@@ -51,15 +52,17 @@ FINAL_DEF := $(FLOW_DIR)/final/$(DESIGN).def
 FINAL_NETLIST := $(FLOW_DIR)/final/$(DESIGN).v
 FINAL_GDS := $(FLOW_DIR)/final/$(DESIGN).gds
 FINAL_PNG := $(FLOW_DIR)/final/$(DESIGN).png
+SPARE_PNG := $(FLOW_DIR)/final/spares.png
 CORNER_VIEWS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 	$(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
 
-.PHONY: synth floorplan scan pdn global stitch place cts shift route eco gds final clock-report utilization check-floorplan clean FORCE
+.PHONY: synth floorplan scan pdn spares global stitch place cts shift route eco gds final check-spares clock-report utilization check-floorplan clean FORCE
 
 synth: $(NETLIST)
 floorplan: $(FLOORPLAN_DB)
 scan: $(SCAN_DB)
 pdn: $(PDN_DB)
+spares: $(SPARES_DB)
 global: $(GLOBAL_DB)
 stitch: $(STITCH_DB)
 place: $(PLACE_DB) $(PLACE_PNG)
@@ -68,7 +71,7 @@ shift: $(SHIFT_DB)
 route: $(ROUTE_DB)
 eco: $(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST)
 gds: $(FINAL_GDS) $(FINAL_PNG)
-final: gds
+final: gds $(SPARE_PNG)
 
 # Stamp a stage with the hash of its inputs
 # The stamp is rewritten only when the hash changes, so a stage reruns when the content of its
@@ -109,9 +112,16 @@ $(FLOW_DIR)/pdn/inputs.sha: $(SCAN_DB) flow/pdn.tcl $(FLOW_COMMON) FORCE
 $(PDN_DB): $(FLOW_DIR)/pdn/inputs.sha
 	$(PNR_RUN) flow/pdn.tcl 2>&1 | tee $(FLOW_DIR)/pdn/pdn.log
 
+# Spare cell islands, fixed from here on
+$(FLOW_DIR)/spares/inputs.sha: $(PDN_DB) flow/spares.tcl $(FLOW_COMMON) FORCE
+	$(call stamp,$(PDN_DB) flow/spares.tcl $(FLOW_COMMON))
+
+$(SPARES_DB): $(FLOW_DIR)/spares/inputs.sha
+	$(PNR_RUN) flow/spares.tcl 2>&1 | tee $(FLOW_DIR)/spares/spares.log
+
 # Global placement, with the regional gates fixed at the trunk
-$(FLOW_DIR)/global/inputs.sha: $(PDN_DB) flow/global_place.tcl $(FLOW_COMMON) FORCE
-	$(call stamp,$(PDN_DB) flow/global_place.tcl $(FLOW_COMMON))
+$(FLOW_DIR)/global/inputs.sha: $(SPARES_DB) flow/global_place.tcl $(FLOW_COMMON) FORCE
+	$(call stamp,$(SPARES_DB) flow/global_place.tcl $(FLOW_COMMON))
 
 $(GLOBAL_DB): $(FLOW_DIR)/global/inputs.sha
 	$(PNR_RUN) flow/global_place.tcl 2>&1 | tee $(FLOW_DIR)/global/global.log
@@ -186,6 +196,16 @@ $(FINAL_GDS): $(FINAL_DEF) $(FINAL_LYT) $(CELL_GDS)
 $(FINAL_PNG): $(FINAL_DEF) flow/route_picture.tcl
 	$(VIEWER_RUN) flow/route_picture.tcl 2>&1 | tee $(FLOW_DIR)/final/picture.log
 
+# Spare cells: the map and the check
+# The check compares every spare with its place at the spare stage, its ties and its open
+# outputs, and measures the reach from every cell to an island. It then moves one spare in
+# memory and must see that caught.
+$(SPARE_PNG): $(FINAL_DEF) flow/spare_picture.tcl
+	$(VIEWER_RUN) flow/spare_picture.tcl 2>&1 | tee $(FLOW_DIR)/final/spare_picture.log
+
+check-spares: $(FINAL_DB) scripts/check_spares.tcl
+	SPARES_SELFTEST=1 $(PNR_RUN) scripts/check_spares.tcl 2>&1 | tee $(FLOW_DIR)/final/check_spares.log
+
 # Clock report after the tree and after routing
 # Each stage is reported even when an earlier one misses, and the target fails after them.
 clock-report: $(CTS_DB) $(FINAL_DB)
@@ -244,8 +264,16 @@ CAP_SCALE_fast := 0.88
 $(HANDOFF_DIR)/inputs.sha: $(FINAL_DB) flow/views.tcl flow/settings.tcl $(SDC_FILES) $(CORNER_VIEWS) $(KIT_VIEWS) FORCE
 	$(call stamp,$(FINAL_DB) flow/views.tcl flow/settings.tcl $(SDC_FILES) $(CORNER_VIEWS) $(KIT_VIEWS))
 
-$(HANDOFF_LEF) $(HANDOFF_NETLISTS) $(HANDOFF_DIR)/spef/nominal.spef &: $(HANDOFF_DIR)/inputs.sha
+$(HANDOFF_LEF) $(HANDOFF_NETLISTS) &: $(HANDOFF_DIR)/inputs.sha
 	VIEW_STEP=layout $(VIEW_RUN) 2>&1 | tee $(HANDOFF_DIR)/layout.log
+
+# Nominal parasitics from the routed DEF and the kit's LEFs
+# The database keeps the platform's estimated via resistance, a tenth of the technology LEF's,
+# and the place-and-route tool's own extraction gives 0.3 to 0.5 fF more a pin than the
+# sign-off's. The date is cleared so that two builds give one checksum.
+$(HANDOFF_DIR)/spef/nominal.spef: $(HANDOFF_DIR)/inputs.sha $(FINAL_DEF) flow/extract.tcl
+	VIEW_DIR=$(HANDOFF_DIR) $(EXTRACT_RUN) flow/extract.tcl 2>&1 | tee $(HANDOFF_DIR)/extract.log
+	sed -i 's/^\*DATE ".*"$$/*DATE ""/' $@
 
 $(HANDOFF_GDS): $(FINAL_GDS)
 	@mkdir -p $(@D)

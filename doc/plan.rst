@@ -346,6 +346,19 @@ side can then read a stale pointer, and the first word after the release lands
 at its own address. The table in *Wobble detector interface*, section Resets of
 one domain, gives what the ports see.
 
+Reset distribution. Each domain's reset leaves its synchronizer's last stage
+through the test-mode OR and fans out to every asynchronous reset pin of the
+domain, some 15,000 in the core. Before the trees are built, every buffer and
+inverter that global placement put behind a synchronizer or an OR is taken
+out, and each load goes back to the OR's output or, behind an odd number of
+inverters, to one inverter beside it. The tree builder then makes one balanced
+tree of fanout 8 on that net, as for a clock, and the tree's nets are held
+against repair until routing. Repair reads a long tree wire as a fault and
+would otherwise string buffers along it: at release 1.0 thirty of them in
+series brought the farthest core reset pin to 4.9 ns after the synchronizer.
+Held, the core tree reaches its pins 1.6 to 2.2 ns after the synchronizer at
+placement. The sign-off times recovery and removal on every reset pin.
+
 On the lens side the focus hold register has no reset, and it stays fixed while
 the request is high. A core reset that arrives just after a request rose
 therefore gives the lens driver either no word or the whole word. A lens reset
@@ -449,6 +462,66 @@ north-south, which are the block's power pins. TopMetal2 is left to the chip.
 The static IR drop limit is 3% of the supply on each rail, with the grid fed
 where the chip's TopMetal2 straps, assumed every 200 um, cross the TopMetal1
 pins.
+
+The rails reach the TopMetal1 straps through via stacks. Each stack has two
+cut columns, so its Metal2 to Metal4 pads are 0.7 um wide, and the stacks
+stand in a checkerboard: a rail is joined to every other strap of its supply,
+151.2 um apart, and the next rail of that supply to the straps between. Stacks
+as wide as the 4 um strap took eight of the thirteen vertical tracks under a
+strap, and a stack's TopVia1 pad takes a third of the Metal5 tracks across the
+strap in its row. At release 1.0 global routing overflowed on 44 gcell edges,
+all in strap columns at the west end of the hub and the east edge of the
+south-west band, where the bus enters and the band's traffic turns towards the
+hub and lane 2.
+
+Spare cells and fill
+--------------------
+
+A later fix in metal alone needs gates already on the die. Spare cells are
+placed in islands right after the power grid, before global placement, and are
+fixed from then on, so that placement, repair and the tree builder work around
+them. The islands sit on an 11 x 7 grid over the core (245 x 237 um), each
+moved to the nearest free rows clear of the macros, the keep-outs, the trunk,
+the clock pins and the pin-register fences. An island in the hub joins the
+hub's fence. Every cell then has an island within 200 um, except the state
+memory's pin registers, whose channel holds no other rows: they are within
+280 um. An island in that fence would push a register away from its pin, and
+in a trial one register's wire then ran round the calibration memory.
+
+Each island holds 31 cells in three rows, 41.3 um wide:
+
+==================== ===== ==============================================
+Cell                 Count Use
+==================== ===== ==============================================
+``sg13g2_dfrbpq_1``  4     Register with asynchronous reset, no scan
+``sg13g2_nand2_1``   2     Two-input gates
+``sg13g2_nand2_2``   1
+``sg13g2_nor2_1``    2
+``sg13g2_and2_1``    2
+``sg13g2_or2_1``     2
+``sg13g2_xor2_1``    2
+``sg13g2_mux2_1``    2     Two-input multiplexer
+``sg13g2_a21oi_1``   1     AND-OR and OR-AND inverting gates
+``sg13g2_o21ai_1``   1
+``sg13g2_inv_1``     2     Inverters and buffers
+``sg13g2_inv_4``     1
+``sg13g2_buf_2``     1
+``sg13g2_buf_4``     1
+``sg13g2_tielo``     7     Ties, at most eight inputs each
+==================== ===== ==============================================
+
+The 77 islands hold 2,387 cells and 34,787 um2, 1.6% of the standard-cell
+area. Every spare input is tied low, so a register is held in reset with its
+clock low, and every output is left open. The spares draw no dynamic power,
+take no clock tree and are on no scan chain. Their names begin with
+``spare_``, which the equivalence check uses to leave them out. Every spare
+but the registers is held against repair. The tree builder stops on a held
+register, so the registers are only fixed.
+
+The rows left empty after routing are filled with the kit's decoupling
+capacitor cells (``sg13g2_decap_8`` and ``sg13g2_decap_4``) before detailed
+routing, and plain fill cells take only the gaps of one to three sites that no
+sum of decap widths fits. The keep-outs stay empty.
 
 Budgets
 -------

@@ -111,6 +111,7 @@ foreach inst [$block getInsts] {
 # the sign-off's slow corner, which scales the extracted capacitance by 1.12.
 global_route -start_incremental
 remove_fillers
+puts "eco: [hold_reset_trees 1] reset tree nets held against repair"
 foreach port {test_mode scan_en} {
     unset_case_analysis [get_ports $port]
 }
@@ -149,6 +150,7 @@ dict for {name inst} $weak_drivers {
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $eco(hold_margin)
 set_case_analysis 0 [get_ports scan_en]
+hold_reset_trees 0
 detailed_placement
 check_placement -verbose
 
@@ -175,7 +177,7 @@ puts "eco: [dict size $touched] nets of new or resized cells unrouted"
 
 # Route the changes
 global_route -end_incremental
-filler_placement $route(fill_cells)
+fill_rows
 global_connect
 detailed_route -output_drc $out_dir/drc.rpt -droute_time_limit $route(time_limit)
 set antennas [check_antennas -report_file $out_dir/antenna.rpt]
@@ -193,7 +195,8 @@ if {$round == 1} {
 } else {
     write_db $final_dir/$design.odb
     write_def $final_dir/$design.def
-    write_verilog -remove_cells $route(fill_cells) $final_dir/$design.v
+    write_verilog -remove_cells [concat $route(fill_cells) $route(decap_cells)] $final_dir/$design.v
+    decap_report $block $final_dir/decap.txt eco:
 }
 
 # Count the limit misses at the slow corner

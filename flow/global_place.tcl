@@ -5,7 +5,7 @@ set out_dir $flow_dir/global
 file mkdir $out_dir
 
 read_libraries
-read_db $flow_dir/pdn/$design.odb
+read_db $flow_dir/spares/$design.odb
 read_sdc $func_sdc
 source $platform/setRC.tcl
 set_dont_use $place(dont_use)

@@ -39,7 +39,7 @@ define_pdn_grid -name core -voltage_domains CORE -pins $pdn(pin_layer)
 add_pdn_stripe -grid core -layer Metal1 -width $pdn(rail_width) -followpins
 add_pdn_stripe -grid core -layer $pdn(pin_layer) -width $pdn(pin_width) \
     -pitch $pdn(pin_pitch) -offset $pdn(pin_offset) -extend_to_boundary
-add_pdn_connect -grid core -layers [list Metal1 $pdn(pin_layer)]
+add_pdn_connect -grid core -layers [list Metal1 $pdn(pin_layer)] -max_columns $pdn(stack_columns)
 
 # Strap the memories' Metal4 supply pins on Metal5
 define_pdn_grid -name memories -macro -cells [list {RM_IHPSG13_1P_.*}] -grid_over_boundary
@@ -49,6 +49,42 @@ add_pdn_connect -grid memories -layers [list Metal4 $pdn(strap_layer)]
 add_pdn_connect -grid memories -layers [list $pdn(strap_layer) $pdn(pin_layer)]
 
 pdngen
+
+# Thin the rail stacks to a checkerboard
+# Each stack's TopVia1 pad blocks a third of the Metal5 tracks along its strap, and the band
+# edges at the hub overflowed there. Every rail keeps a stack at every other strap of its supply,
+# 151.2 um apart, and the rows alternate, so each strap keeps every other stack too. The small
+# metal patches between the vias of a stack go with it.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set strap_step [expr {round($pdn(pin_pitch) / 2.0 * $unit)}]
+set strap_origin [expr {[$core xMin] + round($pdn(pin_offset) * $unit)}]
+set thinned 0
+set kept 0
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} {
+                if {[$box getBlockVia] eq "NULL" || ![string match "*_4000_440_*" [[$box getBlockVia] getName]]} {
+                    continue
+                }
+            } elseif {[[$box getTechLayer] getName] ni {Metal2 Metal3 Metal4 Metal5} ||
+                    [$box getDX] > $strap_step / 4 || [$box getDY] > $row_height / 2} {
+                continue
+            }
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            set rail [expr {round(double($y - [$core yMin]) / $row_height) / 2}]
+            set strap [expr {round(double($x - $strap_origin) / $strap_step) / 2}]
+            if {($rail + $strap) % 2} {
+                odb::dbSBox_destroy $box
+                incr thinned
+            } else {
+                incr kept
+            }
+        }
+    }
+}
+puts "pdn: $thinned stack shapes removed, $kept kept"
 
 # Free the bus band for routing
 foreach band $bands {

@@ -11,46 +11,111 @@ source $platform/setRC.tcl
 set_dont_use $place(dont_use)
 set block [ord::get_db_block]
 
-# Rebuild the reset trees
-# The timing-driven placer buffers each domain reset, some 19,500 loads in all, as chains of up to
-# 40 buffers that fail recovery, and repair left alone builds chains of 25. Their buffers are
-# removed here, and the tree builder makes balanced trees of fanout 8 in their place, about 1.5 ns
-# deep. The walk starts at the synchronizer stages and passes buffers, inverters and the
-# test-mode OR, which synthesis may build as a NOR and an inverter.
-set reset_buffers {}
+# Strip the reset trees back to their logic
+# The timing-driven placer buffers each domain reset, some 19,500 loads in all, with trees of
+# buffers and inverters that fail recovery, and repair left alone builds chains of 25. Every
+# buffer and inverter behind a synchronizer stage or a test-mode OR is removed here. Each load
+# behind an even number of inverters moves to the tree's source net, and each load behind an odd
+# number to one inverter on it, so that the tree builder can start again from the logic alone.
+proc strip_tree {net} {
+    global place
+    set block [ord::get_db_block]
+    set front [list [list $net 0]]
+    set removed {}
+    set loads {}
+    set terminals {}
+    while {[llength $front] > 0} {
+        set next {}
+        foreach entry $front {
+            lassign $entry tree_net parity
+            foreach load [$tree_net getITerms] {
+                if {![$load isInputSignal]} {
+                    continue
+                }
+                set inst [$load getInst]
+                set master [[$inst getMaster] getName]
+                if {[regexp {^sg13g2_(buf|inv)_} $master] && ![$inst isDoNotTouch]} {
+                    set output [$inst findITerm [expr {[string match sg13g2_inv_* $master] ? "Y" : "X"}]]
+                    set output_net [$output getNet]
+                    if {$output_net ne "NULL" && [llength [$output_net getBTerms]] == 0} {
+                        lappend next [list $output_net [expr {[string match sg13g2_inv_* $master] ? 1 - $parity : $parity}]]
+                        lappend removed $inst
+                        continue
+                    }
+                }
+                lappend terminals $load
+                if {$tree_net ne $net} {
+                    lappend loads [list $load $parity]
+                }
+            }
+        }
+        set front $next
+    }
+    set inverted ""
+    foreach entry $loads {
+        lassign $entry load parity
+        $load disconnect
+        if {$parity == 0} {
+            $load connect $net
+            continue
+        }
+        if {$inverted eq ""} {
+            set inverter [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_inv_1] reset_invert_[$net getId]]
+            set inverted [odb::dbNet_create $block reset_inverted_[$net getId]]
+            [$inverter findITerm A] connect $net
+            [$inverter findITerm Y] connect $inverted
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    $inverter setLocation {*}[[$iterm getInst] getLocation]
+                    $inverter setPlacementStatus PLACED
+                }
+            }
+        }
+        $load connect $inverted
+    }
+    foreach inst $removed {
+        set nets {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && [$iterm isOutputSignal]} {
+                lappend nets [$iterm getNet]
+            }
+        }
+        odb::dbInst_destroy $inst
+        foreach output_net $nets {
+            if {[llength [$output_net getITerms]] == 0} {
+                odb::dbNet_destroy $output_net
+            }
+        }
+    }
+    return [list [llength $removed] $terminals]
+}
+
+set stripped 0
 set front {}
 foreach inst [$block getInsts] {
     if {[regexp $place(reset_stages) [$inst getName]] && [$inst findITerm Q] ne "NULL"} {
-        lappend front [$inst findITerm Q]
+        lappend front [[$inst findITerm Q] getNet]
     }
 }
 while {[llength $front] > 0} {
     set next {}
-    foreach output $front {
-        set net [$output getNet]
-        if {$net eq "NULL"} {
-            continue
-        }
-        foreach load [$net getITerms] {
-            set inst [$load getInst]
-            set master [[$inst getMaster] getName]
-            if {![$load isInputSignal] || ![regexp $place(reset_passes) $master]} {
-                continue
-            }
-            if {[string match sg13g2_buf_* $master]} {
-                lappend reset_buffers [$inst getName]
-            }
-            foreach pin [$inst getITerms] {
-                if {[$pin isOutputSignal]} {
-                    lappend next $pin
+    foreach net $front {
+        lassign [strip_tree $net] count terminals
+        incr stripped $count
+        foreach load $terminals {
+            set gate [$load getInst]
+            if {[regexp {^sg13g2_(or2|nor2)_} [[$gate getMaster] getName]]} {
+                foreach pin [$gate getITerms] {
+                    if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+                        lappend next [$pin getNet]
+                    }
                 }
             }
         }
     }
-    set front $next
+    set front [lsort -unique $next]
 }
-puts "place: [llength $reset_buffers] buffers removed from the reset trees"
-remove_buffers [get_cells $reset_buffers]
+puts "place: $stripped buffers and inverters removed from the reset trees"
 
 # Find the reset nets that the trees will drive
 # A domain's reset may pass a buffer, an inverter or a test-mode OR before it fans out, and the
@@ -62,7 +127,13 @@ foreach domain {core pix lens} {
     set front {}
     foreach inst [$block getInsts] {
         if {[regexp "^u_${domain}_reset_sync\\.stage" [$inst getName]] && [$inst findITerm Q] ne "NULL"} {
-            lappend front [$inst findITerm Q]
+            set stage_net [[$inst findITerm Q] getNet]
+            if {$stage_net ne "NULL" && [llength [$stage_net getITerms]] > $cts(leaf_fanout) + 1} {
+                lappend reset_nets [$stage_net getName]
+                incr found
+            } else {
+                lappend front [$inst findITerm Q]
+            }
         }
     }
     while {[llength $front] > 0} {
@@ -102,6 +173,16 @@ set reset_nets [lsort -unique $reset_nets]
 estimate_parasitics -placement
 clock_tree_synthesis -clk_nets $reset_nets -sink_clustering_size $cts(leaf_fanout) -apply_ndr none
 unset_propagated_clock [all_clocks]
+
+# Mark and hold the reset trees
+# Only the reset trees exist so far, so their nets are the roots and every new tree net.
+foreach net [$block getNets] {
+    if {[$net getName] in $reset_nets || [string match clknet_* [$net getName]]} {
+        odb::dbBoolProperty_create $net reset_tree 1
+    }
+}
+puts "place: [hold_reset_trees 1] reset tree nets held against repair"
+
 puts "place: [join_fences] reset leaf buffers moved into the fences of their registers"
 
 # Buffer the ports and repair the nets
@@ -159,9 +240,10 @@ foreach bterm [$block getBTerms] {
             }
             if {[$inst findITerm SCD] ne "NULL" && [[$iterm getMTerm] getName] eq ($input ? "D" : "Q")} {
                 set register $inst
-            } elseif {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+            } elseif {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
                 lappend chain $inst
-                set next [[$inst findITerm [expr {$input ? "X" : "A"}]] getNet]
+                set output [expr {[string match sg13g2_inv_* [[$inst getMaster] getName]] ? "Y" : "X"}]
+                set next [[$inst findITerm [expr {$input ? $output : "A"}]] getNet]
             }
         }
         if {$register eq "" && $next eq ""} {
@@ -174,7 +256,9 @@ foreach bterm [$block getBTerms] {
     }
     # Give the wire over the wall a driver that carries its load
     if {!$input} {
-        [lindex $chain 0] swapMaster [[ord::get_db] findMaster $place(bus_output_buffer)]
+        set driver [lindex $chain 0]
+        set strong [expr {[string match sg13g2_inv_* [[$driver getMaster] getName]] ? "sg13g2_inv_4" : $place(bus_output_buffer)}]
+        $driver swapMaster [[ord::get_db] findMaster $strong]
     }
     foreach buffer $chain {
         $buffer setLocation {*}[$register getLocation]
@@ -206,6 +290,42 @@ foreach name [concat [lmap clock [get_clocks *] {get_property $clock name}] {asy
 close $report
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded > $out_dir/paths.txt
 report_tns > $out_dir/tns.txt
+
+# Report each reset tree's insertion from its synchronizer
+# With ideal clocks every recovery check of a domain has one required time, so the worst
+# recovery path ends at the latest reset pin and the worst removal path at the earliest.
+set report [open $out_dir/reset_tree.txt w]
+puts $report "domain  latest (ns)  earliest (ns)  from the synchronizer output, slow corner, placement wires"
+foreach domain {core pix lens} {
+    set stages [get_cells "u_${domain}_reset_sync.stage*"]
+    set names [lsort -dictionary [lmap cell $stages {get_full_name $cell}]]
+    set last [lindex $names end]
+    set output ""
+    foreach cell $stages {
+        if {[get_full_name $cell] eq $last} {
+            foreach pin [get_pins -of_objects $cell] {
+                if {[get_property $pin lib_pin_name] eq "Q"} {
+                    set output $pin
+                }
+            }
+        }
+    }
+    set figures {}
+    foreach delay {max min} {
+        set ends [find_timing_paths -through $output -path_delay $delay -path_group asynchronous \
+            -group_path_count 1]
+        if {[llength $ends] == 0} {
+            error "place: no recovery or removal path from $last"
+        }
+        set points [get_property [lindex $ends 0] points]
+        set arrival_end [get_property [lindex $points end] arrival]
+        set arrival_start [get_property [lindex $points 0] arrival]
+        lappend figures [format %.3f [expr {$arrival_end - $arrival_start}]]
+    }
+    puts $report [format "%-7s %11s %14s" $domain {*}$figures]
+    puts [format "place: %s reset tree insertion latest %s ns, earliest %s ns from %s" $domain {*}$figures $last]
+}
+close $report
 
 # Report density by planned region
 set plan [plan_geometry $block]

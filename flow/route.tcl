@@ -126,7 +126,7 @@ global_route -congestion_report_file $out_dir/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_timing_by_corner {route: repaired,} $out_dir/timing_repaired.txt
 
-# Free the clock nets
+# Free the clock and reset nets
 # The nets were held against timing repair, but a held net gets neither padding nor an antenna
 # cure.
 foreach net [$block getNets] {
@@ -214,8 +214,9 @@ repair_antennas $route(diode)
 check_placement -verbose
 
 # Fill the rows before detailed routing
-filler_placement $route(fill_cells)
+fill_rows
 global_connect
+decap_report $block $out_dir/decap.txt route:
 
 # Route in detail
 detailed_route -output_drc $out_dir/drc.rpt -droute_time_limit $route(time_limit)

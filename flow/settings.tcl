@@ -85,6 +85,47 @@ set pdn(pin_layer) TopMetal1
 set pdn(pin_width) 4.0
 set pdn(pin_pitch) 75.6
 set pdn(pin_offset) 37.8
+# Two cut columns in each rail-to-strap stack
+# A stack as wide as the 4 um strap blocked eight of the thirteen Metal2 and Metal4 tracks in
+# every gcell column under a strap, and the hub's west end overflowed there. Two columns keep
+# the drop far below its limit.
+set pdn(stack_columns) 2
+
+# Spare cells
+# Islands on a 10 x 6 grid, each moved off the macros, keep-outs and fences to the nearest free
+# spot, so that every cell has spares within about 200 um. The mix serves a metal-only fix: four
+# reset flops of the design's kind without scan, the common two-input gates, a multiplexer, and
+# inverters and buffers in the drive strengths the design uses most. Every input is held low
+# through its own tie cells, at most eight inputs to a tie cell.
+set spares(prefix) spare_
+set spares(columns) 11
+set spares(rows) 7
+set spares(mix) {
+    sg13g2_dfrbpq_1 4
+    sg13g2_nand2_1 2
+    sg13g2_nand2_2 1
+    sg13g2_nor2_1 2
+    sg13g2_and2_1 2
+    sg13g2_or2_1 2
+    sg13g2_xor2_1 2
+    sg13g2_mux2_1 2
+    sg13g2_a21oi_1 1
+    sg13g2_o21ai_1 1
+    sg13g2_inv_1 2
+    sg13g2_inv_4 1
+    sg13g2_buf_2 1
+    sg13g2_buf_4 1
+}
+set spares(tie) sg13g2_tielo
+set spares(tie_fanout) 8
+set spares(width) 42.0
+set spares(clearance) 0.0
+set spares(fences) {hub}
+set spares(trunk_clearance) 40.0
+set spares(reach) 200.0
+# The state memory's pin registers fill its channel, which holds no other rows, so the nearest
+# islands stand below the calibration memory.
+set spares(far_fences) {state_registers 280.0}
 
 # Placement
 # Global placement runs alone first, so that the chains are stitched on its places before the
@@ -142,8 +183,11 @@ set cts(gated_share) 0.85
 set cts(padding_tolerance) 0.1
 set cts(fence_fill) 0.6
 set cts(fence_feeders) {^sg13g2_(tie|buf_|dlygate)}
-set cts(lead_margin) 0.05
+set cts(lead_margin) 0.02
 set cts(sram_lead) {0.4 0.6}
+# A lead is trimmed to 0.52 ns at most, since the registers' longer wires add up to 0.04 ns to it
+# at maximum RC. One delay cell, about 0.09 ns, then lands it inside 0.42 to 0.52 ns.
+set cts(lead_aim) 0.52
 set cts(delay_cell) sg13g2_buf_2
 set cts(hold_margin) 0.1
 
@@ -156,6 +200,8 @@ set shift(port_hold_extra) 0.2
 set route(adjustments) {Metal2 0.2 Metal3 0.1 Metal4 0.05 Metal5 0.05}
 set route(diode) sg13g2_antennanp
 set route(fill_cells) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set route(decap_cells) {sg13g2_decap_8 sg13g2_decap_4}
+set route(decap_gaps) {sg13g2_fill_2 sg13g2_fill_1}
 set route(time_limit) 5400
 set route(pix_extraction_gain) 0.0
 set route(port_buffer) sg13g2_buf_2
@@ -531,10 +577,9 @@ proc trim_memory_leads {gate label} {
         set trimmed 0
         dict for {name lead} [memory_leads $gate] {
             lassign $lead clock_pin registers value
-            if {$value > $lead_high - $cts(lead_margin) / 2} {
+            if {$value > $cts(lead_aim)} {
                 set register_arrival [mean [arrivals $registers]]
-                pad_pins [list $clock_pin] [list $clock_pin] \
-                    [expr {$register_arrival - ($lead_low + $lead_high) / 2 - $cts(lead_margin) / 2}]
+                pad_pins [list $clock_pin] [list $clock_pin] [expr {$register_arrival - $cts(lead_aim)}]
                 incr trimmed
             }
         }
@@ -545,6 +590,81 @@ proc trim_memory_leads {gate label} {
     dict for {name lead} [memory_leads $gate] {
         puts [format "%s memory %-44s lead %.3f ns on %d registers" $label $name [lindex $lead 2] [llength [lindex $lead 1]]]
     }
+}
+
+# Hold or free the reset trees
+# Repair reads a long tree wire as a fault and strings buffers along it, which took the core
+# reset from 2.3 ns to 4.9 ns at release 1.0. The trees' nets carry a mark from the placement
+# stage, and each repair runs with them held.
+proc hold_reset_trees {hold} {
+    set count 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[odb::dbBoolProperty_find $net reset_tree] ne "NULL"} {
+            $net setDoNotTouch $hold
+            incr count
+        }
+    }
+    return $count
+}
+
+# Fill the empty rows, decoupling cells first
+# Placed before detailed routing, the decaps keep Metal1 clean. The narrowest plain fill cells
+# close the gaps that no sum of decap widths (seven and four sites) fits.
+proc fill_rows {} {
+    global route
+    filler_placement [concat $route(decap_cells) $route(decap_gaps)]
+}
+
+# Decap count and share of the row area by planned region
+proc decap_report {block file label} {
+    global route
+    set unit [expr {double([$block getDbUnitsPerMicron])}]
+    set core [$block getCoreArea]
+    set regions [dict get [plan_geometry $block] region]
+    set counts {}
+    set areas {}
+    set total_count 0
+    set total_area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getName] ni $route(decap_cells)} {
+            continue
+        }
+        set box [$inst getBBox]
+        set x [expr {(([$box xMin] + [$box xMax]) / 2.0 - [$core xMin]) / $unit}]
+        set y [expr {(([$box yMin] + [$box yMax]) / 2.0 - [$core yMin]) / $unit}]
+        set area [expr {[$master getWidth] * [$master getHeight] / $unit / $unit}]
+        set where other
+        dict for {region boxes} $regions {
+            foreach {x1 y1 x2 y2} $boxes {
+                if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} {
+                    set where $region
+                }
+            }
+        }
+        dict incr counts $where
+        dict set areas $where [expr {[dict exists $areas $where] ? [dict get $areas $where] + $area : $area}]
+        incr total_count
+        set total_area [expr {$total_area + $area}]
+    }
+    set core_area [expr {([$core xMax] - [$core xMin]) * ([$core yMax] - [$core yMin]) / $unit / $unit}]
+    set report [open $file w]
+    puts $report "region          decaps   decap um2  region um2  share"
+    dict for {region boxes} [dict merge $regions {other {}}] {
+        set region_area 0.0
+        foreach {x1 y1 x2 y2} $boxes {
+            set region_area [expr {$region_area + ($x2 - $x1) * ($y2 - $y1)}]
+        }
+        set count [expr {[dict exists $counts $region] ? [dict get $counts $region] : 0}]
+        set area [expr {[dict exists $areas $region] ? [dict get $areas $region] : 0.0}]
+        set share [expr {$region_area > 0 ? [format %.1f%% [expr {100.0 * $area / $region_area}]] : "-"}]
+        puts $report [format "%-14s %7d %11.0f %11.0f %6s" $region $count $area $region_area $share]
+    }
+    puts $report [format "%-14s %7d %11.0f %11.0f %5.1f%%" core $total_count $total_area $core_area \
+        [expr {100.0 * $total_area / $core_area}]]
+    close $report
+    puts [format "%s %d decaps, %.0f um2, %.1f%% of the core" $label $total_count $total_area \
+        [expr {100.0 * $total_area / $core_area}]]
 }
 
 # Worst and total negative slack by corner, to a file and the log

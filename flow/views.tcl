@@ -5,11 +5,11 @@ set view_dir $::env(VIEW_DIR)
 set step $::env(VIEW_STEP)
 read_db $flow_dir/final/$design.odb
 
-# Layout views: abstract, netlists and nominal parasitics
+# Layout views: abstract and netlists
 # Every layer that carries shapes is blocked over the whole die, so the abstract leaves the chip
 # no room inside the block on Metal1 to Metal5 and keeps the TopMetal1 straps as power pins.
 if {$step eq "layout"} {
-    file mkdir $view_dir/lef $view_dir/verilog $view_dir/spef
+    file mkdir $view_dir/lef $view_dir/verilog
     write_abstract_lef -bloat_occupied_layers $view_dir/lef/$design.lef
 
     # Free TopMetal1 in the abstract
@@ -32,11 +32,9 @@ if {$step eq "layout"} {
     set file [open $view_dir/lef/$design.lef w]
     puts -nonewline $file $text
     close $file
-    write_verilog -remove_cells $route(fill_cells) $view_dir/verilog/$design.v
-    write_verilog -include_pwr_gnd -remove_cells $route(fill_cells) $view_dir/verilog/${design}_power.v
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $view_dir/spef/nominal.spef
-    puts "views: abstract, netlists and nominal parasitics written"
+    write_verilog -remove_cells [concat $route(fill_cells) $route(decap_cells)] $view_dir/verilog/$design.v
+    write_verilog -include_pwr_gnd -remove_cells [concat $route(fill_cells) $route(decap_cells)] $view_dir/verilog/${design}_power.v
+    puts "views: abstract and netlists written"
     exit 0
 }
 

@@ -1,7 +1,7 @@
 # Netlist copies for the checks
 
 if {[llength $argv] < 3} {
-    puts stderr "usage: edit_netlist.tcl IN OUT remove-output PORT | swap-nets NET NET | cut-scan INSTANCE"
+    puts stderr "usage: edit_netlist.tcl IN OUT remove-output PORT | swap-nets NET NET | cut-scan INSTANCE | remove-cells PREFIX"
     exit 2
 }
 lassign $argv source target action
@@ -77,6 +77,17 @@ switch -- $action {
         set cell [replace_once $cell $connection ".SCD(1'b0)" "the SCD pin of $name"]
         set text [string replace $text $start $end $cell]
         puts "edit_netlist: scan input of $name tied low, was $connection"
+    }
+    remove-cells {
+        # Drop every instance whose name begins with the prefix
+        set prefix [lindex $arguments 0]
+        set pattern "\n\\s*\\S+\\s+\\\\?[regsub -all {[][\\.()*+?{}^$|]} $prefix {\\&}]\\S*\\s+\\(\[^;\]*;"
+        set count [regsub -all -- $pattern $text "" text]
+        if {$count == 0} {
+            puts stderr "edit_netlist: no instance begins with $prefix"
+            exit 1
+        }
+        puts "edit_netlist: $count instances beginning with $prefix removed"
     }
     default {
         puts stderr "edit_netlist: unknown action $action"
