@@ -392,3 +392,15 @@ ci:
 .PHONY: check-flow signoff ci power-sources
 
 include tools/checks.mk
+
+# Lane window proof
+# LANE_WINDOW_BREAK=window proves a lane whose window never shifts, and LANE_WINDOW_BREAK=schedule
+# a sequencer that moves mac_first to a round's second frame. Both must fail.
+LANE_WINDOW_TIMEOUT ?= 1800
+
+.PHONY: check-lane-window
+check-lane-window: rtl/correlator_lane.sv rtl/peak_search.sv rtl/burst_sequencer.sv \
+		tests/lane_window/prove.tcl tests/lane_window/window_miter.sv tests/lane_window/schedule_check.sv
+	tclsh tests/lane_window/prove.tcl --timeout $(LANE_WINDOW_TIMEOUT) $(if $(LANE_WINDOW_BREAK),--break $(LANE_WINDOW_BREAK))
+
+checks: check-lane-window

@@ -289,6 +289,12 @@ or a memory read-back waits, and while its own units are busy. Each enable
 stays high for four cycles after the last activity, and every signal that
 leaves a gated region is registered and idle before its clock stops.
 
+A lane's activity in a burst lasts from its first read to the report of its
+last round (``round_done``). In functional mode the lane's clock gives its last
+edge five cycles after that report and no edge until the next burst starts, so
+lane 2 is also stopped through the last round. A core reset holds every gate
+open, and the lane clocks stop two cycles after it ends.
+
 The gated share is estimated at about 90% of the core flops: the three lanes
 hold about 9,100, the memory region about 3,000 and the fit region about 1,300,
 against about 1,300 ungated ones (sequencer, configuration, link, FIFO read
@@ -597,3 +603,13 @@ interface document. The workload runs full wobble periods for 32 beamlets and
 prints ``FIGURE pass_cycles``, ``FIGURE round_gap_cycles`` and ``FIGURE
 loop_cycles``. The other runs are listed with the review findings they answer in
 *Wobble detector design review*.
+
+Neither the regional gates nor the timing of the lane's window shift change
+anything that you can see at the ports, so two checks stand beside the
+testbench. The gating check repeats every run of the testbench
+with a monitor bound to the lane clocks, which holds each lane to the rule in
+section Clocks and gates and also requires a clock edge at every operand issue.
+The lane window proof shows that a lane whose reference window shifts on every
+cycle, not only at issues, gives the same results as the lane as written, under
+the issue schedule that it proves on the burst sequencer. Both checks fail on a
+copy of the RTL that breaks their rule.

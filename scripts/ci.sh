@@ -23,7 +23,7 @@ make check-flow
 step "hand-off views, read back and held to the design"
 make handoff check-views THREADS="$THREADS"
 
-step "own checks: reset X check, scan shift, equivalence"
+step "own checks: reset X check, scan shift, equivalence, lane gating, lane window proof"
 make checks THREADS="$THREADS"
 
 step "floorplan and scan targets"

@@ -1,0 +1,227 @@
+#!/usr/bin/env tclsh
+# Window shift enable proof
+
+set usage "usage: tclsh tests/lane_window/prove.tcl \[--break window|schedule\] \[--work DIR\] \[--timeout SECONDS\]"
+set break_kind ""
+set work ""
+set timeout 1800
+foreach {option value} $argv {
+    switch -- $option {
+        --break { set break_kind $value }
+        --work { set work $value }
+        --timeout { set timeout $value }
+        default { puts $usage; exit 2 }
+    }
+}
+if {$break_kind ni {"" window schedule}} {
+    puts $usage
+    exit 2
+}
+
+set root [file normalize [file join [file dirname [info script]] .. ..]]
+set here [file join $root tests lane_window]
+if {$work eq ""} {
+    set work [file join $root build checks [expr {$break_kind eq "" ? "lane_window" : "lane_window_break_$break_kind"}]]
+}
+file delete -force $work
+file mkdir $work
+
+proc fail {message} {
+    puts "lane-window: $message"
+    puts "LANE WINDOW FAIL"
+    exit 1
+}
+
+proc read_text {path} {
+    set stream [open $path r]
+    set text [read $stream]
+    close $stream
+    return $text
+}
+
+proc write_text {path text} {
+    set stream [open $path w]
+    puts -nonewline $stream $text
+    close $stream
+}
+
+# Replace one line of a copy, and check that exactly that line changed
+proc edit_line {text pattern replacement what} {
+    set lines [split $text "\n"]
+    set found [lsearch -all -regexp $lines $pattern]
+    if {[llength $found] != 1} {
+        fail "$what: [llength $found] lines match '$pattern', not one"
+    }
+    set index [lindex $found 0]
+    set line [lindex $lines $index]
+    regsub -- $pattern $line $replacement edited
+    if {$edited eq $line} {
+        fail "$what: the edit left line [expr {$index + 1}] as it was"
+    }
+    puts "lane-window: $what, line [expr {$index + 1}]: [string trim $edited]"
+    return [join [lreplace $lines $index $index $edited] "\n"]
+}
+
+# Copy the RTL without its concurrent assertions
+# The formal front end takes no concurrent assertions, and the schedule they check in
+# simulation is proved here instead.
+foreach module {correlator_lane peak_search burst_sequencer} {
+    set text [read_text [file join $root rtl $module.sv]]
+    set count [regsub -all {\n[ \t]*\w+[ \t]*:[ \t]*assert property[^;]*;} $text "" stripped]
+    if {$count == 0} {
+        fail "no assertion found to leave out of rtl/$module.sv"
+    }
+    set copy($module) $stripped
+    puts "lane-window: rtl/$module.sv copied without its $count assertions"
+}
+
+# Make the mutant
+# Each row start reloads the window, and the schedule gives the lane an unbroken run of
+# issues from each round's first issue, so the enable should change no output.
+set window_enable {^(\s*end else if \()issue(\) begin)$}
+set window_shift {window\[p\] <= issue_row_start \? loaded : shifted;}
+set lines [split $copy(correlator_lane) "\n"]
+set shift_line [lsearch -regexp $lines $window_shift]
+if {$shift_line < 1 || ![regexp $window_enable [lindex $lines [expr {$shift_line - 1}]]]} {
+    fail "the window's shift enable was not found in rtl/correlator_lane.sv"
+}
+set enable_line [expr {$shift_line - 1}]
+set enable_value [expr {$break_kind eq "window" ? "issue_row_start" : "1'b1"}]
+regsub $window_enable [lindex $lines $enable_line] "\\1$enable_value\\2" edited
+set lines [lreplace $lines $enable_line $enable_line $edited]
+puts "lane-window: mutant, line [expr {$enable_line + 1}] of correlator_lane: [string trim $edited]"
+set mutant [edit_line [join $lines "\n"] {^module correlator_lane \($} "module correlator_lane_mutant (" "mutant module name"]
+if {$break_kind eq "window"} {
+    puts "lane-window: --break window lets the window load at row starts but never shift, so this run must fail"
+}
+
+set schedule $copy(burst_sequencer)
+if {$break_kind eq "schedule"} {
+    set schedule [edit_line $schedule {issue_first\[0\] <= frame == 4'd0 && phase == 3'd0;} \
+        "issue_first\[0\] <= frame == 4'd1 \\&\\& phase == 3'd0;" "--break schedule"]
+    puts "lane-window: --break schedule moves mac_first to a round's second frame, so this run must fail"
+}
+
+write_text [file join $work correlator_lane.sv] $copy(correlator_lane)
+write_text [file join $work peak_search.sv] $copy(peak_search)
+write_text [file join $work correlator_lane_mutant.sv] $mutant
+write_text [file join $work burst_sequencer.sv] $schedule
+file copy [file join $here window_miter.sv] [file join $here schedule_check.sv] $work
+
+# Write the proof jobs
+# A bounded search from reset comes before the lane proof, so that a real difference shows as a
+# trace rather than as an undecided induction. Both cut the product registers of the two copies
+# (see window_miter.sv). The schedule proof finds its own invariant, because the sequencer's
+# counters defeat a short induction.
+write_text [file join $work lane.sby] [join {
+    "\[options\]"
+    "mode prove"
+    "depth 2"
+    ""
+    "\[engines\]"
+    "smtbmc yices"
+    ""
+    "\[script\]"
+    "read_slang --top window_miter correlator_lane.sv peak_search.sv correlator_lane_mutant.sv window_miter.sv"
+    "prep -top window_miter"
+    "cutpoint w:u_original.even_product w:u_original.odd_product w:u_mutant.even_product w:u_mutant.odd_product"
+    "opt_clean"
+    ""
+    "\[files\]"
+    "correlator_lane.sv"
+    "peak_search.sv"
+    "correlator_lane_mutant.sv"
+    "window_miter.sv"
+    ""
+} "\n"]
+
+write_text [file join $work lane_search.sby] [join {
+    "\[options\]"
+    "mode bmc"
+    "depth 6"
+    ""
+    "\[engines\]"
+    "smtbmc yices"
+    ""
+    "\[script\]"
+    "read_slang --top window_miter correlator_lane.sv peak_search.sv correlator_lane_mutant.sv window_miter.sv"
+    "prep -top window_miter"
+    "cutpoint w:u_original.even_product w:u_original.odd_product w:u_mutant.even_product w:u_mutant.odd_product"
+    "opt_clean"
+    ""
+    "\[files\]"
+    "correlator_lane.sv"
+    "peak_search.sv"
+    "correlator_lane_mutant.sv"
+    "window_miter.sv"
+    ""
+} "\n"]
+
+write_text [file join $work schedule.sby] [join {
+    "\[options\]"
+    "mode prove"
+    ""
+    "\[engines\]"
+    "abc pdr"
+    ""
+    "\[script\]"
+    "read_slang --top schedule_check burst_sequencer.sv schedule_check.sv"
+    "prep -top schedule_check"
+    ""
+    "\[files\]"
+    "burst_sequencer.sv"
+    "schedule_check.sv"
+    ""
+} "\n"]
+
+# Run a job and read its verdict
+# Only a proof passes: a failed, undecided or stopped job fails the check.
+proc prove {work job what timeout} {
+    puts "lane-window: $job: $what (at most $timeout s)"
+    set log [file join $work $job.log]
+    set start [clock seconds]
+    set status 0
+    cd $work
+    if {[catch {exec timeout $timeout sby -f -d $job $job.sby > $log 2>@1} message options]} {
+        set code [dict get $options -errorcode]
+        set status [expr {[lindex $code 0] eq "CHILDSTATUS" ? [lindex $code 2] : -1}]
+    }
+    set seconds [expr {[clock seconds] - $start}]
+    set text [read_text $log]
+    foreach line [split $text "\n"] {
+        if {[regexp {summary: (.*(returned|failed assertion|successful proof|counterexample trace).*)$} $line -> summary]} {
+            puts "lane-window:   $summary"
+        }
+    }
+    if {$status == 124} {
+        return "timed out after $seconds s"
+    }
+    if {$status != 0 || ![regexp {DONE \(PASS, rc=0\)} $text]} {
+        regexp {DONE \(([A-Z]+), rc=(\d+)\)} $text -> verdict code
+        if {[info exists verdict]} {
+            return "$verdict (exit $status) after $seconds s, see $log"
+        }
+        return "no verdict (exit $status) after $seconds s, see $log"
+    }
+    puts "lane-window: $job passed in $seconds s"
+    return ""
+}
+
+set failures {}
+foreach {job what} {
+    schedule "the issue schedule of every lane on the burst sequencer"
+    lane_search "a search for a difference within 6 cycles of a reset"
+    lane "the lane with its window shifted on every cycle against the lane as written"
+} {
+    set problem [prove $work $job $what $timeout]
+    if {$problem ne ""} {
+        puts "lane-window: $job: $problem"
+        lappend failures $job
+    }
+}
+
+if {[llength $failures] > 0} {
+    puts "LANE WINDOW FAIL: [join $failures {, }]"
+    exit 1
+}
+puts "LANE WINDOW PASS"
