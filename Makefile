@@ -341,10 +341,12 @@ check-views: $(HANDOFF_VIEWS) doc/integration.rst scripts/readback_layout.tcl sc
 		READBACK_STEP=model READBACK_MODEL=$$model VIEW_DIR=$(HANDOFF_DIR) $(TIMER_RUN) scripts/readback_timing.tcl 2>&1 | \
 			tee $(READBACK_DIR)/$$(basename $$model .lib).log; \
 	done
-	READBACK_STEP=slow READBACK_LIBS="$(READBACK_LIBS_slow)" VIEW_DIR=$(HANDOFF_DIR) $(TIMER_RUN) scripts/readback_timing.tcl 2>&1 | \
-		tee $(READBACK_DIR)/timing_slow.log
-	READBACK_STEP=fast READBACK_LIBS="$(READBACK_LIBS_fast)" VIEW_DIR=$(HANDOFF_DIR) $(TIMER_RUN) scripts/readback_timing.tcl 2>&1 | \
-		tee $(READBACK_DIR)/timing_fast.log
+	for mode in $(VIEW_MODES); do \
+		READBACK_STEP=slow READBACK_MODE=$$mode READBACK_LIBS="$(READBACK_LIBS_slow)" VIEW_DIR=$(HANDOFF_DIR) \
+			$(TIMER_RUN) scripts/readback_timing.tcl 2>&1 | tee $(READBACK_DIR)/timing_slow_$$mode.log; \
+		READBACK_STEP=fast READBACK_MODE=$$mode READBACK_LIBS="$(READBACK_LIBS_fast)" VIEW_DIR=$(HANDOFF_DIR) \
+			$(TIMER_RUN) scripts/readback_timing.tcl 2>&1 | tee $(READBACK_DIR)/timing_fast_$$mode.log; \
+	done
 	$(CHECK_VIEWS_RUN) $(call view_files,$(HANDOFF_DIR)) 2>&1 | tee $(READBACK_DIR)/check_views.log
 	for kind in $(VIEW_BREAKS); do \
 		rm -rf $(VIEW_BREAK_DIR)/$$kind; \

@@ -33,7 +33,8 @@ if {$step eq "layout"} {
     puts -nonewline $file $text
     close $file
     write_verilog -remove_cells [concat $route(fill_cells) $route(decap_cells)] $view_dir/verilog/$design.v
-    write_verilog -include_pwr_gnd -remove_cells [concat $route(fill_cells) $route(decap_cells)] $view_dir/verilog/${design}_power.v
+    # Keep the decaps in the netlist with supplies, since their devices show in a chip's LVS
+    write_verilog -include_pwr_gnd -remove_cells $route(fill_cells) $view_dir/verilog/${design}_power.v
     puts "views: abstract and netlists written"
     exit 0
 }

@@ -33,8 +33,10 @@ foreach library $::env(READBACK_LIBS) {
 }
 read_verilog $view_dir/verilog/$design.v
 link_design $design
+set mode [expr {[info exists ::env(READBACK_MODE)] ? $::env(READBACK_MODE) : "func"}]
+set limit [expr {[info exists ::env(READBACK_LIMIT)] ? $::env(READBACK_LIMIT) : 0.0}]
 read_spef $view_dir/spef/${design}_$corner.spef
-read_sdc $view_dir/sdc/${design}_func.sdc
+read_sdc $view_dir/sdc/${design}_$mode.sdc
 
 # Check that every driven net has parasitics
 # A memory output that drives nothing has no wire, and so no parasitics.
@@ -61,5 +63,10 @@ if {$open_outputs != $unannotated} {
 puts "readback: every driven net has parasitics, $open_outputs outputs drive nothing"
 set setup [sta::worst_slack_cmd max]
 set hold [sta::worst_slack_cmd min]
-puts [format "readback: %s corner, functional mode, worst setup slack %.3f ns, hold slack %.3f ns" \
-    $corner [expr {$setup * 1e9}] [expr {$hold * 1e9}]]
+puts [format "readback: %s corner, %s mode, worst setup slack %.3f ns, hold slack %.3f ns" \
+    $corner $mode [expr {$setup * 1e9}] [expr {$hold * 1e9}]]
+
+# Hold the slack to the limit
+if {$setup * 1e9 < $limit || $hold * 1e9 < $limit} {
+    fail [format "worst slack below %.3f ns at the %s corner in %s mode" $limit $corner $mode]
+}
