@@ -210,10 +210,15 @@ close $file
 # Show that a moved spare fails the check
 if {[info exists ::env(SPARES_SELFTEST)] && $::env(SPARES_SELFTEST) eq "1" && [llength $faults] == 0} {
     set moved [$block findInst [lindex [dict keys $listed] 0]]
+    set status [$moved getPlacementStatus]
     lassign [$moved getLocation] x y
+    $moved setPlacementStatus PLACED
     $moved setLocation [expr {$x + 480}] $y
+    $moved setPlacementStatus $status
     set broken [spare_faults $block $listed]
+    $moved setPlacementStatus PLACED
     $moved setLocation $x $y
+    $moved setPlacementStatus $status
     if {[llength $broken] == 0} {
         lappend faults "self-test: [$moved getName] moved by 0.48 um and the check passed"
     } else {

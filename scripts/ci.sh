@@ -20,6 +20,9 @@ make final THREADS="$THREADS"
 step "routed design against the pending list"
 make check-flow
 
+step "spare cells: places, ties, open outputs and reach"
+make check-spares THREADS="$THREADS"
+
 step "hand-off views, read back and held to the design"
 make handoff check-views THREADS="$THREADS"
 
