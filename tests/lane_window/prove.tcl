@@ -113,49 +113,19 @@ file copy [file join $here window_miter.sv] [file join $here schedule_check.sv] 
 # trace rather than as an undecided induction. Both cut the product registers of the two copies
 # (see window_miter.sv). The schedule proof finds its own invariant, because the sequencer's
 # counters defeat a short induction.
-write_text [file join $work lane.sby] [join {
-    "\[options\]"
-    "mode prove"
-    "depth 2"
-    ""
-    "\[engines\]"
-    "smtbmc yices"
-    ""
-    "\[script\]"
-    "read_slang --top window_miter correlator_lane.sv peak_search.sv correlator_lane_mutant.sv window_miter.sv"
-    "prep -top window_miter"
-    "cutpoint w:u_original.even_product w:u_original.odd_product w:u_mutant.even_product w:u_mutant.odd_product"
-    "opt_clean"
-    ""
-    "\[files\]"
-    "correlator_lane.sv"
-    "peak_search.sv"
-    "correlator_lane_mutant.sv"
-    "window_miter.sv"
-    ""
-} "\n"]
-
-write_text [file join $work lane_search.sby] [join {
-    "\[options\]"
-    "mode bmc"
-    "depth 6"
-    ""
-    "\[engines\]"
-    "smtbmc yices"
-    ""
-    "\[script\]"
-    "read_slang --top window_miter correlator_lane.sv peak_search.sv correlator_lane_mutant.sv window_miter.sv"
-    "prep -top window_miter"
-    "cutpoint w:u_original.even_product w:u_original.odd_product w:u_mutant.even_product w:u_mutant.odd_product"
-    "opt_clean"
-    ""
-    "\[files\]"
-    "correlator_lane.sv"
-    "peak_search.sv"
-    "correlator_lane_mutant.sv"
-    "window_miter.sv"
-    ""
-} "\n"]
+proc lane_job {mode depth} {
+    return [join [list \
+        "\[options\]" "mode $mode" "depth $depth" "" \
+        "\[engines\]" "smtbmc yices" "" \
+        "\[script\]" \
+        "read_slang --top window_miter correlator_lane.sv peak_search.sv correlator_lane_mutant.sv window_miter.sv" \
+        "prep -top window_miter" \
+        "cutpoint w:u_original.even_product w:u_original.odd_product w:u_mutant.even_product w:u_mutant.odd_product" \
+        "opt_clean" "" \
+        "\[files\]" correlator_lane.sv peak_search.sv correlator_lane_mutant.sv window_miter.sv ""] "\n"]
+}
+write_text [file join $work lane.sby] [lane_job prove 2]
+write_text [file join $work lane_search.sby] [lane_job bmc 6]
 
 write_text [file join $work schedule.sby] [join {
     "\[options\]"
