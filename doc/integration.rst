@@ -6,7 +6,7 @@ column controller. The block is one hard macro of 2,754.72 x 1,719.90 um with
 ten kit SRAMs inside. Its function and ports are specified in *Wobble detector
 interface*, its plan in *Wobble detector plan*, and its clock arrivals in
 *Wobble detector clock report*. The figures in these notes come from release
-1.0, whose runs are recorded under ``runs/``.
+1.1, whose runs are recorded under ``runs/``.
 
 Placement and pins
 ------------------
@@ -76,10 +76,14 @@ TopMetal2 straps that cross them.
 
 The grid inside the block was sized for a static drop of 3% of the supply on
 each rail with TopMetal2 straps every 200 um, and the sign-off measures the
-drop with the supply fed where such straps cross the pins. At release 1.0 the
-drop is 1.17 mV (0.097%) on ``VDD`` and 1.74 mV (0.145%) on ``VSS``. A wider TopMetal2 pitch raises
-the drop inside the block, and the chip's own drop adds to it, so the chip
-budget must leave the block its share.
+drop with the supply fed where such straps cross the pins. The rails reach
+the straps through two-cut via stacks at every other strap of each rail, which
+leaves the router room on Metal2 to Metal5. At release 1.1 the drop is
+11.1 mV (0.92%) on ``VDD`` and 11.6 mV (0.97%) on ``VSS``, worst at the
+north-east corner of the hub beside the east wall of SRAMs, against 1.17 mV
+and 1.74 mV at release 1.0 with full stacks at every crossing. A wider
+TopMetal2 pitch raises the drop inside the block, and the chip's own drop adds
+to it, so the chip budget must leave the block its share.
 
 Clocks and resets
 -----------------
@@ -92,10 +96,10 @@ arrivals at the slow corner, nominal RC, with the 5% late derate, are:
 ============ ============== ===========================================================
 Clock        Mean (ns)      Notes
 ============ ============== ===========================================================
-``core_clk`` 2.126          Skew 0.307 ns, 91.5% of the clock pins behind a regional gate
-``pix_clk``  2.709          Padded to 2.7 ns to line up the bus pass-through
-``lens_clk`` 2.159          Padded to the core's insertion
-``scan_clk`` 3.332          Shift mode, through the clock multiplexers
+``core_clk`` 2.133          Skew 0.462 ns, 91.5% of the clock pins behind a regional gate
+``pix_clk``  2.613          Padded towards 2.7 ns to line up the bus pass-through
+``lens_clk`` 2.110          Padded to the core's insertion
+``scan_clk`` 3.232          Shift mode, through the clock multiplexers
 ============ ============== ===========================================================
 
 *Wobble detector clock report* gives the minimum, mean and maximum of every
@@ -105,7 +109,73 @@ models carry the clock tree paths of each clock at both corners.
 Each reset may be asserted at any time and held for at least two periods of
 its own clock. The block releases each domain through its own synchronizer, as
 the interface document describes, so a reset needs no timing against the
-clock beyond the bound of 6.0 ns from the pin to the synchronizer.
+clock beyond the bound of 6.0 ns from the pin to the synchronizer. Inside the
+block each released reset reaches its pins through a balanced buffer tree from
+the synchronizer, the core's in 1.6 to 2.2 ns at placement.
+
+Spare cells
+-----------
+
+The block holds 77 islands of spare cells for a later fix in metal alone. Each
+island is three rows of 31 cells: four ``sg13g2_dfrbpq_1`` registers with
+asynchronous reset, two each of ``nand2``, ``nor2``, ``and2``, ``or2``,
+``xor2`` and ``mux2``, one ``nand2_2``, ``a21oi_1`` and ``o21ai_1``, two
+``inv_1``, one ``inv_4``, ``buf_2`` and ``buf_4``, and seven ``sg13g2_tielo``
+cells that hold every spare input low. The registers are held in reset with
+their clocks low, and every spare output is open. All 2,387 cells (34,787 um2)
+carry the prefix ``spare_`` and are on no scan chain. The map shows the
+islands over the routed layout:
+
+.. image:: ../runs/spares.png
+   :width: 640
+
+``build/flow/spares/spares.txt`` lists every spare with its island, cell and
+place, and ``make check-spares`` holds the routed layout to it. Every cell of
+the block has an island within 200 um, except the state memory's pin
+registers in the channel under it, which are within 280 um.
+
+A fix in metal alone takes these steps on the routed database:
+
+#. Synthesize the changed RTL and find the logic that changes, by the register
+   names, which synthesis keeps.
+#. Take cells of the needed kinds from the nearest islands. A new register is
+   clocked from the nearest leaf of the ungated ``core_clk`` tree and reset from
+   the reset tree leaf of its neighbours.
+#. Start an incremental global route, move each used spare input from its tie
+   net to its new net, connect the outputs, and remove the wires of every
+   touched net.
+#. End the incremental route and route in detail. Only Metal1 to Metal5 and
+   their vias change, so antenna faults are mended with metal jumpers, not
+   diodes.
+#. Compare the new GDS with the old one layer by layer below Metal1, prove the
+   routed netlist against the changed RTL with the spares left out by name, and
+   run the whole sign-off.
+
+Decap fill
+----------
+
+The rows left empty are filled with ``sg13g2_decap_8`` and ``sg13g2_decap_4``
+before detailed routing, and ``sg13g2_fill_2`` and ``sg13g2_fill_1`` close the
+gaps that no decap fits. The keep-outs at the SRAM pins stay empty. The 83,718
+decaps cover 21.7% of the core:
+
+============== ======= =========== ===========
+Region         Decaps  Area (um2)  Share
+============== ======= =========== ===========
+lane_0         15,470  176,314     27.0%
+lane_1         15,592  178,125     27.2%
+lane_2         15,474  176,234     27.0%
+hub            7,780   91,856      34.4%
+centre_north   13,209  154,674     23.7%
+south_west     6,078   71,926      27.4%
+south_east     5,414   62,971      24.0%
+other          4,701   56,375      -
+core           83,718  968,476     21.7%
+============== ======= =========== ===========
+
+"Other" is the channel, the pin-register strips and the strips beside the
+SRAMs, which belong to no planned region. The share is of each region's whole
+area, SRAMs excluded.
 
 Front end timing
 ----------------
@@ -129,8 +199,8 @@ View                                        Contents
 =========================================== =====================================================
 ``gds/wobble_detector.gds``                 Layout, with the kit's cells and SRAMs merged in
 ``lef/wobble_detector.lef``                 Abstract: outline, pins, Metal1 to Metal5 blocked, TopMetal1 power pins
-``verilog/wobble_detector.v``               Routed netlist without fill cells
-``verilog/wobble_detector_power.v``         The same with ``VDD`` and ``VSS`` connections
+``verilog/wobble_detector.v``               Routed netlist without fill and decap cells
+``verilog/wobble_detector_power.v``         The same with the decap cells and ``VDD`` and ``VSS`` connections
 ``spef/wobble_detector_slow.spef``          Parasitics at maximum RC
 ``spef/wobble_detector_fast.spef``          Parasitics at minimum RC
 ``sdc/wobble_detector_func.sdc``            Functional-mode constraints on the routed design
@@ -138,9 +208,11 @@ View                                        Contents
 ``lib/wobble_detector_MODE_CORNER.lib``     Timing model of each mode (``func``, ``shift``) at each corner (``slow``, ``fast``)
 =========================================== =====================================================
 
-The parasitics are extracted once with the kit's nominal rules, and the
-capacitance is scaled by 1.12 for maximum RC and by 0.88 for minimum RC, as
-the sign-off times its slow and fast corners. Each timing model is written in
+The parasitics are extracted once from the routed DEF with the kit's nominal
+rules and the technology LEF's via resistance, by the same extractor as the
+sign-off's, and the capacitance is scaled by 1.12 for maximum RC and by 0.88
+for minimum RC, as the sign-off times its slow and fast corners. The views
+therefore time the block as the sign-off does. Each timing model is written in
 a session with one corner and one mode loaded, from the routed netlist and that
 corner's parasitics, because with both corners loaded the fast model takes the
 slow clock-to-output delays. The models are written from the mode's
@@ -180,9 +252,14 @@ The 16,507 flops take 1,156 shift cycles to load.
 Open items
 ----------
 
-- The global router ends 46 tracks over its adjusted capacity on
-  44 gcell edges, all of which still have free tracks. Detailed
-  routing ends with no violation.
+- The global router ends 8 tracks over its adjusted capacity on 8 gcell edges,
+  each by one track and each with free tracks, beside the ends of the SRAM
+  walls, where all traffic between the north and south bands must pass.
+  Detailed routing ends with no violation.
+- The state memory's pin registers are up to 275 um from the nearest spare
+  island, since their fenced channel holds no other rows.
+- The worst hold slack is +0.003 ns (fast corner, both modes), on the direct
+  path from ``u_burst_sequencer.select_reference[2]`` into the crossbar.
 - The kit's extra DRC rules and the density check were not run, and the SRAMs
   are black boxes to DRC and LVS.
 - The IR drop is static, with ideal supplies at the assumed TopMetal2
