@@ -330,7 +330,8 @@ READBACK_LIBS_slow := $(CELL_LIB) $(MACRO_LIBS)
 READBACK_LIBS_fast := $(CORNER_VIEWS)
 VIEW_BREAKS := side arc fast port
 VIEW_BREAK_DIR := build/views_break
-CHECK_VIEWS_RUN = python3 scripts/check_views.py --rtl rtl/$(DESIGN).sv --notes doc/integration.rst
+CHECK_VIEWS_RUN = python3 scripts/check_views.py --rtl rtl/$(DESIGN).sv --notes doc/integration.rst \
+	--physical sg13g2_decap_8 sg13g2_decap_4
 
 check-views: $(HANDOFF_VIEWS) doc/integration.rst scripts/readback_layout.tcl scripts/readback_timing.tcl scripts/check_views.py scripts/break_views.py
 	@mkdir -p $(READBACK_DIR)

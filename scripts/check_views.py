@@ -657,7 +657,7 @@ DECLARATION = re.compile(r"(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?([\w$]+
 def read_netlist(path, report, group):
     # Read the module header, then count instances and supply pins
     result = {"ports": None, "declared": {}, "instances": 0, "vdd_pins": 0, "vss_pins": 0,
-              "other_supply_pins": 0, "unpowered": []}
+              "other_supply_pins": 0, "unpowered": [], "masters": {}}
     modules = []
     header = None
     statement = None
@@ -687,6 +687,8 @@ def read_netlist(path, report, group):
                 if kind == "instance":
                     result["instances"] += 1
                     statement["name"] = INSTANCE.match(text).group(2)
+                    master = INSTANCE.match(text).group(1)
+                    result["masters"][master] = result["masters"].get(master, 0) + 1
 
             # Collect the text and the supply pins
             statement["text"].append(text)
@@ -1116,6 +1118,8 @@ def main():
     parser.add_argument("--liberty", type=Path, nargs="+", default=[],
                         help=f"timing models named {TOP}_MODE_CORNER.lib")
     parser.add_argument("--notes", type=Path, help="integration notes with the pin table")
+    parser.add_argument("--physical", nargs="*", default=[],
+                        help="cells that only the netlist with supplies holds, such as decaps")
     parser.add_argument("--table", action="store_true",
                         help="print the pin table from the LEF and the RTL, and stop")
     args = parser.parse_args()
@@ -1145,6 +1149,14 @@ def main():
     # Check the netlists
     plain = check_netlist(args.netlist, ports, False, report)
     powered = check_netlist(args.power_netlist, ports, True, report)
+    if plain and powered:
+        physical = sum(powered["masters"].get(master, 0) for master in args.physical)
+        stray = sum(plain["masters"].get(master, 0) for master in args.physical)
+        report.note("netlist", f"{physical} physical cells ({', '.join(args.physical) or 'none named'}) "
+                               f"in the netlist with supplies")
+        if stray:
+            report.fail("netlist", f"the netlist without supplies holds {stray} physical cells")
+        powered = dict(powered, instances=powered["instances"] - physical)
     if plain and powered and plain["instances"] != powered["instances"]:
         report.fail("netlist", f"the netlists differ in instances: {plain['instances']} "
                                f"against {powered['instances']} with supplies")
