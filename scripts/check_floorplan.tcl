@@ -57,6 +57,7 @@ set cell_area 0.0
 set macro_area 0.0
 set flops 0
 set plain_flops {}
+set spare_flops 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
@@ -65,7 +66,9 @@ foreach inst [$block getInsts] {
     } elseif {![string match *fill* [$master getName]] && ![string match *decap* [$master getName]]} {
         set cell_area [expr {$cell_area + $area}]
     }
-    if {[info exists scan_twin([$master getName])]} {
+    if {[info exists scan_twin([$master getName])] && [string match $spares(prefix)* [$inst getName]]} {
+        incr spare_flops
+    } elseif {[info exists scan_twin([$master getName])]} {
         lappend plain_flops [$inst getName]
     } elseif {[string match sg13g2_sdf* [$master getName]]} {
         incr flops
@@ -78,9 +81,10 @@ set high [expr {1.1 * $floorplan(utilization)}]
 result utilization [expr {$utilization >= $low && $utilization <= $high}] \
     [format "%.3f of the core, planned %.2f, allowed %.3f to %.3f" $utilization $floorplan(utilization) $low $high]
 
-# Check that every flop is a scan flop
+# Check that every flop but the spares is a scan flop
+# The spare registers stay off the chains until a metal-only fix takes one.
 result scan_flops [expr {[llength $plain_flops] == 0 && $flops > 0}] \
-    "$flops scan flops, [llength $plain_flops] plain ones[expr {[llength $plain_flops] ? ", such as [lindex $plain_flops 0]" : ""}]"
+    "$flops scan flops, [llength $plain_flops] plain ones[expr {[llength $plain_flops] ? ", such as [lindex $plain_flops 0]" : ""}], $spare_flops spare registers apart"
 
 # Check each macro's slot and orientation
 set macros {}
