@@ -33,6 +33,7 @@ Two-round routed repair (10)         da36a3c sign-off, PASS              +0.096 
 Release 1.0 (10)                     40e2330 release sign-off, PASS      +0.096                   0      +0.028                     46 adj.  0   2,159,825 cells
 Two-column stacks (11)               -       sign-off, record failed     +0.288                   0      +0.025                     22 adj.  0   2,182,885 cells
 Checkerboard stacks (11)             415c6fc sign-off, PASS              +0.534                   0      +0.003                     8 adj.   0   2,169,028 cells
+Release 1.1 (12)                     f87250b release sign-off, PASS      +0.534                   0      +0.003                     8 adj.   0   2,169,028 cells
 ==================================== ======= =========================== ======================== ====== ========================== ======== === =====================
 
 The clock-tree and routed rows come from flow runs made while the clock-tree
