@@ -56,7 +56,7 @@ Port                  Dir   Clock    Function
 ``lens_focus[23:0]``  out   lens_clk Focus word, two's complement.
 ``lens_valid``        out   lens_clk Focus word valid.
 ``lens_ack``          in    lens_clk Focus word taken by the lens driver.
-``lens_phase[1:0]``   in    lens_clk Wobble marker: bit 0 is the half (0 for A, 1 for B), bit 1 the sign (0 for +, 1 for -).
+``lens_phase[1:0]``   in    lens_clk Wobble marker: bit 0 is the half (0 for A, 1 for B), bit 1 the sign (0 for +, 1 for -, inverted by CONTROL ``sign_invert``).
 ``scan_in[15:0]``     in    scan_clk Scan chain inputs, shift mode only.
 ``scan_out[15:0]``    out   scan_clk Scan chain outputs, shift mode only. In functional mode they follow each chain's last flop and carry no data.
 ===================== ===== ======== =================================================
@@ -164,8 +164,8 @@ and saturates at 0xFFFF. Counters clear only at core reset.
 ======= ================ ==== =========== =========================================
 Address Name             Acc. Reset       Fields
 ======= ================ ==== =========== =========================================
-0x00    CONTROL          RW   0x0000_0001 [0] enable: bursts start only when 1. [3:1] ``period_log2``: the demodulator integrates N = 2^period_log2 periods (1 to 128).
-0x01    STATUS           RO   0x0000_0000 [0] phase known, [1] current half, [2] current sign, [3] burst running, [10:4] burst count, [17:11] period index in the window.
+0x00    CONTROL          RW   0x0000_0001 [0] enable: bursts start only when 1. [3:1] ``period_log2``: the demodulator integrates N = 2^period_log2 periods (1 to 128). [4] ``sign_invert``: the sign in use is the inverse of the marker's sign bit.
+0x01    STATUS           RO   0x0000_0000 [0] phase known, [1] current half, [2] current sign in use, [3] burst running, [10:4] burst count, [17:11] period index in the window.
 0x02    FIFO_DROPS       RO   0           Words dropped at the front end because the strip FIFO was full, in [7:0], counting modulo 256.
 0x03    GAPS             RO   0           Strip words out of sequence or without a first word.
 0x04    OVERRUNS         RO   0           Strip words dropped because the running burst had not yet read the strip they would overwrite (either half).
@@ -179,6 +179,18 @@ Address Name             Acc. Reset       Fields
 A write of CONTROL restarts the integration window at the next burst. A
 window cut short by a restart sends no focus packet and is not counted in
 FOCUS_SKIPS. FIFO_DROPS keeps its count across a pixel reset.
+
+Set ``sign_invert`` for a lens whose coil is wound the other way, or for a
+driver with the opposite sign convention. The block then uses the inverse of
+the marker's sign bit everywhere it uses the sign: the sign taken with each
+strip, the burst sign of the demodulator and STATUS bit 2, which always shows
+the sign in use. The focus word and each beamlet's sum and defocus change sign
+with it. The bit takes effect with the write, at the marker that the block
+holds at that moment. Strips keep the sign they were taken with, so a burst
+whose reference strip was taken before the change and its live strip after it
+sees two signs and gives an invalid result, unless the marker's sign changed
+too. Because the same write restarts the integration window, a window never
+mixes the two conventions.
 Clearing ``enable`` lets a running burst finish and starts no new one. A
 frame end that would start a burst while ``enable`` is 0 is dropped, and so is
 a waiting one when ``enable`` is cleared.

@@ -108,7 +108,10 @@ word, byte sum, an error flag) and, for each half, the status of the stored
 strip (valid, sign, mean, fresh).
 
 * Strip word 0 opens a strip in the half that is current at that moment, with
-  the current sign. Opening a strip abandons one that was still open.
+  the current sign in use. Opening a strip abandons one that was still open.
+  The sign in use is the marker's sign bit, inverted at the top level by
+  CONTROL ``sign_invert``, so the writer, the demodulator and STATUS see the
+  same sign.
 * A word other than the expected one is a gap. It is counted, the word is
   dropped, the strip is marked in error and the expected word moves past it,
   so one lost word counts one gap. A word with no open strip is a gap too.

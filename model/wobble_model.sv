@@ -177,6 +177,13 @@ package wobble_model_pkg;
     return result;
   endfunction
 
+  // Take the sign in use from the marker's sign bit and CONTROL.sign_invert
+  function automatic int sign_in_use(int marker_sign, int invert);
+    if (marker_sign == MAYBE || invert == MAYBE)
+      return MAYBE;
+    return marker_sign ^ invert;
+  endfunction
+
   // Form the term t = (g x s) >>> 12 with the burst sign
   function automatic bit [23:0] demodulation_term(bit [15:0] gain, bit [15:0] shift, bit minus);
     longint product = longint'($signed(gain)) * longint'($signed(shift));

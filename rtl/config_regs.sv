@@ -27,6 +27,7 @@ module config_regs (
     output logic        enable,
     output logic [2:0]  period_log2,
     output logic        period_write,
+    output logic        sign_invert,
 
     output logic        calibration_pending,
     output logic [4:0]  calibration_beamlet,
@@ -115,12 +116,14 @@ module config_regs (
             disabled <= 1'b0;
             period_log2 <= '0;
             period_write <= 1'b0;
+            sign_invert <= 1'b0;
         end else begin
             period_write <= 1'b0;
             if (register_write && packet_data[55:48] == ADDRESS_CONTROL) begin
                 disabled <= !packet_data[0];
                 period_log2 <= packet_data[3:1];
                 period_write <= 1'b1;
+                sign_invert <= packet_data[4];
             end
         end
     end
@@ -259,7 +262,7 @@ module config_regs (
     // Read a register
     always_comb begin
         case (register_address)
-            ADDRESS_CONTROL: register_data = {28'd0, period_log2, enable};
+            ADDRESS_CONTROL: register_data = {27'd0, sign_invert, period_log2, enable};
             ADDRESS_STATUS: register_data = {14'd0, period_index, burst_count, burst_running, phase[1], phase[0], phase_known};
             ADDRESS_FIFO_DROPS: register_data = {24'd0, fifo_drops};
             ADDRESS_GAPS: register_data = {16'd0, gaps};

@@ -209,6 +209,8 @@ module wobble_detector #(
 
     // Phase marker and focus word
     logic [1:0]  phase;
+    logic [1:0]  phase_in_use;
+    logic        sign_invert;
     logic        phase_known;
     logic        phase_restart;
     logic        focus_valid;
@@ -234,6 +236,9 @@ module wobble_detector #(
         .lens_ack        (lens_ack),
         .lens_phase      (lens_phase)
     );
+
+    // Apply the lens's sign convention
+    assign phase_in_use = {phase[1] ^ sign_invert, phase[0]};
 
     // Strip writer
     logic                  packet_valid;
@@ -263,7 +268,7 @@ module wobble_detector #(
         .fifo_valid    (fifo_valid),
         .fifo_data     (fifo_read_data),
         .fifo_pop      (fifo_pop),
-        .phase         (phase),
+        .phase         (phase_in_use),
         .phase_known   (phase_known),
         .packet_valid  (packet_valid),
         .packet_data   (packet_data),
@@ -537,7 +542,7 @@ module wobble_detector #(
         .focus_skip_event    (focus_skip_event),
         .drop_count_gray     (drop_count_gray),
         .phase_known         (phase_known),
-        .phase               (phase),
+        .phase               (phase_in_use),
         .burst_running       (burst_running),
         .burst_count         (burst_count),
         .period_index        (window_index),
@@ -545,6 +550,7 @@ module wobble_detector #(
         .enable              (control_enable),
         .period_log2         (period_log2),
         .period_write        (period_write),
+        .sign_invert         (sign_invert),
         .calibration_pending (calibration_pending),
         .calibration_beamlet (calibration_beamlet),
         .calibration_data    (calibration_data),
