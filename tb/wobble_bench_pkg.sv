@@ -173,6 +173,13 @@ package wobble_bench_pkg;
   localparam int REG_CONFIG_DROPS = 8'h08;
   localparam int REG_PASS_CYCLES = 8'h09;
 
+  // CONTROL bits that read back: enable, period_log2 and sign_invert
+  localparam bit [31:0] CONTROL_BITS = 32'h0000_001F;
+
+  // A strip word this long behind a CONTROL write at the pins may still meet the old setting,
+  // because the write lands a few core cycles after the packet leaves the FIFO
+  localparam real CONTROL_LAG = 100.0;
+
   // Textures
   class texture_maker;
     random_source rng;
@@ -620,6 +627,8 @@ package wobble_bench_pkg;
     real                core_period;
 
     bit [31:0]          control;
+    int                 invert_before;
+    real                invert_time;
     calibration_t       calibration [BEAMLETS];
     int                 window_index;
     int                 period_log2;
@@ -710,6 +719,8 @@ package wobble_bench_pkg;
 
       writer.reset();
       control = 32'h1;
+      invert_before = 0;
+      invert_time = -1.0e30;
       window_index = 0;
       period_log2 = 0;
       restart_pending = 0;
@@ -835,13 +846,21 @@ package wobble_bench_pkg;
       return 0;
     endfunction
 
-    // Take a word from the west pins
+    // Tell whether sign_invert was in force for a word at the pins
+    function int invert_at(real time_pin);
+      if (time_pin < invert_time + CONTROL_LAG && invert_before != int'(control[4]))
+        return MAYBE;
+      return int'(control[4]);
+    endfunction
+
+    // Take a word from the west pins, with the marker's half and sign bit as the core held them
     function void bus_word(real time_pin, bit [127:0] pixel, bit [15:0] marker, int tag, int stored,
-                           int half, int sign, int known);
+                           int half, int marker_sign, int known);
       tap_event_t event_in;
       int drop;
       int overrun;
       int fifo_drop;
+      int sign = sign_in_use(marker_sign, invert_at(time_pin));
 
       start_held(time_pin);
       event_in = tap.process(pixel, marker);
@@ -882,8 +901,9 @@ package wobble_bench_pkg;
           quiet = (tag & TAG_QUIET) != 0;
           reads_may_drop = (tag & TAG_MAY_DROP) != 0;
           calibration_may_drop = (tag & TAG_IN_DOUBT) != 0;
+          // Take STATUS with every earlier CONTROL write in force, since a read follows it
           status_half = half;
-          status_sign = sign;
+          status_sign = sign_in_use(marker_sign, int'(control[4]));
           status_known = known;
           packet(time_pin, event_in.payload);
         end
@@ -910,6 +930,8 @@ package wobble_bench_pkg;
         int address = int'(payload[55:48]);
         if (address == REG_CONTROL) begin
           restart_pending = 1;
+          invert_before = invert_at(time_pin);
+          invert_time = time_pin;
           control = payload[31:0];
           if (!control[0])
             held_pending = 0;
@@ -1495,8 +1517,9 @@ package wobble_bench_pkg;
       int lost_high;
       case (expectation.address)
         REG_CONTROL: begin
-          if (data != control)
-            fail($sformatf("%s: CONTROL %h, expected %h", where, data, control));
+          if (data != (control & CONTROL_BITS))
+            fail($sformatf("%s: CONTROL %h, expected %h (written %h)", where, data, control & CONTROL_BITS,
+                           control));
           return;
         end
         REG_STATUS: begin
@@ -1569,7 +1592,7 @@ package wobble_bench_pkg;
         fail($sformatf("%s: half %0d, expected %0d", where, data[1], expectation.status_half));
       if (expectation.status_known == YES && expectation.status_sign != MAYBE &&
           data[2] != expectation.status_sign)
-        fail($sformatf("%s: sign %0d, expected %0d", where, data[2], expectation.status_sign));
+        fail($sformatf("%s: sign in use %0d, expected %0d", where, data[2], expectation.status_sign));
       if (!expectation.quiet)
         return;
       if (data[3])

@@ -67,8 +67,8 @@
     set_phase(PHASE_A, current_sign);
   endtask
 
-  task automatic set_control(bit enable, int period_log2);
-    write_register(REG_CONTROL, {28'h0, 3'(period_log2), enable});
+  task automatic set_control(bit enable, int period_log2, bit sign_invert = 0);
+    write_register(REG_CONTROL, {27'h0, sign_invert, 3'(period_log2), enable});
     drain_bus();
   endtask
 
@@ -377,6 +377,26 @@
     check_counters();
   endtask
 
+  // Require a sent focus word from the last burst, with the given sign in use and large enough that
+  // the other sign would give another word
+  task automatic expect_focus_sent(int sign);
+    burst_record burst = scoreboard.latest_burst;
+    int value;
+    if (burst == null || !burst.window_end || !burst.focus_seen) begin
+      fail("bench: the last burst closed no window with a focus packet");
+      return;
+    end
+    value = int'($signed(burst.focus_word));
+    if (burst.sign != sign)
+      fail($sformatf("bench: burst %0d is predicted with sign %0d, the marker and CONTROL give %0d",
+                     burst.number, burst.sign, sign));
+    else if (!burst.focus_sent || (value > -16 && value < 16))
+      fail($sformatf("bench: burst %0d sent %0d focus word %0d, which cannot show the sign in use",
+                     burst.number, burst.focus_sent, value));
+    else
+      note($sformatf("burst %0d, sign in use %s, focus word %0d", burst.number, sign ? "-" : "+", value));
+  endtask
+
   // Change the marker after the last live pixel and in mid-strip, and reset the lens domain
   task automatic test_phase();
     int delays [4] = '{0, 1000, 4000, 7000};
@@ -504,6 +524,58 @@
     plain_period(0, 0, 0, 8);
     check_counters();
 
+    // Invert the sign convention between windows. Both writes set an upper bit, which must read
+    // back as zero.
+    note("sign_invert 0, window of 1");
+    plain_period(0, 0, 0, 8);
+    expect_focus_sent(1 - current_sign);
+    note("sign_invert set, window of 2");
+    write_register(REG_CONTROL, 32'h8000_0013);
+    drain_bus();
+    read_quiet(0, REG_CONTROL);
+    read_quiet(0, REG_STATUS);
+    plain_period(0, 0, 0, 8);
+    pause(400.0);
+    read_quiet(0, REG_STATUS);
+    plain_period(0, 0, 0, 8);
+    expect_focus_sent(current_sign);
+    note("sign_invert cleared, window of 1");
+    write_register(REG_CONTROL, 32'h0000_0021);
+    drain_bus();
+    read_quiet(0, REG_CONTROL);
+    read_quiet(0, REG_STATUS);
+    plain_period(0, 0, 0, 8);
+    expect_focus_sent(1 - current_sign);
+
+    // Set the bit inside a reference frame, just before the first word of beamlet 4. Beamlets 0 to
+    // 3 then meet strips of two signs, beamlets 6 and 7 do not, and 4 and 5 are left open.
+    note("sign_invert set inside a reference frame, before the first word of beamlet 4");
+    stimulus.make(current_sign);
+    pause(400.0);
+    reference = plan_of(0, 0, 0, 8, 0);
+    reference.build(rng);
+    reference.insert(reference.position(4, 0, 0), packet_word(rng, register_payload(REG_CONTROL, 32'h11)));
+    send_frame(reference);
+    started = scoreboard.bursts_started;
+    send_live(plan_of(0, 0, 0, 8, 1));
+    wait_results(started);
+    expect_invalid('{0, 1, 2, 3}, "from strips of two signs");
+    expect_valid('{6, 7}, "from strips taken after the write");
+    next_period_phase();
+
+    // Clear it together with a change of the marker's sign, which keeps the two strips alike
+    note("sign_invert cleared and the marker's sign changed between the frames");
+    stimulus.make(current_sign);
+    send_reference(plan_of(0, 0, 0, 8, 0));
+    set_control(1, 0, 0);
+    current_sign = 1 - current_sign;
+    started = scoreboard.bursts_started;
+    send_live(plan_of(0, 0, 0, 8, 1));
+    wait_results(started);
+    expect_valid('{0, 1, 2, 3, 4, 5, 6, 7}, "from strips of one sign in use");
+    expect_focus_sent(current_sign);
+    next_period_phase();
+
     // Follow the window with lines of bus words, so that the strips end well before the frame does
     set_window(2, 1);
     drain_bus();
@@ -539,7 +611,7 @@
   endtask
 
   // Require a valid result with a known shift for each beamlet of the last burst
-  task automatic expect_valid(int beamlets [$]);
+  task automatic expect_valid(int beamlets [$], string cause = "from the references stored during the last burst");
     burst_record burst = scoreboard.latest_burst;
     if (burst == null)
       return;
@@ -549,13 +621,12 @@
         fail($sformatf("bench: burst %0d leaves beamlet %0d open (valid %0d, shift known %0d)", burst.number, b,
                        burst.outcome[b].valid, burst.outcome[b].shift_known));
       else if (!burst.received[b] || !burst.valid_seen[b])
-        fail($sformatf("burst %0d beamlet %0d: no valid result from the references stored during the last burst",
-                       burst.number, b));
+        fail($sformatf("burst %0d beamlet %0d: no valid result %s", burst.number, b, cause));
     end
   endtask
 
   // Require an invalid result for each beamlet of the last burst
-  task automatic expect_invalid(int beamlets [$]);
+  task automatic expect_invalid(int beamlets [$], string cause = "after an overrun of its reference");
     burst_record burst = scoreboard.latest_burst;
     if (burst == null)
       return;
@@ -565,7 +636,7 @@
         fail($sformatf("bench: burst %0d does not hold beamlet %0d invalid (valid %0d)", burst.number, b,
                        burst.outcome[b].valid));
       else if (!burst.received[b] || burst.valid_seen[b])
-        fail($sformatf("burst %0d beamlet %0d: no invalid result after an overrun of its reference", burst.number, b));
+        fail($sformatf("burst %0d beamlet %0d: no invalid result %s", burst.number, b, cause));
     end
   endtask
 
