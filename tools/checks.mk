@@ -125,8 +125,8 @@ check-equiv: $(CHECK_NETLIST) tools/equiv/wobble_detector.yaml scripts/edit_netl
 	grep -v '^\(wire\|memory\|module\|file\|box\|warning\) ' $$work/in/ref.findings | sed 's/^/check-equiv: reference finding: /'; \
 	echo "check-equiv: netlist copy without scan_out"; \
 	tclsh scripts/edit_netlist.tcl $(CHECK_NETLIST) $$work/in/net.v remove-output scan_out; \
-	echo "check-equiv: netlist copy without the spare cells"; \
-	tclsh scripts/edit_netlist.tcl $$work/in/net.v $$work/in/net.v remove-cells spare_; \
+	echo "check-equiv: netlist copy without the spare cells$(if $(SPARES_USED), but those in $(SPARES_USED))"; \
+	tclsh scripts/edit_netlist.tcl $$work/in/net.v $$work/in/net.v remove-cells spare_ $(SPARES_USED); \
 	if [ "$(EQUIV_BREAK)" = 1 ]; then \
 		tclsh scripts/edit_netlist.tcl $$work/in/net.v $$work/in/net.v swap-nets res_valid res_last; \
 		echo "check-equiv: EQUIV_BREAK=1, res_valid and res_last are swapped in this copy, so this run must fail"; \
