@@ -87,6 +87,8 @@ def main():
     parser.add_argument("--route-dir", default="build/flow/eco")
     parser.add_argument("--flow-dir", default="build/flow")
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--clock-stages", nargs="*", default=["cts", "final"])
+    parser.add_argument("--utilization-stages", nargs="*", default=["scan", "place"])
     arguments = parser.parse_args()
     route_dir = Path(arguments.route_dir)
 
@@ -108,9 +110,9 @@ def main():
 
     flow_dir = Path(arguments.flow_dir)
     reports = {}
-    for stage in ("cts", "final"):
+    for stage in arguments.clock_stages:
         reports.update(read_verdicts(flow_dir / stage / "clock_report.txt", f"flow_clock_{stage}"))
-    for stage in ("scan", "place"):
+    for stage in arguments.utilization_stages:
         reports.update(read_verdicts(flow_dir / stage / "utilization.txt", f"flow_utilization_{stage}"))
     for key, (ok, line) in reports.items():
         if not ok:

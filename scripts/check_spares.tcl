@@ -27,9 +27,28 @@ if {[dict size $listed] == 0} {
 }
 puts "check-spares: [dict size $listed] spare cells listed in $list_file"
 
+# Read the spares that a metal change put to use
+set in_use {}
+if {[info exists ::env(SPARES_USED)]} {
+    set file [open $::env(SPARES_USED)]
+    foreach line [split [read $file] \n] {
+        if {[string match #* $line] || [string trim $line] eq ""} {
+            continue
+        }
+        lassign $line role name
+        if {![dict exists $listed $name]} {
+            puts "check-spares: FAIL, $name in $::env(SPARES_USED) is no listed spare"
+            exit 1
+        }
+        dict set in_use $name $role
+    }
+    close $file
+    puts "check-spares: [dict size $in_use] spares in use, listed in $::env(SPARES_USED)"
+}
+
 # Check places, ties and open outputs
 proc spare_faults {block listed} {
-    global spares unit
+    global spares unit in_use
     set faults {}
     set found 0
     foreach inst [$block getInsts] {
@@ -53,6 +72,15 @@ proc spare_faults {block listed} {
         }
         if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
             lappend faults "$name is [$inst getPlacementStatus], not fixed"
+        }
+        if {[dict exists $in_use $name]} {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {[$iterm isInputSignal] && ($net eq "NULL" || [string match $spares(prefix)*tielo* [$net getName]])} {
+                    lappend faults "$name/[[$iterm getMTerm] getName] is listed in use but is still tied"
+                }
+            }
+            continue
         }
         set tie [expr {[[$inst getMaster] getName] eq $spares(tie)}]
         foreach iterm [$inst getITerms] {

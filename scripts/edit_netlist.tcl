@@ -1,7 +1,7 @@
 # Netlist copies for the checks
 
 if {[llength $argv] < 3} {
-    puts stderr "usage: edit_netlist.tcl IN OUT remove-output PORT | swap-nets NET NET | cut-scan INSTANCE | remove-cells PREFIX"
+    puts stderr "usage: edit_netlist.tcl IN OUT remove-output PORT | swap-nets NET NET | cut-scan INSTANCE | remove-cells PREFIX \[KEEP_LIST\]"
     exit 2
 }
 lassign $argv source target action
@@ -79,15 +79,48 @@ switch -- $action {
         puts "edit_netlist: scan input of $name tied low, was $connection"
     }
     remove-cells {
-        # Drop every instance whose name begins with the prefix
+        # Drop every instance whose name begins with the prefix, but those in the keep list
         set prefix [lindex $arguments 0]
-        set pattern "\n\\s*\\S+\\s+\\\\?[regsub -all {[][\\.()*+?{}^$|]} $prefix {\\&}]\\S*\\s+\\(\[^;\]*;"
-        set count [regsub -all -- $pattern $text "" text]
+        set keep {}
+        if {[llength $arguments] > 1} {
+            set file [open [lindex $arguments 1]]
+            foreach line [split [read $file] \n] {
+                if {![string match #* $line] && [string trim $line] ne ""} {
+                    dict set keep [lindex $line 1] 0
+                }
+            }
+            close $file
+            if {[dict size $keep] == 0} {
+                puts stderr "edit_netlist: [lindex $arguments 1] lists no cell"
+                exit 1
+            }
+        }
+        set pattern "\n\\s*\\S+\\s+\\\\?([regsub -all {[][\\.()*+?{}^$|]} $prefix {\\&}]\\S*)\\s+\\(\[^;\]*;"
+        set kept ""
+        set start 0
+        set count 0
+        foreach {whole name} [regexp -all -indices -inline -- $pattern $text] {
+            set name [string range $text {*}$name]
+            if {[dict exists $keep $name]} {
+                dict incr keep $name
+                continue
+            }
+            append kept [string range $text $start [expr {[lindex $whole 0] - 1}]]
+            set start [expr {[lindex $whole 1] + 1}]
+            incr count
+        }
+        set text [append kept [string range $text $start end]]
         if {$count == 0} {
             puts stderr "edit_netlist: no instance begins with $prefix"
             exit 1
         }
-        puts "edit_netlist: $count instances beginning with $prefix removed"
+        dict for {name found} $keep {
+            if {$found != 1} {
+                puts stderr "edit_netlist: $name is to be kept but found $found times"
+                exit 1
+            }
+        }
+        puts "edit_netlist: $count instances beginning with $prefix removed, [dict size $keep] kept"
     }
     default {
         puts stderr "edit_netlist: unknown action $action"
