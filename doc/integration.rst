@@ -5,8 +5,10 @@ These notes are for the chip team that places ``wobble_detector`` in the
 column controller. The block is one hard macro of 2,754.72 x 1,719.90 um with
 ten kit SRAMs inside. Its function and ports are specified in *Wobble detector
 interface*, its plan in *Wobble detector plan*, and its clock arrivals in
-*Wobble detector clock report*. The figures in these notes come from release
-1.1, whose runs are recorded under ``runs/``.
+*Wobble detector clock report*. Release 1.2 is the layout of release 1.1
+changed in metal alone, so its outline, pins, power grid and cells are those of
+release 1.1. The figures in these notes come from the release 1.1 layout
+unless they name release 1.2, and the runs are recorded under ``runs/``.
 
 Placement and pins
 ------------------
@@ -129,8 +131,9 @@ islands over the routed layout:
 .. image:: ../runs/spares.png
    :width: 640
 
-``build/flow/spares/spares.txt`` lists every spare with its island, cell and
-place, and ``make check-spares`` holds the routed layout to it. Every cell of
+``build/metal/spares/spares.txt`` lists every spare with its island, cell and
+place, and ``make check-spares`` holds the routed layout to it, with the spares
+that a change put to use listed apart. Every cell of
 the block has an island within 200 um, except the state memory's pin
 registers in the channel under it, which are within 280 um.
 
@@ -150,6 +153,48 @@ A fix in metal alone takes these steps on the routed database:
 #. Compare the new GDS with the old one layer by layer below Metal1, prove the
    routed netlist against the changed RTL with the spares left out by name, and
    run the whole sign-off.
+
+Release 1.2 change
+~~~~~~~~~~~~~~~~~~
+
+Release 1.2 adds CONTROL bit 4 (``sign_invert``), which inverts the marker's
+sign bit wherever the block uses it, as *Wobble detector interface* describes.
+It was made by ``flow/metal_eco.tcl`` on the routed database of release 1.1,
+which ``make base`` rebuilds from the release 1.1 commit and holds to its
+released checksums. No cell was added, removed, moved or resized, and only
+Metal1 to Metal5 and their vias changed. The change uses six spare cells:
+
+======================== ================= ====================== =====================================================
+Cell                     Kind              Place (um)             Function
+======================== ================= ====================== =====================================================
+``spare_i31_dfrbpq_1_8`` ``dfrbpq_1``      1138.08, 854.28        ``sign_invert`` register, CONTROL bit 4
+``spare_i31_mux2_1_23``  ``mux2_1``        1128.96, 861.84        Loads packet bit 4 on a CONTROL write, else holds
+``spare_i31_buf_4_30``   ``buf_4``         1146.72, 861.84        Drives the bit to the sign gate and the read-back
+``spare_i14_xor2_1_20``  ``xor2_1``        626.88, 223.02         Sign in use, behind ``u_lens_port.phase[1]``
+``spare_i39_nand2_1_12`` ``nand2_1``       1318.56, 1096.20       Bit set and read address 0
+``spare_i39_and2_1_17``  ``and2_1``        1329.60, 1096.20       Adds the bit to the read-back data of bit 4
+======================== ================= ====================== =====================================================
+
+The register is clocked from ``clknet_leaf_0_core_ungated_middle``, the
+nearest leaf of the ungated ``core_clk`` tree, which had six sinks, and is
+reset from ``clknet_leaf_606_reset_inverted_1472``, the reset tree leaf of the
+CONTROL register's other bits. The sign gate takes the functional loads of the
+marker's sign register, STATUS bit 2 included, while that register's own hold
+path and its scan link keep its output. Nineteen nets were rerouted. The spare
+cells left after the change, by region of the plan, are:
+
+============== ======= ===== ===============
+Region         In use  Left  Registers left
+============== ======= ===== ===============
+lane_0         0       465   60
+lane_1         0       465   60
+lane_2         0       310   40
+hub            0       155   20
+centre_north   5       321   41
+south_west     1       278   36
+south_east     0       279   36
+other          0       108   14
+============== ======= ===== ===============
 
 Decap fill
 ----------
@@ -247,7 +292,9 @@ Chains    Domain       Flops
 15        ``lens_clk`` 44
 ========= ============ ===========
 
-The 16,507 flops take 1,156 shift cycles to load.
+The 16,507 flops take 1,156 shift cycles to load. The ``sign_invert``
+register of release 1.2 is a spare register on no chain, so scan neither loads
+nor observes it. It resets to 0, and functional mode writes it through CONTROL.
 
 Open items
 ----------
@@ -265,3 +312,5 @@ Open items
 - The IR drop is static, with ideal supplies at the assumed TopMetal2
   crossings. No dynamic drop was run.
 - The views hold no power data and no noise or signal-integrity models.
+- The ``sign_invert`` register of release 1.2 and the logic that it alone
+  drives are not covered by scan, since the register is on no chain.

@@ -230,6 +230,46 @@ dict for {region distance} $reach {
         lappend faults [format "a cell of %s lies %.1f um from the nearest island, at most %.0f" $region $distance $bound]
     }
 }
+
+# Count the spares left by region
+set left {}
+set taken {}
+dict for {name entry} $listed {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        continue
+    }
+    set box [$inst getBBox]
+    set core_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $unit - [$core xMin] / $unit}]
+    set core_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $unit - [$core yMin] / $unit}]
+    set where other
+    dict for {region boxes} $regions {
+        foreach {x1 y1 x2 y2} $boxes {
+            if {$core_x >= $x1 && $core_x < $x2 && $core_y >= $y1 && $core_y < $y2} {
+                set where $region
+            }
+        }
+    }
+    if {[dict exists $in_use $name]} {
+        dict incr taken $where
+    } else {
+        dict incr left $where
+        if {[lindex $entry 1] eq "sg13g2_dfrbpq_1"} {
+            dict incr left "$where registers"
+        }
+    }
+}
+puts $report ""
+puts $report "region                   in use   left  registers left"
+foreach region [concat [lsort [dict keys $regions]] other] {
+    foreach dictionary {taken left} {
+        if {![dict exists [set $dictionary] $region]} {
+            dict set $dictionary $region 0
+        }
+    }
+    set registers [expr {[dict exists $left "$region registers"] ? [dict get $left "$region registers"] : 0}]
+    puts $report [format "%-24s %6d %6d  %6d" $region [dict get $taken $region] [dict get $left $region] $registers]
+}
 close $report
 set file [open $report_file]
 puts [read $file]
