@@ -154,6 +154,18 @@ dict for {island box} $islands {
     lappend centres [list [expr {($x1 + $x2) / 2.0 / $unit}] [expr {($y1 + $y2) / 2.0 / $unit}]]
 }
 set regions [dict get [plan_geometry $block] region]
+
+proc region_at {regions x y} {
+    set where other
+    dict for {region boxes} $regions {
+        foreach {x1 y1 x2 y2} $boxes {
+            if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} {
+                set where $region
+            }
+        }
+    }
+    return $where
+}
 set reach {}
 set worst_cell {}
 set cell_area 0.0
@@ -179,16 +191,7 @@ foreach inst [$block getInsts] {
             set nearest $distance
         }
     }
-    set core_x [expr {$x - [$core xMin] / $unit}]
-    set core_y [expr {$y - [$core yMin] / $unit}]
-    set where other
-    dict for {region boxes} $regions {
-        foreach {x1 y1 x2 y2} $boxes {
-            if {$core_x >= $x1 && $core_x < $x2 && $core_y >= $y1 && $core_y < $y2} {
-                set where $region
-            }
-        }
-    }
+    set where [region_at $regions [expr {$x - [$core xMin] / $unit}] [expr {$y - [$core yMin] / $unit}]]
     if {[$inst getRegion] ne "NULL" && [dict exists $spares(far_fences) [[$inst getRegion] getName]]} {
         set where "fence [[$inst getRegion] getName]"
     }
@@ -240,16 +243,8 @@ dict for {name entry} $listed {
         continue
     }
     set box [$inst getBBox]
-    set core_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $unit - [$core xMin] / $unit}]
-    set core_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $unit - [$core yMin] / $unit}]
-    set where other
-    dict for {region boxes} $regions {
-        foreach {x1 y1 x2 y2} $boxes {
-            if {$core_x >= $x1 && $core_x < $x2 && $core_y >= $y1 && $core_y < $y2} {
-                set where $region
-            }
-        }
-    }
+    set where [region_at $regions [expr {([$box xMin] + [$box xMax]) / 2.0 / $unit - [$core xMin] / $unit}] \
+        [expr {([$box yMin] + [$box yMax]) / 2.0 / $unit - [$core yMin] / $unit}]]
     if {[dict exists $in_use $name]} {
         dict incr taken $where
     } else {

@@ -57,6 +57,37 @@ proc spread {pins} {
     return [list $low [mean $times] $high [expr {$high - $low}]]
 }
 
+# Add the plain registers below a clock net
+# The flow's own search keeps scan flops alone, so a spare register that a metal change clocked
+# is traced up from its clock pin here, and counts in its tree's skew.
+proc registers_below {net} {
+    set pins [flops_of [sinks_below $net]]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![regexp {^sg13g2_df} [[$inst getMaster] getName]]} {
+            continue
+        }
+        set clock_pin [$inst findITerm CLK]
+        set current [$clock_pin getNet]
+        for {set depth 0} {$current ne "NULL" && $current ne $net && $depth < 32} {incr depth} {
+            set driver "NULL"
+            foreach iterm [$current getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                }
+            }
+            if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|inv|dlygate)} [[$driver getMaster] getName]]} {
+                set current "NULL"
+            } else {
+                set current [[$driver findITerm A] getNet]
+            }
+        }
+        if {$current eq $net} {
+            lappend pins $clock_pin
+        }
+    }
+    return $pins
+}
+
 # Gather the regions
 set core_mux [clock_mux_of core_clk]
 set pix_mux [clock_mux_of pix_clk]
@@ -65,7 +96,7 @@ set regions {}
 set gated {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $cts(gate_master)} {
-        set flops [flops_of [sinks_below [[$inst findITerm GCLK] getNet]]]
+        set flops [registers_below [[$inst findITerm GCLK] getNet]]
         dict set regions [$inst getName] $flops
         lappend gated {*}$flops
     }
@@ -75,13 +106,13 @@ if {[dict size $regions] != $cts(gate_count)} {
     exit 1
 }
 set ungated {}
-foreach pin [flops_of [sinks_below [[$core_mux findITerm X] getNet]]] {
+foreach pin [registers_below [[$core_mux findITerm X] getNet]] {
     lappend ungated $pin
 }
 dict set regions "core_clk ungated" $ungated
 set core [concat $gated $ungated]
-set pix [flops_of [sinks_below [[$pix_mux findITerm X] getNet]]]
-set lens [flops_of [sinks_below [[$lens_mux findITerm X] getNet]]]
+set pix [registers_below [[$pix_mux findITerm X] getNet]]
+set lens [registers_below [[$lens_mux findITerm X] getNet]]
 dict set regions pix_clk $pix
 dict set regions lens_clk $lens
 foreach {name pins} [list core $core pix $pix lens $lens] {
