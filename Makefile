@@ -162,7 +162,12 @@ $(FLOW_DIR)/metal/inputs.sha: $(BASE_DB) flow/metal_eco.tcl $(CORNER_VIEWS) $(FL
 $(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST) $(SPARES_USED) &: $(FLOW_DIR)/metal/inputs.sha
 	METAL_BASE_DB=$(BASE_DB) $(PNR_RUN) flow/metal_eco.tcl 2>&1 | tee $(FLOW_DIR)/metal/metal.log
 
-metal: $(FINAL_DB) $(CHAINS) $(FLOW_DIR)/spares/spares.txt
+METAL_PNG := $(FLOW_DIR)/final/metal_change.png
+
+$(METAL_PNG): $(FINAL_DEF) $(SPARES_USED) flow/metal_picture.tcl
+	$(VIEWER_RUN) flow/metal_picture.tcl 2>&1 | tee $(FLOW_DIR)/metal/picture.log
+
+metal: $(FINAL_DB) $(CHAINS) $(FLOW_DIR)/spares/spares.txt $(METAL_PNG)
 
 # Base layers of the changed GDS against the base
 # Every layer below Metal1 must be equal, and only Metal1 to Metal5 and their vias may differ.
