@@ -34,6 +34,7 @@ Release 1.0 (10)                     40e2330 release sign-off, PASS      +0.096 
 Two-column stacks (11)               -       sign-off, record failed     +0.288                   0      +0.025                     22 adj.  0   2,182,885 cells
 Checkerboard stacks (11)             415c6fc sign-off, PASS              +0.534                   0      +0.003                     8 adj.   0   2,169,028 cells
 Release 1.1 (12)                     f87250b release sign-off, PASS      +0.534                   0      +0.003                     8 adj.   0   2,169,028 cells
+Release 1.2, metal change (13)       9116858 release sign-off, PASS      +0.534                   0      +0.003                     -        0   2,169,028 cells
 ==================================== ======= =========================== ======================== ====== ========================== ======== === =====================
 
 The clock-tree and routed rows come from flow runs made while the clock-tree
