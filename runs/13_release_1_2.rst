@@ -21,8 +21,10 @@ proved the changed layout's netlist equal to the changed RTL in 22 s.
 Checks on the release layout
 ----------------------------
 
-The sign-off ran on commit 9116858, whose flow, constraints, RTL, testbench
-and sign-off files equal the tagged release commit's, with::
+The sign-off ran on commit 9116858 with the command below. The tagged release
+commit differs from it only in the clock report and spare check scripts, the
+picture of the change with its make rule, and documents, none of which the
+layout or the sign-off reads::
 
     signoff run signoff/wobble_detector.toml --release -j 6 --out build/signoff/rel12
 
