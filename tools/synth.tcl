@@ -47,7 +47,38 @@ if {$pass eq "netlist"} {
 # Read the functional constraints
 read_sdc -read_dir $::env(SDC_HELPER_DIR) $::env(SDC)
 
-synthesize
+# Bound the crossings inside the FIFO here as well
+# The constraints name the FIFO's words and synchronizer stages by their flat netlist names
+# (u_strip_fifo.entry*, *first_stage*/D), which inside the kept module strip_fifo exist only
+# once the netlist is written, so synthesis drops or misses them. Here they are registers below
+# the module, named with a slash. Without the bounds they would be timed between pix_clk and
+# core_clk at the nearest edges of the two periods, a few picoseconds apart. Each bound is the
+# constraints' own: the faster clock's period (core_clk) less its setup uncertainty of 3%.
+# The counting pass keeps every module, where these names differ, and only counts cells.
+if {$pass eq "netlist"} {
+    set core_period [get_property [get_clocks core_clk] period]
+    set fifo_bound [format %.3f [expr {$core_period - round($core_period * 30.0) / 1000.0}]]
+    set fifo_words [get_cells u_strip_fifo/entry*]
+    set fifo_stages [get_pins u_strip_fifo/*first_stage*/D]
+    if {[llength $fifo_words] == 0 || [llength $fifo_stages] == 0} {
+        error "synthesis: no FIFO words or synchronizer stages found under u_strip_fifo"
+    }
+    puts "synthesis: [llength $fifo_words] FIFO word registers and [llength $fifo_stages] pointer stages bounded at $fifo_bound ns"
+    set_max_delay $fifo_bound -ignore_clock_latency -from $fifo_words -to [get_clocks core_clk]
+    set_false_path -hold -from $fifo_words -to [get_clocks core_clk]
+    set_max_delay $fifo_bound -ignore_clock_latency -to $fifo_stages
+    set_false_path -hold -to $fifo_stages
+}
+
+# Leave room for the layout
+# The first placement at 5.714 ns missed by up to 0.66 ns on 647 endpoints that synthesis had
+# timed as met, most of them on long wires and on multipliers built small. The late delays are
+# derated 5% above the sign-off's 5% here only, and the high effort builds the faster netlist
+# of its trials.
+set_timing_derate -late -cell_delay 1.10
+set_timing_derate -late -net_delay 1.10
+
+synthesize -effort high
 
 # Write the netlist and its reports
 proc write_netlist_reports {out_dir design} {
