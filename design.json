@@ -29,8 +29,8 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 6.45,
-      "target_ns": 6.45
+      "period_ns": 5.714,
+      "target_ns": 5.714
     },
     {
       "port": "pix_clk",

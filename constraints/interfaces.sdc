@@ -42,9 +42,10 @@ set_output_delay {*}$outside -min 0.0 [get_ports {lens_focus* lens_valid}]
 
 # Bound the asynchronous resets
 # Each reset is asserted at any time and released through its own reset_sync, so only a bound on
-# its wire to the synchronizer is timed, with no hold check.
-foreach reset {core_rst_n pix_rst_n lens_rst_n} {
-    set_max_delay 6.0 -ignore_clock_latency -from [get_ports $reset]
+# its wire to the synchronizer is timed, with no hold check. The mode's constraints give each
+# bound (reset_bound) from the period of the clock that the synchronizer takes.
+foreach {reset_domain reset_port} {core core_rst_n pix pix_rst_n lens lens_rst_n} {
+    set_max_delay $reset_bound($reset_domain) -ignore_clock_latency -from [get_ports $reset_port]
     # An asynchronous reset has no hold check against any clock.
-    set_false_path -hold -from [get_ports $reset]
+    set_false_path -hold -from [get_ports $reset_port]
 }

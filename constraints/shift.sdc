@@ -11,7 +11,11 @@ set_clock_uncertainty -setup 0.60 [get_clocks scan_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks scan_clk]
 
 # Time every interface on the scan clock
+# Every domain runs on scan_clk, so each reset is bounded by its period less its setup
+# uncertainty, as a crossing into that clock.
 array set port_clock {core scan_clk pix scan_clk lens scan_clk}
+set scan_bound [format %.3f [expr {20.0 - 0.60}]]
+array set reset_bound [list core $scan_bound pix $scan_bound lens $scan_bound]
 source [file join [file dirname [info script]] interfaces.sdc]
 
 # Scan chains, south

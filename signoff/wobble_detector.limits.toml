@@ -13,11 +13,12 @@ top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
 
 # Clocks: setup uncertainty 3% of each period, hold 50 ps
+# core_clk at the 175 MHz speed grade (5.714 ns), which also covers the base grade of 155 MHz
 [[timing.clock]]
 name = ["core_clk"]
 modes = ["func"]
-period_ns = 6.45
-uncertainty_ns = [0.05, 0.194]
+period_ns = 5.714
+uncertainty_ns = [0.05, 0.171]
 
 [[timing.clock]]
 name = ["pix_clk"]

@@ -4,7 +4,7 @@
 
 module xprop_tb;
 
-    localparam real CORE_PERIOD = 6.45;
+    localparam real CORE_PERIOD = 5.714;
     localparam real PIX_PERIOD = 10.0;
     localparam real LENS_PERIOD = 20.0;
     localparam real SCAN_PERIOD = 20.0;
