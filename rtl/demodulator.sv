@@ -111,10 +111,8 @@ module demodulator (
     logic               readback_upper;
 
     logic signed [15:0] gain;
-    logic signed [8:0]  shift_low;
-    logic signed [7:0]  shift_high;
-    logic signed [24:0] partial_low;
-    logic signed [23:0] partial_high;
+    logic signed [4:0]  shift_digit [4];
+    logic signed [20:0] partial [4];
     /* verilator lint_off UNUSEDSIGNAL */
     logic [31:0]        product;
     /* verilator lint_on UNUSEDSIGNAL */
@@ -132,10 +130,8 @@ module demodulator (
     logic [23:0]        kept_defocus;
     logic               kept_defocus_valid;
 
-    logic signed [8:0]  weight_low;
-    logic signed [8:0]  weight_high;
-    logic signed [31:0] weighted_low;
-    logic signed [31:0] weighted_high;
+    logic signed [4:0]  weight_digit [4];
+    logic signed [28:0] weighted_part [4];
     logic [39:0]        weighted;
     logic               weight_used;
     logic [39:0]        focus_total;
@@ -348,24 +344,31 @@ module demodulator (
     end
 
     // Multiply gain by shift
-    // The 16 x 16 product is split at the shift's byte boundary to keep each stage to one small
-    // multiplier or one adder at the slow corner.
+    // The 16 x 16 product is split into four digits of the shift, each a 16 x 4 product, and the
+    // next stage adds the four. A split at the byte boundary left each multiplier too deep for
+    // the 175 MHz grade behind the calibration memory's read register.
     assign gain = calibration_read[15:0];
-    assign shift_low = {1'b0, item_shift[7:0]};
-    assign shift_high = item_shift[15:8];
+
+    for (genvar d = 0; d < 4; d++) begin : g_shift_digit
+        if (d == 3) begin : g_signed
+            assign shift_digit[d] = 5'($signed(item_shift[15:12]));
+        end else begin : g_unsigned
+            assign shift_digit[d] = {1'b0, item_shift[4 * d +: 4]};
+        end
+    end
 
     always_ff @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
-            partial_low <= '0;
-            partial_high <= '0;
+            partial <= '{default: '0};
             old_sum <= '0;
             old_window_valid <= 1'b0;
             old_defocus_valid <= 1'b0;
             old_defocus <= '0;
             weight <= '0;
         end else if (stage[STAGE_OPERANDS]) begin
-            partial_low <= 25'(gain) * 25'(shift_low);
-            partial_high <= 24'(gain) * 24'(shift_high);
+            for (int d = 0; d < 4; d++) begin
+                partial[d] <= 21'(gain) * 21'(shift_digit[d]);
+            end
             old_sum <= state_read[23:0];
             old_window_valid <= state_read[24];
             old_defocus_valid <= state_read[25];
@@ -374,7 +377,8 @@ module demodulator (
         end
     end
 
-    assign product = {partial_high, 8'h00} + 32'(partial_low);
+    assign product = (32'(partial[3]) <<< 12) + (32'(partial[2]) <<< 8) + (32'(partial[1]) <<< 4)
+                     + 32'(partial[0]);
 
     always_ff @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
@@ -429,16 +433,18 @@ module demodulator (
     end
 
     // Weight the defocus
-    assign weight_low = {1'b0, weight[7:0]};
-    assign weight_high = {1'b0, weight[15:8]};
+    // The weight is split into four unsigned digits, as the shift is above.
+    for (genvar d = 0; d < 4; d++) begin : g_weight_digit
+        assign weight_digit[d] = {1'b0, weight[4 * d +: 4]};
+    end
 
     always_ff @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
-            weighted_low <= '0;
-            weighted_high <= '0;
+            weighted_part <= '{default: '0};
         end else if (stage[STAGE_WRITE]) begin
-            weighted_low <= 32'(defocus) * 32'(weight_low);
-            weighted_high <= 32'(defocus) * 32'(weight_high);
+            for (int d = 0; d < 4; d++) begin
+                weighted_part[d] <= 29'(defocus) * 29'(weight_digit[d]);
+            end
         end
     end
 
@@ -447,7 +453,8 @@ module demodulator (
             weighted <= '0;
             weight_used <= 1'b0;
         end else if (stage[STAGE_WEIGHTED]) begin
-            weighted <= {weighted_high, 8'h00} + 40'(weighted_low);
+            weighted <= (40'(weighted_part[3]) <<< 12) + (40'(weighted_part[2]) <<< 8)
+                        + (40'(weighted_part[1]) <<< 4) + 40'(weighted_part[0]);
             weight_used <= item_window_end && weight != 16'd0;
         end
     end
