@@ -10,17 +10,7 @@ DESIGN := wobble_detector
 THREADS ?= 8
 
 # Layout flow
-# Release 1.2 is the release 1.1 layout changed in metal alone, so by default the base layout is
-# rebuilt from its commit and the change is made on it. LAYOUT_FLOW=full runs every stage on the
-# RTL instead.
-LAYOUT_FLOW ?= metal
-ifeq ($(LAYOUT_FLOW),metal)
-FLOW_DIR := build/metal
-else ifeq ($(LAYOUT_FLOW),full)
 FLOW_DIR := build/flow
-else
-$(error LAYOUT_FLOW is metal or full)
-endif
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SDC_HELPER_DIR ?= /opt/signoff
@@ -68,7 +58,7 @@ SPARE_PNG := $(FLOW_DIR)/final/spares.png
 CORNER_VIEWS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 	$(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
 
-.PHONY: synth floorplan scan pdn spares global stitch place cts shift route eco gds final base metal check-spares clock-report utilization check-floorplan clean FORCE
+.PHONY: synth floorplan scan pdn spares global stitch place cts shift route eco gds final release-1.2 check-spares clock-report utilization check-floorplan clean FORCE
 
 synth: $(NETLIST)
 floorplan: $(FLOORPLAN_DB)
@@ -83,7 +73,7 @@ shift: $(SHIFT_DB)
 route: $(ROUTE_DB)
 eco: $(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST)
 gds: $(FINAL_GDS) $(FINAL_PNG)
-final: gds $(SPARE_PNG)$(if $(filter metal,$(LAYOUT_FLOW)), metal synth)
+final: gds $(SPARE_PNG)
 
 # Stamp a stage with the hash of its inputs
 # The stamp is rewritten only when the hash changes, so a stage reruns when the content of its
@@ -103,87 +93,6 @@ $(NETLIST): $(FLOW_DIR)/synth/inputs.sha
 	$(SYNTH_RUN) 2>&1 | tee $(FLOW_DIR)/synth/synth.log
 	$(SYNTH_COUNT_RUN) 2>&1 | tee $(FLOW_DIR)/synth/counts.log
 
-ifeq ($(LAYOUT_FLOW),metal)
-# Base layout: release 1.1, rebuilt from its commit
-# The release was built at eight threads, and the rebuilt database, DEF, netlist and GDS must
-# equal the released ones byte for byte. The base's own Makefile runs on its own files, with none
-# of this call's options.
-BASE_COMMIT := f266b9a
-BASE_THREADS := 8
-BASE_DIR := build/base
-BASE_TREE := $(BASE_DIR)/tree
-BASE_FLOW := $(BASE_TREE)/build/flow
-BASE_DB := $(BASE_FLOW)/final/$(DESIGN).odb
-BASE_DEF := $(BASE_FLOW)/final/$(DESIGN).def
-BASE_GDS := $(BASE_FLOW)/final/$(DESIGN).gds
-BASE_SHA256 := \
-	051d68353127d34a51cc65eaa703039866c87e2e3c869379f0311f84eb7ea5fe:$(DESIGN).odb \
-	35c87483f671d57104d861b9065a608eaf0fc0c479816affa5f096a70612707a:$(DESIGN).def \
-	80705efaae167bc90000683f22ce1f0ed14d77a68d05897d706f6c28cf26ed84:$(DESIGN).v \
-	48d9e10536ab5ffba47fdb5e2b4ded31f13c68415212259f183535effdaed276:$(DESIGN).gds
-
-$(BASE_DIR)/commit.txt: FORCE
-	@mkdir -p $(@D)
-	@echo $(BASE_COMMIT) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "base: commit $(BASE_COMMIT)"; fi
-
-$(BASE_DB) $(BASE_DEF) $(BASE_GDS) &: $(BASE_DIR)/commit.txt
-	@git rev-parse --verify -q $(BASE_COMMIT)^{commit} > /dev/null || \
-		{ echo "base: commit $(BASE_COMMIT) is not in this repository"; exit 1; }
-	rm -rf $(BASE_TREE)
-	mkdir -p $(BASE_TREE)
-	git archive $(BASE_COMMIT) | tar -x -C $(BASE_TREE)
-	cd $(BASE_TREE) && env -u MAKEFLAGS -u MFLAGS -u MAKEOVERRIDES -u FLOW_DIR -u RTL_FILES -u SDC -u SYNTH_DIR \
-		make final THREADS=$(BASE_THREADS) 2>&1 | tee ../final.log
-	@for entry in $(BASE_SHA256); do \
-		file=$(BASE_FLOW)/final/$${entry#*:}; \
-		test "$$(sha256sum < $$file | cut -d' ' -f1)" = "$${entry%%:*}" || \
-			{ echo "base: $$file differs from release 1.1"; exit 1; }; \
-	done
-	@echo "base: release 1.1 rebuilt in $(BASE_FLOW), equal to the release"
-
-base: $(BASE_DB)
-
-# Scan chains and spare list of the base
-$(CHAINS): $(BASE_DB)
-	@mkdir -p $(@D)
-	cp $(BASE_FLOW)/scan/chains.txt $@
-
-$(FLOW_DIR)/spares/spares.txt: $(BASE_DB)
-	@mkdir -p $(@D)
-	cp $(BASE_FLOW)/spares/spares.txt $@
-
-# Metal-only change on the routed base
-SPARES_USED := $(FLOW_DIR)/metal/spares_used.txt
-
-$(FLOW_DIR)/metal/inputs.sha: $(BASE_DB) flow/metal_eco.tcl $(CORNER_VIEWS) $(FLOW_COMMON) FORCE
-	$(call stamp,$(BASE_DB) flow/metal_eco.tcl $(CORNER_VIEWS) $(FLOW_COMMON))
-
-$(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST) $(SPARES_USED) &: $(FLOW_DIR)/metal/inputs.sha
-	METAL_BASE_DB=$(BASE_DB) $(PNR_RUN) flow/metal_eco.tcl 2>&1 | tee $(FLOW_DIR)/metal/metal.log
-
-METAL_PNG := $(FLOW_DIR)/final/metal_change.png
-
-$(METAL_PNG): $(FINAL_DEF) $(SPARES_USED) flow/metal_picture.tcl
-	$(VIEWER_RUN) flow/metal_picture.tcl 2>&1 | tee $(FLOW_DIR)/metal/picture.log
-
-metal: $(FINAL_DB) $(CHAINS) $(FLOW_DIR)/spares/spares.txt $(METAL_PNG)
-
-# Base layers of the changed GDS against the base
-# Every layer below Metal1 must be equal, and only Metal1 to Metal5 and their vias may differ.
-# The comparison must also fail on a copy of the GDS with one cell moved.
-METAL_CHECK_DIR := $(FLOW_DIR)/metal/gds_compare
-
-check-metal: $(FINAL_GDS) $(BASE_GDS) scripts/compare_gds_layers.py
-	@mkdir -p $(METAL_CHECK_DIR)
-	$(PYTHON_EXE) scripts/compare_gds_layers.py $(BASE_GDS) $(FINAL_GDS) 2>&1 | tee $(METAL_CHECK_DIR)/compare.log
-	$(PYTHON_EXE) scripts/compare_gds_layers.py --self-test $(METAL_CHECK_DIR)/self_test $(BASE_GDS) $(FINAL_GDS) 2>&1 | \
-		tee $(METAL_CHECK_DIR)/self_test.log
-	rm -rf $(METAL_CHECK_DIR)/self_test
-
-.PHONY: check-metal
-
-else
 # Floorplan
 $(FLOW_DIR)/floorplan/inputs.sha: $(NETLIST) flow/floorplan.tcl $(FLOW_COMMON) FORCE
 	$(call stamp,$(NETLIST) flow/floorplan.tcl $(FLOW_COMMON))
@@ -258,14 +167,14 @@ $(ROUTE_DB): $(FLOW_DIR)/route/inputs.sha
 	$(PNR_RUN) flow/route.tcl 2>&1 | tee $(FLOW_DIR)/route/route.log
 
 # Repair on the routed layout in two rounds, the second of which writes the final views
-$(FLOW_DIR)/eco/inputs.sha: $(ROUTE_DB) flow/eco.tcl $(CORNER_VIEWS) $(FLOW_COMMON) FORCE
-	$(call stamp,$(ROUTE_DB) flow/eco.tcl $(CORNER_VIEWS) $(FLOW_COMMON))
+$(FLOW_DIR)/eco/inputs.sha: $(ROUTE_DB) flow/eco.tcl flow/extract.tcl $(CORNER_VIEWS) $(FLOW_COMMON) FORCE
+	$(call stamp,$(ROUTE_DB) flow/eco.tcl flow/extract.tcl $(CORNER_VIEWS) $(FLOW_COMMON))
 
 $(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST) &: $(FLOW_DIR)/eco/inputs.sha
 	ECO_ROUND=1 $(PNR_RUN) flow/eco.tcl 2>&1 | tee $(FLOW_DIR)/eco/eco_round1.log
-	ECO_ROUND=2 $(PNR_RUN) flow/eco.tcl 2>&1 | tee $(FLOW_DIR)/eco/eco.log
-
-endif
+	EXTRACT_DEF=$(FLOW_DIR)/eco/$(DESIGN)_round1.def EXTRACT_SPEF=$(FLOW_DIR)/eco/round1_signoff.spef \
+		$(EXTRACT_RUN) flow/extract.tcl 2>&1 | tee $(FLOW_DIR)/eco/extract_round1.log
+	ECO_ROUND=2 ECO_SPEF=$(FLOW_DIR)/eco/round1_signoff.spef $(PNR_RUN) flow/eco.tcl 2>&1 | tee $(FLOW_DIR)/eco/eco.log
 
 # Stream the GDS from the final DEF
 # The technology file names its LEFs relative to the DEF's folder, so it is written there. The
@@ -291,6 +200,39 @@ $(FINAL_GDS): $(FINAL_DEF) $(FINAL_LYT) $(CELL_GDS)
 $(FINAL_PNG): $(FINAL_DEF) flow/route_picture.tcl
 	$(VIEWER_RUN) flow/route_picture.tcl 2>&1 | tee $(FLOW_DIR)/final/picture.log
 
+# Release 1.2, rebuilt from its commit
+# Release 1.2 is the 155 MHz part, the release 1.1 layout changed in metal alone. Its own
+# Makefile rebuilds release 1.1 from that release's commit and makes the change on it, at eight
+# threads, and the routed database, DEF, netlist and GDS must equal those of its run record byte
+# for byte. Its make calls git for the older commit, so it is given this repository.
+RELEASE_1_2_COMMIT := 1e95505
+RELEASE_1_2_THREADS := 8
+RELEASE_1_2_DIR := build/release_1_2
+RELEASE_1_2_TREE := $(RELEASE_1_2_DIR)/tree
+RELEASE_1_2_FINAL := $(RELEASE_1_2_TREE)/build/metal/final
+RELEASE_1_2_SHA256 := \
+	44d8c738d2515bb299e565f994f25be03b4fc54056de25353b3b19d2f0727971:$(DESIGN).odb \
+	0207352192b475916bfcf266cca4eec4e02dc5dbfcd4d5b7e83f76b814b45bd5:$(DESIGN).def \
+	0ae6111920d73f0980078faec8859cb5faf9521e0a7bd7f5d2968d69e6b7bd85:$(DESIGN).v \
+	992a8532fa2a85a9b8bc7fb24299ae6271dc9e4fa83327774ae59c156209464b:$(DESIGN).gds
+
+release-1.2:
+	@git rev-parse --verify -q $(RELEASE_1_2_COMMIT)^{commit} > /dev/null || \
+		{ echo "release-1.2: commit $(RELEASE_1_2_COMMIT) is not in this repository"; exit 1; }
+	rm -rf $(RELEASE_1_2_DIR)
+	mkdir -p $(RELEASE_1_2_TREE)
+	git archive $(RELEASE_1_2_COMMIT) | tar -x -C $(RELEASE_1_2_TREE)
+	git_dir=$$(git rev-parse --absolute-git-dir); cd $(RELEASE_1_2_TREE) && \
+		env -u MAKEFLAGS -u MFLAGS -u MAKEOVERRIDES -u FLOW_DIR -u RTL_FILES -u SDC -u SYNTH_DIR GIT_DIR=$$git_dir \
+		make final THREADS=$(RELEASE_1_2_THREADS) 2>&1 | tee ../final.log
+	@for entry in $(RELEASE_1_2_SHA256); do \
+		file=$(RELEASE_1_2_FINAL)/$${entry#*:}; \
+		sum=$$(sha256sum < $$file | cut -d' ' -f1); \
+		echo "release-1.2: $$sum $$file"; \
+		test "$$sum" = "$${entry%%:*}" || { echo "release-1.2: $$file differs from release 1.2"; exit 1; }; \
+	done
+	@echo "release-1.2: rebuilt in $(RELEASE_1_2_FINAL), equal to the release"
+
 # Spare cells: the map and the check
 # The check compares every spare with its place at the spare stage, its ties and its open
 # outputs, and measures the reach from every cell to an island. It then moves one spare in
@@ -299,13 +241,13 @@ $(SPARE_PNG): $(FINAL_DEF) flow/spare_picture.tcl
 	$(VIEWER_RUN) flow/spare_picture.tcl 2>&1 | tee $(FLOW_DIR)/final/spare_picture.log
 
 check-spares: $(FINAL_DB) $(FLOW_DIR)/spares/spares.txt scripts/check_spares.tcl
-	SPARES_SELFTEST=1 $(if $(SPARES_USED),SPARES_USED=$(SPARES_USED)) $(PNR_RUN) scripts/check_spares.tcl 2>&1 | \
+	SPARES_SELFTEST=1 $(PNR_RUN) scripts/check_spares.tcl 2>&1 | \
 		tee $(FLOW_DIR)/final/check_spares.log
 
 # Clock report after the tree and after routing
 # Each stage is reported even when an earlier one misses, and the target fails after them.
-CLOCK_STAGES := $(if $(filter metal,$(LAYOUT_FLOW)),final,cts final)
-UTILIZATION_STAGES := $(if $(filter metal,$(LAYOUT_FLOW)),,scan place cts)
+CLOCK_STAGES := cts final
+UTILIZATION_STAGES := scan place cts
 
 clock-report: $(foreach stage,$(CLOCK_STAGES),$(FLOW_DIR)/$(stage)/$(DESIGN).odb)
 	status=0; \
@@ -323,11 +265,8 @@ utilization: $(foreach stage,$(UTILIZATION_STAGES),$(FLOW_DIR)/$(stage)/$(DESIGN
 	exit $$status
 
 # Floorplan check on the placed design
-# The metal-only change keeps every cell, so the base's placement is checked.
-CHECK_PLACE_FLOW := $(if $(filter metal,$(LAYOUT_FLOW)),$(BASE_FLOW),$(FLOW_DIR))
-
-check-floorplan: $(CHECK_PLACE_FLOW)/place/$(DESIGN).odb
-	FLOW_DIR=$(CHECK_PLACE_FLOW) $(PNR_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(CHECK_PLACE_FLOW)/place/check_floorplan.log
+check-floorplan: $(PLACE_DB)
+	$(PNR_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(FLOW_DIR)/place/check_floorplan.log
 
 # Feed points of the static IR analysis, from the routed layout
 # The sign-off configuration includes the committed copy, which must match the layout.
@@ -482,7 +421,7 @@ check-flow: $(FINAL_DB)
 	rm -f $(FLOW_DIR)/*/clock_report.txt $(FLOW_DIR)/*/utilization.txt
 	-$(MAKE) clock-report
 	-$(MAKE) utilization
-	python3 scripts/check_flow.py --route-dir $(FLOW_DIR)/$(if $(filter metal,$(LAYOUT_FLOW)),metal,eco) \
+	python3 scripts/check_flow.py --route-dir $(FLOW_DIR)/eco \
 		--flow-dir $(FLOW_DIR) --clock-stages $(CLOCK_STAGES) --utilization-stages $(filter scan place,$(UTILIZATION_STAGES))
 	$(MAKE) power-sources
 

@@ -55,6 +55,34 @@ proc read_slow_parasitics {spef} {
     file delete $spef
 }
 
+# Parasitics of the sign-off's extraction at both corners
+# The nominal SPEF of the first round, extracted from its DEF with the kit's LEFs as the
+# sign-off extracts it, is read at maximum and minimum RC (capacitance 1.12 and 0.88 times).
+# Nets that the repairs of this round changed are left to the estimates.
+proc read_signoff_parasitics {spef} {
+    foreach {corner scale} {slow 1.12 fast 0.88} {
+        set in [open $spef]
+        set out [open $spef.$corner w]
+        set scaled 0
+        while {[gets $in line] >= 0} {
+            if {!$scaled && $line eq "*C_UNIT 1 PF"} {
+                set line "*C_UNIT $scale PF"
+                set scaled 1
+            }
+            puts $out $line
+        }
+        close $in
+        close $out
+        if {!$scaled} {
+            puts "eco: no capacitance unit of 1 PF in $spef"
+            exit 1
+        }
+        read_spef -corner $corner $spef.$corner
+        file delete $spef.$corner
+    }
+    puts "eco: sign-off parasitics of the first round read at both corners"
+}
+
 # Drivers of the nets over a slew or capacitance limit
 proc limit_misses {block} {
     with_output_to_variable text {report_check_types -max_slew -max_capacitance -violators}
@@ -148,6 +176,9 @@ dict for {name inst} $weak_drivers {
 # to 0.2 ns faster than their estimate. scan_en is left free, so that the chain links are repaired
 # too. Setup is not repaired here, since the routed layout meets it.
 unset_case_analysis [get_ports scan_en]
+if {$round == 2} {
+    read_signoff_parasitics $::env(ECO_SPEF)
+}
 repair_timing -hold -hold_margin $eco(hold_margin)
 set_case_analysis 0 [get_ports scan_en]
 hold_reset_trees 0
@@ -190,8 +221,11 @@ if {$antennas > 0} {
 }
 
 # Save the routed design before extraction, which drops the router's patches
+# The first round's DEF is extracted as the sign-off extracts it, for the second round's hold
+# repair.
 if {$round == 1} {
     write_db $out_dir/${design}_round1.odb
+    write_def $out_dir/${design}_round1.def
 } else {
     write_db $final_dir/$design.odb
     write_def $final_dir/$design.def

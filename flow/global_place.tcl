@@ -79,6 +79,31 @@ foreach port {core_clk lens_clk} {
     puts [format "global: %-34s beside the %s pin" [$mux getName] $port]
 }
 
+# Fix the core reset synchronizer beside its pin
+# The reset port reaches every stage, and with the stages where the placer put them, 900 um
+# east of the pin, the wire took twelve repair buffers and most of the shift mode's reset
+# bound. The stages stand in two rows of eight just north of the pin, clear of the clock mux.
+set reset_pin [[lindex [[$block findBTerm core_rst_n] getBPins] 0] getBBox]
+set stages {}
+foreach inst [$block getInsts] {
+    if {[regexp {^u_core_reset_sync\.stage\\?\[(\d+)\\?\]} [$inst getName] -> index]} {
+        dict set stages $index $inst
+    }
+}
+if {[dict size $stages] != 16} {
+    error "global: [dict size $stages] core reset synchronizer stages, the plan has 16"
+}
+set stages [lmap index [lsort -integer [dict keys $stages]] {dict get $stages $index}]
+set stage_width [[[lindex $stages 0] getMaster] getWidth]
+set stage_height [[[lindex $stages 0] getMaster] getHeight]
+set stage_x [expr {([$reset_pin xMin] + [$reset_pin xMax]) / 2}]
+for {set index 0} {$index < 16} {incr index} {
+    set x [expr {$stage_x + ($index % 8) * $stage_width}]
+    set y [expr {[$core yMin] + (2 + $index / 8) * $stage_height}]
+    place_on_row $block [lindex $stages $index] $x $y
+}
+puts "global: 16 core reset synchronizer stages beside the core_rst_n pin"
+
 # Guide each lane into its planned region
 # The guides hold only during global placement. They are removed after it, so that the buffers
 # that repair adds to a lane's nets may stand beside them, which a lasting fence would forbid.
@@ -103,8 +128,44 @@ foreach {name pattern} $place(lane_guides) {
     lappend guides $guide
 }
 
+# Hold the stages of every synchronizer together
+# A first stage whose input net also carries a domain's reset was pulled toward that net's loads,
+# 750 um from its second stage, and the placer's repair then put a buffer between the two. The
+# nets between stages are held against buffering here, and each first stage is moved beside its
+# second stage once the cells are spread.
+set stage_pairs {}
+set held_stage_nets {}
+foreach inst [$block getInsts] {
+    if {![regexp $scan(sync_stages) [$inst getName]] || [$inst findITerm Q] eq "NULL"} {
+        continue
+    }
+    set net [[$inst findITerm Q] getNet]
+    $net setDoNotTouch 1
+    lappend held_stage_nets $net
+    if {[string match *first_stage* [$inst getName]]} {
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getName] eq "D" && [[$iterm getInst] findITerm SCD] ne "NULL"} {
+                lappend stage_pairs $inst [$iterm getInst]
+            }
+        }
+    }
+}
+puts "global: [expr {[llength $stage_pairs] / 2}] synchronizer first stages paired with their second stages"
+if {[llength $stage_pairs] == 0} {
+    error "global: no synchronizer first stage found"
+}
+
 # Spread the cells
 global_placement -timing_driven -density $place(density)
+
+foreach {first second} $stage_pairs {
+    lassign [$second getLocation] x y
+    $first setOrient [$second getOrient]
+    $first setLocation [expr {$x - [[$first getMaster] getWidth]}] $y
+}
+foreach net $held_stage_nets {
+    $net setDoNotTouch 0
+}
 
 foreach guide $guides {
     odb::dbRegion_destroy $guide

@@ -184,10 +184,12 @@ set cts(padding_tolerance) 0.1
 set cts(fence_fill) 0.6
 set cts(fence_feeders) {^sg13g2_(tie|buf_|dlygate)}
 set cts(lead_margin) 0.02
-set cts(sram_lead) {0.4 0.6}
-# A lead is trimmed to 0.52 ns at most, since the registers' longer wires add up to 0.04 ns to it
-# at maximum RC. One delay cell, about 0.09 ns, then lands it inside 0.42 to 0.52 ns.
-set cts(lead_aim) 0.52
+# At 5.714 ns a memory read closes only with the memory's clock 0.45 ns or more ahead of its pin
+# registers, and the skew target of 0.6 ns over every sink caps the lead (plan, section Budgets).
+set cts(sram_lead) {0.46 0.6}
+# A lead is trimmed to 0.57 ns at most, since the registers' longer wires add up to 0.04 ns to it
+# at maximum RC. One delay cell, about 0.09 ns, then lands it inside 0.48 to 0.57 ns.
+set cts(lead_aim) 0.57
 set cts(delay_cell) sg13g2_buf_2
 set cts(hold_margin) 0.1
 
@@ -207,6 +209,8 @@ set route(pix_extraction_gain) 0.0
 set route(port_buffer) sg13g2_buf_2
 
 # Hold repair on the routed layout
+# The second round repairs hold on the sign-off's own extraction. On the flow's extraction this
+# margin left only +0.003 ns at sign-off (release 1.1), where the target is +0.02 ns.
 set eco(hold_margin) 0.05
 set eco(design_margin) 15
 

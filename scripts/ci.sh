@@ -14,19 +14,13 @@ step() {
 step "sign-off: lock, design, testbench, coverage and mutants"
 signoff run signoff/wobble_detector.toml --only lock,design,bench,coverage,mutants -j "$THREADS" --out build/signoff/ci_function
 
-step "base layout: release 1.1 rebuilt from its commit and held to its checksums"
-make base
-
-step "metal-only change on the base layout, synthesis of the RTL, GDS"
+step "flow at full size through routing and GDS"
 make final THREADS="$THREADS"
-
-step "base layers of the changed GDS against release 1.1"
-make check-metal
 
 step "routed design against the pending list"
 make check-flow
 
-step "spare cells: places, ties, open outputs, spares in use and reach"
+step "spare cells: places, ties, open outputs and reach"
 make check-spares THREADS="$THREADS"
 
 step "hand-off views, read back and held to the design"
@@ -38,8 +32,8 @@ make checks THREADS="$THREADS"
 step "floorplan and scan targets"
 make check-floorplan THREADS="$THREADS"
 
-step "sign-off: the changed layout held to the base"
-signoff run signoff/wobble_detector.toml --only frozen -j "$THREADS" --out build/signoff/ci_frozen
+step "early sign-off on the placed design"
+signoff run signoff/wobble_detector.toml --early build/flow/place/wobble_detector.def --out build/signoff/ci_early
 
 echo
 echo "$steps passed, 0 failed"

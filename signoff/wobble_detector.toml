@@ -2,25 +2,14 @@ include = ["signoff/wobble_detector.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 # Layout folder, so that a copy of a finished run can be judged while the flow goes on
-# The layout is the release 1.1 base changed in metal alone, and the netlist the synthesis of
-# the changed RTL.
 [vars]
-layout = "build/metal/final"
-netlist = "build/metal/synth/wobble_detector.v"
-base = "build/base/tree/build/flow/final"
+layout = "build/flow/final"
+netlist = "build/flow/synth/wobble_detector.v"
 
 [files]
 synth = "$netlist"
 def = "$layout/wobble_detector.def"
 gds = "$layout/wobble_detector.gds"
-
-# Metal-only change on the release 1.1 layout
-# Cells, pins and outline stay as in the base, and so do the top metals of the power grid.
-[frozen]
-start = "$base/wobble_detector.def"
-keep = ["ports", "placement", "base_layers", "pins", "outline"]
-layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "CONTROL bit 4 is made from spare cells of the release 1.1 layout, rewired in Metal1 to Metal5 and their vias"
 
 [[mode]]
 name = "func"
