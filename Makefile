@@ -448,4 +448,14 @@ check-lane-window: rtl/correlator_lane.sv rtl/peak_search.sv rtl/burst_sequencer
 		tests/lane_window/prove.tcl tests/lane_window/window_miter.sv tests/lane_window/schedule_check.sv
 	tclsh tests/lane_window/prove.tcl --timeout $(LANE_WINDOW_TIMEOUT) $(if $(LANE_WINDOW_BREAK),--break $(LANE_WINDOW_BREAK))
 
-checks: check-lane-window
+# Stored valid proof
+# STORED_VALID_BREAK=mask proves a snapshot that reads stored_valid without stored_fresh, and
+# STORED_VALID_BREAK=fresh a writer whose fresh flags lose their reset too. Both must fail.
+STORED_VALID_TIMEOUT ?= 900
+
+.PHONY: check-stored-valid
+check-stored-valid: rtl/strip_writer.sv rtl/burst_sequencer.sv rtl/wobble_detector.sv \
+		tests/stored_valid/prove.tcl tests/stored_valid/stored_valid_miter.sv
+	tclsh tests/stored_valid/prove.tcl --timeout $(STORED_VALID_TIMEOUT) $(if $(STORED_VALID_BREAK),--break $(STORED_VALID_BREAK))
+
+checks: check-lane-window check-stored-valid

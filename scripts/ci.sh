@@ -26,7 +26,7 @@ make check-spares THREADS="$THREADS"
 step "hand-off views, read back and held to the design"
 make handoff check-views THREADS="$THREADS"
 
-step "own checks: reset X check, scan shift, equivalence, lane gating, lane window proof"
+step "own checks: reset X check, scan shift, equivalence, lane gating, lane window and stored-valid proofs"
 make checks THREADS="$THREADS"
 
 step "floorplan and scan targets"

@@ -1,0 +1,267 @@
+#!/usr/bin/env tclsh
+# Stored valid reset proof
+
+set usage "usage: tclsh tests/stored_valid/prove.tcl \[--break mask|fresh\] \[--work DIR\] \[--timeout SECONDS\]"
+set break_kind ""
+set work ""
+set timeout 1800
+foreach {option value} $argv {
+    switch -- $option {
+        --break { set break_kind $value }
+        --work { set work $value }
+        --timeout { set timeout $value }
+        default { puts $usage; exit 2 }
+    }
+}
+if {$break_kind ni {"" mask fresh}} {
+    puts $usage
+    exit 2
+}
+
+set root [file normalize [file join [file dirname [info script]] .. ..]]
+set here [file join $root tests stored_valid]
+if {$work eq ""} {
+    set work [file join $root build checks [expr {$break_kind eq "" ? "stored_valid" : "stored_valid_break_$break_kind"}]]
+}
+file delete -force $work
+file mkdir $work
+set start_all [clock seconds]
+
+proc fail {message} {
+    puts "stored-valid: $message"
+    puts "STORED VALID FAIL"
+    exit 1
+}
+
+proc read_text {path} {
+    set stream [open $path r]
+    set text [read $stream]
+    close $stream
+    return $text
+}
+
+proc write_text {path text} {
+    set stream [open $path w]
+    puts -nonewline $stream $text
+    close $stream
+}
+
+# Replace one line of a copy, and check that exactly that line changed
+proc edit_line {text pattern replacement what} {
+    set lines [split $text "\n"]
+    set found [lsearch -all -regexp $lines $pattern]
+    if {[llength $found] != 1} {
+        fail "$what: [llength $found] lines match '$pattern', not one"
+    }
+    set index [lindex $found 0]
+    set line [lindex $lines $index]
+    regsub -- $pattern $line $replacement edited
+    if {$edited eq $line} {
+        fail "$what: the edit left line [expr {$index + 1}] as it was"
+    }
+    puts "stored-valid: $what, line [expr {$index + 1}]: '[string trim $line]' is now '[string trim $edited]'"
+    return [join [lreplace $lines $index $index $edited] "\n"]
+}
+
+# Copy the writer without its concurrent assertion
+# The formal front end takes no concurrent assertions.
+set writer [read_text [file join $root rtl strip_writer.sv]]
+set count [regsub -all {\n[ \t]*\w+[ \t]*:[ \t]*assert property[^;]*;} $writer "" writer]
+if {$count == 0} {
+    fail "no assertion found to leave out of rtl/strip_writer.sv"
+}
+puts "stored-valid: rtl/strip_writer.sv copied without its $count assertions"
+
+# Make the mutant
+# The reset branch of the stored strips loses its stored_valid line, so the flags start at any
+# value and keep it through every reset. The other registers keep their resets.
+set mutant [edit_line $writer {^(\s*)stored_valid\[h\] <= '0;$} {} "mutant, stored_valid reset removed"]
+if {$break_kind eq "fresh"} {
+    set mutant [edit_line $mutant {^(\s*)stored_fresh\[h\] <= '0;$} {} "--break fresh, stored_fresh reset removed"]
+    puts "stored-valid: --break fresh leaves the fresh flags of the copy unreset too, so this run must fail"
+}
+set mutant [edit_line $mutant {^module strip_writer \($} "module strip_writer_mutant (" "mutant module name"]
+set changed 0
+foreach old [split $writer "\n"] new [split $mutant "\n"] {
+    if {$old ne $new} {
+        incr changed
+    }
+}
+set expected [expr {$break_kind eq "fresh" ? 3 : 2}]
+if {$changed != $expected} {
+    fail "the mutant differs from the writer in $changed lines, not $expected"
+}
+
+# Find every reader of stored_valid
+# The sequencer must be its only reader, and the snapshot statement the only place it is read.
+foreach path [lsort [glob -directory [file join $root rtl] *.sv]] {
+    set name [file tail $path]
+    if {$name in {strip_writer.sv burst_sequencer.sv}} {
+        continue
+    }
+    foreach line [split [read_text $path] "\n"] {
+        if {[regexp {\mstored_valid\M} $line]} {
+            if {$name eq "wobble_detector.sv" &&
+                ([regexp {^\s*logic\s+\[1:0\]\[31:0\]\s+stored_valid;$} $line] ||
+                 [regexp {^\s*\.stored_valid\s*\(stored_valid\),?$} $line])} {
+                continue
+            }
+            fail "rtl/$name reads stored_valid outside the writer and sequencer ports: [string trim $line]"
+        }
+    }
+}
+
+set sequencer [read_text [file join $root rtl burst_sequencer.sv]]
+if {$break_kind eq "mask"} {
+    foreach h {0 1} {
+        set sequencer [edit_line $sequencer "^(\\s*)&& stored_fresh\\\[$h\\\]\\\[next_beamlet\\\[i\\\]\\\]\$" {} \
+            "--break mask, fresh flag of half $h dropped from the snapshot"]
+    }
+    puts "stored-valid: --break mask makes the snapshot read stored_valid without stored_fresh, so this run must fail"
+}
+
+set port_lines [regexp -all -line {^\s*input\s+logic\s+\[1:0\]\[31:0\]\s+stored_valid,$} $sequencer]
+set body $sequencer
+regsub -all -line {^\s*input\s+logic\s+\[1:0\]\[31:0\]\s+stored_valid,$} $body "" body
+if {$port_lines != 1} {
+    fail "rtl/burst_sequencer.sv: $port_lines stored_valid input declarations, not one"
+}
+set statements [regexp -all -inline {[\w\[\]!]+\s*<=\s*[^;]*\mstored_valid\M[^;]*;} $body]
+if {[llength $statements] != 1} {
+    fail "rtl/burst_sequencer.sv: stored_valid is read in [llength $statements] statements, not one"
+}
+set statement [lindex $statements 0]
+if {[regexp -all {\mstored_valid\M} $body] != [regexp -all {\mstored_valid\M} $statement]} {
+    fail "rtl/burst_sequencer.sv reads stored_valid outside the statement '$statement'"
+}
+regexp {^([^<]+)<=\s*(.*);$} $statement -> target expression
+puts "stored-valid: the sequencer reads stored_valid in one statement, to [string trim $target]"
+
+# Write the reader
+# The statement's beamlet index becomes the loop variable, and the expression may name nothing
+# but the writer's stored flags, so it is taken over exactly as the sequencer has it.
+if {![regexp {\mstored_valid\[[01]\]\[(\w+(?:\[\w+\])?)\]} $expression -> beamlet_index]} {
+    fail "no beamlet index found in the snapshot expression"
+}
+set reader_expression [string map [list "\[$beamlet_index\]" {[b]}] $expression]
+regsub -all {\n\s*} $reader_expression " " reader_expression
+regsub -all {\d*'[sS]?[bodhBODH][0-9a-fA-F_xzXZ]+} $reader_expression "" bare
+foreach name [lsort -unique [regexp -all -inline {\m[A-Za-z_]\w*\M} $bare]] {
+    if {$name ni {stored_valid stored_fresh stored_sign stored_mean b}} {
+        fail "the snapshot expression names $name, which the reader does not have"
+    }
+}
+puts "stored-valid: snapshot\[b\] = $reader_expression"
+write_text [file join $work snapshot_reader.sv] [join [list \
+    "// Snapshot expression of the burst sequencer" "" \
+    "module snapshot_reader (" \
+    "  input  logic \[1:0\]\[31:0\]      stored_valid," \
+    "  input  logic \[1:0\]\[31:0\]      stored_fresh," \
+    "  input  logic \[1:0\]\[31:0\]      stored_sign," \
+    "  input  logic \[1:0\]\[31:0\]\[7:0\] stored_mean," \
+    "  output logic \[31:0\]           snapshot" \
+    ");" "" \
+    "  for (genvar b = 0; b < 32; b++) begin : g_beamlet" \
+    "    assign snapshot\[b\] = $reader_expression;" \
+    "  end" "" \
+    "endmodule" ""] "\n"]
+
+write_text [file join $work strip_writer.sv] $writer
+write_text [file join $work strip_writer_mutant.sv] $mutant
+file copy [file join $here stored_valid_miter.sv] $work
+
+# List the writer's registers
+set registers {}
+cd $work
+if {[catch {exec timeout $timeout yosys -q -l registers.log -p \
+        "read_slang --top strip_writer strip_writer.sv; prep -top strip_writer; tee -q -o registers.txt select -list t:*dff* %x:+\[Q\] t:*dff* %d" \
+        2>@1} message]} {
+    fail "the register list failed: $message"
+}
+foreach line [split [read_text registers.txt] "\n"] {
+    if {[regexp {^strip_writer/([A-Za-z_]\w*)$} $line -> name]} {
+        lappend registers $name
+    }
+}
+if {"stored_valid" ni $registers || "stored_fresh" ni $registers} {
+    fail "the register list of the writer holds no stored_valid or stored_fresh, see [file join $work registers.txt]"
+}
+set held {}
+foreach name [lsort -unique $registers] {
+    if {$name ne "stored_valid"} {
+        lappend held "  always_comb begin" "    if (reset_n) begin" \
+            "      assert (u_original.$name == u_mutant.$name);" "    end" "  end" ""
+    }
+}
+write_text [file join $work writer_registers.svh] [join $held "\n"]
+puts "stored-valid: [expr {[llength $held] / 6}] registers of the writer besides stored_valid are held equal"
+
+# Write the proof jobs
+# A bounded search from reset comes first, so that a real difference shows as a trace. The
+# proof is a k-induction of the miter's assertions, which hold each other up: the register
+# equalities and the fresh flag lemma are inductive together at depth 1.
+set files {strip_writer.sv strip_writer_mutant.sv snapshot_reader.sv stored_valid_miter.sv}
+proc miter_job {mode depth files} {
+    return [join [list \
+        "\[options\]" "mode $mode" "depth $depth" "" \
+        "\[engines\]" "smtbmc yices" "" \
+        "\[script\]" \
+        "read_slang --top stored_valid_miter $files" \
+        "prep -top stored_valid_miter" "" \
+        "\[files\]" {*}$files writer_registers.svh ""] "\n"]
+}
+set search_depth 8
+set proof_depth 1
+write_text [file join $work search.sby] [miter_job bmc $search_depth $files]
+write_text [file join $work proof.sby] [miter_job prove $proof_depth $files]
+
+# Run a job and read its verdict
+# Only a proof passes: a failed, undecided or stopped job fails the check.
+proc prove {work job what timeout} {
+    puts "stored-valid: $job: $what (at most $timeout s)"
+    set log [file join $work $job.log]
+    set start [clock seconds]
+    set status 0
+    cd $work
+    if {[catch {exec timeout $timeout sby -f -d $job $job.sby > $log 2>@1} message options]} {
+        set code [dict get $options -errorcode]
+        set status [expr {[lindex $code 0] eq "CHILDSTATUS" ? [lindex $code 2] : -1}]
+    }
+    set seconds [expr {[clock seconds] - $start}]
+    set text [read_text $log]
+    foreach line [split $text "\n"] {
+        if {[regexp {summary: (.*(returned|failed assertion|successful proof|counterexample trace|Assert failed).*)$} $line -> summary]} {
+            puts "stored-valid:   $summary"
+        }
+    }
+    if {$status == 124} {
+        return "timed out after $seconds s"
+    }
+    if {$status != 0 || ![regexp {DONE \(PASS, rc=0\)} $text]} {
+        regexp {DONE \(([A-Z]+), rc=(\d+)\)} $text -> verdict code
+        if {[info exists verdict]} {
+            return "$verdict (exit $status) after $seconds s, see $log"
+        }
+        return "no verdict (exit $status) after $seconds s, see $log"
+    }
+    puts "stored-valid: $job passed in $seconds s"
+    return ""
+}
+
+set failures {}
+foreach {job what} [list \
+    search "a search for a difference within $search_depth cycles of a reset" \
+    proof "k-induction at depth $proof_depth, the writer as written against the copy without the stored_valid reset"] {
+    set problem [prove $work $job $what $timeout]
+    if {$problem ne ""} {
+        puts "stored-valid: $job: $problem"
+        lappend failures $job
+    }
+}
+
+set seconds [expr {[clock seconds] - $start_all}]
+if {[llength $failures] > 0} {
+    puts "STORED VALID FAIL: [join $failures {, }] ($seconds s)"
+    exit 1
+}
+puts "STORED VALID PASS ($seconds s)"
