@@ -114,6 +114,29 @@ foreach inst [$block getInsts] {
     set keepout_end([$inst getName]) [expr {[$inst getOrient] eq "R0" ? $y1 : $y2}]
 }
 
+# Thin the cells at the inner ends of the strip memory walls
+# Every wire between the north and south bands that does not cross the hub passes the ends of
+# the walls, and the memories' pin wires fan out beside them, so global routing overflowed there
+# by one track on a few gcell edges. The cells in a box round each inner end are held to half
+# the density.
+set wall_boxes 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || ![string match $floorplan(strip_pattern) [$inst getName]]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set x_min [expr {[$box xMin] / $unit}]
+    set x_max [expr {[$box xMax] / $unit}]
+    set inner [expr {$x_min - $margin < $margin + $core_w - $x_max ? $x_max : $x_min}]
+    set x1 [expr {max($inner - $floorplan(wall_end_reach), $margin)}]
+    set x2 [expr {min($inner + $floorplan(wall_end_reach), $margin + $core_w)}]
+    set y1 [expr {max([$box yMin] / $unit - $floorplan(wall_end_depth), $margin)}]
+    set y2 [expr {min([$box yMax] / $unit + $floorplan(wall_end_depth), $margin + $core_h)}]
+    create_blockage -region [list $x1 $y1 $x2 $y2] -max_density $floorplan(wall_end_density)
+    incr wall_boxes
+}
+puts "floorplan: $wall_boxes wall ends held to $floorplan(wall_end_density)% density"
+
 # Fence cells whose names match a pattern into a box, in microns
 # Only the fenced cells may then stand in the box.
 proc fence_cells {name box pattern} {

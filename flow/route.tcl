@@ -103,7 +103,7 @@ foreach net $upper_nets {
 foreach {layer adjustment} $route(adjustments) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_report_file $out_dir/congestion.rpt -verbose
+global_route -congestion_iterations $route(congestion_iterations) -congestion_report_file $out_dir/congestion.rpt -verbose
 
 # Repair on the global routes
 estimate_parasitics -global_routing
@@ -122,7 +122,7 @@ check_placement -verbose
 # Route globally again
 # The routes kept through repair overflowed by some 2,300 tracks, which incremental routing
 # leaves in place, so every net is routed again.
-global_route -congestion_report_file $out_dir/congestion.rpt -verbose
+global_route -congestion_iterations $route(congestion_iterations) -congestion_report_file $out_dir/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_timing_by_corner {route: repaired,} $out_dir/timing_repaired.txt
 

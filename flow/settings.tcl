@@ -38,6 +38,9 @@ set floorplan(margin) 30.0
 set floorplan(channel) 100.0
 set floorplan(halo_pins) 40.0
 set floorplan(halo_sides) 10.0
+set floorplan(wall_end_reach) 40.0
+set floorplan(wall_end_depth) 100.0
+set floorplan(wall_end_density) 50
 set floorplan(signal_layers) Metal2-Metal5
 set floorplan(pin_layer_ew) Metal5
 set floorplan(pin_layer_ns) Metal4
@@ -200,6 +203,9 @@ set shift(port_hold_extra) 0.2
 # Metal2 and Metal3 keep the most room in hand, because crowding them slows the detailed router.
 # Larger cuts overflow at the channel ends and the memory pin fields.
 set route(adjustments) {Metal2 0.2 Metal3 0.1 Metal4 0.05 Metal5 0.05}
+# The router's early end stopped at 15 edges one track over, with the overflow still falling.
+# Given 150 rounds on the same netlist it ended at 8.
+set route(congestion_iterations) 150
 set route(diode) sg13g2_antennanp
 set route(fill_cells) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route(decap_cells) {sg13g2_decap_8 sg13g2_decap_4}
