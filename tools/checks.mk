@@ -150,7 +150,10 @@ check-equiv: $(CHECK_NETLIST) tools/equiv/wobble_detector.yaml scripts/edit_netl
 GATING_TIMEOUT ?= 300
 GATING_DIR := $(CHECK_DIR)/$(if $(GATING_BREAK),gating_break_$(GATING_BREAK),gating)
 GATING_BENCH := model/wobble_model.sv tb/wobble_bench_pkg.sv tb/wobble_detector_tb.sv tests/gating/lane_gate_check.sv
-GATING_RUNS := $(shell python3 -c "import json; print(' '.join(run.replace(' ', ',') for run in json.load(open('design.json'))['bench']['plusargs']))")
+# Each run takes the core clock's period from design.json, as the sign-off's testbench runs do.
+GATING_RUNS := $(shell python3 -c "import json; design = json.load(open('design.json')); \
+	period = next(clock['period_ns'] for clock in design['clocks'] if clock['port'] == 'core_clk'); \
+	print(' '.join(run.replace(' ', ',') + f',+period_ns={period}' for run in design['bench']['plusargs']))")
 
 check-gating: $(RTL_FILES) $(GATING_BENCH) design.json
 	@test -n "$(GATING_RUNS)" || { echo "check-gating: no testbench runs in design.json"; exit 1; }
@@ -170,7 +173,7 @@ check-gating: $(RTL_FILES) $(GATING_BENCH) design.json
 		sources="$(abspath $(GATING_DIR))/rtl/*.sv"; \
 	fi; \
 	for run in $(GATING_RUNS); do \
-		args=$$(echo $$run | tr ',' ' '); seed=$$(echo $$run | sed 's/.*seed=//'); \
+		args=$$(echo $$run | tr ',' ' '); seed=$$(echo $$run | sed 's/.*seed=\([0-9]*\).*/\1/'); \
 		echo "check-gating: $$args"; \
 		log=$(GATING_DIR)/$$(echo $$run | sed 's/+//g; s/=/-/g; s/,/_/g').log; status=0; \
 		( cd $(GATING_DIR) && timeout $(GATING_TIMEOUT) $(SIM_RUN) --top wobble_detector_tb --seed $$seed $(SIM_MODELS) \
