@@ -202,15 +202,12 @@ module correlator_lane (
   // not toggle while the lane waits.
   logic signed [17:0] even_product [LAGS];
   logic signed [17:0] odd_product [LAGS];
-  logic               product_first;
   logic               product_last;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      product_first <= 1'b0;
       product_last <= 1'b0;
     end else begin
-      product_first <= operand_first;
       product_last <= operand_last;
     end
   end
@@ -231,6 +228,10 @@ module correlator_lane (
   // The accumulators also add on every cycle, because the first products of a round
   // replace the old total and the issues of a round are contiguous. The last products
   // land in the bank, so the next round starts at once while the bank is searched.
+  // Each accumulator holds the base of the next sum, cleared as a round's first operands
+  // are registered, one cycle ahead of their products. The clear then waits at the
+  // register's input and no longer leads the carry chain through its fan-out of 400
+  // selects.
   logic signed [24:0]    accumulator [LAGS];
   logic [LAGS-1:0][24:0] correlation;
   logic                  correlation_ready;
@@ -238,16 +239,14 @@ module correlator_lane (
   for (genvar k = 0; k < LAGS; k++) begin : g_accumulator
     logic signed [24:0] total;
 
-    assign total = (product_first ? 25'sd0 : accumulator[k])
-                   + 25'(even_product[k])
-                   + 25'(odd_product[k]);
+    assign total = accumulator[k] + 25'(even_product[k]) + 25'(odd_product[k]);
 
     always_ff @(posedge clock or negedge reset_n) begin
       if (!reset_n) begin
         accumulator[k] <= '0;
         correlation[k] <= '0;
       end else begin
-        accumulator[k] <= total;
+        accumulator[k] <= operand_first ? 25'sd0 : total;
         if (product_last) begin
           correlation[k] <= total;
         end

@@ -115,6 +115,7 @@ module window_miter (
   logic window_apart;
   logic product_apart;
   logic sum_apart;
+  logic first_product;
   logic operand_valid;
   logic product_valid;
 
@@ -123,12 +124,14 @@ module window_miter (
       window_apart <= 1'b0;
       product_apart <= 1'b0;
       sum_apart <= 1'b0;
+      first_product <= 1'b0;
       operand_valid <= 1'b0;
       product_valid <= 1'b0;
     end else begin
       window_apart <= !u_original.issue || (window_apart && !u_original.issue_row_start);
       product_apart <= window_apart;
-      sum_apart <= (sum_apart && !u_original.product_first) || product_apart;
+      sum_apart <= (sum_apart && !first_product) || product_apart;
+      first_product <= u_original.operand_first;
       operand_valid <= u_original.issue;
       product_valid <= operand_valid;
     end
@@ -143,7 +146,7 @@ module window_miter (
       assert (!u_original.issue_row_start || u_original.issue);
       assert (!u_original.operand_first || operand_valid);
       assert (!u_original.operand_last || operand_valid);
-      assert (!u_original.product_first || product_valid);
+      assert (!first_product || product_valid);
       assert (!u_original.product_last || product_valid);
       assert (!(u_original.issue && !u_original.issue_first) || operand_valid);
       assert (!(operand_valid && !u_original.operand_first) || product_valid);
@@ -157,7 +160,7 @@ module window_miter (
       assert (!(u_original.issue && window_apart) || u_original.issue_row_start);
       assert (!operand_valid || !window_apart);
       assert (!product_valid || !product_apart);
-      assert (!(product_valid && !u_original.product_first) || !sum_apart);
+      assert (!(product_valid && !first_product) || !sum_apart);
     end
   end
 
@@ -181,7 +184,6 @@ module window_miter (
       assert (u_original.operand_last == u_mutant.operand_last);
       assert (u_original.even_pixel == u_mutant.even_pixel);
       assert (u_original.odd_pixel == u_mutant.odd_pixel);
-      assert (u_original.product_first == u_mutant.product_first);
       assert (u_original.product_last == u_mutant.product_last);
       assert (u_original.correlation == u_mutant.correlation);
       assert (u_original.correlation_ready == u_mutant.correlation_ready);
@@ -235,6 +237,10 @@ module window_miter (
       end
       if (reset_n && !sum_apart) begin
         assert (u_original.accumulator[k] == u_mutant.accumulator[k]);
+      end
+      if (reset_n && first_product) begin
+        assert (u_original.accumulator[k] == '0);
+        assert (u_mutant.accumulator[k] == '0);
       end
     end
   end
