@@ -166,15 +166,18 @@ $(FLOW_DIR)/route/inputs.sha: $(SHIFT_DB) flow/route.tcl $(CORNER_VIEWS) $(FLOW_
 $(ROUTE_DB): $(FLOW_DIR)/route/inputs.sha
 	$(PNR_RUN) flow/route.tcl 2>&1 | tee $(FLOW_DIR)/route/route.log
 
-# Repair on the routed layout in two rounds, the second of which writes the final views
+# Repair on the routed layout in three rounds, the last of which writes the final views
 $(FLOW_DIR)/eco/inputs.sha: $(ROUTE_DB) flow/eco.tcl flow/extract.tcl $(CORNER_VIEWS) $(FLOW_COMMON) FORCE
 	$(call stamp,$(ROUTE_DB) flow/eco.tcl flow/extract.tcl $(CORNER_VIEWS) $(FLOW_COMMON))
 
 $(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST) &: $(FLOW_DIR)/eco/inputs.sha
-	ECO_ROUND=1 $(PNR_RUN) flow/eco.tcl 2>&1 | tee $(FLOW_DIR)/eco/eco_round1.log
-	EXTRACT_DEF=$(FLOW_DIR)/eco/$(DESIGN)_round1.def EXTRACT_SPEF=$(FLOW_DIR)/eco/round1_signoff.spef \
-		$(EXTRACT_RUN) flow/extract.tcl 2>&1 | tee $(FLOW_DIR)/eco/extract_round1.log
-	ECO_ROUND=2 ECO_SPEF=$(FLOW_DIR)/eco/round1_signoff.spef $(PNR_RUN) flow/eco.tcl 2>&1 | tee $(FLOW_DIR)/eco/eco.log
+	ECO_ROUND=1 $(PNR_RUN) flow/eco.tcl 2>&1 | tee $(FLOW_DIR)/eco/eco_round_1.log
+	EXTRACT_DEF=$(FLOW_DIR)/eco/$(DESIGN)_round_1.def EXTRACT_SPEF=$(FLOW_DIR)/eco/round_1_signoff.spef \
+		$(EXTRACT_RUN) flow/extract.tcl 2>&1 | tee $(FLOW_DIR)/eco/extract_round_1.log
+	ECO_ROUND=shift ECO_SPEF=$(FLOW_DIR)/eco/round_1_signoff.spef $(PNR_RUN) flow/eco.tcl 2>&1 | tee $(FLOW_DIR)/eco/eco_round_shift.log
+	EXTRACT_DEF=$(FLOW_DIR)/eco/$(DESIGN)_round_shift.def EXTRACT_SPEF=$(FLOW_DIR)/eco/round_shift_signoff.spef \
+		$(EXTRACT_RUN) flow/extract.tcl 2>&1 | tee $(FLOW_DIR)/eco/extract_round_shift.log
+	ECO_ROUND=2 ECO_SPEF=$(FLOW_DIR)/eco/round_shift_signoff.spef $(PNR_RUN) flow/eco.tcl 2>&1 | tee $(FLOW_DIR)/eco/eco.log
 
 # Stream the GDS from the final DEF
 # The technology file names its LEFs relative to the DEF's folder, so it is written there. The
@@ -410,7 +413,14 @@ handoff: $(HANDOFF_VIEWS)
 	@echo "handoff: views in $(HANDOFF_DIR)"
 	@cd $(HANDOFF_DIR) && sha256sum $(patsubst $(HANDOFF_DIR)/%,%,$(HANDOFF_VIEWS)) | tee SHA256SUMS
 
-.PHONY: handoff check-views clock-document
+# Worst read path of each memory on the hand-off views
+MEMORY_READS := $(HANDOFF_DIR)/memory_reads.txt
+
+memory-reads: $(HANDOFF_VIEWS) scripts/memory_reads.tcl
+	READBACK_LIBS="$(READBACK_LIBS_slow)" VIEW_DIR=$(HANDOFF_DIR) MEMORY_READS=$(MEMORY_READS) \
+		$(TIMER_RUN) scripts/memory_reads.tcl 2>&1 | tee $(HANDOFF_DIR)/memory_reads.log
+
+.PHONY: handoff check-views clock-document memory-reads
 
 clean:
 	rm -rf $(FLOW_DIR)

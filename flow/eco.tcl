@@ -5,17 +5,22 @@ set out_dir $flow_dir/eco
 set final_dir $flow_dir/final
 file mkdir $out_dir $final_dir
 
-# Run in two rounds
-# Rerouting the first round's changes can lead a few wires round a memory again, so a second
-# round repairs what the first one's wires break.
+# Run in three rounds
+# Rerouting the first round's changes can lead a few wires round a memory again, so a last
+# round repairs what the first one's wires break. Between them a round in shift mode repairs the
+# scan links, whose capture clocks the memory lead trimming on the global routes moved after the
+# shift-mode repair of the placed design.
 set round $::env(ECO_ROUND)
-set source [dict get [list 1 $flow_dir/route/$design.odb 2 $out_dir/${design}_round1.odb] $round]
-puts "eco: round $round from $source"
+set source [dict get [list 1 $flow_dir/route/$design.odb shift $out_dir/${design}_round_1.odb \
+    2 $out_dir/${design}_round_shift.odb] $round]
+set mode [expr {$round eq "shift" ? "shift" : "func"}]
+set held_value [expr {$mode eq "shift" ? 1 : 0}]
+puts "eco: round $round from $source, $mode mode"
 
 read_corner_libraries
 read_db $source
 set ::clock_tree_built 1
-read_sdc $func_sdc
+read_sdc [expr {$mode eq "shift" ? $shift_sdc : $func_sdc}]
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_dont_use $place(dont_use)
@@ -121,7 +126,7 @@ foreach port {test_mode scan_en} {
 read_slow_parasitics $out_dir/round$round.spef
 set weak_drivers [limit_misses $block]
 foreach port {test_mode scan_en} {
-    set_case_analysis 0 [get_ports $port]
+    set_case_analysis $held_value [get_ports $port]
 }
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 puts "eco: [dict size $weak_drivers] drivers of nets over their slew or capacitance limit at the slow corner"
@@ -145,7 +150,7 @@ foreach port {test_mode scan_en} {
 }
 repair_design -slew_margin $eco(design_margin) -cap_margin $eco(design_margin)
 foreach port {test_mode scan_en} {
-    set_case_analysis 0 [get_ports $port]
+    set_case_analysis $held_value [get_ports $port]
 }
 
 # Upsize the drivers found on the extracted wires by one step
@@ -174,13 +179,16 @@ dict for {name inst} $weak_drivers {
 # Hold repair on the global routes keeps a margin of 0.1 ns, but the routed wires of a few scan
 # links into the memory pin registers, whose clock comes late for the memory's lead, came out up
 # to 0.2 ns faster than their estimate. scan_en is left free, so that the chain links are repaired
-# too. Setup is not repaired here, since the routed layout meets it.
-unset_case_analysis [get_ports scan_en]
-if {$round == 2} {
+# too. Setup is not repaired here, since the routed layout meets it. The later rounds repair on
+# the parasitics of the round before, extracted as the sign-off extracts them.
+if {$mode eq "func"} {
+    unset_case_analysis [get_ports scan_en]
+}
+if {$round ne "1"} {
     read_signoff_parasitics $::env(ECO_SPEF)
 }
 repair_timing -hold -hold_margin $eco(hold_margin)
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis $held_value [get_ports scan_en]
 hold_reset_trees 0
 detailed_placement
 check_placement -verbose
@@ -221,11 +229,11 @@ if {$antennas > 0} {
 }
 
 # Save the routed design before extraction, which drops the router's patches
-# The first round's DEF is extracted as the sign-off extracts it, for the second round's hold
-# repair.
-if {$round == 1} {
-    write_db $out_dir/${design}_round1.odb
-    write_def $out_dir/${design}_round1.def
+# The DEF of the first two rounds is extracted as the sign-off extracts it, for the next round's
+# hold repair.
+if {$round ne "2"} {
+    write_db $out_dir/${design}_round_$round.odb
+    write_def $out_dir/${design}_round_$round.def
 } else {
     write_db $final_dir/$design.odb
     write_def $final_dir/$design.def
@@ -241,12 +249,12 @@ read_slow_parasitics $out_dir/round${round}_routed.spef
 set misses [limit_misses $block]
 puts "eco: [dict size $misses] nets over their slew or capacitance limit at the slow corner after round $round"
 foreach port {test_mode scan_en} {
-    set_case_analysis 0 [get_ports $port]
+    set_case_analysis $held_value [get_ports $port]
 }
 
 # Report timing on the extracted wires
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
-set suffix [expr {$round == 1 ? "_round1" : ""}]
+set suffix [expr {$round eq "2" ? "" : "_round_$round"}]
 report_timing_by_corner "eco: round $round, extracted," $out_dir/timing$suffix.txt
 report_checks -path_delay max -corner slow -group_path_count 3 -format full_clock_expanded > $out_dir/setup_paths$suffix.txt
 report_checks -path_delay min -corner fast -group_path_count 3 -format full_clock_expanded > $out_dir/hold_paths$suffix.txt

@@ -1,0 +1,50 @@
+# Memory read paths on the hand-off views
+
+set view_dir $::env(VIEW_DIR)
+set design $::env(DESIGN)
+set report_file $::env(MEMORY_READS)
+
+# Read the views at the slow corner in functional mode
+foreach library $::env(READBACK_LIBS) {
+    read_liberty $library
+}
+read_verilog $view_dir/verilog/$design.v
+link_design $design
+read_spef $view_dir/spef/${design}_slow.spef
+read_sdc $view_dir/sdc/${design}_func.sdc
+
+# Report the worst read path of each memory
+set memories [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"]
+if {[llength $memories] != 10} {
+    puts "memory-reads: [llength $memories] memories found, the design has 10"
+    exit 1
+}
+set report [open $report_file w]
+puts $report "memory                                        kind     worst read slack (ns), slow corner, maximum RC"
+set failures 0
+foreach memory [lsort [lmap cell $memories {get_full_name $cell}]] {
+    set cell [get_cells $memory]
+    set kind [get_property $cell ref_name]
+    set ends [find_timing_paths -path_delay max -from [get_pins $memory/A_DOUT*] -group_path_count 1]
+    if {[llength $ends] == 0} {
+        puts "memory-reads: no read path from $memory"
+        incr failures
+        continue
+    }
+    set slack [get_property [lindex $ends 0] slack]
+    puts $report [format "%-45s %-8s %7.3f" $memory [regsub {^RM_IHPSG13_1P_(\d+x\d+).*} $kind {\1}] $slack]
+    puts [format "memory-reads: %-45s %7.3f ns" $memory $slack]
+    if {$slack < 0} {
+        incr failures
+    }
+    with_output_to_variable path {
+        report_checks -path_delay max -from [get_pins $memory/A_DOUT*] -format full_clock_expanded -digits 3
+    }
+    puts $report $path
+}
+close $report
+if {$failures > 0} {
+    puts "memory-reads: $failures memories without a met read path"
+    exit 1
+}
+puts "memory-reads: report in $report_file"
