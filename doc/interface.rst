@@ -12,7 +12,7 @@ Clocks and resets
 =============== ===== ========= ================================================
 Port            Dir   Period    Use
 =============== ===== ========= ================================================
-``core_clk``    in    6.45 ns   Master clock of the detector logic.
+``core_clk``    in    5.714 ns  Master clock of the detector logic.
 ``pix_clk``     in    10.0 ns   Front-end bus clock. Asynchronous to the others.
 ``lens_clk``    in    20.0 ns   Lens-driver clock. Asynchronous to the others.
 ``scan_clk``    in    20.0 ns   Scan shift clock, used only when ``test_mode`` is 1.

@@ -11,7 +11,8 @@ sends a weighted focus word to the lens driver. Results also leave on a 32-bit
 link to the host. One instance serves all 32 beamlets.
 
 The block is ``wobble_detector``, one flat level in IHP SG13G2 with ten kit
-SRAMs, about 105,000 cells, with a 155 MHz core clock. Everything that you see
+SRAMs, about 105,000 cells, with a 175 MHz core clock (section Speed grade).
+Everything that you see
 at the ports is specified in *Wobble detector interface*. This document gives
 the units, the memory map and schedule, clocking, resets, the floorplan and the
 budgets that follow from them.
@@ -271,7 +272,7 @@ Clocks and gates
 ========== ======== =================================== ================================
 Clock      Period   Source                              Tree target (slow corner)
 ========== ======== =================================== ================================
-core_clk   6.45 ns  South-centre pin                    Insertion 3.0 ns at most, skew 0.6 ns, 85% of flops gated
+core_clk   5.714 ns South-centre pin                    Insertion 3.0 ns at most, skew 0.6 ns, 85% of flops gated
 pix_clk    10.0 ns  West pin at wall height             Mean insertion 2.7 ns, skew 0.5 ns
 lens_clk   20.0 ns  South pin                           Padded to the core's insertion
 scan_clk   20.0 ns  South pin                           Through each domain's clock mux, balanced across domains
@@ -305,8 +306,8 @@ side, lens port and synchronizers).
 
 Gate enable timing. A regional gate sits at the trunk and sees the clock about
 1.5 ns before the registers do. Its enable register is clocked at the leaf
-level, so the enable path has ``6.45 - 1.5 = 4.95`` ns less the register's
-clock to output and the gate's setup and uncertainty, about 4.2 ns, and its
+level, so the enable path has ``5.714 - 1.5 = 4.21`` ns less the register's
+clock to output and the gate's setup and uncertainty, about 3.5 ns, and its
 hold check gains the same 1.5 ns. Any logic after the register would eat into
 that margin, so there is none.
 
@@ -344,9 +345,9 @@ it before it ends:
 ========== ============================== ===================================
 Domain     Shortest internal reset        Slowest observer (two stages + one)
 ========== ============================== ===================================
-core       (2 + 16) x 6.45 = 116 ns       lens, 3 x 20 = 60 ns
-pixel      (2 + 4) x 10 = 60 ns           core, 3 x 6.45 = 19 ns
-lens       (2 + 3) x 20 = 100 ns          core, 19 ns
+core       (2 + 16) x 5.714 = 103 ns      lens, 3 x 20 = 60 ns
+pixel      (2 + 4) x 10 = 60 ns           core, 3 x 5.714 = 17 ns
+lens       (2 + 3) x 20 = 100 ns          core, 17 ns
 ========== ============================== ===================================
 
 The FIFO side of the domain in reset clears at once and the other side clears
@@ -535,12 +536,14 @@ sum of decap widths fits. The keep-outs stay empty.
 Budgets
 -------
 
-SRAM read. Clock to data out is 5.23 ns at the slow corner, 5.49 ns with the
-5% derate. Against a scan flop's setup of about 0.30 ns and 0.19 ns of
-uncertainty, the read has ``6.45 - 5.49 - 0.30 - 0.19 = 0.47`` ns at zero
-skew. The skew target of 0.6 ns would allow a miss, so each SRAM's clock pin is
-placed 0.4 to 0.6 ns ahead of its own pin registers, which raises the read
-margin to about 0.9 ns.
+SRAM read. Clock to data out is 5.15 to 5.30 ns at the slow corner, up to
+5.57 ns with the 5% derate. Against a scan flop's setup of about 0.30 ns and
+0.171 ns of uncertainty, the read has ``5.714 - 5.57 - 0.30 - 0.171 = -0.33``
+ns at zero skew, so it can close only with the memory clocked early. Each
+SRAM's clock pin is placed 0.45 to 0.6 ns ahead of its own pin registers. The
+lower end leaves about 0.1 ns of read slack after the register's wire, and the
+upper end is the skew target of 0.6 ns over every core sink, because the memory
+pins are the earliest sinks and their pin registers among the latest.
 
 SRAM input hold. The inputs need about 1.07 ns of hold at the slow corner
 against about 0.36 ns of clock to output. The early SRAM clock recovers 0.4 to
@@ -555,10 +558,11 @@ all. Clock to output takes about 0.45 ns, the buffered wire
 about 0.6 ns per mm at the slow corner (1.5 ns) and the band select with the
 two levels of the 4:1 select about 0.9 ns, 3.0 ns in all with the 5% derate.
 The pin registers sit at the late edge of the 0.6 ns skew window, so the
-crossbar register may see the clock 0.6 ns earlier, which leaves ``6.45 - 0.19
-- 0.6 - 0.4 = 5.26`` ns against a setup of 0.4 ns, and about 2.2 ns to spare.
-From the crossbar register the word runs up to 1.5 mm into a lane and through
-the mean subtraction to the lane's first register, about 3.6 ns against 5.7 ns.
+crossbar register may see the clock 0.6 ns earlier, which leaves ``5.714 -
+0.171 - 0.6 - 0.4 = 4.54`` ns against a setup of 0.4 ns, and about 1.1 ns to
+spare. From the crossbar register the word runs up to 1.5 mm into a lane and
+through the mean subtraction to the lane's first register, about 3.6 ns against
+5.1 ns.
 A register stage in the crossbar would add a cycle of read latency and about
 200 registers for no gain, so there is none.
 
@@ -569,8 +573,8 @@ Ports           Clock      Budget     Remaining inside the block
 =============== ========== ========== ======================================================
 ``fe_``         pix_clk    in 4.5 ns  5.5 ns less uncertainty for 785 um of wire to stage 1
 ``acq_``        pix_clk    out 5.0 ns 5.0 ns less uncertainty from stage 2 over 785 um of wire
-``res_``        core_clk   in 2.6 ns  3.66 ns for ``res_ready`` into the link registers
-``res_``        core_clk   out 2.9 ns 3.36 ns from the link's output registers
+``res_``        core_clk   in 2.6 ns  2.94 ns for ``res_ready`` into the link registers
+``res_``        core_clk   out 2.9 ns 2.64 ns from the link's output registers
 ``lens_``       lens_clk   in 8.0 ns  11.4 ns
 ``lens_``       lens_clk   out 9.0 ns 10.4 ns
 ``scan_``       scan_clk   8.0 ns     11.4 ns each way, shift mode only
@@ -597,6 +601,47 @@ The plan thus leaves about 175 cycles of the 300 unused. The last round holds
 only two beamlets, so it has two fit slots where a full round has three. Pipelining the
 pass-through stages or the loop would not help, because the neighbours fix the
 two-cycle bus latency and the servo fixes the loop bound.
+
+Speed grade
+-----------
+
+The detector is built for ``core_clk`` at 5.714 ns (175 MHz) with 0.171 ns of
+setup uncertainty. A layout that meets this grade also meets the 155 MHz part
+(6.45 ns), which release 1.2 remains. The function, the outline, the pins, the
+ten memories and their places, the other clocks, the port budgets and the
+cycle counts are those of the 155 MHz part: the correlator pass takes 1,408
+cycles and the focus loop 1,516, against goals of 1,408 and 1,708.
+
+The shorter period is met by the following changes:
+
+=================== ===================================== ========================================
+Unit or step        Path at the first 5.714 ns placement  Change
+=================== ===================================== ========================================
+``demodulator``     ``item_shift`` to ``partial_low``,    The 16 x 16 gain product is built from
+                    -0.505 ns                             four 16 x 4 digit products, added in
+                                                          the next stage, where the stage held two
+                                                          16 x 8 products.
+``demodulator``     ``weight`` to ``weighted_low``,       The weight product is built from four
+                    -0.319 ns                             digit products in the same way.
+Synthesis           647 endpoints that synthesis had      Late delays derated 5% above the
+                    timed as met, on long wires and       sign-off's in synthesis, and its high
+                    small multipliers                     effort.
+``correlator_lane`` ``product_first`` to ``correlation``, Each accumulator loads zero as a round's
+                    -0.003 ns at sign-off on a later      first operands are registered, so no
+                    layout                                select of 400 loads leads the sum.
+SRAM clock leads    Every memory read, -0.24 ns with      Each memory leads its pin registers by
+                    ideal clocks                          0.48 to 0.57 ns (section Budgets).
+=================== ===================================== ========================================
+
+The peak search's compare, the longest path at 155 MHz, came out of synthesis
+at this grade as a tree and meets the period unchanged.
+
+Each crossing is bounded by the period of the faster clock that it touches,
+less that clock's setup uncertainty: 5.543 ns for every crossing, the core
+reset and the static scan pins in functional mode, 9.7 ns for the pixel reset,
+19.4 ns for the lens reset and 19.4 ns for every reset in shift mode. The
+bits of a Gray pointer and a held word then settle within less than one
+period of the faster clock.
 
 Verification
 ------------
