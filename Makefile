@@ -58,7 +58,7 @@ SPARE_PNG := $(FLOW_DIR)/final/spares.png
 CORNER_VIEWS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 	$(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
 
-.PHONY: synth floorplan scan pdn spares global stitch place cts shift route eco gds final release-1.2 check-spares clock-report utilization check-floorplan clean FORCE
+.PHONY: synth floorplan scan pdn spares global stitch place cts shift route eco gds final release-1.2 check-spares clock-report utilization check-floorplan path-classes clean FORCE
 
 synth: $(NETLIST)
 floorplan: $(FLOORPLAN_DB)
@@ -271,6 +271,10 @@ utilization: $(foreach stage,$(UTILIZATION_STAGES),$(FLOW_DIR)/$(stage)/$(DESIGN
 check-floorplan: $(PLACE_DB)
 	$(PNR_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(FLOW_DIR)/place/check_floorplan.log
 
+# Setup path classes of the placed design, at ideal clocks
+path-classes: $(PLACE_DB) scripts/path_classes.tcl
+	CLASS_REPORT=$(FLOW_DIR)/place/path_classes.txt $(PNR_RUN) scripts/path_classes.tcl 2>&1 | tee $(FLOW_DIR)/place/path_classes.log
+
 # Feed points of the static IR analysis, from the routed layout
 # The sign-off configuration includes the committed copy, which must match the layout.
 POWER_SOURCES := $(FLOW_DIR)/final/power_sources.toml
@@ -420,7 +424,14 @@ memory-reads: $(HANDOFF_VIEWS) scripts/memory_reads.tcl
 	READBACK_LIBS="$(READBACK_LIBS_slow)" VIEW_DIR=$(HANDOFF_DIR) MEMORY_READS=$(MEMORY_READS) \
 		$(TIMER_RUN) scripts/memory_reads.tcl 2>&1 | tee $(HANDOFF_DIR)/memory_reads.log
 
-.PHONY: handoff check-views clock-document memory-reads
+# Worst setup slack of each path class of the speed grade on the hand-off views
+CLASS_SLACKS := $(HANDOFF_DIR)/class_slacks.txt
+
+class-slacks: $(HANDOFF_VIEWS) scripts/class_slacks.tcl
+	READBACK_LIBS="$(READBACK_LIBS_slow)" VIEW_DIR=$(HANDOFF_DIR) CLASS_REPORT=$(CLASS_SLACKS) \
+		$(TIMER_RUN) scripts/class_slacks.tcl 2>&1 | tee $(HANDOFF_DIR)/class_slacks.log
+
+.PHONY: handoff check-views clock-document memory-reads class-slacks
 
 clean:
 	rm -rf $(FLOW_DIR)
