@@ -23,8 +23,8 @@ make check-flow
 step "spare cells: places, ties, open outputs and reach"
 make check-spares THREADS="$THREADS"
 
-step "hand-off views, read back and held to the design"
-make handoff check-views THREADS="$THREADS"
+step "hand-off views, read back and held to the design, with each memory's worst read and the grade's path classes"
+make handoff check-views memory-reads class-slacks THREADS="$THREADS"
 
 step "own checks: reset X check, scan shift, equivalence, lane gating, lane window and stored-valid proofs"
 make checks THREADS="$THREADS"
