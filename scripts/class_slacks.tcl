@@ -4,7 +4,7 @@
 # the two that limited release 1.1 (the peak search's compare and a lane's accumulate). Each is
 # named by its start and end pins. The views are read at the slow corner in functional mode
 # with the hand-off parasitics at maximum RC, as the sign-off times them. A class whose pins
-# match nothing fails the run.
+# match nothing, or whose worst path misses, fails the run.
 
 set view_dir $::env(VIEW_DIR)
 set design $::env(DESIGN)
@@ -54,10 +54,14 @@ foreach {name from to} $classes {
     set slack [get_property [lindex $paths 0] slack]
     puts $report [format "%-32s %10.3f %6d" $name $slack [llength $to_pins]]
     puts [format "class-slacks: %-32s %7.3f ns" $name $slack]
+    if {$slack < 0} {
+        puts "class-slacks: $name misses"
+        incr failures
+    }
 }
 close $report
 if {$failures > 0} {
-    puts "class-slacks: $failures classes could not be timed"
+    puts "class-slacks: $failures classes missed or could not be timed"
     exit 1
 }
 puts "class-slacks: report in $report_file"
