@@ -132,7 +132,7 @@ def main():
         "Memory clock leads",
         "------------------",
         "",
-        f"Each memory is clocked {low:.1f} to {high:.1f} ns ahead of the registers at its pins, so",
+        f"Each memory is clocked {low:.2f} to {high:.2f} ns ahead of the registers at its pins, so",
         "that its read data reaches them in time. The lead is the registers' mean",
         "arrival less the arrival at the memory's clock pin, in functional mode.",
         "",

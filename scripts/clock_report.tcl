@@ -153,7 +153,11 @@ result lens_insertion [expr {abs($average - $core_mean) <= $cts(padding_toleranc
     [format "mean %.3f ns, the core's %.3f within %.2f" $average $core_mean $cts(padding_tolerance)]
 
 # Check each memory's lead on its pin registers
-lassign $cts(sram_lead) lead_low lead_high
+# The range is the plan's (section Budgets): 0.45 ns leaves the read its slack after the
+# register's wire, and 0.6 ns is the core skew target. The flow aims inside it with a margin
+# (cts(sram_lead)), since its estimates read the leads up to 0.06 ns longer than extraction.
+set lead_low 0.45
+set lead_high 0.6
 set leads {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
@@ -168,7 +172,7 @@ foreach inst [$block getInsts] {
     set clock_pin [lindex [arrivals [list [$inst findITerm A_CLK]]] 0]
     set lead [expr {$register_mean - $clock_pin}]
     result "lead [$inst getName]" [expr {$lead >= $lead_low && $lead <= $lead_high}] \
-        [format "%.3f ns ahead of %d registers, %.1f to %.1f" $lead [llength $registers] $lead_low $lead_high]
+        [format "%.3f ns ahead of %d registers, %.2f to %.2f" $lead [llength $registers] $lead_low $lead_high]
     lappend leads [list [$inst getName] [llength $registers] $register_mean $clock_pin $lead]
 }
 
@@ -220,7 +224,7 @@ if {[info exists ::env(CLOCK_DATA)]} {
     }
     puts $data [join [concat shift scan_clk [llength $everything] $shift_figures(scan_clk)] \t]
     puts $data [join [list gated core_clk [llength $gated] [llength $core]] \t]
-    puts $data [join [concat window lead $cts(sram_lead)] \t]
+    puts $data [join [list window lead $lead_low $lead_high] \t]
     foreach lead $leads {
         lassign $lead name count register_mean clock_pin value
         puts $data [join [list lead [string map [list \\ ""] $name] $count $clock_pin $register_mean $value] \t]
