@@ -58,7 +58,7 @@ SPARE_PNG := $(FLOW_DIR)/final/spares.png
 CORNER_VIEWS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 	$(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
 
-.PHONY: synth floorplan scan pdn spares global stitch place cts shift route eco gds final release-1.2 check-spares clock-report utilization check-floorplan path-classes clean FORCE
+.PHONY: synth floorplan scan pdn spares global stitch place cts shift route eco gds final release-1.2 check-spares clock-report utilization check-floorplan path-classes pin-positions clean FORCE
 
 synth: $(NETLIST)
 floorplan: $(FLOORPLAN_DB)
@@ -94,8 +94,8 @@ $(NETLIST): $(FLOW_DIR)/synth/inputs.sha
 	$(SYNTH_COUNT_RUN) 2>&1 | tee $(FLOW_DIR)/synth/counts.log
 
 # Floorplan
-$(FLOW_DIR)/floorplan/inputs.sha: $(NETLIST) flow/floorplan.tcl $(FLOW_COMMON) FORCE
-	$(call stamp,$(NETLIST) flow/floorplan.tcl $(FLOW_COMMON))
+$(FLOW_DIR)/floorplan/inputs.sha: $(NETLIST) flow/floorplan.tcl flow/pins.txt $(FLOW_COMMON) FORCE
+	$(call stamp,$(NETLIST) flow/floorplan.tcl flow/pins.txt $(FLOW_COMMON))
 
 $(FLOORPLAN_DB): $(FLOW_DIR)/floorplan/inputs.sha
 	$(PNR_RUN) flow/floorplan.tcl 2>&1 | tee $(FLOW_DIR)/floorplan/floorplan.log
@@ -235,6 +235,13 @@ release-1.2:
 		test "$$sum" = "$${entry%%:*}" || { echo "release-1.2: $$file differs from release 1.2"; exit 1; }; \
 	done
 	@echo "release-1.2: rebuilt in $(RELEASE_1_2_FINAL), equal to the release"
+
+# Pin shapes of release 1.2, which every layout keeps
+# Rebuild release 1.2 first (make release-1.2); the file is committed.
+pin-positions:
+	PIN_SOURCE=$(RELEASE_1_2_FINAL)/$(DESIGN).odb PIN_FILE=flow/pins.txt \
+		PIN_ORIGIN="the routed database of release 1.2 (commit $(RELEASE_1_2_COMMIT)), rebuilt by make release-1.2" \
+		$(PNR_RUN) scripts/pin_positions.tcl 2>&1 | tee $(RELEASE_1_2_DIR)/pin_positions.log
 
 # Spare cells: the map and the check
 # The check compares every spare with its place at the spare stage, its ties and its open

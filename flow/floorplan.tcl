@@ -197,46 +197,64 @@ foreach inst [$block getInsts] {
 # Set the routing layers
 set_routing_layers -signal $floorplan(signal_layers)
 
-# Place the pins by side
-# The bus and the pix_clk domain pins lie on the Metal5 tracks of the band over the wall.
+# Place the pins where release 1.1 has them
+# The chip places the block by these pins, so every layout keeps them. flow/pins.txt holds each
+# port's shapes from the release 1.2 layout (release 1.1 in metal), written by make
+# pin-positions. Those pins were placed by side: the bus and the pix_clk domain pins on the
+# Metal5 tracks of the band over the west and east walls, the result link on the north edge, the
+# lens port and core reset south-east of the core clock at the south centre, and the test pins
+# south-west of it.
 lassign [bus_band $block $plan] band_low band_high band_tracks band_pitch
 puts [format "floorplan: bus band %.2f to %.2f um, %d tracks of %.2f um" $band_low $band_high $band_tracks $band_pitch]
-set band_low [expr {$margin + $band_low}]
-set band_high [expr {$margin + $band_high}]
-set centre_low [expr {$margin + [dict get $plan strip_w]}]
-set centre_high [expr {$margin + $core_w - [dict get $plan strip_w]}]
-set middle [expr {$die_w / 2.0}]
-
-proc ports_like {patterns} {
-    set found {}
-    foreach term [[ord::get_db_block] getBTerms] {
-        foreach pattern $patterns {
-            if {[string match $pattern [$term getName]]} {
-                lappend found [$term getName]
-                break
-            }
+set pin_file $project/flow/pins.txt
+set pins [open $pin_file]
+set shapes {}
+while {[gets $pins line] >= 0} {
+    if {[regexp {^# database_units (\d+)} $line -> units]} {
+        if {$units != [$block getDbUnitsPerMicron]} {
+            error "floorplan: $pin_file is in $units units a micron, the block in [$block getDbUnitsPerMicron]"
         }
+        continue
     }
-    return $found
+    if {[string match "#*" $line] || [string trim $line] eq ""} {
+        continue
+    }
+    if {[llength $line] != 6} {
+        error "floorplan: cannot read '$line' in $pin_file"
+    }
+    dict lappend shapes [lindex $line 0] [lrange $line 1 end]
 }
-
-set west [ports_like {fe_* pix_clk pix_rst_n}]
-set east [ports_like {acq_*}]
-set north [ports_like {res_*}]
-set south_lens [ports_like {lens_* core_rst_n}]
-set south_test [ports_like {scan_* test_mode}]
-set_io_pin_constraint -pin_names $west -region left:$band_low-$band_high
-set_io_pin_constraint -pin_names $east -region right:$band_low-$band_high
-set_io_pin_constraint -pin_names $north -region top:$centre_low-[expr {$margin + [dict get $plan slot centre]}]
-set clock_gap 20.0
-set_io_pin_constraint -pin_names $south_lens -region bottom:[expr {$middle + $clock_gap}]-$centre_high
-set_io_pin_constraint -pin_names $south_test -region bottom:$centre_low-[expr {$middle - $clock_gap}]
-
-# Place the core clock at the south centre
-# The location is the pin's centre, so the pin is moved onto the edge to keep it inside the die.
-place_pin -pin_name core_clk -layer $floorplan(pin_layer_ns) -location [list $middle 0] -force_to_die_boundary
-place_pins -hor_layers $floorplan(pin_layer_ew) -ver_layers $floorplan(pin_layer_ns) \
-    -min_distance 1 -min_distance_in_tracks
+close $pins
+set tech [[ord::get_db] getTech]
+set placed 0
+foreach term [$block getBTerms] {
+    if {[$term getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set name [$term getName]
+    if {![dict exists $shapes $name]} {
+        error "floorplan: port $name has no pin in $pin_file"
+    }
+    foreach bpin [$term getBPins] {
+        odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $term]
+    foreach shape [dict get $shapes $name] {
+        lassign $shape layer_name x1 y1 x2 y2
+        set layer [$tech findLayer $layer_name]
+        if {$layer eq "NULL"} {
+            error "floorplan: no layer $layer_name for port $name"
+        }
+        odb::dbBox_create $bpin $layer $x1 $y1 $x2 $y2
+    }
+    $bpin setPlacementStatus FIRM
+    dict unset shapes $name
+    incr placed
+}
+if {[dict size $shapes] > 0} {
+    error "floorplan: $pin_file names ports that the design lacks: [dict keys $shapes]"
+}
+puts "floorplan: $placed ports placed from $pin_file"
 
 # Give every tie load its own tie cell
 foreach tie {sg13g2_tielo/L_LO sg13g2_tiehi/L_HI} {
