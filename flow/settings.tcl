@@ -190,9 +190,11 @@ set cts(lead_margin) 0.02
 # At 5.714 ns a memory read closes only with the memory's clock 0.45 ns or more ahead of its pin
 # registers, and the skew target of 0.6 ns over every sink caps the lead (plan, section Budgets).
 set cts(sram_lead) {0.46 0.6}
-# A lead is trimmed to 0.57 ns at most, since the registers' longer wires add up to 0.04 ns to it
-# at maximum RC. One delay cell, about 0.09 ns, then lands it inside 0.48 to 0.57 ns.
-set cts(lead_aim) 0.57
+# A lead over 0.59 ns is trimmed at the memory's clock pin. The window from 0.48 ns (the low end
+# and its margin) to 0.59 ns is wider than one delay cell with its wire (0.09 to 0.13 ns), and
+# the extracted leads of the routed layout come out up to 0.06 ns shorter than the route stage's
+# estimates, so the routed leads stay under the plan's 0.6 ns.
+set cts(lead_aim) 0.59
 set cts(delay_cell) sg13g2_buf_2
 set cts(hold_margin) 0.1
 
@@ -572,14 +574,18 @@ proc least_lead {gate} {
 # Bring the memories behind a gate into their lead window
 # A memory that leads by too little delays the gate's registers by one more cell, and one that
 # leads by too much gets delay cells at its own clock pin, until every lead is in its window.
-# Both ends keep a margin for the wires still to come, but the window stays wider than one delay
-# cell, about 0.1 ns, so that the trimming ends.
+# Once a memory has been trimmed the registers are not delayed again: a trim that lands a lead
+# just under the low end's margin would otherwise delay every register of the gate by one more
+# cell, which lengthens the other leads and calls for more trims. At a window of 0.48 to 0.57 ns
+# that loop delayed the memory and fit gates' registers by five cells (0.5 ns) and took the core
+# skew to 0.82 ns.
 proc trim_memory_leads {gate label} {
     global cts
     lassign $cts(sram_lead) lead_low lead_high
     set gate_net [[$gate findITerm GCLK] getNet]
+    set trimmed_any 0
     for {set round 0} {$round < 10} {incr round} {
-        if {[least_lead $gate] < $lead_low + $cts(lead_margin)} {
+        if {[least_lead $gate] < $lead_low + $cts(lead_margin) && !$trimmed_any} {
             set sinks [flops_of [sinks_below $gate_net]]
             pad_pins [register_side $gate_net] $sinks [expr {[mean [arrivals $sinks]] + 0.01}]
             continue
@@ -596,6 +602,7 @@ proc trim_memory_leads {gate label} {
         if {$trimmed == 0} {
             break
         }
+        set trimmed_any 1
     }
     dict for {name lead} [memory_leads $gate] {
         puts [format "%s memory %-44s lead %.3f ns on %d registers" $label $name [lindex $lead 2] [llength [lindex $lead 1]]]
