@@ -179,13 +179,21 @@ dict for {name inst} $weak_drivers {
 # Hold repair on the global routes keeps a margin of 0.1 ns, but the routed wires of a few scan
 # links into the memory pin registers, whose clock comes late for the memory's lead, came out up
 # to 0.2 ns faster than their estimate. scan_en is left free, so that the chain links are repaired
-# too. Setup is not repaired here, since the routed layout meets it. The later rounds repair on
-# the parasitics of the round before, extracted as the sign-off extracts them.
-if {$mode eq "func"} {
-    unset_case_analysis [get_ports scan_en]
-}
+# too. The later rounds repair on the parasitics of the round before, extracted as the sign-off
+# extracts them.
 if {$round ne "1"} {
     read_signoff_parasitics $::env(ECO_SPEF)
+}
+
+# Repair setup in the last round, on the sign-off's extraction
+# The place-and-route tool's extraction read a pin_data wire to strip memory 5, driven by two
+# inv_1 cells through 200 fF each, 0.29 ns faster than the sign-off did, which failed the setup
+# check by 0.286 ns on a layout that the flow read as met. The repair runs with scan_en held.
+if {$round eq "2"} {
+    repair_timing -setup -setup_margin $eco(setup_margin) -skip_last_gasp
+}
+if {$mode eq "func"} {
+    unset_case_analysis [get_ports scan_en]
 }
 repair_timing -hold -hold_margin $eco(hold_margin)
 set_case_analysis $held_value [get_ports scan_en]

@@ -216,10 +216,13 @@ set route(time_limit) 5400
 set route(pix_extraction_gain) 0.0
 set route(port_buffer) sg13g2_buf_2
 
-# Hold repair on the routed layout
-# The second round repairs hold on the sign-off's own extraction. On the flow's extraction this
-# margin left only +0.003 ns at sign-off (release 1.1), where the target is +0.02 ns.
+# Repair on the routed layout
+# The later rounds repair hold on the sign-off's own extraction. On the flow's extraction this
+# margin left only +0.003 ns at sign-off (release 1.1), where the target is +0.02 ns. The last
+# round also repairs setup on that extraction, with a margin for the wires that its changes
+# reroute.
 set eco(hold_margin) 0.05
+set eco(setup_margin) 0.05
 set eco(design_margin) 15
 
 # Clock mux behind a clock port
