@@ -186,14 +186,14 @@ set cts(gated_share) 0.85
 set cts(padding_tolerance) 0.1
 set cts(fence_fill) 0.6
 set cts(fence_feeders) {^sg13g2_(tie|buf_|dlygate)}
-set cts(lead_margin) 0.02
 # At 5.714 ns a memory read closes only with the memory's clock 0.45 ns or more ahead of its pin
 # registers, and the skew target of 0.6 ns over every sink caps the lead (plan, section Budgets).
 set cts(sram_lead) {0.46 0.6}
-# A lead over 0.59 ns is trimmed at the memory's clock pin. The window from 0.48 ns (the low end
-# and its margin) to 0.59 ns is wider than one delay cell with its wire (0.09 to 0.13 ns), and
-# the extracted leads of the routed layout come out up to 0.06 ns shorter than the route stage's
-# estimates, so the routed leads stay under the plan's 0.6 ns.
+# The flow holds each lead at 0.50 ns or more on its estimates (the low end and this margin),
+# since the routed wires come out up to 0.05 ns shorter than the global routes' estimate, and
+# trims a lead over 0.59 ns at the memory's clock pin. One delay cell with its wire takes 0.09 to
+# 0.13 ns, so a trim that would undershoot the low end is taken back (trim_memory_leads).
+set cts(lead_margin) 0.04
 set cts(lead_aim) 0.59
 set cts(delay_cell) sg13g2_buf_2
 set cts(hold_margin) 0.1
@@ -576,31 +576,44 @@ proc least_lead {gate} {
 
 # Bring the memories behind a gate into their lead window
 # A memory that leads by too little delays the gate's registers by one more cell, and one that
-# leads by too much gets delay cells at its own clock pin, until every lead is in its window.
-# Once a memory has been trimmed the registers are not delayed again: a trim that lands a lead
-# just under the low end's margin would otherwise delay every register of the gate by one more
-# cell, which lengthens the other leads and calls for more trims. At a window of 0.48 to 0.57 ns
-# that loop delayed the memory and fit gates' registers by five cells (0.5 ns) and took the core
-# skew to 0.82 ns.
+# leads by too much gets a delay cell at its own clock pin, until every lead is in its window.
+# Once a memory has been trimmed the registers are not delayed again: at a window of 0.48 to
+# 0.57 ns the two alternated for five rounds, delayed the memory and fit gates' registers by 0.5
+# ns and took the core skew to 0.82 ns. A delay cell with its wire takes 0.09 to 0.13 ns, more
+# than the window, so a trim that would take a lead under the window's low end is taken back and
+# the memory left as it was: on the global routes such trims had landed leads at 0.46 ns, which
+# the routed wires shortened to 0.41 ns.
 proc trim_memory_leads {gate label} {
     global cts
     lassign $cts(sram_lead) lead_low lead_high
+    set floor [expr {$lead_low + $cts(lead_margin)}]
     set gate_net [[$gate findITerm GCLK] getNet]
     set trimmed_any 0
+    set settled {}
     for {set round 0} {$round < 10} {incr round} {
-        if {[least_lead $gate] < $lead_low + $cts(lead_margin) && !$trimmed_any} {
+        if {[least_lead $gate] < $floor && !$trimmed_any} {
             set sinks [flops_of [sinks_below $gate_net]]
             pad_pins [register_side $gate_net] $sinks [expr {[mean [arrivals $sinks]] + 0.01}]
+            puts [format "%s registers of %s delayed for a lead under %.2f ns" $label [$gate getName] $floor]
             continue
         }
         set trimmed 0
         dict for {name lead} [memory_leads $gate] {
             lassign $lead clock_pin registers value
-            if {$value > $cts(lead_aim)} {
-                set register_arrival [mean [arrivals $registers]]
-                pad_pins [list $clock_pin] [list $clock_pin] [expr {$register_arrival - $cts(lead_aim)}]
-                incr trimmed
+            if {$value <= $cts(lead_aim) || $name in $settled} {
+                continue
             }
+            set register_arrival [mean [arrivals $registers]]
+            pad_pins [list $clock_pin] [list $clock_pin] [expr {$register_arrival - $cts(lead_aim)}]
+            set after [expr {[mean [arrivals $registers]] - [lindex [arrivals [list $clock_pin]] 0]}]
+            if {$after < $floor} {
+                remove_delay_cell [driver_of [$clock_pin getNet]]
+                lappend settled $name
+                puts [format "%s memory %s left at %.3f ns, since a trim took it to %.3f ns" $label $name $value $after]
+            } else {
+                puts [format "%s memory %s trimmed from %.3f to %.3f ns" $label $name $value $after]
+            }
+            incr trimmed
         }
         if {$trimmed == 0} {
             break
@@ -609,6 +622,38 @@ proc trim_memory_leads {gate label} {
     }
     dict for {name lead} [memory_leads $gate] {
         puts [format "%s memory %-44s lead %.3f ns on %d registers" $label $name [lindex $lead 2] [llength [lindex $lead 1]]]
+    }
+}
+
+# Take out a delay cell that pad_pins inserted, and hang its loads back on its input net
+proc remove_delay_cell {buffer} {
+    global routed_estimates
+    if {![string match clock_delay* [$buffer getName]]} {
+        error "remove_delay_cell: [$buffer getName] is not a delay cell"
+    }
+    set routed [expr {[info exists routed_estimates] && $routed_estimates}]
+    if {$routed} {
+        global_route -start_incremental
+    }
+    set input_net [[$buffer findITerm A] getNet]
+    set output_net [[$buffer findITerm X] getNet]
+    set loads {}
+    foreach iterm [$output_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $input_net
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output_net
+    if {$routed} {
+        global_route -end_incremental
+        estimate_parasitics -global_routing
+    } else {
+        estimate_parasitics -placement
     }
 }
 
