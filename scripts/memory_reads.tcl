@@ -37,8 +37,17 @@ foreach memory [lsort [lmap cell $memories {get_full_name $cell}]] {
     if {$slack < 0} {
         incr failures
     }
-    with_output_to_variable path {
-        report_checks -path_delay max -from [get_pins $memory/A_DOUT*] -format full_clock_expanded -digits 3
+    # The timer writes its report to a file, which is copied in below the memory's line
+    set path_file $report_file.path
+    report_checks -path_delay max -from [get_pins $memory/A_DOUT*] -format full_clock_expanded \
+        -digits 3 > $path_file
+    set in [open $path_file]
+    set path [read $in]
+    close $in
+    file delete $path_file
+    if {![string match "*slack*" $path]} {
+        puts "memory-reads: no path report for $memory"
+        incr failures
     }
     puts $report $path
 }
