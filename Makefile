@@ -427,14 +427,14 @@ handoff: $(HANDOFF_VIEWS)
 # Worst read path of each memory on the hand-off views
 MEMORY_READS := $(HANDOFF_DIR)/memory_reads.txt
 
-memory-reads: $(HANDOFF_VIEWS) scripts/memory_reads.tcl
+memory-reads: $(HANDOFF_VIEWS) scripts/memory_reads.tcl scripts/read_slow_views.tcl
 	READBACK_LIBS="$(READBACK_LIBS_slow)" VIEW_DIR=$(HANDOFF_DIR) MEMORY_READS=$(MEMORY_READS) \
 		$(TIMER_RUN) scripts/memory_reads.tcl 2>&1 | tee $(HANDOFF_DIR)/memory_reads.log
 
 # Worst setup slack of each path class of the speed grade on the hand-off views
 CLASS_SLACKS := $(HANDOFF_DIR)/class_slacks.txt
 
-class-slacks: $(HANDOFF_VIEWS) scripts/class_slacks.tcl
+class-slacks: $(HANDOFF_VIEWS) scripts/class_slacks.tcl scripts/read_slow_views.tcl
 	READBACK_LIBS="$(READBACK_LIBS_slow)" VIEW_DIR=$(HANDOFF_DIR) CLASS_REPORT=$(CLASS_SLACKS) \
 		$(TIMER_RUN) scripts/class_slacks.tcl 2>&1 | tee $(HANDOFF_DIR)/class_slacks.log
 

@@ -6,17 +6,8 @@
 # with the hand-off parasitics at maximum RC, as the sign-off times them. A class whose pins
 # match nothing, or whose worst path misses, fails the run.
 
-set view_dir $::env(VIEW_DIR)
-set design $::env(DESIGN)
 set report_file $::env(CLASS_REPORT)
-
-foreach library $::env(READBACK_LIBS) {
-    read_liberty $library
-}
-read_verilog $view_dir/verilog/$design.v
-link_design $design
-read_spef $view_dir/spef/${design}_slow.spef
-read_sdc $view_dir/sdc/${design}_func.sdc
+source [file join [file dirname [info script]] read_slow_views.tcl]
 
 # Class name, start pins, end pins
 set classes {

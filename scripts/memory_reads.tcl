@@ -1,17 +1,7 @@
 # Memory read paths on the hand-off views
 
-set view_dir $::env(VIEW_DIR)
-set design $::env(DESIGN)
 set report_file $::env(MEMORY_READS)
-
-# Read the views at the slow corner in functional mode
-foreach library $::env(READBACK_LIBS) {
-    read_liberty $library
-}
-read_verilog $view_dir/verilog/$design.v
-link_design $design
-read_spef $view_dir/spef/${design}_slow.spef
-read_sdc $view_dir/sdc/${design}_func.sdc
+source [file join [file dirname [info script]] read_slow_views.tcl]
 
 # Report the worst read path of each memory
 set memories [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"]
