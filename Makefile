@@ -473,7 +473,7 @@ LANE_WINDOW_TIMEOUT ?= 1800
 
 .PHONY: check-lane-window
 check-lane-window: rtl/correlator_lane.sv rtl/peak_search.sv rtl/burst_sequencer.sv \
-		tests/lane_window/prove.tcl tests/lane_window/window_miter.sv tests/lane_window/schedule_check.sv
+		tests/lane_window/prove.tcl tests/lane_window/window_miter.sv tests/lane_window/schedule_check.sv tests/common/proof_lib.tcl
 	tclsh tests/lane_window/prove.tcl --timeout $(LANE_WINDOW_TIMEOUT) $(if $(LANE_WINDOW_BREAK),--break $(LANE_WINDOW_BREAK))
 
 # Stored valid proof
@@ -483,7 +483,7 @@ STORED_VALID_TIMEOUT ?= 900
 
 .PHONY: check-stored-valid
 check-stored-valid: rtl/strip_writer.sv rtl/burst_sequencer.sv rtl/wobble_detector.sv \
-		tests/stored_valid/prove.tcl tests/stored_valid/stored_valid_miter.sv
+		tests/stored_valid/prove.tcl tests/stored_valid/stored_valid_miter.sv tests/common/proof_lib.tcl
 	tclsh tests/stored_valid/prove.tcl --timeout $(STORED_VALID_TIMEOUT) $(if $(STORED_VALID_BREAK),--break $(STORED_VALID_BREAK))
 
 checks: check-lane-window check-stored-valid

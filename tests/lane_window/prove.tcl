@@ -1,66 +1,11 @@
 #!/usr/bin/env tclsh
 # Window shift enable proof
 
-set usage "usage: tclsh tests/lane_window/prove.tcl \[--break window|schedule\] \[--work DIR\] \[--timeout SECONDS\]"
-set break_kind ""
-set work ""
-set timeout 1800
-foreach {option value} $argv {
-    switch -- $option {
-        --break { set break_kind $value }
-        --work { set work $value }
-        --timeout { set timeout $value }
-        default { puts $usage; exit 2 }
-    }
-}
-if {$break_kind ni {"" window schedule}} {
-    puts $usage
-    exit 2
-}
-
-set root [file normalize [file join [file dirname [info script]] .. ..]]
-set here [file join $root tests lane_window]
-if {$work eq ""} {
-    set work [file join $root build checks [expr {$break_kind eq "" ? "lane_window" : "lane_window_break_$break_kind"}]]
-}
-file delete -force $work
-file mkdir $work
-
-proc fail {message} {
-    puts "lane-window: $message"
-    puts "LANE WINDOW FAIL"
-    exit 1
-}
-
-proc read_text {path} {
-    set stream [open $path r]
-    set text [read $stream]
-    close $stream
-    return $text
-}
-
-proc write_text {path text} {
-    set stream [open $path w]
-    puts -nonewline $stream $text
-    close $stream
-}
-
-# Replace one line of a copy, and check that exactly that line changed
-proc edit_line {text pattern replacement what} {
-    set lines [split $text "\n"]
-    set found [lsearch -all -regexp $lines $pattern]
-    if {[llength $found] != 1} {
-        fail "$what: [llength $found] lines match '$pattern', not one"
-    }
-    set index [lindex $found 0]
-    set line [lindex $lines $index]
-    regsub -- $pattern $line $replacement edited
-    if {$edited eq $line} {
-        fail "$what: the edit left line [expr {$index + 1}] as it was"
-    }
-    puts "lane-window: $what, line [expr {$index + 1}]: [string trim $edited]"
-    return [join [lreplace $lines $index $index $edited] "\n"]
-}
+set proof_label lane-window
+set proof_name "LANE WINDOW"
+set proof_dir lane_window
+set proof_breaks {window schedule}
+source [file join [file dirname [info script]] .. common proof_lib.tcl]
 
 # Copy the RTL without its concurrent assertions
 # The formal front end takes no concurrent assertions, and the schedule they check in
@@ -143,39 +88,6 @@ write_text [file join $work schedule.sby] [join {
     "schedule_check.sv"
     ""
 } "\n"]
-
-# Run a job and read its verdict
-# Only a proof passes: a failed, undecided or stopped job fails the check.
-proc prove {work job what timeout} {
-    puts "lane-window: $job: $what (at most $timeout s)"
-    set log [file join $work $job.log]
-    set start [clock seconds]
-    set status 0
-    cd $work
-    if {[catch {exec timeout $timeout sby -f -d $job $job.sby > $log 2>@1} message options]} {
-        set code [dict get $options -errorcode]
-        set status [expr {[lindex $code 0] eq "CHILDSTATUS" ? [lindex $code 2] : -1}]
-    }
-    set seconds [expr {[clock seconds] - $start}]
-    set text [read_text $log]
-    foreach line [split $text "\n"] {
-        if {[regexp {summary: (.*(returned|failed assertion|successful proof|counterexample trace).*)$} $line -> summary]} {
-            puts "lane-window:   $summary"
-        }
-    }
-    if {$status == 124} {
-        return "timed out after $seconds s"
-    }
-    if {$status != 0 || ![regexp {DONE \(PASS, rc=0\)} $text]} {
-        regexp {DONE \(([A-Z]+), rc=(\d+)\)} $text -> verdict code
-        if {[info exists verdict]} {
-            return "$verdict (exit $status) after $seconds s, see $log"
-        }
-        return "no verdict (exit $status) after $seconds s, see $log"
-    }
-    puts "lane-window: $job passed in $seconds s"
-    return ""
-}
 
 set failures {}
 foreach {job what} {

@@ -1,67 +1,12 @@
 #!/usr/bin/env tclsh
 # Stored valid reset proof
 
-set usage "usage: tclsh tests/stored_valid/prove.tcl \[--break mask|fresh\] \[--work DIR\] \[--timeout SECONDS\]"
-set break_kind ""
-set work ""
-set timeout 1800
-foreach {option value} $argv {
-    switch -- $option {
-        --break { set break_kind $value }
-        --work { set work $value }
-        --timeout { set timeout $value }
-        default { puts $usage; exit 2 }
-    }
-}
-if {$break_kind ni {"" mask fresh}} {
-    puts $usage
-    exit 2
-}
-
-set root [file normalize [file join [file dirname [info script]] .. ..]]
-set here [file join $root tests stored_valid]
-if {$work eq ""} {
-    set work [file join $root build checks [expr {$break_kind eq "" ? "stored_valid" : "stored_valid_break_$break_kind"}]]
-}
-file delete -force $work
-file mkdir $work
+set proof_label stored-valid
+set proof_name "STORED VALID"
+set proof_dir stored_valid
+set proof_breaks {mask fresh}
+source [file join [file dirname [info script]] .. common proof_lib.tcl]
 set start_all [clock seconds]
-
-proc fail {message} {
-    puts "stored-valid: $message"
-    puts "STORED VALID FAIL"
-    exit 1
-}
-
-proc read_text {path} {
-    set stream [open $path r]
-    set text [read $stream]
-    close $stream
-    return $text
-}
-
-proc write_text {path text} {
-    set stream [open $path w]
-    puts -nonewline $stream $text
-    close $stream
-}
-
-# Replace one line of a copy, and check that exactly that line changed
-proc edit_line {text pattern replacement what} {
-    set lines [split $text "\n"]
-    set found [lsearch -all -regexp $lines $pattern]
-    if {[llength $found] != 1} {
-        fail "$what: [llength $found] lines match '$pattern', not one"
-    }
-    set index [lindex $found 0]
-    set line [lindex $lines $index]
-    regsub -- $pattern $line $replacement edited
-    if {$edited eq $line} {
-        fail "$what: the edit left line [expr {$index + 1}] as it was"
-    }
-    puts "stored-valid: $what, line [expr {$index + 1}]: '[string trim $line]' is now '[string trim $edited]'"
-    return [join [lreplace $lines $index $index $edited] "\n"]
-}
 
 # Copy the writer without its concurrent assertion
 # The formal front end takes no concurrent assertions.
@@ -214,39 +159,6 @@ set search_depth 8
 set proof_depth 1
 write_text [file join $work search.sby] [miter_job bmc $search_depth $files]
 write_text [file join $work proof.sby] [miter_job prove $proof_depth $files]
-
-# Run a job and read its verdict
-# Only a proof passes: a failed, undecided or stopped job fails the check.
-proc prove {work job what timeout} {
-    puts "stored-valid: $job: $what (at most $timeout s)"
-    set log [file join $work $job.log]
-    set start [clock seconds]
-    set status 0
-    cd $work
-    if {[catch {exec timeout $timeout sby -f -d $job $job.sby > $log 2>@1} message options]} {
-        set code [dict get $options -errorcode]
-        set status [expr {[lindex $code 0] eq "CHILDSTATUS" ? [lindex $code 2] : -1}]
-    }
-    set seconds [expr {[clock seconds] - $start}]
-    set text [read_text $log]
-    foreach line [split $text "\n"] {
-        if {[regexp {summary: (.*(returned|failed assertion|successful proof|counterexample trace|Assert failed).*)$} $line -> summary]} {
-            puts "stored-valid:   $summary"
-        }
-    }
-    if {$status == 124} {
-        return "timed out after $seconds s"
-    }
-    if {$status != 0 || ![regexp {DONE \(PASS, rc=0\)} $text]} {
-        regexp {DONE \(([A-Z]+), rc=(\d+)\)} $text -> verdict code
-        if {[info exists verdict]} {
-            return "$verdict (exit $status) after $seconds s, see $log"
-        }
-        return "no verdict (exit $status) after $seconds s, see $log"
-    }
-    puts "stored-valid: $job passed in $seconds s"
-    return ""
-}
 
 set failures {}
 foreach {job what} [list \
