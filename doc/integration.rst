@@ -5,10 +5,10 @@ These notes are for the chip team that places ``wobble_detector`` in the
 column controller. The block is one hard macro of 2,754.72 x 1,719.90 um with
 ten kit SRAMs inside. Its function and ports are specified in *Wobble detector
 interface*, its plan in *Wobble detector plan*, and its clock arrivals in
-*Wobble detector clock report*. Release 1.2 is the layout of release 1.1
-changed in metal alone, so its outline, pins, power grid and cells are those of
-release 1.1. The figures in these notes come from the release 1.1 layout
-unless they name release 1.2, and the runs are recorded under ``runs/``.
+*Wobble detector clock report*. Release 2.0 runs ``core_clk`` at 5.714 ns
+(175 MHz) on the outline, pins and memory places of release 1.1, with a layout
+made by the whole flow. The figures in these notes come from the release 2.0
+layout, and the runs are recorded under ``runs/``.
 
 Placement and pins
 ------------------
@@ -80,10 +80,10 @@ The grid inside the block was sized for a static drop of 3% of the supply on
 each rail with TopMetal2 straps every 200 um, and the sign-off measures the
 drop with the supply fed where such straps cross the pins. The rails reach
 the straps through two-cut via stacks at every other strap of each rail, which
-leaves the router room on Metal2 to Metal5. At release 1.1 the drop is
-11.1 mV (0.92%) on ``VDD`` and 11.6 mV (0.97%) on ``VSS``, worst at the
-north-east corner of the hub beside the east wall of SRAMs, against 1.17 mV
-and 1.74 mV at release 1.0 with full stacks at every crossing. A wider
+leaves the router room on Metal2 to Metal5. At release 2.0 the drop is
+9.63 mV (0.80%) on ``VDD`` and 11.0 mV (0.91%) on ``VSS`` at 175 MHz (88.6 mW), worst
+at the inner ends of the SRAM walls (x 863 um for ``VDD`` and 1,890 um for
+``VSS``, y 795 um). A wider
 TopMetal2 pitch raises the drop inside the block, and the chip's own drop adds
 to it, so the chip budget must leave the block its share.
 
@@ -98,10 +98,10 @@ arrivals at the slow corner, nominal RC, with the 5% late derate, are:
 ============ ============== ===========================================================
 Clock        Mean (ns)      Notes
 ============ ============== ===========================================================
-``core_clk`` 2.133          Skew 0.462 ns, 91.5% of the clock pins behind a regional gate
-``pix_clk``  2.613          Padded towards 2.7 ns to line up the bus pass-through
-``lens_clk`` 2.110          Padded to the core's insertion
-``scan_clk`` 3.232          Shift mode, through the clock multiplexers
+``core_clk`` 2.087          Skew 0.224 ns, 91.5% of the clock pins behind a regional gate
+``pix_clk``  2.630          Padded towards 2.7 ns to line up the bus pass-through
+``lens_clk`` 2.119          Padded to the core's insertion
+``scan_clk`` 3.379          Shift mode, through the clock multiplexers
 ============ ============== ===========================================================
 
 *Wobble detector clock report* gives the minimum, mean and maximum of every
@@ -111,9 +111,13 @@ models carry the clock tree paths of each clock at both corners.
 Each reset may be asserted at any time and held for at least two periods of
 its own clock. The block releases each domain through its own synchronizer, as
 the interface document describes, so a reset needs no timing against the
-clock beyond the bound of 6.0 ns from the pin to the synchronizer. Inside the
-block each released reset reaches its pins through a balanced buffer tree from
-the synchronizer, the core's in 1.6 to 2.2 ns at placement.
+clock beyond a bound from the pin to the synchronizer of one period of the
+faster clock that the reset touches, less that clock's setup uncertainty:
+5.543 ns for ``core_rst_n``, 9.7 ns for ``pix_rst_n`` and 19.4 ns for
+``lens_rst_n`` in functional mode, and 19.4 ns for each in shift mode. The core
+synchronizer stands beside its pin. Inside the block each released reset
+reaches its pins through a balanced buffer tree from the synchronizer, the
+core's in 1.6 to 2.1 ns at placement.
 
 Spare cells
 -----------
@@ -131,11 +135,25 @@ islands over the routed layout:
 .. image:: ../runs/spares.png
    :width: 640
 
-``build/metal/spares/spares.txt`` lists every spare with its island, cell and
-place, and ``make check-spares`` holds the routed layout to it, with the spares
-that a change put to use listed apart. Every cell of
+``build/flow/spares/spares.txt`` lists every spare with its island, cell and
+place, and ``make check-spares`` holds the routed layout to it. Every cell of
 the block has an island within 200 um, except the state memory's pin
-registers in the channel under it, which are within 280 um.
+registers in the channel under it, which are within 280 um (274 um at release
+2.0). The spares are 1.63% of the other standard cells' area, and none is in
+use. By region of the plan:
+
+============== ======= ===== ===============
+Region         In use  Left  Registers left
+============== ======= ===== ===============
+lane_0         0       465   60
+lane_1         0       465   60
+lane_2         0       310   40
+hub            0       155   20
+centre_north   0       326   42
+south_west     0       279   36
+south_east     0       279   36
+other          0       108   14
+============== ======= ===== ===============
 
 A fix in metal alone takes these steps on the routed database:
 
@@ -154,68 +172,32 @@ A fix in metal alone takes these steps on the routed database:
    routed netlist against the changed RTL with the spares left out by name, and
    run the whole sign-off.
 
-Release 1.2 change
-~~~~~~~~~~~~~~~~~~
-
-Release 1.2 adds CONTROL bit 4 (``sign_invert``), which inverts the marker's
-sign bit wherever the block uses it, as *Wobble detector interface* describes.
-It was made by ``flow/metal_eco.tcl`` on the routed database of release 1.1,
-which ``make base`` rebuilds from the release 1.1 commit and holds to its
-released checksums. No cell was added, removed, moved or resized, and only
-Metal1 to Metal5 and their vias changed. The change uses six spare cells:
-
-======================== ================= ====================== =====================================================
-Cell                     Kind              Place (um)             Function
-======================== ================= ====================== =====================================================
-``spare_i31_dfrbpq_1_8`` ``dfrbpq_1``      1138.08, 854.28        ``sign_invert`` register, CONTROL bit 4
-``spare_i31_mux2_1_23``  ``mux2_1``        1128.96, 861.84        Loads packet bit 4 on a CONTROL write, else holds
-``spare_i31_buf_4_30``   ``buf_4``         1146.72, 861.84        Drives the bit to the sign gate and the read-back
-``spare_i14_xor2_1_20``  ``xor2_1``        626.88, 223.02         Sign in use, behind ``u_lens_port.phase[1]``
-``spare_i39_nand2_1_12`` ``nand2_1``       1318.56, 1096.20       Bit set and read address 0
-``spare_i39_and2_1_17``  ``and2_1``        1329.60, 1096.20       Adds the bit to the read-back data of bit 4
-======================== ================= ====================== =====================================================
-
-The register is clocked from ``clknet_leaf_0_core_ungated_middle``, the
-nearest leaf of the ungated ``core_clk`` tree, which had six sinks, and is
-reset from ``clknet_leaf_606_reset_inverted_1472``, the reset tree leaf of the
-CONTROL register's other bits. The sign gate takes the functional loads of the
-marker's sign register, STATUS bit 2 included, while that register's own hold
-path and its scan link keep its output. Nineteen nets were rerouted. The spare
-cells left after the change, by region of the plan, are:
-
-============== ======= ===== ===============
-Region         In use  Left  Registers left
-============== ======= ===== ===============
-lane_0         0       465   60
-lane_1         0       465   60
-lane_2         0       310   40
-hub            0       155   20
-centre_north   5       321   41
-south_west     1       278   36
-south_east     0       279   36
-other          0       108   14
-============== ======= ===== ===============
+Release 1.2 was made this way on the release 1.1 layout: CONTROL bit 4
+(``sign_invert``) from six spare cells and nineteen rerouted nets (run record
+"Release 1.2"). Release 2.0 is a new layout from synthesis, in which
+``sign_invert`` is an ordinary register on a scan chain and every spare is
+free again.
 
 Decap fill
 ----------
 
 The rows left empty are filled with ``sg13g2_decap_8`` and ``sg13g2_decap_4``
 before detailed routing, and ``sg13g2_fill_2`` and ``sg13g2_fill_1`` close the
-gaps that no decap fits. The keep-outs at the SRAM pins stay empty. The 83,718
-decaps cover 21.7% of the core:
+gaps that no decap fits. The keep-outs at the SRAM pins stay empty. The 77,492
+decaps cover 19.9% of the core:
 
 ============== ======= =========== ===========
 Region         Decaps  Area (um2)  Share
 ============== ======= =========== ===========
-lane_0         15,470  176,314     27.0%
-lane_1         15,592  178,125     27.2%
-lane_2         15,474  176,234     27.0%
-hub            7,780   91,856      34.4%
-centre_north   13,209  154,674     23.7%
-south_west     6,078   71,926      27.4%
-south_east     5,414   62,971      24.0%
-other          4,701   56,375      -
-core           83,718  968,476     21.7%
+lane_0         15,036  171,085     26.2%
+lane_1         15,253  173,428     26.5%
+lane_2         13,305  149,585     22.9%
+hub            6,869   80,846      30.2%
+centre_north   12,909  150,924     23.1%
+south_west     5,565   65,395      24.9%
+south_east     5,059   58,897      22.4%
+other          3,496   41,457      -
+core           77,492  891,616     19.9%
 ============== ======= =========== ===========
 
 "Other" is the channel, the pin-register strips and the strips beside the
@@ -287,30 +269,27 @@ each mode and are not timed as signals.
 ========= ============ ===========
 Chains    Domain       Flops
 ========= ============ ===========
-0 to 12   ``core_clk`` 1,155 or 1,156 each
-13 and 14 ``pix_clk``  721 and 722
+0         ``core_clk`` 1,163
+1 to 12   ``core_clk`` 1,162 each
+13 and 14 ``pix_clk``  722 and 721
 15        ``lens_clk`` 44
 ========= ============ ===========
 
-The 16,507 flops take 1,156 shift cycles to load. The ``sign_invert``
-register of release 1.2 is a spare register on no chain, so scan neither loads
-nor observes it. It resets to 0, and functional mode writes it through CONTROL.
+The 16,594 flops take 1,163 shift cycles to load. ``sign_invert`` is on a
+chain like every other functional register.
 
 Open items
 ----------
 
-- The global router ends 8 tracks over its adjusted capacity on 8 gcell edges,
-  each by one track and each with free tracks, beside the ends of the SRAM
-  walls, where all traffic between the north and south bands must pass.
-  Detailed routing ends with no violation.
-- The state memory's pin registers are up to 275 um from the nearest spare
+- The global router ends 9 tracks over its adjusted capacity on 9 gcell edges,
+  each by one track and each with free tracks, in the die margin west of the
+  west wall at the ends of the bus band. Detailed routing ends with no violation.
+- The state memory's pin registers are up to 274 um from the nearest spare
   island, since their fenced channel holds no other rows.
-- The worst hold slack is +0.003 ns (fast corner, both modes), on the direct
-  path from ``u_burst_sequencer.select_reference[2]`` into the crossbar.
+- The worst memory read has +0.136 ns of setup slack at the slow corner on the
+  hand-off views (``make memory-reads``), and the worst setup path +0.076 ns.
 - The kit's extra DRC rules and the density check were not run, and the SRAMs
   are black boxes to DRC and LVS.
 - The IR drop is static, with ideal supplies at the assumed TopMetal2
   crossings. No dynamic drop was run.
 - The views hold no power data and no noise or signal-integrity models.
-- The ``sign_invert`` register of release 1.2 and the logic that it alone
-  drives are not covered by scan, since the register is on no chain.

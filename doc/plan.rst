@@ -630,11 +630,12 @@ Synthesis           647 endpoints that synthesis had      Late delays derated 5%
                     -0.003 ns at sign-off on a later      first operands are registered, so no
                     layout                                select of 400 loads leads the sum.
 SRAM clock leads    Every memory read, -0.24 ns with      Each memory leads its pin registers by
-                    ideal clocks                          0.48 to 0.57 ns (section Budgets).
+                    ideal clocks                          0.45 to 0.6 ns (section Budgets); the
+                                                          flow aims at 0.50 to 0.59 ns.
 =================== ===================================== ========================================
 
-The peak search's compare, the longest path at 155 MHz, came out of synthesis
-at this grade as a tree and meets the period unchanged.
+The peak search's compare, the longest path at 155 MHz, did not fail at the
+first 5.714 ns placement and meets the period unchanged.
 
 Each crossing is bounded by the period of the faster clock that it touches,
 less that clock's setup uncertainty: 5.543 ns for every crossing, the core

@@ -35,6 +35,13 @@ Two-column stacks (11)               -       sign-off, record failed     +0.288 
 Checkerboard stacks (11)             415c6fc sign-off, PASS              +0.534                   0      +0.003                     8 adj.   0   2,169,028 cells
 Release 1.1 (12)                     f87250b release sign-off, PASS      +0.534                   0      +0.003                     8 adj.   0   2,169,028 cells
 Release 1.2, metal change (13)       9116858 release sign-off, PASS      +0.534                   0      +0.003                     -        0   2,169,028 cells
+First 175 MHz placement (14)         6d3ba84 placement                   -0.658 ideal             -      not timed                  -        -   -
+175 MHz, pins by side (14)           81ea038 sign-off slack, PASS        +0.033                   0      +0.058                     10 adj.  -   -
+175 MHz, release 1.1 pins (14)       e2b0b7d sign-off slack, PASS        +0.024                   0      +0.056                     10 adj.  -   core skew 0.818 ns
+175 MHz, lead trim fixed (14)        c980be6 sign-off slack, failed      -0.286                   -0.286 not read                   7 adj.   -   -
+175 MHz, routed setup repair (14)    8694abd sign-off slack, PASS        +0.015                   0      +0.061                     7 adj.   -   -
+175 MHz, trims taken back (14)       aa51bb6 sign-off slack, PASS        +0.076                   0      +0.067                     9 adj.   -   -
+Release 2.0 (14)                     0c29fce release sign-off, FAIL      +0.076                   0      +0.067                     9 adj.   0   2,168,714 cells
 ==================================== ======= =========================== ======================== ====== ========================== ======== === =====================
 
 The clock-tree and routed rows come from flow runs made while the clock-tree
@@ -45,3 +52,8 @@ with no gcell edge short of its real tracks. The three-lane rows before the
 routed hold repair ran while the flow scripts were being written, so their
 commit is that of the RTL, and the scripts went into commit bc48708. Their
 area is the design area that the routing stage reports.
+
+The 175 MHz rows before the release judged each layout with ``signoff run
+... --only slack,electrical,clocks`` (or ``slack`` alone); their area was not
+read. The first 175 MHz placement's WNS is at ideal clocks; it had 647 failing
+endpoints, and its TNS was not kept.
