@@ -486,4 +486,14 @@ check-stored-valid: rtl/strip_writer.sv rtl/burst_sequencer.sv rtl/wobble_detect
 		tests/stored_valid/prove.tcl tests/stored_valid/stored_valid_miter.sv tests/common/proof_lib.tcl
 	tclsh tests/stored_valid/prove.tcl --timeout $(STORED_VALID_TIMEOUT) $(if $(STORED_VALID_BREAK),--break $(STORED_VALID_BREAK))
 
-checks: check-lane-window check-stored-valid
+# Round final proof
+# ROUND_FINAL_BREAK=free proves the fits with a round base of any value instead of the
+# sequencer's, and must fail.
+ROUND_FINAL_TIMEOUT ?= 900
+
+.PHONY: check-round-final
+check-round-final: rtl/subpixel_fit.sv rtl/divider.sv rtl/burst_sequencer.sv rtl/wobble_detector.sv \
+		tests/round_final/prove.tcl tests/round_final/round_final_miter.sv tests/common/proof_lib.tcl
+	tclsh tests/round_final/prove.tcl --timeout $(ROUND_FINAL_TIMEOUT) $(if $(ROUND_FINAL_BREAK),--break $(ROUND_FINAL_BREAK))
+
+checks: check-lane-window check-stored-valid check-round-final

@@ -26,7 +26,7 @@ make check-spares THREADS="$THREADS"
 step "hand-off views, read back and held to the design, with each memory's worst read and the grade's path classes"
 make handoff check-views memory-reads class-slacks THREADS="$THREADS"
 
-step "own checks: reset X check, scan shift, equivalence, lane gating, lane window and stored-valid proofs"
+step "own checks: reset X check, scan shift, equivalence, lane gating, lane window, stored-valid and round-final proofs"
 make checks THREADS="$THREADS"
 
 step "floorplan and scan targets"

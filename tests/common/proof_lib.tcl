@@ -27,6 +27,7 @@ set here [file join $root tests $proof_dir]
 if {$work eq ""} {
     set work [file join $root build checks [expr {$break_kind eq "" ? $proof_dir : "${proof_dir}_break_$break_kind"}]]
 }
+set work [file normalize $work]
 file delete -force $work
 file mkdir $work
 
