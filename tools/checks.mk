@@ -173,7 +173,8 @@ check-gating: $(RTL_FILES) $(GATING_BENCH) design.json
 		sources="$(abspath $(GATING_DIR))/rtl/*.sv"; \
 	fi; \
 	for run in $(GATING_RUNS); do \
-		args=$$(echo $$run | tr ',' ' '); seed=$$(echo $$run | sed 's/.*seed=\([0-9]*\).*/\1/'); \
+		args=$$(echo $$run | tr ',' ' '); seed=$$(echo $$run | tr ',' '\n' | sed -n 's/^+seed=\([0-9]*\)$$/\1/p'); \
+		test -n "$$seed" || { echo "check-gating: no +seed in $$run"; exit 1; }; \
 		echo "check-gating: $$args"; \
 		log=$(GATING_DIR)/$$(echo $$run | sed 's/+//g; s/=/-/g; s/,/_/g').log; status=0; \
 		( cd $(GATING_DIR) && timeout $(GATING_TIMEOUT) $(SIM_RUN) --top wobble_detector_tb --seed $$seed $(SIM_MODELS) \
