@@ -486,6 +486,25 @@ check-stored-valid: rtl/strip_writer.sv rtl/burst_sequencer.sv rtl/wobble_detect
 		tests/stored_valid/prove.tcl tests/stored_valid/stored_valid_miter.sv tests/common/proof_lib.tcl
 	tclsh tests/stored_valid/prove.tcl --timeout $(STORED_VALID_TIMEOUT) $(if $(STORED_VALID_BREAK),--break $(STORED_VALID_BREAK))
 
+# Testbench with the lag cases
+# The lock holds the testbench of release 1.2, so the lag cases stay a patch until it is renewed.
+# This applies the patch to a copy of the tracked files and runs the sign-off's function checks
+# there, each run in its own LAG_BENCH_OUT.
+LAG_BENCH_DIR := build/lag_bench
+LAG_BENCH_PATCH := tests/lags/lag_cases.patch
+LAG_BENCH_CHECKS ?= design,bench,coverage,mutants
+LAG_BENCH_OUT ?= $(LAG_BENCH_DIR)/signoff
+
+.PHONY: lag-bench
+lag-bench: $(LAG_BENCH_PATCH) scripts/check_patch_adds.py
+	python3 scripts/check_patch_adds.py $(LAG_BENCH_PATCH) tb
+	rm -rf $(LAG_BENCH_DIR)/tree
+	mkdir -p $(LAG_BENCH_DIR)/tree
+	git ls-files -z | tar --null -c -T - | tar -x -C $(LAG_BENCH_DIR)/tree
+	cd $(LAG_BENCH_DIR)/tree && git apply --verbose $(CURDIR)/$(LAG_BENCH_PATCH)
+	cd $(LAG_BENCH_DIR)/tree && signoff run signoff/wobble_detector.toml --only $(LAG_BENCH_CHECKS) \
+		-j $(THREADS) --out $(abspath $(LAG_BENCH_OUT))
+
 # Round final proof
 # ROUND_FINAL_BREAK=free proves the fits with a round base of any value instead of the
 # sequencer's, and must fail.
