@@ -102,3 +102,37 @@ proc prove {work job what timeout} {
     puts "$proof_label: $job passed in $seconds s"
     return ""
 }
+
+# Prove a miter and give the verdict
+# A bounded search from reset comes first, so that a real difference shows as a trace, then a
+# k-induction of the miter's assertions. The miter's include file is written by the caller.
+proc prove_miter {top files include search_depth proof_depth proof_what} {
+    global work timeout proof_label proof_name start_all
+    foreach {mode depth job} [list bmc $search_depth search prove $proof_depth proof] {
+        write_text [file join $work $job.sby] [join [list \
+            "\[options\]" "mode $mode" "depth $depth" "" \
+            "\[engines\]" "smtbmc yices" "" \
+            "\[script\]" \
+            "read_slang --top $top $files" \
+            "prep -top $top" "" \
+            "\[files\]" {*}$files $include ""] "\n"]
+    }
+
+    set failures {}
+    foreach {job what} [list \
+        search "a search for a difference within $search_depth cycles of a reset" \
+        proof "k-induction at depth $proof_depth, $proof_what"] {
+        set problem [prove $work $job $what $timeout]
+        if {$problem ne ""} {
+            puts "$proof_label: $job: $problem"
+            lappend failures $job
+        }
+    }
+
+    set seconds [expr {[clock seconds] - $start_all}]
+    if {[llength $failures] > 0} {
+        puts "$proof_name FAIL: [join $failures {, }] ($seconds s)"
+        exit 1
+    }
+    puts "$proof_name PASS ($seconds s)"
+}

@@ -91,39 +91,8 @@ if {[lsearch -exact $held "      assert (u_original.round_final == u_mutant.roun
 }
 write_text [file join $work fit_registers.svh] [join $held "\n"]
 
-# Write the proof jobs
-# A bounded search from reset comes first, so that a real difference shows as a trace. The
-# proof is a k-induction of the miter's assertions: the round lemma, the base lemma and the
-# register equalities hold each other up.
-set files {divider.sv subpixel_fit.sv subpixel_fit_mutant.sv burst_sequencer.sv round_final_miter.sv}
-proc miter_job {mode depth files} {
-    return [join [list \
-        "\[options\]" "mode $mode" "depth $depth" "" \
-        "\[engines\]" "smtbmc yices" "" \
-        "\[script\]" \
-        "read_slang --top round_final_miter $files" \
-        "prep -top round_final_miter" "" \
-        "\[files\]" {*}$files fit_registers.svh ""] "\n"]
-}
-set search_depth 8
-set proof_depth 1
-write_text [file join $work search.sby] [miter_job bmc $search_depth $files]
-write_text [file join $work proof.sby] [miter_job prove $proof_depth $files]
-
-set failures {}
-foreach {job what} [list \
-    search "a search for a difference within $search_depth cycles of a reset" \
-    proof "k-induction at depth $proof_depth, the fit as written against the copy with base + LANES - 1"] {
-    set problem [prove $work $job $what $timeout]
-    if {$problem ne ""} {
-        puts "round-final: $job: $problem"
-        lappend failures $job
-    }
-}
-
-set seconds [expr {[clock seconds] - $start_all}]
-if {[llength $failures] > 0} {
-    puts "ROUND FINAL FAIL: [join $failures {, }] ($seconds s)"
-    exit 1
-}
-puts "ROUND FINAL PASS ($seconds s)"
+# Prove the miter
+# The round lemma, the base lemma, the lane bound and the register equalities are inductive
+# together at depth 1.
+prove_miter round_final_miter {divider.sv subpixel_fit.sv subpixel_fit_mutant.sv burst_sequencer.sv round_final_miter.sv} fit_registers.svh 8 1 \
+    "the fit as written against the copy with base + LANES - 1"

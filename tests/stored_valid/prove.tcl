@@ -141,39 +141,7 @@ foreach name [lsort -unique $registers] {
 write_text [file join $work writer_registers.svh] [join $held "\n"]
 puts "stored-valid: [expr {[llength $held] / 6}] registers of the writer besides stored_valid are held equal"
 
-# Write the proof jobs
-# A bounded search from reset comes first, so that a real difference shows as a trace. The
-# proof is a k-induction of the miter's assertions, which hold each other up: the register
-# equalities and the fresh flag lemma are inductive together at depth 1.
-set files {strip_writer.sv strip_writer_mutant.sv snapshot_reader.sv stored_valid_miter.sv}
-proc miter_job {mode depth files} {
-    return [join [list \
-        "\[options\]" "mode $mode" "depth $depth" "" \
-        "\[engines\]" "smtbmc yices" "" \
-        "\[script\]" \
-        "read_slang --top stored_valid_miter $files" \
-        "prep -top stored_valid_miter" "" \
-        "\[files\]" {*}$files writer_registers.svh ""] "\n"]
-}
-set search_depth 8
-set proof_depth 1
-write_text [file join $work search.sby] [miter_job bmc $search_depth $files]
-write_text [file join $work proof.sby] [miter_job prove $proof_depth $files]
-
-set failures {}
-foreach {job what} [list \
-    search "a search for a difference within $search_depth cycles of a reset" \
-    proof "k-induction at depth $proof_depth, the writer as written against the copy without the stored_valid reset"] {
-    set problem [prove $work $job $what $timeout]
-    if {$problem ne ""} {
-        puts "stored-valid: $job: $problem"
-        lappend failures $job
-    }
-}
-
-set seconds [expr {[clock seconds] - $start_all}]
-if {[llength $failures] > 0} {
-    puts "STORED VALID FAIL: [join $failures {, }] ($seconds s)"
-    exit 1
-}
-puts "STORED VALID PASS ($seconds s)"
+# Prove the miter
+# The register equalities and the fresh flag lemma are inductive together at depth 1.
+prove_miter stored_valid_miter {strip_writer.sv strip_writer_mutant.sv snapshot_reader.sv stored_valid_miter.sv} writer_registers.svh 8 1 \
+    "the writer as written against the copy without the stored_valid reset"
