@@ -662,3 +662,12 @@ The lane window proof shows that a lane whose reference window shifts on every
 cycle, not only at issues, gives the same results as the lane as written, under
 the issue schedule that it proves on the burst sequencer. Both checks fail on a
 copy of the RTL that breaks their rule.
+
+A lane's error at one lag shows only where that lag is the peak or a
+neighbour of the fit, and only when the fit is shallow enough to move. The
+lag cases therefore give every lane, in some round, a peak at each of the 16
+lag indices with ``D`` at most 63 and a fraction of 32 to 64, where a change
+of one unit in ``a``, ``b`` or ``e`` moves the shift, and edge peaks that lead
+their neighbour by at most two. They run after the edges test
+(``+then=lags``). Until the locked testbench is renewed they stand as a patch
+to it, which ``make lag-bench`` applies to a copy.
