@@ -489,7 +489,8 @@ check-stored-valid: rtl/strip_writer.sv rtl/burst_sequencer.sv rtl/wobble_detect
 # Testbench with the lag cases
 # The lock holds the testbench of release 1.2, so the lag cases stay a patch until it is renewed.
 # This applies the patch to a copy of the tracked files and runs the sign-off's function checks
-# there, each run in its own LAG_BENCH_OUT.
+# there, each run in its own LAG_BENCH_OUT. The copy gets a repository of its own, because git
+# apply inside another repository's folder skips every file without an error.
 LAG_BENCH_DIR := build/lag_bench
 LAG_BENCH_PATCH := tests/lags/lag_cases.patch
 LAG_BENCH_CHECKS ?= design,bench,coverage,mutants
@@ -501,7 +502,12 @@ lag-bench: $(LAG_BENCH_PATCH) scripts/check_patch_adds.py
 	rm -rf $(LAG_BENCH_DIR)/tree
 	mkdir -p $(LAG_BENCH_DIR)/tree
 	git ls-files -z | tar --null -c -T - | tar -x -C $(LAG_BENCH_DIR)/tree
-	cd $(LAG_BENCH_DIR)/tree && git apply --verbose $(CURDIR)/$(LAG_BENCH_PATCH)
+	cd $(LAG_BENCH_DIR)/tree && git init -q && git add -A && git apply --verbose $(CURDIR)/$(LAG_BENCH_PATCH)
+	@cd $(LAG_BENCH_DIR)/tree && changed=$$(git diff --name-only | sort) && \
+		named=$$(sed -n 's|^diff --git a/\(.*\) b/.*$$|\1|p' $(CURDIR)/$(LAG_BENCH_PATCH) | sort) && \
+		if [ -z "$$named" ] || [ "$$changed" != "$$named" ]; then \
+			echo "lag-bench: the patch changed [$$changed], not the files it names [$$named]"; exit 1; fi; \
+		echo "lag-bench: the patch changed $$(echo $$changed)"
 	cd $(LAG_BENCH_DIR)/tree && signoff run signoff/wobble_detector.toml --only $(LAG_BENCH_CHECKS) \
 		-j $(THREADS) --out $(abspath $(LAG_BENCH_OUT))
 

@@ -83,6 +83,14 @@ patch with one context line made a removal), applies it to a copy of the
 tracked files and runs the sign-off's function checks there. The testbench
 is ready to be locked from the patched copy.
 
+The first CI dry run with this step judged the unpatched testbench. In a
+clean clone ``build/`` is a folder of the clone's repository, and ``git
+apply`` run there skipped every file (``Skipped patch 'design.json'``) and
+exited 0, so the step ran the locked testbench and ended open on the mutants
+row. The copy now gets a repository of its own, and the step fails unless the
+files changed are exactly those the patch names; it failed when run on the
+skipping copy.
+
 Run times of the twelve runs on the RTL, with the bench binary before and after
 the patch, on an otherwise idle machine:
 
