@@ -486,30 +486,35 @@ check-stored-valid: rtl/strip_writer.sv rtl/burst_sequencer.sv rtl/wobble_detect
 		tests/stored_valid/prove.tcl tests/stored_valid/stored_valid_miter.sv tests/common/proof_lib.tcl
 	tclsh tests/stored_valid/prove.tcl --timeout $(STORED_VALID_TIMEOUT) $(if $(STORED_VALID_BREAK),--break $(STORED_VALID_BREAK))
 
-# Testbench with the lag cases
-# The lock holds the testbench of release 1.2, so the lag cases stay a patch until it is renewed.
-# This applies the patch to a copy of the tracked files and runs the sign-off's function checks
-# there, each run in its own LAG_BENCH_OUT. The copy gets a repository of its own, because git
-# apply inside another repository's folder skips every file without an error.
-LAG_BENCH_DIR := build/lag_bench
-LAG_BENCH_PATCH := tests/lags/lag_cases.patch
-LAG_BENCH_CHECKS ?= design,bench,coverage,mutants
-LAG_BENCH_OUT ?= $(LAG_BENCH_DIR)/signoff
+# Testbench patch
+# The lock holds tb/, so a change to the testbench first stands as a patch that only adds lines
+# under tb/. This applies TB_PATCH to a copy of the tracked files and runs the sign-off's function
+# checks there, each run in its own TB_PATCH_OUT. The copy gets a repository of its own, because
+# git apply inside another repository's folder skips every file without an error, and the target
+# fails unless the files changed are exactly those that the patch names.
+TB_PATCH_DIR := build/tb_patch
+TB_PATCH ?=
+TB_PATCH_CHECKS ?= design,bench,coverage,mutants
+TB_PATCH_OUT ?= $(TB_PATCH_DIR)/signoff
 
-.PHONY: lag-bench
-lag-bench: $(LAG_BENCH_PATCH) scripts/check_patch_adds.py
-	python3 scripts/check_patch_adds.py $(LAG_BENCH_PATCH) tb
-	rm -rf $(LAG_BENCH_DIR)/tree
-	mkdir -p $(LAG_BENCH_DIR)/tree
-	git ls-files -z | tar --null -c -T - | tar -x -C $(LAG_BENCH_DIR)/tree
-	cd $(LAG_BENCH_DIR)/tree && git init -q && git add -A && git apply --verbose $(CURDIR)/$(LAG_BENCH_PATCH)
-	@cd $(LAG_BENCH_DIR)/tree && changed=$$(git diff --name-only | sort) && \
-		named=$$(sed -n 's|^diff --git a/\(.*\) b/.*$$|\1|p' $(CURDIR)/$(LAG_BENCH_PATCH) | sort) && \
+.PHONY: tb-patch tb-patch-tree
+tb-patch: tb-patch-tree
+	cd $(TB_PATCH_DIR)/tree && signoff run signoff/wobble_detector.toml --only $(TB_PATCH_CHECKS) \
+		-j $(THREADS) --out $(abspath $(TB_PATCH_OUT))
+
+tb-patch-tree: scripts/check_patch_adds.py
+	@if [ -z "$(TB_PATCH)" ] || [ ! -f "$(TB_PATCH)" ]; then \
+		echo "tb-patch: TB_PATCH names no patch file: [$(TB_PATCH)]"; exit 1; fi
+	python3 scripts/check_patch_adds.py $(TB_PATCH) tb
+	rm -rf $(TB_PATCH_DIR)/tree
+	mkdir -p $(TB_PATCH_DIR)/tree
+	git ls-files -z | tar --null -c -T - | tar -x -C $(TB_PATCH_DIR)/tree
+	cd $(TB_PATCH_DIR)/tree && git init -q && git add -A && git apply --verbose $(abspath $(TB_PATCH))
+	@cd $(TB_PATCH_DIR)/tree && git add -A && changed=$$(git diff --cached --name-only | sort) && \
+		named=$$(sed -n 's|^diff --git a/\(.*\) b/.*$$|\1|p' $(abspath $(TB_PATCH)) | sort) && \
 		if [ -z "$$named" ] || [ "$$changed" != "$$named" ]; then \
-			echo "lag-bench: the patch changed [$$changed], not the files it names [$$named]"; exit 1; fi; \
-		echo "lag-bench: the patch changed $$(echo $$changed)"
-	cd $(LAG_BENCH_DIR)/tree && signoff run signoff/wobble_detector.toml --only $(LAG_BENCH_CHECKS) \
-		-j $(THREADS) --out $(abspath $(LAG_BENCH_OUT))
+			echo "tb-patch: the patch changed [$$changed], not the files it names [$$named]"; exit 1; fi; \
+		echo "tb-patch: the patch changed $$(echo $$changed)"
 
 # Round final proof
 # ROUND_FINAL_BREAK=free proves the fits with a round base of any value instead of the

@@ -89,7 +89,7 @@
       "+test=drops +seed=8",
       "+test=backpressure +seed=9",
       "+test=invalid +seed=10",
-      "+test=edges +seed=11",
+      "+test=edges +seed=11 +then=lags +then_seed=13",
       "+test=held +seed=12"
     ]
   },

@@ -669,5 +669,4 @@ lag cases therefore give every lane, in some round, a peak at each of the 16
 lag indices with ``D`` at most 63 and a fraction of 32 to 64, where a change
 of one unit in ``a``, ``b`` or ``e`` moves the shift, and edge peaks that lead
 their neighbour by at most two. They run after the edges test
-(``+then=lags``). Until the locked testbench is renewed they stand as a patch
-to it, which ``make lag-bench`` applies to a copy.
+(``+then=lags``), and the locked testbench holds them.

@@ -83,6 +83,11 @@ patch with one context line made a removal), applies it to a copy of the
 tracked files and runs the sign-off's function checks there. The testbench
 is ready to be locked from the patched copy.
 
+The lock now holds the patched testbench, and the project's ``tb/``,
+``design.json`` and ``signoff/pending`` carry the patch's changes; the patch
+file is gone. ``make tb-patch TB_PATCH=...`` keeps the mechanism of ``make
+lag-bench`` for the next testbench change (run record "Release 2.1").
+
 The first CI dry run with this step judged the unpatched testbench. In a
 clean clone ``build/`` is a folder of the clone's repository, and ``git
 apply`` run there skipped every file (``Skipped patch 'design.json'``) and

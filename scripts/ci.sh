@@ -14,9 +14,6 @@ step() {
 step "sign-off: lock, design, testbench, coverage and mutants"
 signoff run signoff/wobble_detector.toml --only lock,design,bench,coverage,mutants -j "$THREADS" --out build/signoff/ci_function
 
-step "testbench with the lag cases on a patched copy: design, testbench, coverage and mutants"
-make lag-bench THREADS="$THREADS" LAG_BENCH_OUT=build/signoff/ci_lag_bench
-
 step "flow at full size through routing and GDS"
 make final THREADS="$THREADS"
 

@@ -1626,4 +1626,97 @@ package wobble_bench_pkg;
     endfunction
   endclass
 
+  // Shallow peaks at chosen lags
+  // With D = 2b - a - e at most 63 and |f| from 32 to 64, a change of one unit in a, b or e moves
+  // the fraction. An edge peak exceeds its neighbour by at most two, and a change of two in either
+  // sum moves the peak.
+  localparam int SHALLOW_DENOMINATOR = 63;
+  localparam int SHALLOW_FRACTION_LOW = 32;
+  localparam int SHALLOW_FRACTION_HIGH = 64;
+  localparam int EDGE_MARGIN = 2;
+  localparam int CASE_TRIES = 5000;
+
+  class lag_case_maker;
+    random_source rng;
+    int           tries;
+
+    function new(random_source source);
+      rng = source;
+      tries = 0;
+    endfunction
+
+    function real uniform(real low, real high);
+      return low + (high - low) * real'(rng.below(1001)) / 1000.0;
+    endfunction
+
+    function real bump(real height, real width, real offset);
+      real scaled = offset / width;
+      if (scaled <= -1.0 || scaled >= 1.0)
+        return 0.0;
+      return height * (1.0 - scaled * scaled) * (1.0 - scaled * scaled);
+    endfunction
+
+    // Put one low bump in each row on a flat level, the live copy moved by shift pixels. Both
+    // copies of every bump lie wholly inside the row.
+    function void bump_pair(real shift, output strip_t reference_bytes, output strip_t live_bytes);
+      int level = rng.range(40, 200);
+      for (int r = 0; r < ROWS; r++) begin
+        real height = uniform(3.0, 8.0);
+        real width = uniform(4.0, 8.0);
+        real low;
+        real high;
+        real centre;
+        if (rng.chance(50))
+          height = -height;
+        low = width + 1.0 + ((shift > 0.0) ? shift : 0.0);
+        high = real'(ROW_PIXELS - 1) - width - 1.0 + ((shift < 0.0) ? shift : 0.0);
+        centre = uniform(low, high);
+        for (int x = 0; x < ROW_PIXELS; x++) begin
+          reference_bytes[byte_offset(r, x) +: 8] = 8'(level + int'(bump(height, width, real'(x) - centre)));
+          live_bytes[byte_offset(r, x) +: 8] = 8'(level + int'(bump(height, width, real'(x) - centre + shift)));
+        end
+      end
+    endfunction
+
+    // Take a case whose peak is at the index, shallow, with a fraction of the given sign
+    function bit accepted(shift_result_t result, int peak, int sign);
+      longint denominator;
+      longint margin;
+      int size;
+      if (result.peak != peak)
+        return 0;
+      if (result.on_edge) begin
+        margin = result.sums[peak] - result.sums[(peak == 0) ? 1 : LAGS - 2];
+        return margin <= EDGE_MARGIN;
+      end
+      if (result.flat)
+        return 0;
+      denominator = 2 * result.sums[peak] - result.sums[peak - 1] - result.sums[peak + 1];
+      size = (result.fraction < 0) ? -result.fraction : result.fraction;
+      return denominator <= SHALLOW_DENOMINATOR && size >= SHALLOW_FRACTION_LOW && size <= SHALLOW_FRACTION_HIGH &&
+             ((result.fraction < 0) == (sign < 0));
+    endfunction
+
+    // Draw strips until the model accepts them. An edge case is moved 0.35 to 0.5 pixel from the
+    // edge lag toward its neighbour, where the two sums nearly tie.
+    function bit make(int peak, int sign, output strip_t reference_bytes, output strip_t live_bytes,
+                      output shift_result_t result);
+      for (int attempt = 0; attempt < CASE_TRIES; attempt++) begin
+        real shift;
+        tries++;
+        if (peak == 0)
+          shift = -8.0 + uniform(0.35, 0.5);
+        else if (peak == LAGS - 1)
+          shift = 7.0 - uniform(0.35, 0.5);
+        else
+          shift = real'(peak - 8) + real'(sign) * uniform(0.15, 0.4);
+        bump_pair(shift, reference_bytes, live_bytes);
+        result = measure_shift(reference_bytes, live_bytes);
+        if (accepted(result, peak, sign))
+          return 1;
+      end
+      return 0;
+    endfunction
+  endclass
+
 endpackage

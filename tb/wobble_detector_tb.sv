@@ -938,8 +938,10 @@ module wobble_detector_tb;
       "invalid":      test_invalid();
       "edges":        test_edges();
       "held":         test_held();
+      "lags":         test_lags();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
+    run_second_test();
     finish_run();
   end
 

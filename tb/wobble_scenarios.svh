@@ -1335,3 +1335,161 @@
     plain_period(0, 0, 0, 8);
     check_counters();
   endtask
+
+  // Lane i takes beamlet 3k + i in round k. Four bursts give lane 2, which has 10 beamlets a burst,
+  // 40 cases, enough for every lag index twice with a fraction of each sign.
+  localparam int LAG_BURSTS = 4;
+
+  shift_result_t lag_planned [BEAMLETS];
+  int            lag_peaks [LANES][LAGS];
+  int            lag_fractions [LANES][LAGS][2];
+
+  // Run a second test after the first
+  task automatic run_second_test();
+    string second;
+    if (!$value$plusargs("then=%s", second))
+      return;
+    case (second)
+      "lags":  lag_phase();
+      default: fail($sformatf("unknown second test %s", second));
+    endcase
+  endtask
+
+  // Correlate shallow peaks at every lag index in every lane
+  task automatic test_lags();
+    start_run();
+    lag_phase();
+  endtask
+
+  // Send a frame of all 32 beamlets. The plan takes the first beamlet as its spare and fills its
+  // words with noise, which is why that beamlet's strip is written back into them here.
+  task automatic send_full_frame(frame_plan plan, int half);
+    int spare = plan.beamlets[0];
+    pause(400.0);
+    set_phase(half, current_sign);
+    pause(400.0);
+    plan.build(rng);
+    foreach (plan.words[i]) begin
+      int row = plan.line_of[i] - plan.window_row;
+      int word = plan.column_of[i] - plan.window_column;
+      if (plan.beamlet_of[i] == spare && row >= 0 && row < ROWS && word >= 0 && word < STRIP_WORDS / ROWS)
+        for (int k = 0; k < 8; k++)
+          plan.words[i].pixel[16 * k + 8 +: 8] = plan.strips[spare][byte_offset(row, 8 * word + k) +: 8];
+    end
+    plan.add_idle(rng);
+    if (half == PHASE_B) begin
+      mark_times.delete(MARK_LAST);
+      mark_last(plan);
+    end
+    send_frame(plan);
+    if (half == PHASE_B)
+      wait_mark(MARK_LAST);
+  endtask
+
+  // Count the peaks of the valid results, which must be the planned cases
+  task automatic count_lag_peaks(int started);
+    burst_record burst = scoreboard.latest_burst;
+    if (burst == null || scoreboard.bursts_started <= started)
+      return;
+    for (int b = 0; b < BEAMLETS; b++) begin
+      beamlet_expectation_t outcome = burst.outcome[b];
+      if (outcome.valid != YES || !outcome.shift_known || !burst.received[b] || !burst.valid_seen[b]) begin
+        fail($sformatf("burst %0d beamlet %0d: no valid lag case result", burst.number, b));
+        continue;
+      end
+      if (outcome.measured.peak != lag_planned[b].peak || outcome.measured.shift != lag_planned[b].shift)
+        fail($sformatf("bench: burst %0d beamlet %0d holds peak %0d shift %0d, planned %0d and %0d", burst.number, b,
+                       outcome.measured.peak, $signed(outcome.measured.shift), lag_planned[b].peak,
+                       $signed(lag_planned[b].shift)));
+      lag_peaks[lane_of(b)][outcome.measured.peak]++;
+      if (!outcome.measured.on_edge && outcome.measured.fraction != 0)
+        lag_fractions[lane_of(b)][outcome.measured.peak][outcome.measured.fraction > 0]++;
+    end
+  endtask
+
+  // Give every lane a shallow peak at each lag index, drawn from a source of its own
+  task automatic lag_phase();
+    int unsigned   lag_seed;
+    random_source  source;
+    lag_case_maker maker;
+    int            offset [LANES];
+    int            first_sign [LANES];
+    int            slot [LANES];
+    int            started;
+
+    if (!$value$plusargs("then_seed=%d", lag_seed))
+      lag_seed = seed;
+    source = new(lag_seed);
+    maker = new(source);
+    for (int lane = 0; lane < LANES; lane++) begin
+      offset[lane] = source.below(LAGS);
+      first_sign[lane] = source.chance(50) ? 1 : -1;
+      slot[lane] = 0;
+      for (int k = 0; k < LAGS; k++) begin
+        lag_peaks[lane][k] = 0;
+        lag_fractions[lane][k][0] = 0;
+        lag_fractions[lane][k][1] = 0;
+      end
+    end
+    note($sformatf("lag cases from seed %0d: D up to %0d with |f| %0d to %0d, edge margin up to %0d", lag_seed,
+                   SHALLOW_DENOMINATOR, SHALLOW_FRACTION_LOW, SHALLOW_FRACTION_HIGH, EDGE_MARGIN));
+
+    // Set up the link, CONTROL, calibration and window
+    ready_policy = 0;
+    ack_policy = 0;
+    drain_bus();
+    pause(2000.0);
+    set_control(1, 0);
+    write_all_calibration(0, BEAMLETS);
+    set_window(0, 0);
+    drain_bus();
+
+    for (int n = 0; n < LAG_BURSTS; n++) begin
+      frame_plan reference;
+      frame_plan live;
+      int tries = maker.tries;
+
+      // Draw the cases, each lane's index moving on by one a round
+      for (int b = 0; b < BEAMLETS; b++) begin
+        int lane = lane_of(b);
+        int peak = (slot[lane] + offset[lane]) % LAGS;
+        int pass = slot[lane] / LAGS;
+        int sign = (pass == 0) ? first_sign[lane] : (pass == 1) ? -first_sign[lane] : (source.chance(50) ? 1 : -1);
+        strip_t reference_bytes;
+        strip_t live_bytes;
+        slot[lane]++;
+        if (!maker.make(peak, sign, reference_bytes, live_bytes, lag_planned[b]))
+          fail($sformatf("bench: no shallow case with its peak at index %0d in %0d tries", peak, CASE_TRIES));
+        stimulus.references[b] = reference_bytes;
+        stimulus.lives[b] = live_bytes;
+      end
+      note($sformatf("lag burst %0d of %0d, 32 cases from %0d candidates", n + 1, LAG_BURSTS, maker.tries - tries));
+
+      reference = plan_of(0, 0, 0, BEAMLETS, 0);
+      live = plan_of(0, 0, 0, BEAMLETS, 1);
+      reference.interleave = 1;
+      live.interleave = 1;
+      reference.idle_percent = 3;
+      live.idle_percent = 3;
+      started = scoreboard.bursts_started;
+      send_full_frame(reference, PHASE_A);
+      send_full_frame(live, PHASE_B);
+      wait_results(started);
+      count_lag_peaks(started);
+      next_period_phase();
+    end
+
+    // Require every index in every lane, with both fraction signs between the edges
+    for (int lane = 0; lane < LANES; lane++) begin
+      string counts = "";
+      for (int k = 0; k < LAGS; k++)
+        counts = {counts, $sformatf(" %0d", lag_peaks[lane][k])};
+      note($sformatf("lane %0d, valid results by peak index:%s", lane, counts));
+      for (int k = 0; k < LAGS; k++)
+        if (lag_peaks[lane][k] == 0)
+          fail($sformatf("lane %0d: no valid result with its peak at lag index %0d", lane, k));
+        else if (k != 0 && k != LAGS - 1 && (lag_fractions[lane][k][0] == 0 || lag_fractions[lane][k][1] == 0))
+          fail($sformatf("lane %0d: peak index %0d had %0d negative and %0d positive fractions", lane, k,
+                         lag_fractions[lane][k][0], lag_fractions[lane][k][1]));
+    end
+  endtask
