@@ -7,8 +7,9 @@ ten kit SRAMs inside. Its function and ports are specified in *Wobble detector
 interface*, its plan in *Wobble detector plan*, and its clock arrivals in
 *Wobble detector clock report*. Release 2.0 runs ``core_clk`` at 5.714 ns
 (175 MHz) on the outline, pins and memory places of release 1.1, with a layout
-made by the whole flow. The figures in these notes come from the release 2.0
-layout, and the runs are recorded under ``runs/``.
+made by the whole flow. Release 2.1 is the same layout, signed off with the
+testbench that holds the lag cases. The figures in these notes come from
+that layout, and the runs are recorded under ``runs/``.
 
 Placement and pins
 ------------------

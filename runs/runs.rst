@@ -43,6 +43,7 @@ First 175 MHz placement (14)         6d3ba84 placement                   -0.658 
 175 MHz, trims taken back (14)       aa51bb6 sign-off slack, PASS        +0.076                   0      +0.067                     9 adj.   -   -
 Release 2.0 (14)                     0c29fce release sign-off, FAIL      +0.076                   0      +0.067                     9 adj.   0   2,168,714 cells
 Release 2.0 rebuilt, CI (15)         d792eae GDS, release 2.0 sums       +0.076 (same layout)     0      +0.067 (same layout)       9 adj.   -   2,168,714 cells
+Release 2.1 (16)                     fe27847 release sign-off, PASS      +0.076                   0      +0.067                     9 adj.   0   2,168,714 cells
 ==================================== ======= =========================== ======================== ====== ========================== ======== === =====================
 
 The clock-tree and routed rows come from flow runs made while the clock-tree
