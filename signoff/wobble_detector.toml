@@ -84,3 +84,19 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched after global placement, and functional mode holds scan_en at 0"
+
+# Lane clock gating
+# The testbench may not look inside the design, and a lane clock that runs while its lane is idle
+# changes no port, so the mutants check cannot catch such a fault. make check-gating binds a
+# monitor to the lane clocks in every testbench run; each fault below must make it fail.
+[[fault]]
+name = "lane_in_use_held"
+patch = "tests/faults/lane_in_use_held.patch"
+command = "make check-gating"
+says = "GATING FAIL"
+
+[[fault]]
+name = "lane_gate_test_inverted"
+patch = "tests/faults/lane_gate_test_inverted.patch"
+command = "make check-gating"
+says = "GATING FAIL"
