@@ -147,6 +147,9 @@ check-equiv: $(CHECK_NETLIST) tools/equiv/wobble_detector.yaml scripts/edit_netl
 # Lane clock gating in every run of the testbench, with a monitor bound to the lane clocks
 # GATING_BREAK=lane_in_use runs a copy of the RTL in which a lane never leaves use, and
 # GATING_BREAK=test_enable one in which lane 2's gate takes an inverted test enable. Both must fail.
+# Each applies the fault patch that the sign-off's faults check plants, so the two share one copy.
+GATING_FAULT_lane_in_use := tests/faults/lane_in_use_held.patch
+GATING_FAULT_test_enable := tests/faults/lane_gate_test_inverted.patch
 GATING_TIMEOUT ?= 300
 GATING_DIR := $(CHECK_DIR)/$(if $(GATING_BREAK),gating_break_$(GATING_BREAK),gating)
 GATING_BENCH := model/wobble_model.sv tb/wobble_bench_pkg.sv tb/wobble_detector_tb.sv tests/gating/lane_gate_check.sv
@@ -155,17 +158,15 @@ GATING_RUNS := $(shell python3 -c "import json; design = json.load(open('design.
 	period = next(clock['period_ns'] for clock in design['clocks'] if clock['port'] == 'core_clk'); \
 	print(' '.join(run.replace(' ', ',') + f',+period_ns={period}' for run in design['bench']['plusargs']))")
 
-check-gating: $(RTL_FILES) $(GATING_BENCH) design.json
+check-gating: $(RTL_FILES) $(GATING_BENCH) design.json $(wildcard tests/faults/*.patch)
 	@test -n "$(GATING_RUNS)" || { echo "check-gating: no testbench runs in design.json"; exit 1; }
 	@mkdir -p $(GATING_DIR)
 	@sources="$(abspath $(RTL_FILES))"; \
 	if [ -n "$(GATING_BREAK)" ]; then \
+		fault="$(GATING_FAULT_$(GATING_BREAK))"; \
+		test -n "$$fault" || { echo "check-gating: GATING_BREAK is lane_in_use or test_enable"; exit 1; }; \
 		rm -rf $(GATING_DIR)/rtl; mkdir -p $(GATING_DIR)/rtl; cp $(RTL_FILES) $(GATING_DIR)/rtl/; \
-		case "$(GATING_BREAK)" in \
-		lane_in_use) sed -i "s/lane_in_use\[i\] <= 1'b0;/lane_in_use[i] <= 1'b1;/" $(GATING_DIR)/rtl/burst_sequencer.sv ;; \
-		test_enable) sed -i "/\.enable *(lane_enable\[lane\]),/{n;s/(test_mode)/(lane == 2 ? !test_mode : test_mode)/}" $(GATING_DIR)/rtl/wobble_detector.sv ;; \
-		*) echo "check-gating: GATING_BREAK is lane_in_use or test_enable"; exit 1 ;; \
-		esac; \
+		patch -s -p1 -d $(GATING_DIR) < $$fault || { echo "check-gating: $$fault does not apply"; exit 1; }; \
 		if diff -q rtl $(GATING_DIR)/rtl > /dev/null; then \
 			echo "check-gating: the edit for $(GATING_BREAK) was not made"; exit 1; fi; \
 		diff rtl $(GATING_DIR)/rtl | sed 's/^/check-gating: /' || true; \
