@@ -661,7 +661,11 @@ section Clocks and gates and also requires a clock edge at every operand issue.
 The lane window proof shows that a lane whose reference window shifts on every
 cycle, not only at issues, gives the same results as the lane as written, under
 the issue schedule that it proves on the burst sequencer. Both checks fail on a
-copy of the RTL that breaks their rule.
+copy of the RTL that breaks their rule. The testbench itself may not look
+inside the design, so the sign-off's mutants check cannot catch a lane clock
+that runs while its lane is idle. Two such faults, a lane that never leaves
+use and a lane gate with an inverted test enable, are planted by the
+sign-off's faults check, which requires the gating check to fail on each.
 
 A lane's error at one lag shows only where that lag is the peak or a
 neighbour of the fit, and only when the fit is shallow enough to move. The
