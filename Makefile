@@ -510,7 +510,7 @@ tb-patch-tree: scripts/check_patch_adds.py
 	mkdir -p $(TB_PATCH_DIR)/tree
 	git ls-files -z | tar --null -c -T - | tar -x -C $(TB_PATCH_DIR)/tree
 	cd $(TB_PATCH_DIR)/tree && git init -q && git add -A && git apply --verbose $(abspath $(TB_PATCH))
-	@cd $(TB_PATCH_DIR)/tree && git add -A && changed=$$(git diff --cached --name-only | sort) && \
+	@cd $(TB_PATCH_DIR)/tree && git add --intent-to-add . && changed=$$(git diff --name-only | sort) && \
 		named=$$(sed -n 's|^diff --git a/\(.*\) b/.*$$|\1|p' $(abspath $(TB_PATCH)) | sort) && \
 		if [ -z "$$named" ] || [ "$$changed" != "$$named" ]; then \
 			echo "tb-patch: the patch changed [$$changed], not the files it names [$$named]"; exit 1; fi; \

@@ -25,6 +25,14 @@ function checks there. It failed as it must with no patch named, with the old
 lag patch (which no longer applies) and with a patch that only removes lines
 under ``tb/``.
 
+A trial patch that adds a line to the testbench module and a new file under
+``tb/`` found a fault in the guard as committed in fe27847: it compared the
+index with the copy repository's head, which has no commit, and so listed
+every file. The guard now marks new files with ``git add --intent-to-add``
+and compares the working files with the index. With it the trial patch passed
+to the design check (14 of 14), and a stray file in the copy was listed among
+the changed files.
+
 On fe27847, ``signoff run signoff/wobble_detector.toml --only
 lock,design,bench -j 8`` passed: lock 3 of 3, design 14 of 14, bench 18 of 18
 items, in 60 s.
