@@ -644,6 +644,176 @@ reset and the static scan pins in functional mode, 9.7 ns for the pixel reset,
 bits of a Gray pointer and a held word then settle within less than one
 period of the faster clock.
 
+Power recovery
+--------------
+
+Release 2.1 draws 88.64 mW in the sign-off's power check on the workload run
+(typical corner, 1.20 V, 25 C). A flop that takes every core edge costs about
+7.6 uW and a lane flop about 1.8 uW, because the lanes run only in bursts.
+Most flops outside the lanes belong to tables that load one entry at a time,
+yet take every edge of their region's clock through a hold multiplexer. The
+power recovery cuts the workload power to at most 75.0 mW at the 175 MHz grade,
+with the function, ports, register map, latencies, outline, pins and memory
+places unchanged.
+
+========================= ============== ============== ====================================
+Class                     Release 2.1    Release 2.2    Note
+========================= ============== ============== ====================================
+Flops                     52.97 mW       -              Internal power, mostly at the clock pin
+Clock network             21.58 mW       -              Of which leaf inverters 8.3 mW
+Combinational             13.47 mW       -
+SRAM                      0.61 mW        -
+Leakage                   0.08 mW        -
+Total                     88.64 mW       -              Limit 75.0 mW
+========================= ============== ============== ====================================
+
+Flop power by unit in release 2.1 (from the power check's instance report):
+
+=================== ====== ======= ====================================================
+Unit                Flops  mW      Main registers
+=================== ====== ======= ====================================================
+``strip_writer``    2,267  12.4    Stored means 512, strip sums 512, strip state 288,
+                                   queues 296, input buffer 156, word stage 125
+Each lane           3,036  5.0-5.6 Window, accumulators, products, next row
+``strip_memory``    1,112  5.5     SRAM pin registers: data in 512, data out 512
+``burst_sequencer`` 461    3.2     Tag means, read addresses, pending flags
+``result_link``     446    3.0     Result queue, skid and read-back words
+``strip_fifo``      656    2.4     Eight entries of 78 bits (pixel clock)
+``pixel_tap``       509    2.4     Column counts, word and entry data (pixel clock)
+``bus_stage``       288    2.3     The two pass-through stages (pixel clock)
+``config_regs``     267    2.0     Calibration and read-back queues, event counters
+``lane_crossbar``   222    1.3     Word data, means
+=================== ====== ======= ====================================================
+
+Entry gates
+~~~~~~~~~~~
+
+A table whose entries load one at a time gets one clock gate for each entry,
+or for each group of registers of one entry that always load together. A gate
+serves 8 flops or more. It is a ``clock_gate`` (``sg13g2_slgcp_1``) with
+``test_mode`` at its test enable, placed below the regional gate of its
+registers, or on the ungated core clock, or on ``pix_clk`` for the FIFO and
+the tap. A gated register loads on every edge of its gated clock, so its load
+condition lives in the gate's enable alone and the hold multiplexer goes. A
+fault in the enable of a table entry then changes the data stored in it,
+which the testbench sees.
+
+=================== ==================================== ===== ===== =============================================
+Unit                Group                                Flops Gates Enable
+=================== ==================================== ===== ===== =============================================
+``strip_writer``    Stored mean and sign, per beamlet    9     64    Table write of a closing strip to this
+                    and half                                         beamlet and half
+``strip_writer``    Strip sum, per beamlet               16    32    Table write to this beamlet
+``strip_writer``    Strip state (expected word, bank,    9     32    Strip update of this beamlet, or any clear
+                    sign, open, good), per beamlet                   of its open or good flag
+``strip_writer``    Input buffer, per slot               78    2     A FIFO word into the slot, or a move to
+                                                                     slot 0
+``strip_writer``    Word stage                           125   1     Advance
+``strip_writer``    Sum and table stages                 35-40 2     A word or window mark in the stage before
+``strip_writer``    Packet data                          46-64 1     A packet word
+``strip_writer``    Write queue head and tail, per side  74    4     A free slot that takes a word: the tail to
+                                                                     move, or a pixel word of that side in the
+                                                                     word stage
+``strip_memory``    SRAM address and write data, per     72    8     The next cycle's access (read request, or a
+                    memory                                           write here)
+``strip_memory``    SRAM read data, per memory           64    8     The registered read flag
+``lane_crossbar``   Word data and mean, per lane         64-72 3     The lane's select
+``burst_sequencer`` Read address, per memory             8     8     The read request of that memory
+``result_link``     Result queue entry                   57    4     A push into that entry
+``config_regs``     Calibration and read-back queue      8-32  6     A push into that entry
+                    entries
+``config_regs``     Event counters                       16    6     The counted event or the counter's clear
+``strip_fifo``      Entry                                78    8     A write into that entry
+``pixel_tap``       Word and entry data                  64    2     Their load conditions
+=================== ==================================== ===== ===== =============================================
+
+Registers that load on every edge by design stay on their region's clock:
+the bus stages, the pipeline registers of the sequencer's tags, the valid,
+fresh and pending flags (which load and clear under several conditions of
+their own), the port registers, the synchronizers and the enable registers of
+the regional gates. The lanes stay under their regional gates alone at first,
+since their flops cost a quarter of the others'. Their next reference row (576
+flops a lane, loaded once a row in eight slots) and their correlation
+registers (400 flops a lane, loaded once a round) are the next step if the
+first routed trial misses the target.
+
+Enable timing
+~~~~~~~~~~~~~
+
+Each entry enable is a decode of registered signals (a write index and a
+strobe), at most three levels of logic, or a register. Each gate is placed
+beside its register group, so its clock runs only the delay of its own
+subtree, about 0.2 to 0.4 ns, ahead of its flops, and its enable path has most
+of the period. Every enable meets setup and hold at its gate without a timing
+exception, as the regional enables do. A gate's flops arrive later than the
+flops beside it on the same leaf by the gate's delay and one buffer level, about
+0.3 ns, which the core skew target of 0.6 ns has room for only if the rest of
+the tree stays near release 2.1's 0.22 ns.
+
+Clears and resets
+~~~~~~~~~~~~~~~~~
+
+Every synchronous clear of a gated register also opens its gate: the clear at
+a strip start or frame end, the clear by another domain's synchronized reset,
+and a table's clear at a core reset. As with the regional gates, every entry
+gate is held open while its domain is in reset (its enable is ORed with the
+inverted domain reset), so that the latch inside the gate holds a known value
+when the reset ends and the netlist simulations, which start from unknown
+values, see clocks of known value on every gated register.
+
+SRAM pin registers
+~~~~~~~~~~~~~~~~~~
+
+Each strip memory's address and write data registers (72 flops) load only on
+an access, so they go behind an input gate whose enable is the next cycle's
+access (its read request, or a write to it). The enable and write registers
+(``pin_enable``, ``pin_write``) stay on the region clock and load on every
+edge, because a register that loads only when it is set never clears: a held
+``pin_enable`` would keep the memory reading, and ``band_select`` would take
+the odd memory's word as the even one's reference. The read data registers (64
+flops) go behind an output gate that opens only at the edge that takes a
+read's data, from the registered read flag. The register then holds a read's
+word until the next read, where release 2.1 took the memory's output on every
+edge. Each memory's clock lead of 0.45 to 0.6 ns is measured against the gated
+pin registers, whose clock now arrives later by the gate's delay, so the flow
+trims the memory's own clock to keep the lead in its window.
+
+A pin gate that opens too often changes no port, because the memory ignores its
+address and data while ``pin_enable`` is low and the lanes take band data only
+when it is valid. So the gating check's monitor also watches the pin gates
+(each gated clock pulses only after an access, or after a read for the output
+gate), and one such fault is planted for the sign-off's faults check.
+
+Clock tree
+~~~~~~~~~~
+
+The entry gates are sinks of the regional trees, and each drives a small tree
+of its own, built with the leaf cluster size of 8 that the kit's fanout limit
+sets. The tree must still meet core insertion 3.0 ns, skew 0.6 ns over the
+domain, ``pix_clk`` insertion 2.7 ns within 0.1 ns and skew 0.5 ns, and the
+memory leads. The gated share counts every flop behind any gate and rises
+from 91.5%. The clock network's 21.6 mW is read by buffer size and level
+before the tree is rebuilt: the padding that brings ``pix_clk`` to 2.7 ns
+belongs near its root, ahead of the mux, not at its leaves.
+
+Every gate passes the clock in shift mode, the 16 chains stay, each in one
+domain, and the latches inside the gates are not scanned.
+
+Estimate
+~~~~~~~~
+
+Counted over the groups above, about 3,200 flops go behind some 200 entry
+gates. At the activity of the workload they carry about 20 mW of flop power in
+release 2.1. The FIFO entries and table entries load once in 8 to 64 cycles,
+and the writer's buffer, word stage and queues on most pixel words, so about
+14 to 17 mW of flop power and 2 to 4 mW of leaf buffers go, against about 1.5
+mW for the gates and their small trees. That gives about 70 to 74 mW, close to
+the limit, so the target is judged on the first routed trial with the
+sign-off's power check on the workload, before any closure work. If it is
+missed there, the next milliwatts are taken from the same table by unit and
+register: the lanes' next row and correlation registers, the clock network's
+buffers and the ``pix_clk`` padding.
+
 Verification
 ------------
 
