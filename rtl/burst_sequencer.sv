@@ -5,6 +5,7 @@ module burst_sequencer #(
 ) (
     input  logic                   clock,
     input  logic                   reset_n,
+    input  logic                   test_mode,
 
     input  logic                   control_enable,
     input  logic                   burst_request,

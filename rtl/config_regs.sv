@@ -3,6 +3,7 @@
 module config_regs (
     input  logic        clock,
     input  logic        reset_n,
+    input  logic        test_mode,
     input  logic        clear,
 
     input  logic        packet_valid,

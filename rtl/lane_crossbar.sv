@@ -5,6 +5,7 @@ module lane_crossbar #(
 ) (
     input  logic                  clock,
     input  logic                  reset_n,
+    input  logic                  test_mode,
 
     input  logic [3:0][63:0]      band_data,
 

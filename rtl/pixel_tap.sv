@@ -3,6 +3,7 @@
 module pixel_tap (
     input  logic         clock,
     input  logic         reset_n,
+    input  logic         test_mode,
     input  logic         clear,
     input  logic [127:0] tap_pixel,
     // Reserved marker bits are passed through and never read

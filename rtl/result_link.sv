@@ -3,6 +3,7 @@
 module result_link (
     input  logic        clock,
     input  logic        reset_n,
+    input  logic        test_mode,
 
     input  logic        result_valid,
     input  logic [4:0]  result_beamlet,

@@ -3,6 +3,7 @@
 module strip_fifo (
     input  logic        write_clock,
     input  logic        write_reset_n,
+    input  logic        test_mode,
     input  logic        write_clear,
     input  logic        write,
     input  logic [77:0] write_data,

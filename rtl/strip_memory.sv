@@ -3,6 +3,7 @@
 module strip_memory (
     input  logic             clock,
     input  logic             reset_n,
+    input  logic             test_mode,
 
     input  logic [7:0]       read_request,
     input  logic [7:0][7:0]  read_address,

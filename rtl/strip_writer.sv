@@ -3,6 +3,7 @@
 module strip_writer (
     input  logic                   clock,
     input  logic                   reset_n,
+    input  logic                   test_mode,
     input  logic                   clear,
     input  logic                   clock_enabled,
 

@@ -178,6 +178,7 @@ module wobble_detector #(
     pixel_tap u_pixel_tap (
         .clock           (pix_clock),
         .reset_n         (pix_reset_n),
+        .test_mode       (test_mode),
         .clear           (core_clear_pix),
         .tap_pixel       (tap_pixel),
         .tap_marker      (tap_marker),
@@ -195,6 +196,7 @@ module wobble_detector #(
     strip_fifo u_strip_fifo (
         .write_clock   (pix_clock),
         .write_reset_n (pix_reset_n),
+        .test_mode     (test_mode),
         .write_clear   (core_clear_pix),
         .write         (fifo_write),
         .write_data    (fifo_write_data),
@@ -263,6 +265,7 @@ module wobble_detector #(
     strip_writer u_strip_writer (
         .clock         (memory_clock),
         .reset_n       (core_reset_n),
+        .test_mode     (test_mode),
         .clear         (pix_clear_core),
         .clock_enabled (memory_enable),
         .fifo_valid    (fifo_valid),
@@ -298,6 +301,7 @@ module wobble_detector #(
     strip_memory u_strip_memory (
         .clock         (memory_clock),
         .reset_n       (core_reset_n),
+        .test_mode     (test_mode),
         .read_request  (read_request),
         .read_address  (read_address),
         .band_data     (band_data),
@@ -321,6 +325,7 @@ module wobble_detector #(
     lane_crossbar #(.LANES(LANES)) u_lane_crossbar (
         .clock             (memory_clock),
         .reset_n           (core_reset_n),
+        .test_mode         (test_mode),
         .band_data         (band_data),
         .select_valid      (select_valid),
         .select_group      (select_group),
@@ -355,6 +360,7 @@ module wobble_detector #(
     burst_sequencer #(.LANES(LANES)) u_burst_sequencer (
         .clock               (core_clock),
         .reset_n             (core_reset_n),
+        .test_mode           (test_mode),
         .control_enable      (control_enable),
         .burst_request       (burst_request),
         .request_sign        (request_sign),
@@ -533,6 +539,7 @@ module wobble_detector #(
     config_regs u_config_regs (
         .clock               (core_clock),
         .reset_n             (core_reset_n),
+        .test_mode           (test_mode),
         .clear               (pix_clear_core),
         .packet_valid        (packet_valid),
         .packet_data         (packet_data),
@@ -567,6 +574,7 @@ module wobble_detector #(
     result_link u_result_link (
         .clock               (core_clock),
         .reset_n             (core_reset_n),
+        .test_mode           (test_mode),
         .result_valid        (result_valid),
         .result_beamlet      (result_beamlet),
         .result_burst        (result_burst),
