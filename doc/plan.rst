@@ -696,7 +696,11 @@ registers, or on the ungated core clock, or on ``pix_clk`` for the FIFO and
 the tap. A gated register loads on every edge of its gated clock, so its load
 condition lives in the gate's enable alone and the hold multiplexer goes. A
 fault in the enable of a table entry then changes the data stored in it,
-which the testbench sees.
+which the testbench sees. Where a gate also opens for a clear that touches
+only some registers of its group (a beamlet's open and good flags), the
+others keep their value in that cycle through a hold multiplexer, since an
+open strip's expected word, bank and sign are still read after its good flag
+is cleared.
 
 =================== ==================================== ===== ===== =============================================
 Unit                Group                                Flops Gates Enable
@@ -709,7 +713,7 @@ Unit                Group                                Flops Gates Enable
 ``strip_writer``    Input buffer, per slot               78    2     A FIFO word into the slot, or a move to
                                                                      slot 0
 ``strip_writer``    Word stage                           125   1     Advance
-``strip_writer``    Sum and table stages                 35-40 2     A word or window mark in the stage before
+``strip_writer``    Sum and table stages                 35-40 2     A written word in the stage before
 ``strip_writer``    Packet data                          46-64 1     A packet word
 ``strip_writer``    Write queue head and tail, per side  74    4     A free slot that takes a word: the tail to
                                                                      move, or a pixel word of that side in the
@@ -759,7 +763,12 @@ and a table's clear at a core reset. As with the regional gates, every entry
 gate is held open while its domain is in reset (its enable is ORed with the
 inverted domain reset), so that the latch inside the gate holds a known value
 when the reset ends and the netlist simulations, which start from unknown
-values, see clocks of known value on every gated register.
+values, see clocks of known value on every gated register. Every gated register
+keeps its asynchronous reset, which holds it at its reset value for the whole
+reset, so an edge through the open gate changes no stored value then. This
+holds for the FIFO entries too, which the core side may still read in the
+cycles before the synchronized pixel reset reaches it, exactly as in release
+2.1.
 
 SRAM pin registers
 ~~~~~~~~~~~~~~~~~~
@@ -781,15 +790,21 @@ trims the memory's own clock to keep the lead in its window.
 A pin gate that opens too often changes no port, because the memory ignores its
 address and data while ``pin_enable`` is low and the lanes take band data only
 when it is valid. So the gating check's monitor also watches the pin gates
-(each gated clock pulses only after an access, or after a read for the output
-gate), and one such fault is planted for the sign-off's faults check.
+and one such fault is planted for the sign-off's faults check. Outside a reset,
+an input gate's clock may pulse only at an edge where ``pin_enable`` loads 1,
+and an output gate's only at the edge after a read, and each such edge must
+have its pulse. During a core reset the gates are held open, and the monitor
+does not judge them.
 
 Clock tree
 ~~~~~~~~~~
 
 The entry gates are sinks of the regional trees, and each drives a small tree
 of its own, built with the leaf cluster size of 8 that the kit's fanout limit
-sets. The tree must still meet core insertion 3.0 ns, skew 0.6 ns over the
+sets. A group of up to 64 flops has one buffer level below its gate and a
+larger one two, so the flow balances the groups of a region by padding, as it
+balances the regions. The skew target counts the registers only, since the
+memory clock pins lead their pin registers by design. The tree must still meet core insertion 3.0 ns, skew 0.6 ns over the
 domain, ``pix_clk`` insertion 2.7 ns within 0.1 ns and skew 0.5 ns, and the
 memory leads. The gated share counts every flop behind any gate and rises
 from 91.5%. The clock network's 21.6 mW is read by buffer size and level
@@ -802,17 +817,20 @@ domain, and the latches inside the gates are not scanned.
 Estimate
 ~~~~~~~~
 
-Counted over the groups above, about 3,200 flops go behind some 200 entry
-gates. At the activity of the workload they carry about 20 mW of flop power in
-release 2.1. The FIFO entries and table entries load once in 8 to 64 cycles,
-and the writer's buffer, word stage and queues on most pixel words, so about
-14 to 17 mW of flop power and 2 to 4 mW of leaf buffers go, against about 1.5
-mW for the gates and their small trees. That gives about 70 to 74 mW, close to
-the limit, so the target is judged on the first routed trial with the
-sign-off's power check on the workload, before any closure work. If it is
-missed there, the next milliwatts are taken from the same table by unit and
-register: the lanes' next row and correlation registers, the clock network's
-buffers and the ``pix_clk`` padding.
+The groups above hold about 4,600 flops behind about 190 entry gates. In
+release 2.1 these flops draw about 24 mW: 11.3 mW in the writer, 5.4 mW at
+the SRAM pins, 2.3 mW in the FIFO and 5 mW in the crossbar, link,
+configuration, sequencer and tap. The FIFO and table entries load once in 8
+to 64 cycles, and the writer's buffer, word stage and queues on most pixel
+words, so about 17 to 21 mW of flop power and 2 to 4 mW of leaf buffers go,
+against about 1.5 mW for the gates and their small trees. That gives about
+65 to 71 mW (the power check's classes add up to 88.71 mW against its total of
+88.64 mW, so the estimate is good to about 0.1 mW at best). The target is
+judged on the first routed trial with the sign-off's power check on the
+workload, before any closure work. If it is missed there, the next
+milliwatts are taken from the same table by unit and register: the lanes'
+next row and correlation registers, the clock network's buffers and the
+``pix_clk`` padding.
 
 Verification
 ------------
