@@ -8,7 +8,8 @@ plan* carries each fix, and every finding names the testbench run (``+test=``)
 or flow report that covers it. A second reading of the plan after the memory
 map was chosen added the findings S1 to S6. The change to three lanes, with the
 crossbar, the five regional gates and the new floorplan, was reviewed in the
-same way and added the findings T1 to T5.
+same way and added the findings T1 to T5. The power recovery (plan, section
+Power recovery) was reviewed before its RTL, and added the findings P1 to P10.
 
 Severity is serious where the case gives a wrong result or a timing failure
 that the plan would not catch, and minor where it affects a figure or a
@@ -143,3 +144,53 @@ budget.
      - minor
      - *Wobble detector interface* states, for each beamlet, how long after a burst start its phase-A words may arrive, and the integration notes repeat it.
      - ``overlap``: phase-A strips during the burst, overruns counted only for beamlets whose round has not ended
+   * - P1
+     - If the SRAM enable and write registers went behind the input gate, they would load only on an access. After memory 4's read, ``pin_enable[4]`` would stay 1 until the next access, so the memory keeps reading, the ``one_read_per_band`` assertion fires, and at memory 0's reference read ``band_select`` takes memory 4's word, so every result of the burst is wrong.
+     - serious
+     - Only the address and write data registers go behind the input gate. ``pin_enable`` and ``pin_write`` load on every region edge, and the read data registers go behind an output gate that opens at the edge that takes a read's data, from the registered read flag.
+     - All twelve testbench runs with the ``one_read_per_band`` assertion, and the gating check's monitor on the SRAM pin gates
+   * - P2
+     - The first estimate counted every writer table flop as gated, but the expected counts, most one-bit flags and the queues fall outside the rule of 8 flops and three levels of enable logic, which leaves about 3.5 mW clocked and a range partly above 75.0 mW.
+     - minor
+     - The estimate is recounted over the allowed groups. A beamlet's strip state forms one group of 9 whose gate also opens on each clear. The target is judged on the first routed trial before closure work.
+     - The sign-off's power check on the first routed trial of the gated RTL, with the table by unit, and again in the release run
+   * - P3
+     - A fault that holds an SRAM output gate open loads the read data registers on every edge, as release 2.1 did, and changes no port, so the testbench cannot catch it, and one such mutant in a draw of 30 can fail the mutants bar.
+     - minor
+     - The claim that an enable fault changes stored data is limited to table entries. The gating check's monitor watches the SRAM pin gates, and an output gate held open is planted as a sign-off fault.
+     - ``make check-gating`` on the pin gates, and the sign-off's faults check with the planted fault
+   * - P4
+     - A lens reset marks every open strip invalid in one cycle. If a beamlet's whole strip state (expected word, bank, sign, open, good) loaded on every opening of its gate, a clear of the good flag alone would also load the expected word, bank and sign from the word being written, and the next word of an open strip would count as a gap.
+     - serious
+     - A gate that opens for a clear that touches only some registers of its group keeps the others through a hold multiplexer in that cycle.
+     - ``phase`` (a lens reset during a phase-B strip), ``window`` and ``resets``, and an enable fault planted on one beamlet's strip state
+   * - P5
+     - A pixel reset while the memory region's gate is closed would give the core's synchronized clear no clock edge in the writer.
+     - not a fault
+     - No change. The memory region's activity already includes the synchronized pixel clear, so its gate opens for the whole clear, and each entry gate of the writer also opens on that clear.
+     - ``resets``: each reset alone with words in the FIFO
+   * - P6
+     - With the FIFO entry gates held open during a pixel reset, the entries would load the tap's output while the core side still reads them.
+     - not a fault
+     - No change. Every FIFO entry keeps its asynchronous reset, which holds it at zero for the whole pixel reset in release 2.1 and now alike, so an edge through the open gate changes nothing. The plan now says so (Clears and resets).
+     - ``resets``, and the four-state reset simulation
+   * - P7
+     - If the sum and table stages loaded only on a written word, a mark-only FIFO entry (the end of a frame's strips) would leave the previous word in them.
+     - not a fault
+     - No change. The end mark does not pass through these stages, which close strips in the word stage, and their gates use exactly the load conditions that the stages had in release 2.1. The plan's wording is corrected.
+     - ``workload`` and ``phase``: bursts start at each frame's end mark
+   * - P8
+     - A group of more than 64 flops needs two buffer levels below its gate under the kit's fanout limit of 8, so a region's groups arrive at different times. A skew that also counted the memory clock pins, which lead by 0.45 to 0.6 ns, would exceed 0.6 ns.
+     - minor
+     - The flow balances the groups of a region by padding. The skew target counts registers only, because the memories lead by design. A lead raises the hold margin at a memory's inputs (the pin registers launch after the memory's edge), so it needs no hold cells there.
+     - The clock report after the clock tree and on the routed layout (skew over registers, lead of each memory), and hold at the memory pins in the sign-off's slack check
+   * - P9
+     - The estimate did not match its own tables: the classes add up to 88.71 mW against the total of 88.64 mW, and the groups hold about 4,600 flops, not 3,200.
+     - minor
+     - The estimate is recounted over the groups (about 4,600 flops, 24 mW in release 2.1) and gives 65 to 71 mW.
+     - The sign-off's power check on the first routed trial, with the saved power by unit
+   * - P10
+     - A monitor rule that each pin gate pulses only after an access fails on every reset, because the gates are held open then, and an input gate pulses at the edge where the access's registers load, not after it.
+     - minor
+     - Outside a core reset, an input gate may pulse only at an edge where ``pin_enable`` loads 1, and an output gate only at the edge after a read. The monitor does not judge the gates during a core reset.
+     - ``make check-gating`` on all twelve runs, the reset runs included, and on the planted output gate fault
