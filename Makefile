@@ -58,7 +58,7 @@ SPARE_PNG := $(FLOW_DIR)/final/spares.png
 CORNER_VIEWS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 	$(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
 
-.PHONY: synth floorplan scan pdn spares global stitch place cts shift route eco gds final release-1.2 check-spares clock-report utilization check-floorplan path-classes pin-positions clean FORCE
+.PHONY: synth floorplan scan pdn spares global stitch place cts shift route eco gds final release-1.2 release-2.1 check-spares clock-report utilization check-floorplan path-classes pin-positions clean FORCE
 
 synth: $(NETLIST)
 floorplan: $(FLOORPLAN_DB)
@@ -203,45 +203,60 @@ $(FINAL_GDS): $(FINAL_DEF) $(FINAL_LYT) $(CELL_GDS)
 $(FINAL_PNG): $(FINAL_DEF) flow/route_picture.tcl
 	$(VIEWER_RUN) flow/route_picture.tcl 2>&1 | tee $(FLOW_DIR)/final/picture.log
 
-# Release 1.2, rebuilt from its commit
-# Release 1.2 is the 155 MHz part, the release 1.1 layout changed in metal alone. Its own
-# Makefile rebuilds release 1.1 from that release's commit and makes the change on it, at eight
-# threads, and the routed database, DEF, netlist and GDS must equal those of its run record byte
-# for byte. Its make calls git for the older commit, so it is given this repository.
+# Releases, rebuilt from their commits
+# Each release is extracted with git archive into its own folder and built there by its own
+# Makefile at eight threads. The routed database, DEF, netlist and GDS must equal those of its run
+# record byte for byte. The older Makefiles call git for older commits, so they are given this
+# repository.
+RELEASE_THREADS := 8
+
+# Release 1.2, the 155 MHz part: release 1.1 rebuilt and changed in metal alone
 RELEASE_1_2_COMMIT := 1e95505
-RELEASE_1_2_THREADS := 8
-RELEASE_1_2_DIR := build/release_1_2
-RELEASE_1_2_TREE := $(RELEASE_1_2_DIR)/tree
-RELEASE_1_2_FINAL := $(RELEASE_1_2_TREE)/build/metal/final
+RELEASE_1_2_FINAL := build/metal/final
 RELEASE_1_2_SHA256 := \
 	44d8c738d2515bb299e565f994f25be03b4fc54056de25353b3b19d2f0727971:$(DESIGN).odb \
 	0207352192b475916bfcf266cca4eec4e02dc5dbfcd4d5b7e83f76b814b45bd5:$(DESIGN).def \
 	0ae6111920d73f0980078faec8859cb5faf9521e0a7bd7f5d2968d69e6b7bd85:$(DESIGN).v \
 	992a8532fa2a85a9b8bc7fb24299ae6271dc9e4fa83327774ae59c156209464b:$(DESIGN).gds
 
-release-1.2:
-	@git rev-parse --verify -q $(RELEASE_1_2_COMMIT)^{commit} > /dev/null || \
-		{ echo "release-1.2: commit $(RELEASE_1_2_COMMIT) is not in this repository"; exit 1; }
-	rm -rf $(RELEASE_1_2_DIR)
-	mkdir -p $(RELEASE_1_2_TREE)
-	git archive $(RELEASE_1_2_COMMIT) | tar -x -C $(RELEASE_1_2_TREE)
-	git_dir=$$(git rev-parse --absolute-git-dir); cd $(RELEASE_1_2_TREE) && \
-		env -u MAKEFLAGS -u MFLAGS -u MAKEOVERRIDES -u FLOW_DIR -u RTL_FILES -u SDC -u SYNTH_DIR GIT_DIR=$$git_dir \
-		make final THREADS=$(RELEASE_1_2_THREADS) 2>&1 | tee ../final.log
-	@for entry in $(RELEASE_1_2_SHA256); do \
-		file=$(RELEASE_1_2_FINAL)/$${entry#*:}; \
-		sum=$$(sha256sum < $$file | cut -d' ' -f1); \
-		echo "release-1.2: $$sum $$file"; \
-		test "$$sum" = "$${entry%%:*}" || { echo "release-1.2: $$file differs from release 1.2"; exit 1; }; \
+# Release 2.1, the 175 MHz grade
+RELEASE_2_1_COMMIT := fe27847
+RELEASE_2_1_FINAL := build/flow/final
+RELEASE_2_1_SHA256 := \
+	9ddfda81a3e20ff66d8387e381bc03ce88eef7aeb48de1a9d194ef1fced24721:$(DESIGN).odb \
+	bbd0e5d1d40791cef7ce503c687f796e5092b0358d82fea69de52d53703487bd:$(DESIGN).def \
+	39d9a92b12b2a96db8084f1e6b99806c7cca9eb2d33ee7f1c32bd09a5f5bf8a5:$(DESIGN).v \
+	539ef496a1027b80b7081e97efeea4183d11726618fe68d7941f73df9018887b:$(DESIGN).gds
+
+# $(1) release name, $(2) variable prefix
+define release_rule
+release-$(1):
+	@git rev-parse --verify -q $$($(2)_COMMIT)^{commit} > /dev/null || \
+		{ echo "release-$(1): commit $$($(2)_COMMIT) is not in this repository"; exit 1; }
+	rm -rf build/release_$(subst .,_,$(1))
+	mkdir -p build/release_$(subst .,_,$(1))/tree
+	git archive $$($(2)_COMMIT) | tar -x -C build/release_$(subst .,_,$(1))/tree
+	git_dir=$$$$(git rev-parse --absolute-git-dir); cd build/release_$(subst .,_,$(1))/tree && \
+		env -u MAKEFLAGS -u MFLAGS -u MAKEOVERRIDES -u FLOW_DIR -u RTL_FILES -u SDC -u SYNTH_DIR GIT_DIR=$$$$git_dir \
+		make final THREADS=$$(RELEASE_THREADS) 2>&1 | tee ../final.log
+	@for entry in $$($(2)_SHA256); do \
+		file=build/release_$(subst .,_,$(1))/tree/$$($(2)_FINAL)/$$$${entry#*:}; \
+		sum=$$$$(sha256sum < $$$$file | cut -d' ' -f1); \
+		echo "release-$(1): $$$$sum $$$$file"; \
+		test "$$$$sum" = "$$$${entry%%:*}" || { echo "release-$(1): $$$$file differs from release $(1)"; exit 1; }; \
 	done
-	@echo "release-1.2: rebuilt in $(RELEASE_1_2_FINAL), equal to the release"
+	@echo "release-$(1): rebuilt in build/release_$(subst .,_,$(1))/tree/$$($(2)_FINAL), equal to the release"
+endef
+
+$(eval $(call release_rule,1.2,RELEASE_1_2))
+$(eval $(call release_rule,2.1,RELEASE_2_1))
 
 # Pin shapes of release 1.2, which every layout keeps
 # Rebuild release 1.2 first (make release-1.2); the file is committed.
 pin-positions:
-	PIN_SOURCE=$(RELEASE_1_2_FINAL)/$(DESIGN).odb PIN_FILE=flow/pins.txt \
+	PIN_SOURCE=build/release_1_2/tree/$(RELEASE_1_2_FINAL)/$(DESIGN).odb PIN_FILE=flow/pins.txt \
 		PIN_ORIGIN="the routed database of release 1.2 (commit $(RELEASE_1_2_COMMIT)), rebuilt by make release-1.2" \
-		$(PNR_RUN) scripts/pin_positions.tcl 2>&1 | tee $(RELEASE_1_2_DIR)/pin_positions.log
+		$(PNR_RUN) scripts/pin_positions.tcl 2>&1 | tee build/release_1_2/pin_positions.log
 
 # Spare cells: the map and the check
 # The check compares every spare with its place at the spare stage, its ties and its open
