@@ -52,16 +52,34 @@ module strip_fifo (
         end
     end
 
-    // Zero the entries at pixel reset so that a read during the reset reads kind 0
-    always_ff @(posedge write_clock or negedge write_reset_n) begin
-        if (!write_reset_n) begin
-            for (int i = 0; i < DEPTH; i++) begin
+    // Gate each entry on a write into it
+    // The tap never writes while the FIFO is full, so full is left out of the gate enables to
+    // keep them shallow. Each gate is held open during the pixel reset.
+    for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+        logic entry_load;
+        logic entry_clock;
+
+        assign entry_load = (write && !write_clear && write_binary[2:0] == 3'(i)) || !write_reset_n;
+
+        clock_gate u_entry_gate (
+            .clock(write_clock),
+            .enable(entry_load),
+            .test_enable(test_mode),
+            .gated_clock(entry_clock)
+        );
+
+        // Zero the entry at pixel reset so that a read during the reset reads kind 0
+        always_ff @(posedge entry_clock or negedge write_reset_n) begin
+            if (!write_reset_n) begin
                 entry[i] <= '0;
+            end else begin
+                entry[i] <= write_data;
             end
-        end else if (write_enable) begin
-            entry[write_binary[2:0]] <= write_data;
         end
     end
+
+    write_never_full : assert property (@(posedge write_clock) disable iff (!write_reset_n)
+        write |-> !full);
 
     sync_cell #(.WIDTH(4)) u_read_pointer_sync (
         .clock(write_clock),
