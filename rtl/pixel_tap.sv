@@ -52,6 +52,8 @@ module pixel_tap (
     logic        apply_window;
 
     logic        clear_held;
+    logic        word_load;
+    logic        word_clock;
     logic        word_blocked;
     logic        word_pixel;
     logic        word_forwarded;
@@ -78,6 +80,8 @@ module pixel_tap (
     logic        end_before;
     logic        end_after;
 
+    logic        entry_load;
+    logic        entry_clock;
     logic        entry_blocked;
     logic [1:0]  entry_kind;
     logic [63:0] entry_data;
@@ -186,12 +190,6 @@ module pixel_tap (
             word_forwarded <= 1'b0;
             word_frame_start <= 1'b0;
             word_window_change <= 1'b0;
-            word_beamlet <= '0;
-            word_data <= '0;
-            word_line <= '0;
-            word_column <= '0;
-            word_row_base <= '0;
-            word_column_base <= '0;
         end else begin
             clear_held <= clear;
             word_blocked <= clear || clear_held;
@@ -199,6 +197,30 @@ module pixel_tap (
             word_forwarded <= forwarded_packet;
             word_frame_start <= pixel_word && frame_start;
             word_window_change <= apply_window;
+        end
+    end
+
+    // Gate the word fields on a bus word
+    // The fields of an idle cycle only ever reach an entry of kind none, whose data, beamlet and
+    // position the strip writer never reads, so they need not load then.
+    assign word_load = tap_marker[0] || !reset_n;
+
+    clock_gate u_word_gate (
+        .clock(clock),
+        .enable(word_load),
+        .test_enable(test_mode),
+        .gated_clock(word_clock)
+    );
+
+    always_ff @(posedge word_clock or negedge reset_n) begin
+        if (!reset_n) begin
+            word_beamlet <= '0;
+            word_data <= '0;
+            word_line <= '0;
+            word_column <= '0;
+            word_row_base <= '0;
+            word_column_base <= '0;
+        end else begin
             word_beamlet <= beamlet;
             word_data <= packet_word ? tap_pixel[63:0] : upper_bytes;
             word_line <= line_next;
@@ -247,10 +269,6 @@ module pixel_tap (
         if (!reset_n) begin
             entry_blocked <= 1'b0;
             entry_kind <= KIND_NONE;
-            entry_data <= '0;
-            entry_beamlet <= '0;
-            entry_row <= '0;
-            entry_word <= '0;
             entry_end_before <= 1'b0;
             entry_window_before <= 1'b0;
             entry_end_after <= 1'b0;
@@ -263,13 +281,34 @@ module pixel_tap (
             end else begin
                 entry_kind <= KIND_NONE;
             end
+            entry_end_before <= end_before;
+            entry_window_before <= word_window_change;
+            entry_end_after <= end_after;
+        end
+    end
+
+    // Gate the entry fields on a pixel or forwarded word
+    // Only such a word can make an entry of kind pixel or packet.
+    assign entry_load = word_pixel || word_forwarded || !reset_n;
+
+    clock_gate u_entry_gate (
+        .clock(clock),
+        .enable(entry_load),
+        .test_enable(test_mode),
+        .gated_clock(entry_clock)
+    );
+
+    always_ff @(posedge entry_clock or negedge reset_n) begin
+        if (!reset_n) begin
+            entry_data <= '0;
+            entry_beamlet <= '0;
+            entry_row <= '0;
+            entry_word <= '0;
+        end else begin
             entry_data <= word_data;
             entry_beamlet <= word_beamlet;
             entry_row <= row_offset[1:0];
             entry_word <= column_offset[2:0];
-            entry_end_before <= end_before;
-            entry_window_before <= word_window_change;
-            entry_end_after <= end_after;
         end
     end
 
