@@ -54,7 +54,7 @@ module strip_fifo (
 
     // Gate each entry on a write into it
     // The tap never writes while the FIFO is full, so full is left out of the gate enables to
-    // keep them shallow. Each gate is held open during the pixel reset.
+    // keep them shallow.
     for (genvar i = 0; i < DEPTH; i++) begin : g_entry
         logic entry_load;
         logic entry_clock;
@@ -78,6 +78,7 @@ module strip_fifo (
         end
     end
 
+    // Check the tap's full guard
     write_never_full : assert property (@(posedge write_clock) disable iff (!write_reset_n)
         write |-> !full);
 
