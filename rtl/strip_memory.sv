@@ -36,30 +36,45 @@ module strip_memory (
         logic [63:0] pin_data;
         logic [63:0] macro_data;
         logic [63:0] output_data;
+        logic        read_done;
+        logic        input_enable;
+        logic        input_clock;
+        logic        output_enable;
+        logic        output_clock;
 
         assign write_here = write_valid[SIDE] && write_group[SIDE] == GROUP && !read_request[m];
 
-        // Load the pin registers, a read before the writer's word
+        // Load the access controls every cycle
         always_ff @(posedge clock or negedge reset_n) begin
             if (!reset_n) begin
                 pin_enable <= 1'b0;
                 pin_write <= 1'b0;
-                pin_address <= '0;
+                read_done <= 1'b0;
             end else begin
                 pin_enable <= read_request[m] || write_here;
                 pin_write <= write_here;
-                if (read_request[m]) begin
-                    pin_address <= read_address[m];
-                end else if (write_here) begin
-                    pin_address <= write_address[SIDE];
-                end
+                read_done <= pin_enable && !pin_write;
             end
         end
 
-        always_ff @(posedge clock or negedge reset_n) begin
+        // Open the input gate for the next access
+        assign input_enable = read_request[m] || write_here || !reset_n;
+
+        clock_gate u_input_gate (
+            .clock       (clock),
+            .enable      (input_enable),
+            .test_enable (test_mode),
+            .gated_clock (input_clock)
+        );
+
+        // Load the address and data, a read before the writer's word
+        // The write data also loads at a read, where the memory ignores it.
+        always_ff @(posedge input_clock or negedge reset_n) begin
             if (!reset_n) begin
+                pin_address <= '0;
                 pin_data <= '0;
-            end else if (write_here) begin
+            end else begin
+                pin_address <= read_request[m] ? read_address[m] : write_address[SIDE];
                 pin_data <= write_data[SIDE];
             end
         end
@@ -73,10 +88,20 @@ module strip_memory (
             .read_data(macro_data)
         );
 
-        // Register the macro output every cycle
-        // A load enable would put a mux between the macro and the register, and the read
-        // leaves only about half a nanosecond at the slow corner.
-        always_ff @(posedge clock or negedge reset_n) begin
+        // Open the output gate at the edge after each read
+        assign output_enable = read_done || !reset_n;
+
+        clock_gate u_output_gate (
+            .clock       (clock),
+            .enable      (output_enable),
+            .test_enable (test_mode),
+            .gated_clock (output_clock)
+        );
+
+        // Register the macro output
+        // The gate stands in for a load enable, whose mux between the macro and the register
+        // would not fit the half nanosecond that the read leaves at the slow corner.
+        always_ff @(posedge output_clock or negedge reset_n) begin
             if (!reset_n) begin
                 output_data <= '0;
             end else begin
