@@ -22,28 +22,42 @@ module lane_crossbar #(
 
     for (genvar i = 0; i < LANES; i++) begin : g_lane
         logic [63:0] selected_data;
+        logic        word_enable;
+        logic        word_clock;
 
         // Select the band that the lane's read went to
         assign selected_data = band_data[select_group[i]];
 
-        // Register the word and its tags
+        // Register the word's tags
         always_ff @(posedge clock or negedge reset_n) begin
             if (!reset_n) begin
                 word_valid[i] <= 1'b0;
                 word_is_reference[i] <= 1'b0;
-                word_mean[i] <= '0;
             end else begin
                 word_valid[i] <= select_valid[i];
                 word_is_reference[i] <= select_reference[i];
-                word_mean[i] <= select_mean[i];
             end
         end
 
-        always_ff @(posedge clock or negedge reset_n) begin
+        // Open the word gate for the lane's select
+        assign word_enable = select_valid[i] || !reset_n;
+
+        clock_gate u_word_gate (
+            .clock       (clock),
+            .enable      (word_enable),
+            .test_enable (test_mode),
+            .gated_clock (word_clock)
+        );
+
+        // Register the word and its mean
+        // The lane reads the mean only with a valid word, so it loads with the word.
+        always_ff @(posedge word_clock or negedge reset_n) begin
             if (!reset_n) begin
                 word_data[i] <= '0;
-            end else if (select_valid[i]) begin
+                word_mean[i] <= '0;
+            end else begin
                 word_data[i] <= selected_data;
+                word_mean[i] <= select_mean[i];
             end
         end
     end
