@@ -100,3 +100,10 @@ name = "lane_gate_test_inverted"
 patch = "tests/faults/lane_gate_test_inverted.patch"
 command = "make check-gating"
 says = "GATING FAIL"
+
+# An over-open strip memory pin gate changes no port, so the monitor also watches the 16 pin gates
+[[fault]]
+name = "sram_output_gate_held"
+patch = "tests/faults/sram_output_gate_held.patch"
+command = "make check-gating"
+says = "GATING FAIL"
