@@ -144,12 +144,14 @@ check-equiv: $(CHECK_NETLIST) tools/equiv/wobble_detector.yaml scripts/edit_netl
 	grep -q 'Verdict: EQUIVALENT (exit 0)' $$work/eqcheck.log || { echo "check-equiv: no verdict in $$work/eqcheck.log"; exit 1; }; \
 	echo "check-equiv: PASS, equivalent in $$seconds s"
 
-# Lane clock gating in every run of the testbench, with a monitor bound to the lane clocks
-# GATING_BREAK=lane_in_use runs a copy of the RTL in which a lane never leaves use, and
-# GATING_BREAK=test_enable one in which lane 2's gate takes an inverted test enable. Both must fail.
+# Lane and strip memory pin gating in every run of the testbench, with a monitor bound to their clocks
+# GATING_BREAK=lane_in_use runs a copy of the RTL in which a lane never leaves use,
+# GATING_BREAK=test_enable one in which lane 2's gate takes an inverted test enable, and
+# GATING_BREAK=sram_output one in which memory 2's output gate is held open. All three must fail.
 # Each applies the fault patch that the sign-off's faults check plants, so the two share one copy.
 GATING_FAULT_lane_in_use := tests/faults/lane_in_use_held.patch
 GATING_FAULT_test_enable := tests/faults/lane_gate_test_inverted.patch
+GATING_FAULT_sram_output := tests/faults/sram_output_gate_held.patch
 GATING_TIMEOUT ?= 300
 GATING_DIR := $(CHECK_DIR)/$(if $(GATING_BREAK),gating_break_$(GATING_BREAK),gating)
 GATING_BENCH := model/wobble_model.sv tb/wobble_bench_pkg.sv tb/wobble_detector_tb.sv tests/gating/lane_gate_check.sv
@@ -164,7 +166,7 @@ check-gating: $(RTL_FILES) $(GATING_BENCH) design.json $(wildcard tests/faults/*
 	@sources="$(abspath $(RTL_FILES))"; \
 	if [ -n "$(GATING_BREAK)" ]; then \
 		fault="$(GATING_FAULT_$(GATING_BREAK))"; \
-		test -n "$$fault" || { echo "check-gating: GATING_BREAK is lane_in_use or test_enable"; exit 1; }; \
+		test -n "$$fault" || { echo "check-gating: GATING_BREAK is lane_in_use, test_enable or sram_output"; exit 1; }; \
 		rm -rf $(GATING_DIR)/rtl; mkdir -p $(GATING_DIR)/rtl; cp $(RTL_FILES) $(GATING_DIR)/rtl/; \
 		patch -s -p1 -d $(GATING_DIR) < $$fault || { echo "check-gating: $$fault does not apply"; exit 1; }; \
 		if diff -q rtl $(GATING_DIR)/rtl > /dev/null; then \
