@@ -107,6 +107,7 @@ module strip_writer (
     logic        bank;
     logic        strip_sign_now;
     logic        good_next;
+    logic        strip_marks;
 
     // Head entry's open strip, as the word stage leaves it
     logic [4:0]  head_beamlet;
@@ -334,18 +335,37 @@ module strip_writer (
 
     // Update the open strips
     // A gap word is dropped but still moves the expected word on, so one lost word counts one gap.
-    always_ff @(posedge clock or negedge reset_n) begin
-        if (!reset_n) begin
-            strip_open <= '0;
-            strip_bank <= '0;
-            strip_sign <= '0;
-            strip_good <= '0;
-        end else if (clear) begin
-            strip_open <= '0;
-            strip_good <= '0;
-        end else begin
-            for (int b = 0; b < BEAMLETS; b++) begin
-                if (update && word_select[b]) begin
+    // Each beamlet's gate opens for any pixel word of that beamlet in the word stage and for any
+    // mark, because the update itself waits on the queues and is too deep for a gate enable. The
+    // registers therefore keep their hold paths for the cycles in which the gate opens without an
+    // update.
+    assign strip_marks = clear || !phase_known || (word_valid && (word_entry.end_before || word_entry.window_before));
+
+    for (genvar b = 0; b < BEAMLETS; b++) begin : g_strip
+        logic strip_enable;
+        logic strip_clock;
+
+        assign strip_enable = (word_valid && word_is_pixel && word_select[b]) || strip_marks || !reset_n;
+
+        clock_gate u_strip_gate (
+            .clock       (clock),
+            .enable      (strip_enable),
+            .test_enable (test_mode),
+            .gated_clock (strip_clock)
+        );
+
+        always_ff @(posedge strip_clock or negedge reset_n) begin
+            if (!reset_n) begin
+                strip_open[b] <= 1'b0;
+                strip_bank[b] <= 1'b0;
+                strip_sign[b] <= 1'b0;
+                strip_good[b] <= 1'b0;
+                strip_expected[b] <= '0;
+            end else begin
+                if (clear) begin
+                    strip_open[b] <= 1'b0;
+                    strip_good[b] <= 1'b0;
+                end else if (update && word_select[b]) begin
                     strip_open[b] <= !last;
                     strip_bank[b] <= bank;
                     strip_sign[b] <= strip_sign_now;
@@ -358,17 +378,6 @@ module strip_writer (
                         strip_good[b] <= 1'b0;
                     end
                 end
-            end
-        end
-    end
-
-    always_ff @(posedge clock or negedge reset_n) begin
-        if (!reset_n) begin
-            for (int b = 0; b < BEAMLETS; b++) begin
-                strip_expected[b] <= '0;
-            end
-        end else begin
-            for (int b = 0; b < BEAMLETS; b++) begin
                 if (update && word_select[b]) begin
                     strip_expected[b] <= index + 5'd1;
                 end
@@ -571,18 +580,26 @@ module strip_writer (
     // Count the carry into the high bits and store the sum
     assign table_high = (table_chain ? table_high_last : table_base_high) + 5'(table_carry);
 
-    always_ff @(posedge clock or negedge reset_n) begin
-        if (!reset_n) begin
-            for (int b = 0; b < BEAMLETS; b++) begin
+    for (genvar b = 0; b < BEAMLETS; b++) begin : g_sum
+        logic sum_enable;
+        logic sum_clock;
+
+        assign sum_enable = (table_action && table_beamlet == 5'(b)) || !reset_n;
+
+        clock_gate u_sum_gate (
+            .clock       (clock),
+            .enable      (sum_enable),
+            .test_enable (test_mode),
+            .gated_clock (sum_clock)
+        );
+
+        always_ff @(posedge sum_clock or negedge reset_n) begin
+            if (!reset_n) begin
                 strip_sum_low[b] <= '0;
                 strip_sum_high[b] <= '0;
-            end
-        end else begin
-            for (int b = 0; b < BEAMLETS; b++) begin
-                if (table_action && table_beamlet == 5'(b)) begin
-                    strip_sum_low[b] <= table_low;
-                    strip_sum_high[b] <= table_high;
-                end
+            end else begin
+                strip_sum_low[b] <= table_low;
+                strip_sum_high[b] <= table_high;
             end
         end
     end
@@ -598,8 +615,6 @@ module strip_writer (
             if (!reset_n) begin
                 stored_valid[h] <= '0;
                 stored_fresh[h] <= '0;
-                stored_sign[h] <= '0;
-                stored_mean[h] <= '0;
             end else begin
                 for (int b = 0; b < BEAMLETS; b++) begin
                     logic here;
@@ -611,11 +626,34 @@ module strip_writer (
                     end
                     if (here && table_close) begin
                         stored_fresh[h][b] <= table_good;
-                        stored_sign[h][b] <= table_sign;
-                        stored_mean[h][b] <= table_mean;
                     end else if (fresh_clear[b]) begin
                         stored_fresh[h][b] <= 1'b0;
                     end
+                end
+            end
+        end
+
+        // Store the mean and sign of a closing strip
+        for (genvar b = 0; b < BEAMLETS; b++) begin : g_mean
+            logic mean_enable;
+            logic mean_clock;
+
+            assign mean_enable = (table_action && table_beamlet == 5'(b) && table_bank == 1'(h) && table_close) || !reset_n;
+
+            clock_gate u_mean_gate (
+                .clock       (clock),
+                .enable      (mean_enable),
+                .test_enable (test_mode),
+                .gated_clock (mean_clock)
+            );
+
+            always_ff @(posedge mean_clock or negedge reset_n) begin
+                if (!reset_n) begin
+                    stored_sign[h][b] <= 1'b0;
+                    stored_mean[h][b] <= '0;
+                end else begin
+                    stored_sign[h][b] <= table_sign;
+                    stored_mean[h][b] <= table_mean;
                 end
             end
         end
