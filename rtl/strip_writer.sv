@@ -67,6 +67,8 @@ module strip_writer (
     logic        take_slot;
     logic        advance;
     logic [1:0][9:0] quad_sum;
+    logic [1:0]  buffer_enable;
+    fifo_entry_t buffer_load [2];
 
     // Word stage
     fifo_entry_t word_entry;
@@ -85,11 +87,15 @@ module strip_writer (
     logic        word_side;
     logic        word_is_pixel;
     logic        word_done;
+    logic        word_enable;
+    logic        word_clock;
 
     logic        frame_end;
     logic        window_change;
     logic        pixel;
     logic        packet;
+    logic        packet_enable;
+    logic        packet_clock;
 
     logic [4:0]  beamlet;
     logic [4:0]  index;
@@ -143,6 +149,8 @@ module strip_writer (
     logic        sum_read_bank;
     logic [4:0]  sum_read_beamlet;
     logic [1:0][9:0] sum_read_quad_sum;
+    logic        sum_read_enable;
+    logic        sum_read_clock;
 
     logic        sum_action;
     logic        sum_window;
@@ -156,6 +164,8 @@ module strip_writer (
     logic [4:0]  sum_base_high;
     logic [10:0] sum_word;
     logic [11:0] sum_low_now;
+    logic        sum_stage_enable;
+    logic        sum_stage_clock;
 
     logic        table_action;
     logic        table_window;
@@ -171,6 +181,8 @@ module strip_writer (
     logic [4:0]  table_high_last;
     logic [4:0]  table_high;
     logic [7:0]  table_mean;
+    logic        table_enable;
+    logic        table_clock;
 
     // Write queues, one per memory side
     write_entry_t        queue_head [2];
@@ -213,16 +225,30 @@ module strip_writer (
         end
     end
 
-    always_ff @(posedge clock or negedge reset_n) begin
-        if (!reset_n) begin
-            buffer[0] <= '0;
-            buffer[1] <= '0;
-        end else begin
-            if (advance) begin
-                buffer[0] <= buffer[1];
-            end
-            if (take) begin
-                buffer[take_slot] <= fifo_data;
+    // Load the buffer slots
+    // A pop is issued only while the buffer holds at most one entry, so the pop register stands
+    // in for a take in the slot enables. A slot that a pop without a word loads is not counted,
+    // and is never read before a real take writes it.
+    assign buffer_enable[0] = advance || (fifo_pop && buffer_count == 2'd0) || !reset_n;
+    assign buffer_enable[1] = (fifo_pop && buffer_count[0]) || !reset_n;
+    assign buffer_load[0] = take && !take_slot ? fifo_data : buffer[1];
+    assign buffer_load[1] = fifo_data;
+
+    for (genvar slot = 0; slot < 2; slot++) begin : g_buffer
+        logic buffer_clock;
+
+        clock_gate u_buffer_gate (
+            .clock       (clock),
+            .enable      (buffer_enable[slot]),
+            .test_enable (test_mode),
+            .gated_clock (buffer_clock)
+        );
+
+        always_ff @(posedge buffer_clock or negedge reset_n) begin
+            if (!reset_n) begin
+                buffer[slot] <= '0;
+            end else begin
+                buffer[slot] <= buffer_load[slot];
             end
         end
     end
@@ -270,6 +296,22 @@ module strip_writer (
     always_ff @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             word_valid <= 1'b0;
+        end else begin
+            word_valid <= word_valid_next;
+        end
+    end
+
+    assign word_enable = advance || !reset_n;
+
+    clock_gate u_word_gate (
+        .clock       (clock),
+        .enable      (word_enable),
+        .test_enable (test_mode),
+        .gated_clock (word_clock)
+    );
+
+    always_ff @(posedge word_clock or negedge reset_n) begin
+        if (!reset_n) begin
             word_entry <= '0;
             word_quad_sum <= '0;
             word_needs_side <= '0;
@@ -282,21 +324,18 @@ module strip_writer (
             word_good <= 1'b0;
             word_expected <= '0;
         end else begin
-            word_valid <= word_valid_next;
-            if (advance) begin
-                word_entry <= buffer[0];
-                word_quad_sum <= quad_sum;
-                word_needs_side[0] <= buffer[0].kind == KIND_PIXEL && !buffer[0].word[0];
-                word_needs_side[1] <= buffer[0].kind == KIND_PIXEL && buffer[0].word[0];
-                word_first <= {buffer[0].row, buffer[0].word} == 5'd0;
-                word_last <= {buffer[0].row, buffer[0].word} == 5'd31;
-                word_select <= BEAMLETS'(1) << buffer[0].beamlet;
-                word_open <= head_open;
-                word_bank <= head_bank;
-                word_sign <= head_sign;
-                word_good <= head_good;
-                word_expected <= head_expected;
-            end
+            word_entry <= buffer[0];
+            word_quad_sum <= quad_sum;
+            word_needs_side[0] <= buffer[0].kind == KIND_PIXEL && !buffer[0].word[0];
+            word_needs_side[1] <= buffer[0].kind == KIND_PIXEL && buffer[0].word[0];
+            word_first <= {buffer[0].row, buffer[0].word} == 5'd0;
+            word_last <= {buffer[0].row, buffer[0].word} == 5'd31;
+            word_select <= BEAMLETS'(1) << buffer[0].beamlet;
+            word_open <= head_open;
+            word_bank <= head_bank;
+            word_sign <= head_sign;
+            word_good <= head_good;
+            word_expected <= head_expected;
         end
     end
 
@@ -414,16 +453,29 @@ module strip_writer (
     always_ff @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             packet_valid <= 1'b0;
-            packet_data <= '0;
             gap_event <= 1'b0;
             overrun_event <= 1'b0;
         end else begin
             packet_valid <= !clear && packet;
-            if (packet) begin
-                packet_data <= word_entry.data;
-            end
             gap_event <= !clear && pixel && gap;
             overrun_event <= !clear && pixel && overrun;
+        end
+    end
+
+    assign packet_enable = packet || !reset_n;
+
+    clock_gate u_packet_gate (
+        .clock       (clock),
+        .enable      (packet_enable),
+        .test_enable (test_mode),
+        .gated_clock (packet_clock)
+    );
+
+    always_ff @(posedge packet_clock or negedge reset_n) begin
+        if (!reset_n) begin
+            packet_data <= '0;
+        end else begin
+            packet_data <= word_entry.data;
         end
     end
 
@@ -479,6 +531,24 @@ module strip_writer (
         if (!reset_n) begin
             sum_read_action <= 1'b0;
             sum_read_window <= 1'b0;
+        end else begin
+            sum_read_action <= !clear && pixel && written;
+            sum_read_window <= !clear && window_change;
+        end
+    end
+
+    // Load the word's data only for a pixel word, which every written word is
+    assign sum_read_enable = (word_valid && word_is_pixel) || !reset_n;
+
+    clock_gate u_sum_read_gate (
+        .clock       (clock),
+        .enable      (sum_read_enable),
+        .test_enable (test_mode),
+        .gated_clock (sum_read_clock)
+    );
+
+    always_ff @(posedge sum_read_clock or negedge reset_n) begin
+        if (!reset_n) begin
             sum_read_first <= 1'b0;
             sum_read_close <= 1'b0;
             sum_read_good <= 1'b0;
@@ -487,8 +557,6 @@ module strip_writer (
             sum_read_beamlet <= '0;
             sum_read_quad_sum <= '0;
         end else begin
-            sum_read_action <= !clear && pixel && written;
-            sum_read_window <= !clear && window_change;
             sum_read_first <= first;
             sum_read_close <= last;
             sum_read_good <= good_next;
@@ -506,6 +574,23 @@ module strip_writer (
         if (!reset_n) begin
             sum_action <= 1'b0;
             sum_window <= 1'b0;
+        end else begin
+            sum_action <= !clear && sum_read_action;
+            sum_window <= !clear && sum_read_window;
+        end
+    end
+
+    assign sum_stage_enable = sum_read_action || !reset_n;
+
+    clock_gate u_sum_stage_gate (
+        .clock       (clock),
+        .enable      (sum_stage_enable),
+        .test_enable (test_mode),
+        .gated_clock (sum_stage_clock)
+    );
+
+    always_ff @(posedge sum_stage_clock or negedge reset_n) begin
+        if (!reset_n) begin
             sum_chain <= 1'b0;
             sum_close <= 1'b0;
             sum_good <= 1'b0;
@@ -516,26 +601,22 @@ module strip_writer (
             sum_base_high <= '0;
             sum_word <= '0;
         end else begin
-            sum_action <= !clear && sum_read_action;
-            sum_window <= !clear && sum_read_window;
-            if (sum_read_action) begin
-                sum_chain <= sum_action && sum_beamlet == sum_read_beamlet && !sum_read_first;
-                sum_close <= sum_read_close;
-                sum_good <= sum_read_good;
-                sum_sign <= sum_read_sign;
-                sum_bank <= sum_read_bank;
-                sum_beamlet <= sum_read_beamlet;
-                sum_word <= 11'(sum_read_quad_sum[0]) + 11'(sum_read_quad_sum[1]);
-                if (sum_read_first) begin
-                    sum_base_low <= '0;
-                    sum_base_high <= '0;
-                end else if (table_action && table_beamlet == sum_read_beamlet) begin
-                    sum_base_low <= table_low;
-                    sum_base_high <= table_high;
-                end else begin
-                    sum_base_low <= strip_sum_low[sum_read_beamlet];
-                    sum_base_high <= strip_sum_high[sum_read_beamlet];
-                end
+            sum_chain <= sum_action && sum_beamlet == sum_read_beamlet && !sum_read_first;
+            sum_close <= sum_read_close;
+            sum_good <= sum_read_good;
+            sum_sign <= sum_read_sign;
+            sum_bank <= sum_read_bank;
+            sum_beamlet <= sum_read_beamlet;
+            sum_word <= 11'(sum_read_quad_sum[0]) + 11'(sum_read_quad_sum[1]);
+            if (sum_read_first) begin
+                sum_base_low <= '0;
+                sum_base_high <= '0;
+            end else if (table_action && table_beamlet == sum_read_beamlet) begin
+                sum_base_low <= table_low;
+                sum_base_high <= table_high;
+            end else begin
+                sum_base_low <= strip_sum_low[sum_read_beamlet];
+                sum_base_high <= strip_sum_high[sum_read_beamlet];
             end
         end
     end
@@ -547,6 +628,27 @@ module strip_writer (
         if (!reset_n) begin
             table_action <= 1'b0;
             table_window <= 1'b0;
+            table_high_last <= '0;
+        end else begin
+            table_action <= !clear && sum_action;
+            table_window <= !clear && sum_window;
+            if (table_action) begin
+                table_high_last <= table_high;
+            end
+        end
+    end
+
+    assign table_enable = sum_action || !reset_n;
+
+    clock_gate u_table_gate (
+        .clock       (clock),
+        .enable      (table_enable),
+        .test_enable (test_mode),
+        .gated_clock (table_clock)
+    );
+
+    always_ff @(posedge table_clock or negedge reset_n) begin
+        if (!reset_n) begin
             table_chain <= 1'b0;
             table_close <= 1'b0;
             table_good <= 1'b0;
@@ -556,24 +658,16 @@ module strip_writer (
             table_low <= '0;
             table_carry <= 1'b0;
             table_base_high <= '0;
-            table_high_last <= '0;
         end else begin
-            table_action <= !clear && sum_action;
-            table_window <= !clear && sum_window;
-            if (table_action) begin
-                table_high_last <= table_high;
-            end
-            if (sum_action) begin
-                table_chain <= sum_chain;
-                table_close <= sum_close;
-                table_good <= sum_good;
-                table_sign <= sum_sign;
-                table_bank <= sum_bank;
-                table_beamlet <= sum_beamlet;
-                table_low <= sum_low_now[10:0];
-                table_carry <= sum_low_now[11];
-                table_base_high <= sum_base_high;
-            end
+            table_chain <= sum_chain;
+            table_close <= sum_close;
+            table_good <= sum_good;
+            table_sign <= sum_sign;
+            table_bank <= sum_bank;
+            table_beamlet <= sum_beamlet;
+            table_low <= sum_low_now[10:0];
+            table_carry <= sum_low_now[11];
+            table_base_high <= sum_base_high;
         end
     end
 
