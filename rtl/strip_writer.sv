@@ -194,6 +194,7 @@ module strip_writer (
     logic [1:0]          queue_full;
     logic [1:0]          queue_push;
     logic [1:0]          queue_accept;
+    logic [1:0]          queue_offered;
     write_entry_t        push_entry;
 
     logic fifo_pop_next;
@@ -484,12 +485,19 @@ module strip_writer (
     assign push_entry.address = {bank, beamlet[4:2], word_entry.row, word_entry.word[2:1]};
     assign push_entry.data = word_entry.data;
 
-    // Load free slots every cycle and let the valid flags decide, which keeps the strip checks
-    // out of the 74-bit load enables.
+    // Open a free slot's gate for any pixel word of its side in the word stage, and let the valid
+    // flags decide, which keeps the strip checks out of the enables. A slot that takes a word that
+    // is not pushed stays invalid and is not read.
     for (genvar p = 0; p < 2; p++) begin : g_queue
+        logic head_enable;
+        logic head_clock;
+        logic tail_enable;
+        logic tail_clock;
+
         assign queue_full[p] = queue_tail_valid[p];
         assign queue_push[p] = pixel && written && word_side == 1'(p);
         assign queue_accept[p] = queue_head_valid[p] && write_ready[p];
+        assign queue_offered[p] = word_valid && word_needs_side[p];
 
         always_comb begin
             if (clear) begin
@@ -505,17 +513,45 @@ module strip_writer (
             if (!reset_n) begin
                 queue_head_valid[p] <= 1'b0;
                 queue_tail_valid[p] <= 1'b0;
-                queue_head[p] <= '0;
-                queue_tail[p] <= '0;
             end else begin
                 queue_head_valid[p] <= queue_head_valid_next[p];
                 queue_tail_valid[p] <= queue_tail_valid_next[p];
-                if (!queue_head_valid[p] || queue_accept[p]) begin
-                    queue_head[p] <= queue_tail_valid[p] ? queue_tail[p] : push_entry;
-                end
-                if (!queue_tail_valid[p]) begin
-                    queue_tail[p] <= push_entry;
-                end
+            end
+        end
+
+        // Load the head when it is free or leaving, and the tail or a word is there
+        assign head_enable = ((!queue_head_valid[p] || write_ready[p]) && (queue_tail_valid[p] || queue_offered[p])) || !reset_n;
+
+        clock_gate u_head_gate (
+            .clock       (clock),
+            .enable      (head_enable),
+            .test_enable (test_mode),
+            .gated_clock (head_clock)
+        );
+
+        always_ff @(posedge head_clock or negedge reset_n) begin
+            if (!reset_n) begin
+                queue_head[p] <= '0;
+            end else begin
+                queue_head[p] <= queue_tail_valid[p] ? queue_tail[p] : push_entry;
+            end
+        end
+
+        // Load a free tail when a word is there
+        assign tail_enable = (!queue_tail_valid[p] && queue_offered[p]) || !reset_n;
+
+        clock_gate u_tail_gate (
+            .clock       (clock),
+            .enable      (tail_enable),
+            .test_enable (test_mode),
+            .gated_clock (tail_clock)
+        );
+
+        always_ff @(posedge tail_clock or negedge reset_n) begin
+            if (!reset_n) begin
+                queue_tail[p] <= '0;
+            end else begin
+                queue_tail[p] <= push_entry;
             end
         end
 
