@@ -67,6 +67,8 @@ module strip_writer (
     logic        take_slot;
     logic        advance;
     logic [1:0][9:0] quad_sum;
+    logic [1:0]  buffer_enable;
+    fifo_entry_t buffer_load [2];
 
     // Word stage
     fifo_entry_t word_entry;
@@ -85,11 +87,15 @@ module strip_writer (
     logic        word_side;
     logic        word_is_pixel;
     logic        word_done;
+    logic        word_enable;
+    logic        word_clock;
 
     logic        frame_end;
     logic        window_change;
     logic        pixel;
     logic        packet;
+    logic        packet_enable;
+    logic        packet_clock;
 
     logic [4:0]  beamlet;
     logic [4:0]  index;
@@ -107,6 +113,7 @@ module strip_writer (
     logic        bank;
     logic        strip_sign_now;
     logic        good_next;
+    logic        strip_marks;
 
     // Head entry's open strip, as the word stage leaves it
     logic [4:0]  head_beamlet;
@@ -142,6 +149,8 @@ module strip_writer (
     logic        sum_read_bank;
     logic [4:0]  sum_read_beamlet;
     logic [1:0][9:0] sum_read_quad_sum;
+    logic        sum_read_enable;
+    logic        sum_read_clock;
 
     logic        sum_action;
     logic        sum_window;
@@ -155,6 +164,8 @@ module strip_writer (
     logic [4:0]  sum_base_high;
     logic [10:0] sum_word;
     logic [11:0] sum_low_now;
+    logic        sum_stage_enable;
+    logic        sum_stage_clock;
 
     logic        table_action;
     logic        table_window;
@@ -170,6 +181,8 @@ module strip_writer (
     logic [4:0]  table_high_last;
     logic [4:0]  table_high;
     logic [7:0]  table_mean;
+    logic        table_enable;
+    logic        table_clock;
 
     // Write queues, one per memory side
     write_entry_t        queue_head [2];
@@ -181,6 +194,7 @@ module strip_writer (
     logic [1:0]          queue_full;
     logic [1:0]          queue_push;
     logic [1:0]          queue_accept;
+    logic [1:0]          queue_offered;
     write_entry_t        push_entry;
 
     logic fifo_pop_next;
@@ -212,16 +226,30 @@ module strip_writer (
         end
     end
 
-    always_ff @(posedge clock or negedge reset_n) begin
-        if (!reset_n) begin
-            buffer[0] <= '0;
-            buffer[1] <= '0;
-        end else begin
-            if (advance) begin
-                buffer[0] <= buffer[1];
-            end
-            if (take) begin
-                buffer[take_slot] <= fifo_data;
+    // Load the buffer slots
+    // A pop is issued only while the buffer holds at most one entry, so the pop register stands
+    // in for a take in the slot enables. A slot that a pop without a word loads is not counted,
+    // and is never read before a real take writes it.
+    assign buffer_enable[0] = advance || (fifo_pop && buffer_count == 2'd0) || !reset_n;
+    assign buffer_enable[1] = (fifo_pop && buffer_count[0]) || !reset_n;
+    assign buffer_load[0] = take && !take_slot ? fifo_data : buffer[1];
+    assign buffer_load[1] = fifo_data;
+
+    for (genvar slot = 0; slot < 2; slot++) begin : g_buffer
+        logic buffer_clock;
+
+        clock_gate u_buffer_gate (
+            .clock       (clock),
+            .enable      (buffer_enable[slot]),
+            .test_enable (test_mode),
+            .gated_clock (buffer_clock)
+        );
+
+        always_ff @(posedge buffer_clock or negedge reset_n) begin
+            if (!reset_n) begin
+                buffer[slot] <= '0;
+            end else begin
+                buffer[slot] <= buffer_load[slot];
             end
         end
     end
@@ -269,6 +297,22 @@ module strip_writer (
     always_ff @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             word_valid <= 1'b0;
+        end else begin
+            word_valid <= word_valid_next;
+        end
+    end
+
+    assign word_enable = advance || !reset_n;
+
+    clock_gate u_word_gate (
+        .clock       (clock),
+        .enable      (word_enable),
+        .test_enable (test_mode),
+        .gated_clock (word_clock)
+    );
+
+    always_ff @(posedge word_clock or negedge reset_n) begin
+        if (!reset_n) begin
             word_entry <= '0;
             word_quad_sum <= '0;
             word_needs_side <= '0;
@@ -281,21 +325,18 @@ module strip_writer (
             word_good <= 1'b0;
             word_expected <= '0;
         end else begin
-            word_valid <= word_valid_next;
-            if (advance) begin
-                word_entry <= buffer[0];
-                word_quad_sum <= quad_sum;
-                word_needs_side[0] <= buffer[0].kind == KIND_PIXEL && !buffer[0].word[0];
-                word_needs_side[1] <= buffer[0].kind == KIND_PIXEL && buffer[0].word[0];
-                word_first <= {buffer[0].row, buffer[0].word} == 5'd0;
-                word_last <= {buffer[0].row, buffer[0].word} == 5'd31;
-                word_select <= BEAMLETS'(1) << buffer[0].beamlet;
-                word_open <= head_open;
-                word_bank <= head_bank;
-                word_sign <= head_sign;
-                word_good <= head_good;
-                word_expected <= head_expected;
-            end
+            word_entry <= buffer[0];
+            word_quad_sum <= quad_sum;
+            word_needs_side[0] <= buffer[0].kind == KIND_PIXEL && !buffer[0].word[0];
+            word_needs_side[1] <= buffer[0].kind == KIND_PIXEL && buffer[0].word[0];
+            word_first <= {buffer[0].row, buffer[0].word} == 5'd0;
+            word_last <= {buffer[0].row, buffer[0].word} == 5'd31;
+            word_select <= BEAMLETS'(1) << buffer[0].beamlet;
+            word_open <= head_open;
+            word_bank <= head_bank;
+            word_sign <= head_sign;
+            word_good <= head_good;
+            word_expected <= head_expected;
         end
     end
 
@@ -334,18 +375,37 @@ module strip_writer (
 
     // Update the open strips
     // A gap word is dropped but still moves the expected word on, so one lost word counts one gap.
-    always_ff @(posedge clock or negedge reset_n) begin
-        if (!reset_n) begin
-            strip_open <= '0;
-            strip_bank <= '0;
-            strip_sign <= '0;
-            strip_good <= '0;
-        end else if (clear) begin
-            strip_open <= '0;
-            strip_good <= '0;
-        end else begin
-            for (int b = 0; b < BEAMLETS; b++) begin
-                if (update && word_select[b]) begin
+    // Each beamlet's gate opens for any pixel word of that beamlet in the word stage and for any
+    // mark, because the update itself waits on the queues and is too deep for a gate enable. The
+    // registers therefore keep their hold paths for the cycles in which the gate opens without an
+    // update.
+    assign strip_marks = clear || !phase_known || (word_valid && (word_entry.end_before || word_entry.window_before));
+
+    for (genvar b = 0; b < BEAMLETS; b++) begin : g_strip
+        logic strip_enable;
+        logic strip_clock;
+
+        assign strip_enable = (word_valid && word_is_pixel && word_select[b]) || strip_marks || !reset_n;
+
+        clock_gate u_strip_gate (
+            .clock       (clock),
+            .enable      (strip_enable),
+            .test_enable (test_mode),
+            .gated_clock (strip_clock)
+        );
+
+        always_ff @(posedge strip_clock or negedge reset_n) begin
+            if (!reset_n) begin
+                strip_open[b] <= 1'b0;
+                strip_bank[b] <= 1'b0;
+                strip_sign[b] <= 1'b0;
+                strip_good[b] <= 1'b0;
+                strip_expected[b] <= '0;
+            end else begin
+                if (clear) begin
+                    strip_open[b] <= 1'b0;
+                    strip_good[b] <= 1'b0;
+                end else if (update && word_select[b]) begin
                     strip_open[b] <= !last;
                     strip_bank[b] <= bank;
                     strip_sign[b] <= strip_sign_now;
@@ -358,17 +418,6 @@ module strip_writer (
                         strip_good[b] <= 1'b0;
                     end
                 end
-            end
-        end
-    end
-
-    always_ff @(posedge clock or negedge reset_n) begin
-        if (!reset_n) begin
-            for (int b = 0; b < BEAMLETS; b++) begin
-                strip_expected[b] <= '0;
-            end
-        end else begin
-            for (int b = 0; b < BEAMLETS; b++) begin
                 if (update && word_select[b]) begin
                     strip_expected[b] <= index + 5'd1;
                 end
@@ -405,16 +454,29 @@ module strip_writer (
     always_ff @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             packet_valid <= 1'b0;
-            packet_data <= '0;
             gap_event <= 1'b0;
             overrun_event <= 1'b0;
         end else begin
             packet_valid <= !clear && packet;
-            if (packet) begin
-                packet_data <= word_entry.data;
-            end
             gap_event <= !clear && pixel && gap;
             overrun_event <= !clear && pixel && overrun;
+        end
+    end
+
+    assign packet_enable = packet || !reset_n;
+
+    clock_gate u_packet_gate (
+        .clock       (clock),
+        .enable      (packet_enable),
+        .test_enable (test_mode),
+        .gated_clock (packet_clock)
+    );
+
+    always_ff @(posedge packet_clock or negedge reset_n) begin
+        if (!reset_n) begin
+            packet_data <= '0;
+        end else begin
+            packet_data <= word_entry.data;
         end
     end
 
@@ -423,12 +485,19 @@ module strip_writer (
     assign push_entry.address = {bank, beamlet[4:2], word_entry.row, word_entry.word[2:1]};
     assign push_entry.data = word_entry.data;
 
-    // Load free slots every cycle and let the valid flags decide, which keeps the strip checks
-    // out of the 74-bit load enables.
+    // Open a free slot's gate for any pixel word of its side in the word stage, and let the valid
+    // flags decide, which keeps the strip checks out of the enables. A slot that takes a word that
+    // is not pushed stays invalid and is not read.
     for (genvar p = 0; p < 2; p++) begin : g_queue
+        logic head_enable;
+        logic head_clock;
+        logic tail_enable;
+        logic tail_clock;
+
         assign queue_full[p] = queue_tail_valid[p];
         assign queue_push[p] = pixel && written && word_side == 1'(p);
         assign queue_accept[p] = queue_head_valid[p] && write_ready[p];
+        assign queue_offered[p] = word_valid && word_needs_side[p];
 
         always_comb begin
             if (clear) begin
@@ -444,17 +513,45 @@ module strip_writer (
             if (!reset_n) begin
                 queue_head_valid[p] <= 1'b0;
                 queue_tail_valid[p] <= 1'b0;
-                queue_head[p] <= '0;
-                queue_tail[p] <= '0;
             end else begin
                 queue_head_valid[p] <= queue_head_valid_next[p];
                 queue_tail_valid[p] <= queue_tail_valid_next[p];
-                if (!queue_head_valid[p] || queue_accept[p]) begin
-                    queue_head[p] <= queue_tail_valid[p] ? queue_tail[p] : push_entry;
-                end
-                if (!queue_tail_valid[p]) begin
-                    queue_tail[p] <= push_entry;
-                end
+            end
+        end
+
+        // Load the head when it is free or leaving, and the tail or a word is there
+        assign head_enable = ((!queue_head_valid[p] || write_ready[p]) && (queue_tail_valid[p] || queue_offered[p])) || !reset_n;
+
+        clock_gate u_head_gate (
+            .clock       (clock),
+            .enable      (head_enable),
+            .test_enable (test_mode),
+            .gated_clock (head_clock)
+        );
+
+        always_ff @(posedge head_clock or negedge reset_n) begin
+            if (!reset_n) begin
+                queue_head[p] <= '0;
+            end else begin
+                queue_head[p] <= queue_tail_valid[p] ? queue_tail[p] : push_entry;
+            end
+        end
+
+        // Load a free tail when a word is there
+        assign tail_enable = (!queue_tail_valid[p] && queue_offered[p]) || !reset_n;
+
+        clock_gate u_tail_gate (
+            .clock       (clock),
+            .enable      (tail_enable),
+            .test_enable (test_mode),
+            .gated_clock (tail_clock)
+        );
+
+        always_ff @(posedge tail_clock or negedge reset_n) begin
+            if (!reset_n) begin
+                queue_tail[p] <= '0;
+            end else begin
+                queue_tail[p] <= push_entry;
             end
         end
 
@@ -470,6 +567,24 @@ module strip_writer (
         if (!reset_n) begin
             sum_read_action <= 1'b0;
             sum_read_window <= 1'b0;
+        end else begin
+            sum_read_action <= !clear && pixel && written;
+            sum_read_window <= !clear && window_change;
+        end
+    end
+
+    // Load the word's data only for a pixel word, which every written word is
+    assign sum_read_enable = (word_valid && word_is_pixel) || !reset_n;
+
+    clock_gate u_sum_read_gate (
+        .clock       (clock),
+        .enable      (sum_read_enable),
+        .test_enable (test_mode),
+        .gated_clock (sum_read_clock)
+    );
+
+    always_ff @(posedge sum_read_clock or negedge reset_n) begin
+        if (!reset_n) begin
             sum_read_first <= 1'b0;
             sum_read_close <= 1'b0;
             sum_read_good <= 1'b0;
@@ -478,8 +593,6 @@ module strip_writer (
             sum_read_beamlet <= '0;
             sum_read_quad_sum <= '0;
         end else begin
-            sum_read_action <= !clear && pixel && written;
-            sum_read_window <= !clear && window_change;
             sum_read_first <= first;
             sum_read_close <= last;
             sum_read_good <= good_next;
@@ -497,6 +610,23 @@ module strip_writer (
         if (!reset_n) begin
             sum_action <= 1'b0;
             sum_window <= 1'b0;
+        end else begin
+            sum_action <= !clear && sum_read_action;
+            sum_window <= !clear && sum_read_window;
+        end
+    end
+
+    assign sum_stage_enable = sum_read_action || !reset_n;
+
+    clock_gate u_sum_stage_gate (
+        .clock       (clock),
+        .enable      (sum_stage_enable),
+        .test_enable (test_mode),
+        .gated_clock (sum_stage_clock)
+    );
+
+    always_ff @(posedge sum_stage_clock or negedge reset_n) begin
+        if (!reset_n) begin
             sum_chain <= 1'b0;
             sum_close <= 1'b0;
             sum_good <= 1'b0;
@@ -507,26 +637,22 @@ module strip_writer (
             sum_base_high <= '0;
             sum_word <= '0;
         end else begin
-            sum_action <= !clear && sum_read_action;
-            sum_window <= !clear && sum_read_window;
-            if (sum_read_action) begin
-                sum_chain <= sum_action && sum_beamlet == sum_read_beamlet && !sum_read_first;
-                sum_close <= sum_read_close;
-                sum_good <= sum_read_good;
-                sum_sign <= sum_read_sign;
-                sum_bank <= sum_read_bank;
-                sum_beamlet <= sum_read_beamlet;
-                sum_word <= 11'(sum_read_quad_sum[0]) + 11'(sum_read_quad_sum[1]);
-                if (sum_read_first) begin
-                    sum_base_low <= '0;
-                    sum_base_high <= '0;
-                end else if (table_action && table_beamlet == sum_read_beamlet) begin
-                    sum_base_low <= table_low;
-                    sum_base_high <= table_high;
-                end else begin
-                    sum_base_low <= strip_sum_low[sum_read_beamlet];
-                    sum_base_high <= strip_sum_high[sum_read_beamlet];
-                end
+            sum_chain <= sum_action && sum_beamlet == sum_read_beamlet && !sum_read_first;
+            sum_close <= sum_read_close;
+            sum_good <= sum_read_good;
+            sum_sign <= sum_read_sign;
+            sum_bank <= sum_read_bank;
+            sum_beamlet <= sum_read_beamlet;
+            sum_word <= 11'(sum_read_quad_sum[0]) + 11'(sum_read_quad_sum[1]);
+            if (sum_read_first) begin
+                sum_base_low <= '0;
+                sum_base_high <= '0;
+            end else if (table_action && table_beamlet == sum_read_beamlet) begin
+                sum_base_low <= table_low;
+                sum_base_high <= table_high;
+            end else begin
+                sum_base_low <= strip_sum_low[sum_read_beamlet];
+                sum_base_high <= strip_sum_high[sum_read_beamlet];
             end
         end
     end
@@ -538,6 +664,27 @@ module strip_writer (
         if (!reset_n) begin
             table_action <= 1'b0;
             table_window <= 1'b0;
+            table_high_last <= '0;
+        end else begin
+            table_action <= !clear && sum_action;
+            table_window <= !clear && sum_window;
+            if (table_action) begin
+                table_high_last <= table_high;
+            end
+        end
+    end
+
+    assign table_enable = sum_action || !reset_n;
+
+    clock_gate u_table_gate (
+        .clock       (clock),
+        .enable      (table_enable),
+        .test_enable (test_mode),
+        .gated_clock (table_clock)
+    );
+
+    always_ff @(posedge table_clock or negedge reset_n) begin
+        if (!reset_n) begin
             table_chain <= 1'b0;
             table_close <= 1'b0;
             table_good <= 1'b0;
@@ -547,42 +694,42 @@ module strip_writer (
             table_low <= '0;
             table_carry <= 1'b0;
             table_base_high <= '0;
-            table_high_last <= '0;
         end else begin
-            table_action <= !clear && sum_action;
-            table_window <= !clear && sum_window;
-            if (table_action) begin
-                table_high_last <= table_high;
-            end
-            if (sum_action) begin
-                table_chain <= sum_chain;
-                table_close <= sum_close;
-                table_good <= sum_good;
-                table_sign <= sum_sign;
-                table_bank <= sum_bank;
-                table_beamlet <= sum_beamlet;
-                table_low <= sum_low_now[10:0];
-                table_carry <= sum_low_now[11];
-                table_base_high <= sum_base_high;
-            end
+            table_chain <= sum_chain;
+            table_close <= sum_close;
+            table_good <= sum_good;
+            table_sign <= sum_sign;
+            table_bank <= sum_bank;
+            table_beamlet <= sum_beamlet;
+            table_low <= sum_low_now[10:0];
+            table_carry <= sum_low_now[11];
+            table_base_high <= sum_base_high;
         end
     end
 
     // Count the carry into the high bits and store the sum
     assign table_high = (table_chain ? table_high_last : table_base_high) + 5'(table_carry);
 
-    always_ff @(posedge clock or negedge reset_n) begin
-        if (!reset_n) begin
-            for (int b = 0; b < BEAMLETS; b++) begin
+    for (genvar b = 0; b < BEAMLETS; b++) begin : g_sum
+        logic sum_enable;
+        logic sum_clock;
+
+        assign sum_enable = (table_action && table_beamlet == 5'(b)) || !reset_n;
+
+        clock_gate u_sum_gate (
+            .clock       (clock),
+            .enable      (sum_enable),
+            .test_enable (test_mode),
+            .gated_clock (sum_clock)
+        );
+
+        always_ff @(posedge sum_clock or negedge reset_n) begin
+            if (!reset_n) begin
                 strip_sum_low[b] <= '0;
                 strip_sum_high[b] <= '0;
-            end
-        end else begin
-            for (int b = 0; b < BEAMLETS; b++) begin
-                if (table_action && table_beamlet == 5'(b)) begin
-                    strip_sum_low[b] <= table_low;
-                    strip_sum_high[b] <= table_high;
-                end
+            end else begin
+                strip_sum_low[b] <= table_low;
+                strip_sum_high[b] <= table_high;
             end
         end
     end
@@ -598,8 +745,6 @@ module strip_writer (
             if (!reset_n) begin
                 stored_valid[h] <= '0;
                 stored_fresh[h] <= '0;
-                stored_sign[h] <= '0;
-                stored_mean[h] <= '0;
             end else begin
                 for (int b = 0; b < BEAMLETS; b++) begin
                     logic here;
@@ -611,11 +756,34 @@ module strip_writer (
                     end
                     if (here && table_close) begin
                         stored_fresh[h][b] <= table_good;
-                        stored_sign[h][b] <= table_sign;
-                        stored_mean[h][b] <= table_mean;
                     end else if (fresh_clear[b]) begin
                         stored_fresh[h][b] <= 1'b0;
                     end
+                end
+            end
+        end
+
+        // Store the mean and sign of a closing strip
+        for (genvar b = 0; b < BEAMLETS; b++) begin : g_mean
+            logic mean_enable;
+            logic mean_clock;
+
+            assign mean_enable = (table_action && table_beamlet == 5'(b) && table_bank == 1'(h) && table_close) || !reset_n;
+
+            clock_gate u_mean_gate (
+                .clock       (clock),
+                .enable      (mean_enable),
+                .test_enable (test_mode),
+                .gated_clock (mean_clock)
+            );
+
+            always_ff @(posedge mean_clock or negedge reset_n) begin
+                if (!reset_n) begin
+                    stored_sign[h][b] <= 1'b0;
+                    stored_mean[h][b] <= '0;
+                end else begin
+                    stored_sign[h][b] <= table_sign;
+                    stored_mean[h][b] <= table_mean;
                 end
             end
         end
