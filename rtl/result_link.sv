@@ -95,25 +95,42 @@ module result_link (
     assign queue_push = result_valid && queue_count != 3'(QUEUE_DEPTH);
     assign result_drop_event = result_valid && !queue_push;
 
-    always_ff @(posedge clock or negedge reset_n) begin
-        if (!reset_n) begin
-            for (int i = 0; i < QUEUE_DEPTH; i++) begin
+    // Load each entry on its own clock
+    for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_queue_entry
+        logic entry_clock;
+
+        clock_gate u_queue_entry_gate (
+            .clock       (clock),
+            .enable      (!reset_n || (queue_push && queue_tail == 2'(i))),
+            .test_enable (test_mode),
+            .gated_clock (entry_clock)
+        );
+
+        always_ff @(posedge entry_clock or negedge reset_n) begin
+            if (!reset_n) begin
                 queue_beamlet[i] <= '0;
                 queue_burst[i] <= '0;
                 queue_flags[i] <= '0;
                 queue_shift[i] <= '0;
                 queue_defocus[i] <= '0;
+            end else begin
+                queue_beamlet[i] <= result_beamlet;
+                queue_burst[i] <= result_burst;
+                queue_flags[i] <= result_flags;
+                queue_shift[i] <= result_shift;
+                queue_defocus[i] <= result_defocus;
             end
+        end
+    end
+
+    // Step the pointers
+    always_ff @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
             queue_head <= '0;
             queue_tail <= '0;
             queue_count <= '0;
         end else begin
             if (queue_push) begin
-                queue_beamlet[queue_tail] <= result_beamlet;
-                queue_burst[queue_tail] <= result_burst;
-                queue_flags[queue_tail] <= result_flags;
-                queue_shift[queue_tail] <= result_shift;
-                queue_defocus[queue_tail] <= result_defocus;
                 queue_tail <= queue_tail + 2'd1;
             end
             if (queue_pop) begin
@@ -128,16 +145,31 @@ module result_link (
     always_ff @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             focus_full <= 1'b0;
+        end else if (focus_valid) begin
+            focus_full <= 1'b1;
+        end else if (focus_pop) begin
+            focus_full <= 1'b0;
+        end
+    end
+
+    logic focus_clock;
+
+    clock_gate u_focus_held_gate (
+        .clock       (clock),
+        .enable      (!reset_n || focus_valid),
+        .test_enable (test_mode),
+        .gated_clock (focus_clock)
+    );
+
+    always_ff @(posedge focus_clock or negedge reset_n) begin
+        if (!reset_n) begin
             focus_held_sent <= 1'b0;
             focus_held_burst <= '0;
             focus_held_word <= '0;
-        end else if (focus_valid) begin
-            focus_full <= 1'b1;
+        end else begin
             focus_held_sent <= focus_sent;
             focus_held_burst <= focus_burst;
             focus_held_word <= focus_word;
-        end else if (focus_pop) begin
-            focus_full <= 1'b0;
         end
     end
 
@@ -154,26 +186,61 @@ module result_link (
     always_ff @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             read_back_full <= 1'b0;
-            read_back_space <= '0;
-            read_back_address <= '0;
-            read_back_data <= '0;
             memory_read_request <= 1'b0;
         end else if (take_request) begin
             no_unasked_memory_data : assert (!memory_read_done);
-            read_back_space <= read_space;
-            read_back_address <= read_address;
             if (read_space == SPACE_CALIBRATION || read_space == SPACE_STATE) begin
                 memory_read_request <= 1'b1;
             end else begin
                 read_back_full <= 1'b1;
-                read_back_data <= read_space == SPACE_REGISTERS ? register_data : '0;
             end
         end else if (memory_read_request && memory_read_done) begin
             memory_read_request <= 1'b0;
             read_back_full <= 1'b1;
-            read_back_data <= memory_read_data;
         end else if (read_back_pop) begin
             read_back_full <= 1'b0;
+        end
+    end
+
+    // Hold the request
+    logic request_clock;
+
+    clock_gate u_read_back_request_gate (
+        .clock       (clock),
+        .enable      (!reset_n || take_request),
+        .test_enable (test_mode),
+        .gated_clock (request_clock)
+    );
+
+    always_ff @(posedge request_clock or negedge reset_n) begin
+        if (!reset_n) begin
+            read_back_space <= '0;
+            read_back_address <= '0;
+        end else begin
+            read_back_space <= read_space;
+            read_back_address <= read_address;
+        end
+    end
+
+    // Take the data
+    // A request to a memory space also loads zero here. The memory's word replaces it before
+    // read_back_full rises, and this keeps the space out of the gate's enable.
+    logic data_clock;
+
+    clock_gate u_read_back_data_gate (
+        .clock       (clock),
+        .enable      (!reset_n || take_request || (memory_read_request && memory_read_done)),
+        .test_enable (test_mode),
+        .gated_clock (data_clock)
+    );
+
+    always_ff @(posedge data_clock or negedge reset_n) begin
+        if (!reset_n) begin
+            read_back_data <= '0;
+        end else if (memory_read_request) begin
+            read_back_data <= memory_read_data;
+        end else begin
+            read_back_data <= read_space == SPACE_REGISTERS ? register_data : '0;
         end
     end
 
@@ -221,23 +288,58 @@ module result_link (
     always_ff @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             words_left <= '0;
-            next_word[0] <= '0;
-            next_word[1] <= '0;
         end else if (word_taken) begin
             if (words_left != 2'd0) begin
-                next_word[0] <= next_word[1];
                 words_left <= words_left - 2'd1;
             end else if (focus_full) begin
-                next_word[0] <= focus_packet_word[1];
                 words_left <= 2'd1;
             end else if (queue_count != '0) begin
-                next_word[0] <= result_word[1];
-                next_word[1] <= result_word[2];
                 words_left <= 2'd2;
             end else begin
-                next_word[0] <= read_back_word[1];
                 words_left <= 2'd1;
             end
+        end
+    end
+
+    // Load the next word of the packet
+    logic next_word_clock;
+
+    clock_gate u_next_word_gate (
+        .clock       (clock),
+        .enable      (!reset_n || word_taken),
+        .test_enable (test_mode),
+        .gated_clock (next_word_clock)
+    );
+
+    always_ff @(posedge next_word_clock or negedge reset_n) begin
+        if (!reset_n) begin
+            next_word[0] <= '0;
+        end else if (words_left != 2'd0) begin
+            next_word[0] <= next_word[1];
+        end else if (focus_full) begin
+            next_word[0] <= focus_packet_word[1];
+        end else if (queue_count != '0) begin
+            next_word[0] <= result_word[1];
+        end else begin
+            next_word[0] <= read_back_word[1];
+        end
+    end
+
+    // Load a result's last word
+    logic result_word_clock;
+
+    clock_gate u_result_word_gate (
+        .clock       (clock),
+        .enable      (!reset_n || queue_pop),
+        .test_enable (test_mode),
+        .gated_clock (result_word_clock)
+    );
+
+    always_ff @(posedge result_word_clock or negedge reset_n) begin
+        if (!reset_n) begin
+            next_word[1] <= '0;
+        end else begin
+            next_word[1] <= result_word[2];
         end
     end
 
@@ -248,11 +350,20 @@ module result_link (
     // port stalled, and everything behind it waits on the skid flag.
     assign advance = !res_valid || res_ready;
 
-    always_ff @(posedge clock or negedge reset_n) begin
+    logic skid_clock;
+
+    clock_gate u_skid_gate (
+        .clock       (clock),
+        .enable      (!reset_n || word_taken),
+        .test_enable (test_mode),
+        .gated_clock (skid_clock)
+    );
+
+    always_ff @(posedge skid_clock or negedge reset_n) begin
         if (!reset_n) begin
             skid_data <= '0;
             skid_last <= 1'b0;
-        end else if (word_taken) begin
+        end else begin
             skid_data <= word_data;
             skid_last <= word_last;
         end
