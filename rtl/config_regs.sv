@@ -93,12 +93,16 @@ module config_regs (
     logic [7:0]  drop_step_delayed;
     logic [7:0]  fifo_drops;
 
-    logic [15:0] gaps;
-    logic [15:0] overruns;
-    logic [15:0] result_drops;
-    logic [15:0] read_drops;
-    logic [15:0] focus_skips;
-    logic [15:0] config_drops;
+    localparam int COUNTERS = 6;
+    localparam int COUNT_GAPS = 0;
+    localparam int COUNT_OVERRUNS = 1;
+    localparam int COUNT_RESULT_DROPS = 2;
+    localparam int COUNT_READ_DROPS = 3;
+    localparam int COUNT_FOCUS_SKIPS = 4;
+    localparam int COUNT_CONFIG_DROPS = 5;
+
+    logic [COUNTERS-1:0] counted_event;
+    logic [15:0]         event_count [COUNTERS];
 
     // Decode the packet
 
@@ -135,19 +139,34 @@ module config_regs (
     assign calibration_pop = calibration_taken && calibration_pending;
     assign config_drop_event = calibration_write && !calibration_push;
 
-    always_ff @(posedge clock or negedge reset_n) begin
-        if (!reset_n) begin
-            for (int i = 0; i < CALIBRATION_DEPTH; i++) begin
+    for (genvar i = 0; i < CALIBRATION_DEPTH; i++) begin : g_calibration_entry
+        logic entry_clock;
+
+        clock_gate u_calibration_entry_gate (
+            .clock       (clock),
+            .enable      (!reset_n || (calibration_push && calibration_tail == 1'(i))),
+            .test_enable (test_mode),
+            .gated_clock (entry_clock)
+        );
+
+        always_ff @(posedge entry_clock or negedge reset_n) begin
+            if (!reset_n) begin
                 calibration_beamlet_queue[i] <= '0;
                 calibration_data_queue[i] <= '0;
+            end else begin
+                calibration_beamlet_queue[i] <= packet_data[52:48];
+                calibration_data_queue[i] <= packet_data[31:0];
             end
+        end
+    end
+
+    always_ff @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
             calibration_head <= 1'b0;
             calibration_tail <= 1'b0;
             calibration_count <= '0;
         end else begin
             if (calibration_push) begin
-                calibration_beamlet_queue[calibration_tail] <= packet_data[52:48];
-                calibration_data_queue[calibration_tail] <= packet_data[31:0];
                 calibration_tail <= !calibration_tail;
             end
             if (calibration_pop) begin
@@ -167,19 +186,34 @@ module config_regs (
     assign read_pop = read_taken && read_pending;
     assign read_drop_event = read_request && !read_push;
 
-    always_ff @(posedge clock or negedge reset_n) begin
-        if (!reset_n) begin
-            for (int i = 0; i < READ_DEPTH; i++) begin
+    for (genvar i = 0; i < READ_DEPTH; i++) begin : g_read_entry
+        logic entry_clock;
+
+        clock_gate u_read_entry_gate (
+            .clock       (clock),
+            .enable      (!reset_n || (read_push && read_tail == 2'(i))),
+            .test_enable (test_mode),
+            .gated_clock (entry_clock)
+        );
+
+        always_ff @(posedge entry_clock or negedge reset_n) begin
+            if (!reset_n) begin
                 read_space_queue[i] <= '0;
                 read_address_queue[i] <= '0;
+            end else begin
+                read_space_queue[i] <= packet_data[57:56];
+                read_address_queue[i] <= packet_data[55:48];
             end
+        end
+    end
+
+    always_ff @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
             read_head <= '0;
             read_tail <= '0;
             read_count <= '0;
         end else begin
             if (read_push) begin
-                read_space_queue[read_tail] <= packet_data[57:56];
-                read_address_queue[read_tail] <= packet_data[55:48];
                 read_tail <= read_tail + 2'd1;
             end
             if (read_pop) begin
@@ -230,32 +264,29 @@ module config_regs (
     end
 
     // Count events, saturating
-    always_ff @(posedge clock or negedge reset_n) begin
-        if (!reset_n) begin
-            gaps <= '0;
-            overruns <= '0;
-            result_drops <= '0;
-            read_drops <= '0;
-            focus_skips <= '0;
-            config_drops <= '0;
-        end else begin
-            if (gap_event && gaps != 16'hFFFF) begin
-                gaps <= gaps + 16'd1;
-            end
-            if (overrun_event && overruns != 16'hFFFF) begin
-                overruns <= overruns + 16'd1;
-            end
-            if (result_drop_event && result_drops != 16'hFFFF) begin
-                result_drops <= result_drops + 16'd1;
-            end
-            if (read_drop_event && read_drops != 16'hFFFF) begin
-                read_drops <= read_drops + 16'd1;
-            end
-            if (focus_skip_event && focus_skips != 16'hFFFF) begin
-                focus_skips <= focus_skips + 16'd1;
-            end
-            if (config_drop_event && config_drops != 16'hFFFF) begin
-                config_drops <= config_drops + 16'd1;
+    // Each counter takes an edge only at its own event, so the saturation is in the sum.
+    assign counted_event[COUNT_GAPS] = gap_event;
+    assign counted_event[COUNT_OVERRUNS] = overrun_event;
+    assign counted_event[COUNT_RESULT_DROPS] = result_drop_event;
+    assign counted_event[COUNT_READ_DROPS] = read_drop_event;
+    assign counted_event[COUNT_FOCUS_SKIPS] = focus_skip_event;
+    assign counted_event[COUNT_CONFIG_DROPS] = config_drop_event;
+
+    for (genvar c = 0; c < COUNTERS; c++) begin : g_counter
+        logic counter_clock;
+
+        clock_gate u_counter_gate (
+            .clock       (clock),
+            .enable      (!reset_n || counted_event[c]),
+            .test_enable (test_mode),
+            .gated_clock (counter_clock)
+        );
+
+        always_ff @(posedge counter_clock or negedge reset_n) begin
+            if (!reset_n) begin
+                event_count[c] <= '0;
+            end else begin
+                event_count[c] <= event_count[c] + 16'(event_count[c] != 16'hFFFF);
             end
         end
     end
@@ -266,12 +297,12 @@ module config_regs (
             ADDRESS_CONTROL: register_data = {27'd0, sign_invert, period_log2, enable};
             ADDRESS_STATUS: register_data = {14'd0, period_index, burst_count, burst_running, phase[1], phase[0], phase_known};
             ADDRESS_FIFO_DROPS: register_data = {24'd0, fifo_drops};
-            ADDRESS_GAPS: register_data = {16'd0, gaps};
-            ADDRESS_OVERRUNS: register_data = {16'd0, overruns};
-            ADDRESS_RESULT_DROPS: register_data = {16'd0, result_drops};
-            ADDRESS_READ_DROPS: register_data = {16'd0, read_drops};
-            ADDRESS_FOCUS_SKIPS: register_data = {16'd0, focus_skips};
-            ADDRESS_CONFIG_DROPS: register_data = {16'd0, config_drops};
+            ADDRESS_GAPS: register_data = {16'd0, event_count[COUNT_GAPS]};
+            ADDRESS_OVERRUNS: register_data = {16'd0, event_count[COUNT_OVERRUNS]};
+            ADDRESS_RESULT_DROPS: register_data = {16'd0, event_count[COUNT_RESULT_DROPS]};
+            ADDRESS_READ_DROPS: register_data = {16'd0, event_count[COUNT_READ_DROPS]};
+            ADDRESS_FOCUS_SKIPS: register_data = {16'd0, event_count[COUNT_FOCUS_SKIPS]};
+            ADDRESS_CONFIG_DROPS: register_data = {16'd0, event_count[COUNT_CONFIG_DROPS]};
             ADDRESS_PASS_CYCLES: register_data = {16'd0, pass_cycles};
             default: register_data = '0;
         endcase
