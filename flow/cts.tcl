@@ -87,7 +87,7 @@ foreach iterm [$core_root getITerms] {
     if {$inst eq $driver || $inst eq $core_mux} {
         continue
     }
-    if {[[$inst getMaster] getName] eq $cts(gate_master)} {
+    if {[[$inst getMaster] getName] eq $cts(gate_master) && ![is_entry_gate $inst]} {
         lassign [gate_tap [$inst getName]] tap
         move_load $iterm [dict get $tap_net $tap]
         lappend gated_nets [output_net $inst GCLK]
@@ -147,7 +147,11 @@ foreach gate $gates net $gated_nets {
 }
 
 # Build the leaf trees
-set tree_nets [concat [dict values $ungated_net] $gated_nets [lmap {gate root} $memory_roots {lindex $root 1}] [list $pix_root $lens_root]]
+# Each entry gate is a sink of its region's tree and gets a small tree of its own.
+set entry_nets [lmap gate [entry_gates] {output_net $gate GCLK}]
+puts "cts: [llength $entry_nets] entry gates"
+set tree_nets [concat [dict values $ungated_net] $gated_nets [lmap {gate root} $memory_roots {lindex $root 1}] \
+    [list $pix_root $lens_root] $entry_nets]
 estimate_parasitics -placement
 clock_tree_synthesis -clk_nets [lmap net $tree_nets {$net getName}] \
     -sink_clustering_size $cts(leaf_fanout) -max_skew $cts(max_skew) -apply_ndr none

@@ -23,16 +23,9 @@ set taps [trunk_taps $plan]
 # The register is placed on the side away from the trunk, so that the trunk buffers and the
 # gates of the other side keep the cells next to the trunk.
 set placed 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $cts(gate_master)} {
-        continue
-    }
+foreach inst [regional_gates] {
     set name [$inst getName]
-    set where [gate_tap $name]
-    if {$where eq ""} {
-        error "global: gate $name has no tap"
-    }
-    lassign $where tap side
+    lassign [gate_tap $name] tap side
     set enable_net [[$inst findITerm GATE] getNet]
     set register ""
     foreach iterm [$enable_net getITerms] {

@@ -143,8 +143,7 @@ foreach net [$block getNets] {
 # with it.
 set routed_estimates 1
 set core_sinks [flops_of [sinks_below [[[clock_mux_of core_clk] findITerm X] getNet]]]
-foreach gate [get_cells -filter "ref_name == $cts(gate_master)" *] {
-    set inst [$block findInst [get_full_name $gate]]
+foreach inst [regional_gates] {
     lappend core_sinks {*}[flops_of [sinks_below [[$inst findITerm GCLK] getNet]]]
 }
 set core_mean [mean [arrivals $core_sinks]]
@@ -160,8 +159,8 @@ foreach {port target} [list pix_clk $pix_target lens_clk $core_mean] {
 # Trim the memory leads again on the global routes
 # The routed wires move a memory's lead on its pin registers by up to about 0.05 ns from the
 # placement estimate that the tree stage trimmed it on.
-foreach gate [get_cells -filter "ref_name == $cts(gate_master)" *] {
-    trim_memory_leads [$block findInst [get_full_name $gate]] route:
+foreach gate [regional_gates] {
+    trim_memory_leads $gate route:
 }
 
 # Buffer every data input port again

@@ -245,8 +245,8 @@ proc clock_mux_of {port} {
     error "no clock mux behind $port"
 }
 
-# Clock pins of registers and memories below a net, through buffers and delay cells
-# The walk stops at any other cell, so a gate ends it.
+# Clock pins of registers and memories below a net, through buffers, delay cells and entry gates
+# The walk stops at any other cell, so a regional gate ends it.
 proc sinks_below {net} {
     set pins {}
     set front [list $net]
@@ -260,7 +260,7 @@ proc sinks_below {net} {
                 set inst [$iterm getInst]
                 if {[$inst findITerm SCD] ne "NULL" || [$inst findITerm A_CLK] ne "NULL"} {
                     lappend pins $iterm
-                } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} {
+                } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]] || [is_entry_gate $inst]} {
                     foreach output [$inst getITerms] {
                         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                             lappend next [$output getNet]
@@ -790,6 +790,33 @@ proc gate_tap {name} {
         }
     }
     return {}
+}
+
+# Regional gates, found by their tap, and entry gates, every other clock gate
+proc is_entry_gate {inst} {
+    global cts
+    return [expr {[[$inst getMaster] getName] eq $cts(gate_master) && [gate_tap [$inst getName]] eq ""}]
+}
+
+proc regional_gates {} {
+    global cts
+    set gates {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $cts(gate_master) && [gate_tap [$inst getName]] ne ""} {
+            lappend gates $inst
+        }
+    }
+    return $gates
+}
+
+proc entry_gates {} {
+    set gates {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[is_entry_gate $inst]} {
+            lappend gates $inst
+        }
+    }
+    return $gates
 }
 
 # Place a cell with its lower left corner near x y (DBU), on the row there, and fix it

@@ -23,7 +23,7 @@ REGION_ORDER = list(GATE_LABELS) + ["core_clk ungated", "core_clk", "pix_clk", "
 
 def read_figures(path):
     """Read the tab-separated figures of one clock report run."""
-    figures = {"func": {}, "shift": {}, "lead": {}, "gated": None, "window": None, "verdict": {}}
+    figures = {"func": {}, "shift": {}, "lead": {}, "entry": {}, "gated": None, "window": None, "verdict": {}}
     with open(path) as stream:
         for number, line in enumerate(stream, 1):
             fields = line.rstrip("\n").split("\t")
@@ -33,6 +33,8 @@ def read_figures(path):
                     figures[kind][fields[1]] = [int(fields[2])] + [float(value) for value in fields[3:]]
                 elif kind == "lead" and len(fields) == 6:
                     figures["lead"][fields[1]] = [int(fields[2])] + [float(value) for value in fields[3:]]
+                elif kind == "entry" and len(fields) == 8:
+                    figures["entry"][fields[1]] = [int(fields[2]), int(fields[3])] + [float(value) for value in fields[4:]]
                 elif kind == "gated" and len(fields) == 4:
                     figures["gated"] = (int(fields[2]), int(fields[3]))
                 elif kind == "window" and len(fields) == 4:
@@ -78,6 +80,16 @@ def region_rows(nominal, max_rc, kind, regions):
     return rows
 
 
+def entry_row(label, figures, max_rc):
+    gates, registers, low, mean, high, skew = figures
+    if max_rc is None or max_rc[0] != gates:
+        sys.exit(f"clock_document: the entry gates of {label} differ between nominal and maximum RC")
+    if gates == 0:
+        return [label, "0", "0", "", "", "", "", ""]
+    return [label, f"{gates:,}", f"{registers:,}", f"{low:.3f}", f"{mean:.3f}", f"{high:.3f}", f"{skew:.3f}",
+            f"{max_rc[5]:.3f}"]
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the clock report document")
     parser.add_argument("--nominal", required=True, help="figures at nominal RC")
@@ -116,8 +128,28 @@ def main():
     text += [
         "",
         f"Of the {total:,} clock pins of ``core_clk``, {gated:,} ({100.0 * gated / total:.1f}%) are",
-        "behind a regional gate.",
+        "behind a regional gate or an entry gate.",
         "",
+    ]
+    entry_rows = []
+    for region in GATE_LABELS:
+        if region not in nominal["entry"]:
+            continue
+        entry_rows.append(entry_row(GATE_LABELS[region], nominal["entry"][region], max_rc["entry"].get(region)))
+    for region, label in (("core_clk ungated", "Ungated rest of core_clk"), ("pix_clk", "pix_clk")):
+        if region in nominal["entry"]:
+            entry_rows.append(entry_row(label, nominal["entry"][region], max_rc["entry"].get(region)))
+    if any(row[1] != "0" for row in entry_rows):
+        text += [
+            "An entry gate clocks one table entry, or a group of registers that load",
+            "together, and sits below its region's gate or tree beside its registers. The",
+            "table gives the registers behind the entry gates of each region.",
+            "",
+        ]
+        text += table(["Region", "Entry gates", "Registers", "Min (ns)", "Mean", "Max", "Skew",
+                       "Skew, max RC"], [row for row in entry_rows if row[1] != "0"])
+        text.append("")
+    text += [
         "Shift mode",
         "----------",
         "",

@@ -94,12 +94,10 @@ set pix_mux [clock_mux_of pix_clk]
 set lens_mux [clock_mux_of lens_clk]
 set regions {}
 set gated {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $cts(gate_master)} {
-        set flops [registers_below [[$inst findITerm GCLK] getNet]]
-        dict set regions [$inst getName] $flops
-        lappend gated {*}$flops
-    }
+foreach inst [regional_gates] {
+    set flops [registers_below [[$inst findITerm GCLK] getNet]]
+    dict set regions [$inst getName] $flops
+    lappend gated {*}$flops
 }
 if {[dict size $regions] != $cts(gate_count)} {
     puts "clock: found [dict size $regions] regional gates, the plan has $cts(gate_count)"
@@ -110,7 +108,54 @@ foreach pin [registers_below [[$core_mux findITerm X] getNet]] {
     lappend ungated $pin
 }
 dict set regions "core_clk ungated" $ungated
-set core [concat $gated $ungated]
+
+# Gather the entry gates of each region
+# An entry gate hangs below a regional gate, on the ungated core branches or on pix_clk, through
+# buffers alone.
+proc entry_gates_below {net} {
+    set gates {}
+    set front [list $net]
+    while {[llength $front] > 0} {
+        set next {}
+        foreach current $front {
+            foreach iterm [$current getITerms] {
+                set inst [$iterm getInst]
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                if {[is_entry_gate $inst]} {
+                    lappend gates $inst
+                } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} {
+                    lappend next [[$inst findITerm [expr {[$inst findITerm X] ne "NULL" ? "X" : "Y"}]] getNet]
+                }
+            }
+        }
+        set front $next
+    }
+    return $gates
+}
+
+set entry_regions {}
+set entry_total 0
+foreach {name net} [concat [lmap gate [regional_gates] {list [$gate getName] [[$gate findITerm GCLK] getNet]}] \
+        [list "core_clk ungated" [[$core_mux findITerm X] getNet] pix_clk [[$pix_mux findITerm X] getNet]]] {
+    set gates [entry_gates_below $net]
+    set flops {}
+    foreach gate $gates {
+        lappend flops {*}[flops_of [sinks_below [[$gate findITerm GCLK] getNet]]]
+    }
+    dict set entry_regions $name [list [llength $gates] $flops]
+    incr entry_total [llength $gates]
+    if {$name eq "core_clk ungated"} {
+        lappend gated {*}$flops
+    }
+}
+if {$entry_total != [llength [entry_gates]]} {
+    puts "clock: found $entry_total entry gates below the regions, the design has [llength [entry_gates]]"
+    exit 1
+}
+set core [concat [lmap gate [regional_gates] {dict get $regions [$gate getName]}] $ungated]
+set core [concat {*}$core]
 set pix [registers_below [[$pix_mux findITerm X] getNet]]
 set lens [registers_below [[$lens_mux findITerm X] getNet]]
 dict set regions pix_clk $pix
@@ -132,6 +177,20 @@ dict for {name pins} [concat $regions [list core_clk $core]] {
     lassign [spread $pins] low average high skew
     lappend table [format "%-40s %6d %8.3f %8.3f %8.3f %8.3f" $name [llength $pins] $low $average $high $skew]
     set figures($name) [list $low $average $high $skew]
+}
+
+# Tabulate the entry gates of each region
+lappend table "" [format "%-40s %6s %6s %8s %8s %8s %8s" "entry gates below" gates flops min mean max skew]
+dict for {name entry} $entry_regions {
+    lassign $entry count pins
+    if {$count == 0} {
+        set figures(entry,$name) {0 0 0 0}
+        lappend table [format "%-40s %6d %6d" $name 0 0]
+        continue
+    }
+    lassign [spread $pins] low average high skew
+    set figures(entry,$name) [list $low $average $high $skew]
+    lappend table [format "%-40s %6d %6d %8.3f %8.3f %8.3f %8.3f" $name $count [llength $pins] $low $average $high $skew]
 }
 
 # Check the core tree
@@ -224,6 +283,10 @@ if {[info exists ::env(CLOCK_DATA)]} {
     }
     puts $data [join [concat shift scan_clk [llength $everything] $shift_figures(scan_clk)] \t]
     puts $data [join [list gated core_clk [llength $gated] [llength $core]] \t]
+    dict for {name entry} $entry_regions {
+        lassign $entry count pins
+        puts $data [join [concat entry [list [string map [list \\ ""] $name]] $count [llength $pins] $figures(entry,$name)] \t]
+    }
     puts $data [join [list window lead $lead_low $lead_high] \t]
     foreach lead $leads {
         lassign $lead name count register_mean clock_pin value
