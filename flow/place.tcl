@@ -169,6 +169,29 @@ foreach domain {core pix lens} {
         error "place: found no reset net of the $domain domain"
     }
 }
+
+# Add the inverted reset nets
+# Where synthesis drives the reset pins from the inverted reset, which the entry gates' enables
+# also take, the stripped loads hang on one inverter behind the tree's net. Its output net then
+# carries most of the domain's reset pins and needs a tree of its own.
+set front $reset_nets
+while {[llength $front] > 0} {
+    set next {}
+    foreach name $front {
+        foreach load [[$block findNet $name] getITerms] {
+            set inst [$load getInst]
+            if {[$load isInputSignal] && [string match reset_invert_* [$inst getName]]} {
+                set inverted [[$inst findITerm Y] getNet]
+                if {[llength [$inverted getITerms]] > 2} {
+                    lappend next [$inverted getName]
+                    puts "place: reset net [$inverted getName] behind [$inst getName], [expr {[llength [$inverted getITerms]] - 1}] loads"
+                }
+            }
+        }
+    }
+    lappend reset_nets {*}$next
+    set front $next
+}
 set reset_nets [lsort -unique $reset_nets]
 estimate_parasitics -placement
 clock_tree_synthesis -clk_nets $reset_nets -sink_clustering_size $cts(leaf_fanout) -apply_ndr none

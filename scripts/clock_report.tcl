@@ -137,7 +137,7 @@ proc entry_gates_below {net} {
 
 set entry_regions {}
 set entry_total 0
-foreach {name net} [concat [lmap gate [regional_gates] {list [$gate getName] [[$gate findITerm GCLK] getNet]}] \
+foreach {name net} [concat {*}[lmap gate [regional_gates] {list [$gate getName] [[$gate findITerm GCLK] getNet]}] \
         [list "core_clk ungated" [[$core_mux findITerm X] getNet] pix_clk [[$pix_mux findITerm X] getNet]]] {
     set gates [entry_gates_below $net]
     set flops {}
