@@ -481,6 +481,12 @@ ci:
 
 include tools/checks.mk
 
+# Shared proof files
+# A proof whose copies hold a clock gate runs on two steps per clock cycle, with a model of the
+# gate cell, and first checks that model against a register with a load enable.
+PROOF_COMMON := tests/common/proof_lib.tcl tests/common/sg13g2_slgcp_1.sv tests/common/clock_toggle.v \
+	tests/common/gate_check.sv rtl/clock_gate.sv
+
 # Lane window proof
 # LANE_WINDOW_BREAK=window proves a lane whose window never shifts, and LANE_WINDOW_BREAK=schedule
 # a sequencer that moves mac_first to a round's second frame. Both must fail.
@@ -488,7 +494,7 @@ LANE_WINDOW_TIMEOUT ?= 1800
 
 .PHONY: check-lane-window
 check-lane-window: rtl/correlator_lane.sv rtl/peak_search.sv rtl/burst_sequencer.sv \
-		tests/lane_window/prove.tcl tests/lane_window/window_miter.sv tests/lane_window/schedule_check.sv tests/common/proof_lib.tcl
+		tests/lane_window/prove.tcl tests/lane_window/window_miter.sv tests/lane_window/schedule_check.sv $(PROOF_COMMON)
 	tclsh tests/lane_window/prove.tcl --timeout $(LANE_WINDOW_TIMEOUT) $(if $(LANE_WINDOW_BREAK),--break $(LANE_WINDOW_BREAK))
 
 # Stored valid proof
@@ -498,7 +504,7 @@ STORED_VALID_TIMEOUT ?= 900
 
 .PHONY: check-stored-valid
 check-stored-valid: rtl/strip_writer.sv rtl/burst_sequencer.sv rtl/wobble_detector.sv \
-		tests/stored_valid/prove.tcl tests/stored_valid/stored_valid_miter.sv tests/common/proof_lib.tcl
+		tests/stored_valid/prove.tcl tests/stored_valid/stored_valid_miter.sv $(PROOF_COMMON)
 	tclsh tests/stored_valid/prove.tcl --timeout $(STORED_VALID_TIMEOUT) $(if $(STORED_VALID_BREAK),--break $(STORED_VALID_BREAK))
 
 # Testbench patch
@@ -538,7 +544,7 @@ ROUND_FINAL_TIMEOUT ?= 900
 
 .PHONY: check-round-final
 check-round-final: rtl/subpixel_fit.sv rtl/divider.sv rtl/burst_sequencer.sv rtl/wobble_detector.sv \
-		tests/round_final/prove.tcl tests/round_final/round_final_miter.sv tests/common/proof_lib.tcl
+		tests/round_final/prove.tcl tests/round_final/round_final_miter.sv $(PROOF_COMMON)
 	tclsh tests/round_final/prove.tcl --timeout $(ROUND_FINAL_TIMEOUT) $(if $(ROUND_FINAL_BREAK),--break $(ROUND_FINAL_BREAK))
 
 checks: check-lane-window check-stored-valid check-round-final

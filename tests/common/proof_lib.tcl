@@ -72,7 +72,10 @@ proc edit_line {text pattern replacement what} {
 # Run a job and read its verdict
 # Only a proof passes: a failed, undecided or stopped job fails the check.
 proc prove {work job what timeout} {
-    global proof_label
+    global proof_label gate_model_checked
+    if {!$gate_model_checked && [regexp {multiclock on} [read_text [file join $work $job.sby]]]} {
+        check_gate_model
+    }
     puts "$proof_label: $job: $what (at most $timeout s)"
     set log [file join $work $job.log]
     set start [clock seconds]
@@ -103,20 +106,109 @@ proc prove {work job what timeout} {
     return ""
 }
 
+# Find clock gates in a job's files
+proc gated {files} {
+    global work
+    foreach name $files {
+        if {[regexp {\mclock_gate\s+\w+\s*\(} [read_text [file join $work $name]]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Copy the gate wrapper and the model of its cell
+proc gate_files {} {
+    global work root
+    file copy -force [file join $root rtl clock_gate.sv] [file join $root tests common sg13g2_slgcp_1.sv] $work
+    return {clock_gate.sv sg13g2_slgcp_1.sv}
+}
+
+# List the registers of a module
+# Yosys names each register by the wire that its output drives.
+proc list_registers {module files} {
+    global work timeout
+    if {[gated $files]} {
+        set files [concat $files [gate_files]]
+    }
+    cd $work
+    if {[catch {exec timeout $timeout yosys -q -l registers_$module.log -p \
+            "read_slang --top $module [join $files]; prep -top $module; tee -q -o registers_$module.txt select -list t:*dff* %x:+\[Q\] t:*dff* %d" \
+            2>@1} message]} {
+        fail "the register list of $module failed: $message"
+    }
+    set registers {}
+    foreach line [split [read_text registers_$module.txt] "\n"] {
+        if {[regexp "^$module/(\[A-Za-z_\]\\w*)\$" $line -> name]} {
+            lappend registers $name
+        }
+    }
+    return [lsort -unique $registers]
+}
+
+# Write a proof job
+# Depths are given in clock cycles. An input left open would be free in each copy apart, so the
+# front end takes it as an error.
+#
+# A job whose copies hold a clock gate runs with multiclock on. It reads the wrapper, a model of
+# its kit cell and a clock held to change on every step, so each cycle takes two steps and the
+# depths double. Inputs and the reset may change on any step, which covers every driver on the
+# clock. The latch in each gate is state too. Every entry gate's enable is ORed with the
+# inverted reset, and each run holds the reset until the first rising edge, so the latches of
+# both copies hold 1 from the first low phase on.
+proc write_job {job mode depth engine top files {commands {}} {includes {}}} {
+    global work root proof_label
+    set options [list "mode $mode"]
+    set reads {}
+    if {[gated $files]} {
+        set files [concat $files [gate_files] ${top}_clock.sv]
+        file copy -force [file join $root tests common clock_toggle.v] $work
+        write_text [file join $work ${top}_clock.sv] "bind $top clock_toggle u_clock_toggle (.clock(clock));\n"
+        lappend includes clock_toggle.v
+        lappend reads "read_verilog -formal clock_toggle.v"
+        lappend options "multiclock on"
+        if {$depth ne ""} {
+            set depth [expr {2 * $depth}]
+        }
+        puts "$proof_label: $job: clock gates found, so the job takes two steps per clock cycle"
+    }
+    if {$depth ne ""} {
+        lappend options "depth $depth"
+    }
+    write_text [file join $work $job.sby] [join [list \
+        "\[options\]" {*}$options "" \
+        "\[engines\]" $engine "" \
+        "\[script\]" {*}$reads \
+        "read_slang -W error=unconnected-input-port --top $top [join $files]" \
+        "prep -top $top" {*}$commands "" \
+        "\[files\]" {*}$files {*}$includes ""] "\n"]
+}
+
+# Check the gate model
+# A register behind the modelled gate must hold what a register with the gate's enable as its
+# load enable holds, on every step from a reset. The multiclock flow rewrites the latch as a
+# register on the rising edge, and this check covers that rewrite too. It runs once, ahead of
+# the first gated job.
+set gate_model_checked 0
+
+proc check_gate_model {} {
+    global work root timeout gate_model_checked
+    set gate_model_checked 1
+    file copy -force [file join $root tests common gate_check.sv] $work
+    write_job gate prove 2 "smtbmc yices" gate_check gate_check.sv
+    set problem [prove $work gate "the gate model against a register with a load enable" $timeout]
+    if {$problem ne ""} {
+        fail "gate: $problem"
+    }
+}
+
 # Prove a miter and give the verdict
 # A bounded search from reset comes first, so that a real difference shows as a trace, then a
 # k-induction of the miter's assertions. The miter's include file is written by the caller.
 proc prove_miter {top files include search_depth proof_depth proof_what} {
     global work timeout proof_label proof_name start_all
-    foreach {mode depth job} [list bmc $search_depth search prove $proof_depth proof] {
-        write_text [file join $work $job.sby] [join [list \
-            "\[options\]" "mode $mode" "depth $depth" "" \
-            "\[engines\]" "smtbmc yices" "" \
-            "\[script\]" \
-            "read_slang --top $top $files" \
-            "prep -top $top" "" \
-            "\[files\]" {*}$files $include ""] "\n"]
-    }
+    write_job search bmc $search_depth "smtbmc yices" $top $files {} $include
+    write_job proof prove $proof_depth "smtbmc yices" $top $files {} $include
 
     set failures {}
     foreach {job what} [list \
