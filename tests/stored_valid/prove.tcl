@@ -116,18 +116,7 @@ write_text [file join $work strip_writer_mutant.sv] $mutant
 file copy [file join $here stored_valid_miter.sv] $work
 
 # List the writer's registers
-set registers {}
-cd $work
-if {[catch {exec timeout $timeout yosys -q -l registers.log -p \
-        "read_slang --top strip_writer strip_writer.sv; prep -top strip_writer; tee -q -o registers.txt select -list t:*dff* %x:+\[Q\] t:*dff* %d" \
-        2>@1} message]} {
-    fail "the register list failed: $message"
-}
-foreach line [split [read_text registers.txt] "\n"] {
-    if {[regexp {^strip_writer/([A-Za-z_]\w*)$} $line -> name]} {
-        lappend registers $name
-    }
-}
+set registers [list_registers strip_writer strip_writer.sv]
 if {"stored_valid" ni $registers || "stored_fresh" ni $registers} {
     fail "the register list of the writer holds no stored_valid or stored_fresh, see [file join $work registers.txt]"
 }

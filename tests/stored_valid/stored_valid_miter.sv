@@ -55,6 +55,7 @@ module stored_valid_miter (
   strip_writer u_original (
     .clock         (clock),
     .reset_n       (reset_n),
+    .test_mode     (1'b0),
     .clear         (clear),
     .clock_enabled (clock_enabled),
     .fifo_valid    (fifo_valid),
@@ -85,6 +86,7 @@ module stored_valid_miter (
   strip_writer_mutant u_mutant (
     .clock         (clock),
     .reset_n       (reset_n),
+    .test_mode     (1'b0),
     .clear         (clear),
     .clock_enabled (clock_enabled),
     .fifo_valid    (fifo_valid),
