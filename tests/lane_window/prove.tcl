@@ -58,36 +58,14 @@ file copy [file join $here window_miter.sv] [file join $here schedule_check.sv] 
 # trace rather than as an undecided induction. Both cut the product registers of the two copies
 # (see window_miter.sv). The schedule proof finds its own invariant, because the sequencer's
 # counters defeat a short induction.
-proc lane_job {mode depth} {
-    return [join [list \
-        "\[options\]" "mode $mode" "depth $depth" "" \
-        "\[engines\]" "smtbmc yices" "" \
-        "\[script\]" \
-        "read_slang --top window_miter correlator_lane.sv peak_search.sv correlator_lane_mutant.sv window_miter.sv" \
-        "prep -top window_miter" \
-        "cutpoint w:u_original.even_product w:u_original.odd_product w:u_mutant.even_product w:u_mutant.odd_product" \
-        "opt_clean" "" \
-        "\[files\]" correlator_lane.sv peak_search.sv correlator_lane_mutant.sv window_miter.sv ""] "\n"]
+set lane_files {correlator_lane.sv peak_search.sv correlator_lane_mutant.sv window_miter.sv}
+set cut {
+    "cutpoint w:u_original.even_product w:u_original.odd_product w:u_mutant.even_product w:u_mutant.odd_product"
+    "opt_clean"
 }
-write_text [file join $work lane.sby] [lane_job prove 2]
-write_text [file join $work lane_search.sby] [lane_job bmc 6]
-
-write_text [file join $work schedule.sby] [join {
-    "\[options\]"
-    "mode prove"
-    ""
-    "\[engines\]"
-    "abc pdr"
-    ""
-    "\[script\]"
-    "read_slang --top schedule_check burst_sequencer.sv schedule_check.sv"
-    "prep -top schedule_check"
-    ""
-    "\[files\]"
-    "burst_sequencer.sv"
-    "schedule_check.sv"
-    ""
-} "\n"]
+write_job lane prove 2 "smtbmc yices" window_miter $lane_files $cut
+write_job lane_search bmc 6 "smtbmc yices" window_miter $lane_files $cut
+write_job schedule prove "" "abc pdr" schedule_check {burst_sequencer.sv schedule_check.sv}
 
 set failures {}
 foreach {job what} {

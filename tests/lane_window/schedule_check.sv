@@ -31,6 +31,7 @@ module schedule_check #(
   burst_sequencer #(.LANES(LANES)) u_burst_sequencer (
     .clock               (clock),
     .reset_n             (reset_n),
+    .test_mode           (1'b0),
     .control_enable      (control_enable),
     .burst_request       (burst_request),
     .request_sign        (request_sign),

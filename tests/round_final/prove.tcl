@@ -62,21 +62,9 @@ write_text [file join $work burst_sequencer.sv] $sequencer
 write_text [file join $work divider.sv] $divider
 
 # List the registers of the fit and its divider
-cd $work
 set held {}
-foreach {module prefix file} {subpixel_fit "" {divider.sv subpixel_fit.sv} divider u_divider. divider.sv} {
-    set registers {}
-    if {[catch {exec timeout $timeout yosys -q -l registers_$module.log -p \
-            "read_slang --top $module $file; prep -top $module; tee -q -o registers_$module.txt select -list t:*dff* %x:+\[Q\] t:*dff* %d" \
-            2>@1} message]} {
-        fail "the register list of $module failed: $message"
-    }
-    foreach line [split [read_text registers_$module.txt] "\n"] {
-        if {[regexp "^$module/(\[A-Za-z_\]\\w*)\$" $line -> name]} {
-            lappend registers $name
-        }
-    }
-    set registers [lsort -unique $registers]
+foreach {module prefix files} {subpixel_fit "" {divider.sv subpixel_fit.sv} divider u_divider. divider.sv} {
+    set registers [list_registers $module $files]
     if {[llength $registers] == 0} {
         fail "no register found in $module, see [file join $work registers_$module.txt]"
     }
