@@ -85,10 +85,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched after global placement, and functional mode holds scan_en at 0"
 
-# Lane clock gating
-# The testbench may not look inside the design, and a lane clock that runs while its lane is idle
-# changes no port, so the mutants check cannot catch such a fault. make check-gating binds a
-# monitor to the lane clocks in every testbench run; each fault below must make it fail.
+# Clock gating faults
+# The testbench may not look inside the design, and a lane clock that runs while its lane is idle,
+# or a strip memory pin gate that opens too often, changes no port, so the mutants check cannot
+# catch such a fault. make check-gating binds a monitor to the lane clocks and the pin gates in
+# every testbench run; each fault below must make it fail.
 [[fault]]
 name = "lane_in_use_held"
 patch = "tests/faults/lane_in_use_held.patch"
@@ -101,9 +102,13 @@ patch = "tests/faults/lane_gate_test_inverted.patch"
 command = "make check-gating"
 says = "GATING FAIL"
 
-# An over-open strip memory pin gate changes no port, so the monitor also watches the 16 pin gates
 [[fault]]
 name = "sram_output_gate_held"
 patch = "tests/faults/sram_output_gate_held.patch"
 command = "make check-gating"
 says = "GATING FAIL"
+
+# Workload power at the 175 MHz grade, about 15% below release 2.1's 88.64 mW
+[[goal]]
+figure = "power_mw"
+max = 75.0
