@@ -32,6 +32,24 @@ proc new_cell {master name x y} {
     return $inst
 }
 
+# Clock pins of registers and memories below some load pins of a net
+proc sinks_below_pins {pins} {
+    set found {}
+    foreach iterm $pins {
+        set inst [$iterm getInst]
+        if {[$inst findITerm SCD] ne "NULL" || [$inst findITerm A_CLK] ne "NULL"} {
+            lappend found $iterm
+            continue
+        }
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend found {*}[sinks_below [$output getNet]]
+            }
+        }
+    }
+    return $found
+}
+
 proc move_load {iterm net} {
     $iterm disconnect
     $iterm connect $net
@@ -146,12 +164,117 @@ foreach gate $gates net $gated_nets {
     puts [format "cts: %d memories of %s on a tree of their own" [llength $clock_pins] [$gate getName]]
 }
 
+# Nets of the same phase above a net, up to a root, through buffers and pairs of inverters
+proc same_phase_ancestors {net roots} {
+    set found {}
+    set inverted 0
+    for {set depth 0} {$depth < 40 && $net ni $roots} {incr depth} {
+        set driver [driver_of $net]
+        set master [[$driver getMaster] getName]
+        if {![regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
+            break
+        }
+        if {[string match sg13g2_inv_* $master]} {
+            set inverted [expr {!$inverted}]
+        }
+        set net [[$driver findITerm A] getNet]
+        if {!$inverted} {
+            lappend found $net
+        }
+    }
+    return $found
+}
+
+proc net_arrival {net} {
+    foreach iterm [[driver_of $net] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [get_property [get_pins [pin_name $iterm]] arrival_max_rise]
+        }
+    }
+}
+
+# Remove the tree buffers that a lifted gate leaves without loads
+proc remove_idle_buffers {net} {
+    while {$net ne "NULL"} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                return
+            }
+        }
+        set driver [driver_of $net]
+        if {$driver eq "" || ![string match clkbuf_* [$driver getName]]} {
+            return
+        }
+        set input_net [[$driver findITerm A] getNet]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        set net $input_net
+    }
+}
+
+# Place each entry gate beside its registers
+# The placer leaves clock nets out of its wire lengths, so it put some gates next to their enable
+# logic, up to 700 um from their registers, and their registers then came 1.1 ns after the gate.
+# A gate whose registers all lie in one fence joins that fence.
+set moved 0
+foreach gate [entry_gates] {
+    set xs {}
+    set ys {}
+    set regions {}
+    foreach iterm [[output_net $gate GCLK] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [[$iterm getInst] getLocation] x y
+            lappend xs $x
+            lappend ys $y
+            lappend regions [[$iterm getInst] getRegion]
+        }
+    }
+    set regions [lsort -unique $regions]
+    if {[llength $regions] == 1 && [lindex $regions 0] ne "NULL" && [$gate getRegion] eq "NULL"} {
+        [lindex $regions 0] addInst $gate
+    }
+    $gate setLocation [expr {round([mean $xs])}] [expr {round([mean $ys])}]
+    $gate setPlacementStatus PLACED
+    incr moved
+}
+detailed_placement
+puts "cts: $moved entry gates placed at the centre of their registers"
+
+# Give the entry gates of each root a tree of their own
+# An entry gate's registers see the clock through the gate and its small tree, 0.4 to 0.8 ns after
+# the gate. Hung on the leaves of their region's tree beside the plain registers, they came up to
+# 1.1 ns late, and the tree's inverter levels leave no upper net of the same phase with room to
+# lift them to. The gates of a root hang on a buffer beside its driver instead, so that the two
+# trees can be balanced at their roots, and each gate at its own clock pin.
+set entry_roots {}
+foreach net [concat [dict values $ungated_net] $gated_nets [list $pix_root]] {
+    set gate_pins {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [is_entry_gate [$iterm getInst]]} {
+            lappend gate_pins $iterm
+        }
+    }
+    if {[llength $gate_pins] == 0} {
+        continue
+    }
+    lassign [[driver_of $net] getLocation] x y
+    set root [new_cell $cts(branch_buffer) entry_root_[$net getId] $x [expr {$y - $row_height}]]
+    $root setPlacementStatus PLACED
+    [$root findITerm A] connect $net
+    set entry_net [new_net entry_clock_[$net getId]]
+    [$root findITerm X] connect $entry_net
+    foreach iterm $gate_pins {
+        move_load $iterm $entry_net
+    }
+    dict set entry_roots [$net getName] [list $root $entry_net $net]
+    puts [format "cts: %d entry gates of %s on a tree of their own" [llength $gate_pins] [$net getName]]
+}
+
 # Build the leaf trees
-# Each entry gate is a sink of its region's tree and gets a small tree of its own.
 set entry_nets [lmap gate [entry_gates] {output_net $gate GCLK}]
-puts "cts: [llength $entry_nets] entry gates"
+puts "cts: [llength $entry_nets] entry gates, each with a small tree of its own"
 set tree_nets [concat [dict values $ungated_net] $gated_nets [lmap {gate root} $memory_roots {lindex $root 1}] \
-    [list $pix_root $lens_root] $entry_nets]
+    [list $pix_root $lens_root] [lmap {name root} $entry_roots {lindex $root 1}] $entry_nets]
 estimate_parasitics -placement
 clock_tree_synthesis -clk_nets [lmap net $tree_nets {$net getName}] \
     -sink_clustering_size $cts(leaf_fanout) -max_skew $cts(max_skew) -apply_ndr none
@@ -167,16 +290,146 @@ dict for {gate_name root} $memory_roots {
     $input connect [[$gate findITerm GCLK] getNet]
 }
 
+# Hang each entry tree on its root
+dict for {name root} $entry_roots {
+    lassign $root buffer entry_net net
+    set input [$buffer findITerm A]
+    $input disconnect
+    $input connect $net
+}
+
 # Keep the memory trees on the upper layers
 # Their wires run up to 1.5 mm from the trunk to the corner memories, as far as the trunk's.
 foreach net [memory_tree_nets] {
     set_net_routing -layers $cts(trunk_layers) [get_nets [$net getName]]
 }
 
+# Route the entry trees wide on the upper layers, down to the nets that feed the gates
+# Their wires span a region, 2 mm for the memory region's, and its gates' registers come 0.4 to
+# 0.8 ns after the gates, so the trees' own delay decides the region's latest registers.
+set wide 0
+dict for {name root} $entry_roots {
+    set front [list [lindex $root 1]]
+    while {[llength $front] > 0} {
+        set next {}
+        foreach net $front {
+            set buffers {}
+            foreach iterm [$net getITerms] {
+                set load [$iterm getInst]
+                if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|inv)} [[$load getMaster] getName]]} {
+                    lappend buffers $load
+                }
+            }
+            if {[llength $buffers] == 0} {
+                continue
+            }
+            assign_ndr -ndr clock_trunk -net [$net getName]
+            set_net_routing -layers $cts(trunk_layers) [get_nets [$net getName]]
+            incr wide
+            foreach load $buffers {
+                lappend next [[$load findITerm [expr {[$load findITerm X] ne "NULL" ? "X" : "Y"}]] getNet]
+            }
+        }
+        set front $next
+    }
+}
+puts "cts: $wide entry tree nets routed wide on the upper layers"
+
 # Move the leaf buffers of fenced registers into their fences
 puts "cts: [join_fences] leaf buffers moved into the fences of their registers"
 detailed_placement
 estimate_parasitics -placement
+
+# Balance each root's entry gates against its plain registers
+# The earlier tree is delayed at its own root until the two means meet. Then each gate whose
+# registers still come early by more than 0.15 ns is delayed at its clock pin, which narrows the
+# spread that the gates' own trees leave, 0.4 ns at the first trial.
+set padded_gates 0
+dict for {name root} $entry_roots {
+    lassign $root buffer entry_net net
+    set entry_sinks [flops_of [sinks_below $entry_net]]
+    set plain_pins {}
+    foreach iterm [register_side $net] {
+        if {[$iterm getInst] ne $buffer} {
+            lappend plain_pins $iterm
+        }
+    }
+    set plain_sinks [flops_of [sinks_below_pins $plain_pins]]
+    if {[llength $entry_sinks] == 0 || [llength $plain_sinks] == 0} {
+        error "cts: root $name has [llength $entry_sinks] registers behind entry gates and [llength $plain_sinks] others"
+    }
+    set entry_mean [mean [arrivals $entry_sinks]]
+    set plain_mean [mean [arrivals $plain_sinks]]
+    if {$entry_mean < $plain_mean} {
+        set added [pad_pins [list [$buffer findITerm A]] $entry_sinks $plain_mean]
+    } else {
+        set added [pad_pins $plain_pins $plain_sinks $entry_mean]
+    }
+    set target [mean [arrivals $plain_sinks]]
+    set low 1e9
+    set high 0.0
+    foreach gate [entry_gates] {
+        set flops [flops_of [sinks_below [output_net $gate GCLK]]]
+        if {[lsearch -exact $entry_sinks [lindex $flops 0]] < 0} {
+            continue
+        }
+        if {[mean [arrivals $flops]] < $target - 0.15} {
+            incr padded_gates [pad_pins [list [$gate findITerm CLK]] $flops [expr {$target - 0.05}]]
+        }
+        set low [expr {min($low, [mean [arrivals $flops]])}]
+        set high [expr {max($high, [mean [arrivals $flops]])}]
+    }
+    puts [format "cts: root %-24s entry registers %5d at %.3f ns, plain %5d at %.3f ns, %d delay cells, gate groups now %.3f to %.3f ns" \
+        $name [llength $entry_sinks] $entry_mean [llength $plain_sinks] $plain_mean $added $low $high]
+
+    # Lift the late gates up their entry tree
+    # A gate whose registers come more than 0.1 ns late moves to a net of the same phase higher up
+    # the tree, driven by a buffer or inverter of drive 4 or more and with room for one more load.
+    # The entry root's own input, the regional gate's output, takes no more loads: its weak cell
+    # slowed the whole region by up to 2 ns in a trial that hung gates on it.
+    set lifted 0
+    foreach gate [entry_gates] {
+        set clock_pin [$gate findITerm CLK]
+        set flops [flops_of [sinks_below [output_net $gate GCLK]]]
+        if {[lsearch -exact $entry_sinks [lindex $flops 0]] < 0} {
+            continue
+        }
+        set late [expr {[mean [arrivals $flops]] - $target}]
+        if {$late <= 0.1} {
+            continue
+        }
+        set want [expr {[lindex [arrivals [list $clock_pin]] 0] - $late}]
+        set chosen ""
+        foreach ancestor [same_phase_ancestors [$clock_pin getNet] [list $net]] {
+            set driver [driver_of $ancestor]
+            if {$ancestor eq $net || ![regexp {^sg13g2_(buf|inv)_(4|8|16)$} [[$driver getMaster] getName]] ||
+                    [llength [$ancestor getITerms]] > $cts(leaf_fanout)} {
+                continue
+            }
+            if {[net_arrival $ancestor] < $want - 0.08} {
+                break
+            }
+            set chosen $ancestor
+        }
+        if {$chosen eq ""} {
+            continue
+        }
+        set old_net [$clock_pin getNet]
+        move_load $clock_pin $chosen
+        remove_idle_buffers $old_net
+        estimate_parasitics -placement
+        incr lifted
+    }
+    set high 0.0
+    foreach gate [entry_gates] {
+        set flops [flops_of [sinks_below [output_net $gate GCLK]]]
+        if {[lsearch -exact $entry_sinks [lindex $flops 0]] >= 0} {
+            set high [expr {max($high, [mean [arrivals $flops]])}]
+        }
+    }
+    puts [format "cts: root %-24s %d late gates lifted, latest gate group now %.3f ns" $name $lifted $high]
+}
+puts "cts: $padded_gates delay cells ahead of entry gates"
 
 # Give each memory its lead on its pin registers
 # A gate whose memories lead by too little gets delay cells on its registers' side, with a margin
@@ -302,6 +555,14 @@ set ::clock_tree_built 1
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Report the core and pixel arrivals
+foreach {name sinks} [list core $core_sinks pix $pix_sinks] {
+    set times [arrivals $sinks]
+    puts [format "cts: %s registers %d, arrival %.3f to %.3f ns, mean %.3f, skew %.3f" $name [llength $sinks] \
+        [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [mean $times] \
+        [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]]
+}
 
 # Repair setup at the slow corner and hold at both
 # scan_en is left free for the hold repair, so that every chain link gets its delay cells.

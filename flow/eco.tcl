@@ -144,6 +144,44 @@ foreach inst [$block getInsts] {
 # the sign-off's slow corner, which scales the extracted capacitance by 1.12.
 global_route -start_incremental
 remove_fillers
+
+# Trim the memory leads on the extracted wires
+# On the global routes a lead reads up to 0.07 ns away from its extracted value, which the clock
+# targets are judged on, so the last round gives a memory that leads by more than 0.6 ns one more
+# delay cell at its clock pin. A cell takes 0.09 to 0.13 ns, so a lead is trimmed only if that
+# leaves it 0.45 ns or more ahead.
+set eco(trim_cell_delay) 0.13
+if {$round eq "2"} {
+    lassign $cts(sram_lead) lead_low lead_high
+    foreach memory [$block getInsts] {
+        if {![[$memory getMaster] isBlock]} {
+            continue
+        }
+        set registers [pin_registers $memory]
+        set clock_pin [$memory findITerm A_CLK]
+        set lead [expr {[mean [arrivals $registers]] - [lindex [arrivals [list $clock_pin]] 0]}]
+        if {$lead <= $lead_high || $lead - $eco(trim_cell_delay) < $lead_low - 0.01} {
+            continue
+        }
+        set net [$clock_pin getNet]
+        $net setDoNotTouch 0
+        $memory setDoNotTouch 0
+        set box [$clock_pin getBBox]
+        set unit [$block getDbUnitsPerMicron]
+        insert_buffer -buffer_cell $cts(delay_cell) -load_pins [get_pins [pin_name $clock_pin]] -buffer_name clock_delay \
+            -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $unit}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $unit}]]
+        set buffer [driver_of [$clock_pin getNet]]
+        set region [fence_of $memory]
+        if {$region ne "NULL"} {
+            $region addInst $buffer
+        }
+        foreach held [list $net [$clock_pin getNet]] {
+            $held setDoNotTouch 1
+        }
+        $buffer setDoNotTouch 1
+        puts [format "eco: memory %s leads by %.3f ns, one delay cell at its clock pin" [$memory getName] $lead]
+    }
+}
 puts "eco: [hold_reset_trees 1] reset tree nets held against repair"
 foreach port {test_mode scan_en} {
     unset_case_analysis [get_ports $port]

@@ -152,8 +152,23 @@ foreach {port target} [list pix_clk $pix_target lens_clk $core_mean] {
     set mux [clock_mux_of $port]
     set sinks [flops_of [sinks_below [[$mux findITerm X] getNet]]]
     set added [pad_pins [list [$mux findITerm A0]] $sinks [expr {$target - $cts(padding_tolerance) / 2}]]
-    puts [format "route: %s mean insertion %.3f ns against %.3f, %d more delay cells" \
-        $port [mean [arrivals $sinks]] $target $added]
+    set removed 0
+    while {[mean [arrivals $sinks]] > $target + $cts(padding_tolerance) / 2 && $removed < 4} {
+        set driver [driver_of [[$mux findITerm A0] getNet]]
+        if {![string match clock_delay* [$driver getName]]} {
+            break
+        }
+        set input_net [[$driver findITerm A] getNet]
+        foreach object [list $driver $mux $input_net [[$driver findITerm X] getNet]] {
+            $object setDoNotTouch 0
+        }
+        remove_delay_cell $driver
+        $input_net setDoNotTouch 1
+        $mux setDoNotTouch 1
+        incr removed
+    }
+    puts [format "route: %s mean insertion %.3f ns against %.3f, %d more delay cells, %d taken out" \
+        $port [mean [arrivals $sinks]] $target $added $removed]
 }
 
 # Trim the memory leads again on the global routes
