@@ -442,6 +442,15 @@ handoff: $(HANDOFF_VIEWS)
 # Worst read path of each memory on the hand-off views
 MEMORY_READS := $(HANDOFF_DIR)/memory_reads.txt
 
+# Entry gate enables, setup at the slow corner and hold at the fast one
+GATE_ENABLES := $(HANDOFF_DIR)/gate_enables
+.PHONY: gate-enables
+gate-enables: $(HANDOFF_VIEWS) scripts/gate_enables.tcl
+	READBACK_LIBS="$(READBACK_LIBS_slow)" VIEW_DIR=$(HANDOFF_DIR) GATE_CORNER=slow GATE_ENABLES=$(GATE_ENABLES)_slow.txt \
+		$(TIMER_RUN) scripts/gate_enables.tcl 2>&1 | tee $(HANDOFF_DIR)/gate_enables_slow.log
+	READBACK_LIBS="$(READBACK_LIBS_fast)" VIEW_DIR=$(HANDOFF_DIR) GATE_CORNER=fast GATE_ENABLES=$(GATE_ENABLES)_fast.txt \
+		$(TIMER_RUN) scripts/gate_enables.tcl 2>&1 | tee $(HANDOFF_DIR)/gate_enables_fast.log
+
 memory-reads: $(HANDOFF_VIEWS) scripts/memory_reads.tcl scripts/read_slow_views.tcl
 	READBACK_LIBS="$(READBACK_LIBS_slow)" VIEW_DIR=$(HANDOFF_DIR) MEMORY_READS=$(MEMORY_READS) \
 		$(TIMER_RUN) scripts/memory_reads.tcl 2>&1 | tee $(HANDOFF_DIR)/memory_reads.log
