@@ -14,7 +14,7 @@ step() {
 step "sign-off: lock, design, testbench, coverage and mutants"
 signoff run signoff/wobble_detector.toml --only lock,design,bench,coverage,mutants -j "$THREADS" --out build/signoff/ci_function
 
-step "sign-off faults: the lane gating check fails on each of its two planted faults"
+step "sign-off faults: the gating check fails on each of its three planted faults"
 signoff run signoff/wobble_detector.toml --only faults -j "$THREADS" --out build/signoff/ci_faults
 
 step "flow at full size through routing and GDS"
@@ -29,7 +29,7 @@ make check-spares THREADS="$THREADS"
 step "hand-off views, read back and held to the design, with each memory's worst read and the grade's path classes"
 make handoff check-views memory-reads class-slacks THREADS="$THREADS"
 
-step "own checks: reset X check, scan shift, equivalence, lane gating, lane window, stored-valid and round-final proofs"
+step "own checks: reset X check, scan shift, equivalence, lane and memory pin gating, lane window, stored-valid and round-final proofs"
 make checks THREADS="$THREADS"
 
 step "floorplan and scan targets"
