@@ -575,6 +575,47 @@ set_case_analysis 0 [get_ports scan_en]
 puts "cts: [join_memory_fences] cells on memory pins moved into the fences of their pin registers"
 detailed_placement
 check_placement -verbose
+estimate_parasitics -placement
+
+# Trim the memory leads again after the repairs
+# The hold repair and the legalization after it move the pin registers' leaf buffers and the
+# cells on the memory pins, which left the leads of release 2.1's strip memories 2 and 3 4 and 5
+# ps over 0.6 ns, and five leads of the gated design 20 to 70 ps over, on the estimates that the
+# clock tree stage is judged on. A memory still over 0.6 ns gets one more delay cell at its clock
+# pin, unless that takes its lead under the plan's 0.45 ns. The route stage trims again on the
+# global routes, with its margin for the routed wires.
+lassign $cts(sram_lead) lead_low lead_high
+set trimmed 0
+foreach memory [$block getInsts] {
+    if {![[$memory getMaster] isBlock]} {
+        continue
+    }
+    set registers [pin_registers $memory]
+    set clock_pin [$memory findITerm A_CLK]
+    set before [expr {[mean [arrivals $registers]] - [lindex [arrivals [list $clock_pin]] 0]}]
+    if {$before <= $lead_high} {
+        continue
+    }
+    set net [$clock_pin getNet]
+    $net setDoNotTouch 0
+    pad_pins [list $clock_pin] [list $clock_pin] [expr {[lindex [arrivals [list $clock_pin]] 0] + 0.01}]
+    set buffer [driver_of [$clock_pin getNet]]
+    set after [expr {[mean [arrivals $registers]] - [lindex [arrivals [list $clock_pin]] 0]}]
+    if {$after < $lead_low} {
+        foreach object [list $buffer [$clock_pin getNet] [[$buffer findITerm A] getNet]] {
+            $object setDoNotTouch 0
+        }
+        remove_delay_cell $buffer
+        puts [format "cts: memory %s left at %.3f ns, since a trim took it to %.3f ns" [$memory getName] $before $after]
+    } else {
+        $buffer setDoNotTouch 1
+        [$clock_pin getNet] setDoNotTouch 1
+        incr trimmed
+        puts [format "cts: memory %s trimmed after the repairs from %.3f to %.3f ns" [$memory getName] $before $after]
+    }
+    $net setDoNotTouch 1
+}
+puts "cts: $trimmed memory leads trimmed after the repairs"
 
 # Report timing by corner
 estimate_parasitics -placement
