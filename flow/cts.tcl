@@ -584,6 +584,19 @@ estimate_parasitics -placement
 # clock tree stage is judged on. A memory still over 0.6 ns gets one more delay cell at its clock
 # pin, unless that takes its lead under the plan's 0.45 ns. The route stage trims again on the
 # global routes, with its margin for the routed wires.
+# The held clock nets keep the wire estimates of the tree as built, so they are freed for a new
+# estimate of the legalized places, which a later reading of the database gives, and held again.
+set held_nets {}
+foreach net [$block getNets] {
+    if {[$net isDoNotTouch]} {
+        lappend held_nets $net
+        $net setDoNotTouch 0
+    }
+}
+estimate_parasitics -placement
+foreach net $held_nets {
+    $net setDoNotTouch 1
+}
 lassign $cts(sram_lead) lead_low lead_high
 set trimmed 0
 foreach memory [$block getInsts] {
