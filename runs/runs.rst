@@ -44,6 +44,12 @@ First 175 MHz placement (14)         6d3ba84 placement                   -0.658 
 Release 2.0 (14)                     0c29fce release sign-off, FAIL      +0.076                   0      +0.067                     9 adj.   0   2,168,714 cells
 Release 2.0 rebuilt, CI (15)         d792eae GDS, release 2.0 sums       +0.076 (same layout)     0      +0.067 (same layout)       9 adj.   -   2,168,714 cells
 Release 2.1 (16)                     fe27847 release sign-off, PASS      +0.076                   0      +0.067                     9 adj.   0   2,168,714 cells
+Power trial 1, gated RTL (18)        2959c9d sign-off power, PASS        -2.122 (recovery)        -2.122 +0.057                     1 adj.   0   -
+Power trial 2, reset tree (18)       32e6a44 sign-off power, PASS        +0.074                   0      +0.072                     0        0   -
+Entry trees, trial 6 (18)            -       routing, clock report       +0.065                   0      +0.072                     0        0   core latest 3.017 ns
+Entry trees wide, trial 7 (18)       -       routing, clock report       +0.080                   0      +0.084                     0        0   core latest 3.043 ns
+Gates lifted, trial 11 (18)          -       routing, clock report       +0.051                   0      +0.055                     0        0   core latest 2.980 ns
+Release 2.2 (19)                     e87e67e release sign-off, PASS      +0.057                   0      +0.054 shift, +0.068 func  0        0   2,163,600 cells
 ==================================== ======= =========================== ======================== ====== ========================== ======== === =====================
 
 The clock-tree and routed rows come from flow runs made while the clock-tree
@@ -59,3 +65,8 @@ The 175 MHz rows before the release judged each layout with ``signoff run
 ... --only slack,electrical,clocks`` (or ``slack`` alone); their area was not
 read. The first 175 MHz placement's WNS is at ideal clocks; it had 647 failing
 endpoints, and its TNS was not kept.
+
+The power trials and the clock tree trials of the power recovery took their
+figures from the flow's ECO stage (``build/flow/eco/timing.txt``); their
+power is in the run record. Trials 6 to 11 ran on flow scripts that were
+committed afterwards, with trial 11's in commit d59797a.
