@@ -81,10 +81,11 @@ The grid inside the block was sized for a static drop of 3% of the supply on
 each rail with TopMetal2 straps every 200 um, and the sign-off measures the
 drop with the supply fed where such straps cross the pins. The rails reach
 the straps through two-cut via stacks at every other strap of each rail, which
-leaves the router room on Metal2 to Metal5. At release 2.0 the drop is
-9.63 mV (0.80%) on ``VDD`` and 11.0 mV (0.91%) on ``VSS`` at 175 MHz (88.6 mW), worst
-at the inner ends of the SRAM walls (x 863 um for ``VDD`` and 1,890 um for
-``VSS``, y 795 um). A wider
+leaves the router room on Metal2 to Metal5. At release 2.2 the block draws
+63.1 mW on the workload run at 175 MHz (typical corner; release 2.1 drew 88.6
+mW), and the drop is 7.56 mV (0.63%) on ``VDD`` and 7.76 mV (0.65%) on
+``VSS``, worst at the inner end of the east SRAM wall (x 1,897 um for ``VDD``
+and 1,888 um for ``VSS``, y 795 um). A wider
 TopMetal2 pitch raises the drop inside the block, and the chip's own drop adds
 to it, so the chip budget must leave the block its share.
 
@@ -99,14 +100,20 @@ arrivals at the slow corner, nominal RC, with the 5% late derate, are:
 ============ ============== ===========================================================
 Clock        Mean (ns)      Notes
 ============ ============== ===========================================================
-``core_clk`` 2.087          Skew 0.224 ns, 91.5% of the clock pins behind a regional gate
-``pix_clk``  2.630          Padded towards 2.7 ns to line up the bus pass-through
-``lens_clk`` 2.119          Padded to the core's insertion
-``scan_clk`` 3.379          Shift mode, through the clock multiplexers
+``core_clk`` 2.671          Skew 0.440 ns, 95.6% of the clock pins behind a regional or entry gate
+``pix_clk``  2.638          Padded towards 2.7 ns to line up the bus pass-through
+``lens_clk`` 2.611          Padded to the core's insertion
+``scan_clk`` 3.712          Shift mode, through the clock multiplexers
 ============ ============== ===========================================================
 
+Since release 2.2, 190 entry clock gates inside the regions clock the tables
+that load one entry at a time (plan, section Power recovery). They are internal
+and change nothing at the pins, but the insertion rose from release 2.1's
+2.087 ns mean to 2.671 ns, which your tree must allow for.
+
 *Wobble detector clock report* gives the minimum, mean and maximum of every
-region, the figures at maximum RC and each SRAM's clock lead. The Liberty
+region, the registers behind the entry gates, the figures at maximum RC and
+each SRAM's clock lead. The Liberty
 models carry the clock tree paths of each clock at both corners.
 
 Each reset may be asserted at any time and held for at least two periods of

@@ -659,31 +659,36 @@ places unchanged.
 ========================= ============== ============== ====================================
 Class                     Release 2.1    Release 2.2    Note
 ========================= ============== ============== ====================================
-Flops                     52.97 mW       -              Internal power, mostly at the clock pin
-Clock network             21.58 mW       -              Of which leaf inverters 8.3 mW
-Combinational             13.47 mW       -
-SRAM                      0.61 mW        -
-Leakage                   0.08 mW        -
-Total                     88.64 mW       -              Limit 75.0 mW
+Flops                     52.97 mW       33.26 mW       Internal power, mostly at the clock pin
+Clock network             21.58 mW       16.94 mW       Release 2.1's leaf inverters 8.3 mW
+Combinational             13.47 mW       12.32 mW
+SRAM                      0.61 mW        0.61 mW
+Leakage                   0.08 mW        0.08 mW
+Total                     88.64 mW       63.13 mW       Limit 75.0 mW
 ========================= ============== ============== ====================================
 
-Flop power by unit in release 2.1 (from the power check's instance report):
+The release 2.2 figures are those of its release run. The classes of each run
+add up to a little more than its total (88.71 and 63.21 mW), as the check
+reports them.
 
-=================== ====== ======= ====================================================
-Unit                Flops  mW      Main registers
-=================== ====== ======= ====================================================
-``strip_writer``    2,267  12.4    Stored means 512, strip sums 512, strip state 288,
-                                   queues 296, input buffer 156, word stage 125
-Each lane           3,036  5.0-5.6 Window, accumulators, products, next row
-``strip_memory``    1,112  5.5     SRAM pin registers: data in 512, data out 512
-``burst_sequencer`` 461    3.2     Tag means, read addresses, pending flags
-``result_link``     446    3.0     Result queue, skid and read-back words
-``strip_fifo``      656    2.4     Eight entries of 78 bits (pixel clock)
-``pixel_tap``       509    2.4     Column counts, word and entry data (pixel clock)
-``bus_stage``       288    2.3     The two pass-through stages (pixel clock)
-``config_regs``     267    2.0     Calibration and read-back queues, event counters
-``lane_crossbar``   222    1.3     Word data, means
-=================== ====== ======= ====================================================
+Flop power by unit in release 2.1 (from the power check's instance report),
+with release 2.2's beside it:
+
+=================== ====== ======= ======= ============================================
+Unit                Flops  mW      2.2 mW  Main registers
+=================== ====== ======= ======= ============================================
+``strip_writer``    2,267  12.4    3.9     Stored means 512, strip sums 512, strip state
+                                           288, queues 296, input buffer 156, word stage
+Each lane           3,036  5.0-5.6 5.0-5.6 Window, accumulators, products, next row
+``strip_memory``    1,112  5.5     1.1     SRAM pin registers: data in 512, data out 512
+``burst_sequencer`` 461    3.2     3.2     Tag means, read addresses, pending flags
+``result_link``     446    3.0     0.4     Result queue, skid and read-back words
+``strip_fifo``      656    2.4     1.1     Eight entries of 78 bits (pixel clock)
+``pixel_tap``       509    2.4     2.1     Column counts, word and entry data (pixel clock)
+``bus_stage``       288    2.3     2.3     The two pass-through stages (pixel clock)
+``config_regs``     267    2.0     0.4     Calibration and read-back queues, event counters
+``lane_crossbar``   222    1.3     0.4     Word data, means
+=================== ====== ======= ======= ============================================
 
 Entry gates
 ~~~~~~~~~~~
@@ -702,44 +707,60 @@ others keep their value in that cycle through a hold multiplexer, since an
 open strip's expected word, bank and sign are still read after its good flag
 is cleared.
 
+The gates as built are listed below. Each enable is also ORed with the
+inverted domain reset.
+
 =================== ==================================== ===== ===== =============================================
 Unit                Group                                Flops Gates Enable
 =================== ==================================== ===== ===== =============================================
 ``strip_writer``    Stored mean and sign, per beamlet    9     64    Table write of a closing strip to this
                     and half                                         beamlet and half
 ``strip_writer``    Strip sum, per beamlet               16    32    Table write to this beamlet
-``strip_writer``    Strip state (expected word, bank,    9     32    Strip update of this beamlet, or any clear
-                    sign, open, good), per beamlet                   of its open or good flag
-``strip_writer``    Input buffer, per slot               78    2     A FIFO word into the slot, or a move to
-                                                                     slot 0
-``strip_writer``    Word stage                           125   1     Advance
-``strip_writer``    Sum and table stages                 35-40 2     A written word in the stage before
-``strip_writer``    Packet data                          46-64 1     A packet word
-``strip_writer``    Write queue head and tail, per side  74    4     A free slot that takes a word: the tail to
+``strip_writer``    Strip state (expected word, bank,    9     32    A pixel word of this beamlet in the word
+                    sign, open, good), per beamlet                   stage, or any mark that clears open or good
+``strip_writer``    Input buffer, per slot               78    2     A pop into the slot, or a move to slot 0
+``strip_writer``    Word stage                           143   1     Advance
+``strip_writer``    Sum read, sum and table stages       30,   3     A pixel word in the word stage, a word in the
+                                                         37,         sum read stage, a word in the sum stage
+                                                         27
+``strip_writer``    Packet data                          64    1     A packet word
+``strip_writer``    Write queue head and tail, per side  74    4     A free slot and a word to take: the tail to
                                                                      move, or a pixel word of that side in the
                                                                      word stage
 ``strip_memory``    SRAM address and write data, per     72    8     The next cycle's access (read request, or a
                     memory                                           write here)
 ``strip_memory``    SRAM read data, per memory           64    8     The registered read flag
-``lane_crossbar``   Word data and mean, per lane         64-72 3     The lane's select
-``burst_sequencer`` Read address, per memory             8     8     The read request of that memory
+``lane_crossbar``   Word data and mean, per lane         72    3     The lane's select
 ``result_link``     Result queue entry                   57    4     A push into that entry
-``config_regs``     Calibration and read-back queue      8-32  6     A push into that entry
-                    entries
-``config_regs``     Event counters                       16    6     The counted event or the counter's clear
+``result_link``     Focus word, read-back request and    10 to 6     Their load conditions
+                    data, next and result words, skid    33
+``config_regs``     Calibration and read-back queue      10,   6     A push into that entry
+                    entries                              37
+``config_regs``     Event counters                       16    6     The counted event
 ``strip_fifo``      Entry                                78    8     A write into that entry
-``pixel_tap``       Word and entry data                  64    2     Their load conditions
+``pixel_tap``       Word and entry fields                103,  2     A bus word, a pixel or forwarded word
+                                                         74
 =================== ==================================== ===== ===== =============================================
+
+In all, 190 entry gates clock 4,825 flops: 3,415 in the memory region, 609
+on the ungated core clock and 801 on ``pix_clk``. Where an enable is wider than
+the exact load (the strip state, the buffer slots, the sum read stage and the
+queues), the extra loads store the same value or a value that is never read
+while its valid flag is low. The FIFO entries' enable comes from the tap's write
+strobe, about five levels of logic, which the 10 ns pixel period leaves ample
+time for.
 
 Registers that load on every edge by design stay on their region's clock:
 the bus stages, the pipeline registers of the sequencer's tags, the valid,
 fresh and pending flags (which load and clear under several conditions of
 their own), the port registers, the synchronizers and the enable registers of
-the regional gates. The lanes stay under their regional gates alone at first,
-since their flops cost a quarter of the others'. Their next reference row (576
-flops a lane, loaded once a row in eight slots) and their correlation
-registers (400 flops a lane, loaded once a round) are the next step if the
-first routed trial misses the target.
+the regional gates. The sequencer's read addresses stay too, because their
+load condition (phase, round and beamlet select) is deeper than three levels.
+The lanes stay under their regional gates alone, since their flops cost a
+quarter of the others' and the target was met without them. Their next
+reference row (576 flops a lane, loaded once a row in eight slots) and their
+correlation registers (400 flops a lane, loaded once a round) are the next
+step if more power must go.
 
 Enable timing
 ~~~~~~~~~~~~~
@@ -849,11 +870,13 @@ section Clocks and gates and also requires a clock edge at every operand issue.
 The lane window proof shows that a lane whose reference window shifts on every
 cycle, not only at issues, gives the same results as the lane as written, under
 the issue schedule that it proves on the burst sequencer. Both checks fail on a
-copy of the RTL that breaks their rule. The testbench itself may not look
-inside the design, so the sign-off's mutants check cannot catch a lane clock
-that runs while its lane is idle. Two such faults, a lane that never leaves
-use and a lane gate with an inverted test enable, are planted by the
-sign-off's faults check, which requires the gating check to fail on each.
+copy of the RTL that breaks their rule. The gating check also watches the 16 SRAM pin gates (section Power
+recovery). The testbench itself may not look inside the design, so the
+sign-off's mutants check cannot catch a lane clock that runs while its lane is
+idle, or a pin gate that opens too often. Three such faults, a lane that never
+leaves use, a lane gate with an inverted test enable and an SRAM output gate
+held open, are planted by the sign-off's faults check, which requires the
+gating check to fail on each.
 
 A lane's error at one lag shows only where that lag is the peak or a
 neighbour of the fit, and only when the fit is shallow enough to move. The
