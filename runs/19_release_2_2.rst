@@ -29,7 +29,10 @@ Netlist          1e13e83b55691d88f959dec750c68d655ca69215d224601e5f52a822c000ad1
 GDS              fb392d5c0c2a8325b334ef8c3f916d3090bd5a7e67ff4b24f0db47fb5d0d6d51
 ================ ================================================================
 
-On that build ``make check-flow`` passed with the four clock tree stage leads
+A CI run (``.ci/run`` with an empty home folder) on a clean clone of commit
+65eca86 passed all 9 steps in 33 minutes and rebuilt the same four sums.
+
+On the release build ``make check-flow`` passed with the four clock tree stage leads
 of ``signoff/pending``, and ``make check-views``, ``make check-spares``, ``make
 memory-reads``, ``make class-slacks``, ``make gate-enables`` and ``make
 clock-document`` passed.
