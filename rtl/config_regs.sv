@@ -30,6 +30,7 @@ module config_regs (
     output logic        period_write,
     output logic        sign_invert,
 
+    output logic        calibration_arrival,
     output logic        calibration_pending,
     output logic [4:0]  calibration_beamlet,
     output logic [31:0] calibration_data,
@@ -134,17 +135,21 @@ module config_regs (
     end
 
     // Queue calibration writes
-
-    assign calibration_push = calibration_write && calibration_count != 2'(CALIBRATION_DEPTH);
-    assign calibration_pop = calibration_taken && calibration_pending;
+    // A packet that finds the queue full is still taken when the head leaves in the same cycle,
+    // into the entry that the head frees. The grant comes combinationally from the demodulator, so
+    // it selects the entry's data and stays out of the gate enable, whose clock arrives early. The
+    // gate opens for every packet at the tail, and a dropped packet leaves the entry as it was.
+    assign calibration_pop = calibration_taken;
+    assign calibration_push = calibration_write && (calibration_count != 2'(CALIBRATION_DEPTH) || calibration_pop);
     assign config_drop_event = calibration_write && !calibration_push;
+    assign calibration_arrival = calibration_write;
 
     for (genvar i = 0; i < CALIBRATION_DEPTH; i++) begin : g_calibration_entry
         logic entry_clock;
 
         clock_gate u_calibration_entry_gate (
             .clock       (clock),
-            .enable      (!reset_n || (calibration_push && calibration_tail == 1'(i))),
+            .enable      (!reset_n || (calibration_write && calibration_tail == 1'(i))),
             .test_enable (test_mode),
             .gated_clock (entry_clock)
         );
@@ -153,7 +158,7 @@ module config_regs (
             if (!reset_n) begin
                 calibration_beamlet_queue[i] <= '0;
                 calibration_data_queue[i] <= '0;
-            end else begin
+            end else if (calibration_push) begin
                 calibration_beamlet_queue[i] <= packet_data[52:48];
                 calibration_data_queue[i] <= packet_data[31:0];
             end
@@ -179,6 +184,9 @@ module config_regs (
     assign calibration_pending = calibration_count != '0;
     assign calibration_beamlet = calibration_beamlet_queue[calibration_head];
     assign calibration_data = calibration_data_queue[calibration_head];
+
+    // Check that a write is granted only from a waiting entry
+    assert property (@(posedge clock) disable iff (!reset_n) calibration_taken |-> calibration_pending);
 
     // Queue read requests
 

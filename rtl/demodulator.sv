@@ -226,11 +226,12 @@ module demodulator (
 
     // Memory arbitration
     // The demodulator's own accesses win, then a read-back, then a calibration write. A read-back
-    // that meets a waiting write of the same word therefore returns the old word.
+    // that meets a waiting write of the same word therefore returns the old word. The write is
+    // granted in the cycle it is issued, so the queue pops at the edge that loads the pins.
     assign readback_wanted = clock_enabled && memory_read_request && readback_stage == '0 && !memory_read_done;
     assign state_readback_go = readback_wanted && memory_read_space == SPACE_STATE && !fit_valid && !stage[STAGE_WRITE];
     assign calibration_readback_go = readback_wanted && memory_read_space == SPACE_CALIBRATION && !fit_valid;
-    assign calibration_go = clock_enabled && calibration_pending && !calibration_taken && !fit_valid && !calibration_readback_go;
+    assign calibration_go = clock_enabled && calibration_pending && !fit_valid && !calibration_readback_go;
     assign readback_go = state_readback_go || calibration_readback_go
         || (readback_wanted && memory_read_space != SPACE_STATE && memory_read_space != SPACE_CALIBRATION);
 
@@ -278,11 +279,9 @@ module demodulator (
             calibration_write <= 1'b0;
             calibration_address <= '0;
             calibration_write_data <= '0;
-            calibration_taken <= 1'b0;
         end else begin
             calibration_enable <= fit_valid || calibration_go || calibration_readback_go;
             calibration_write <= calibration_go;
-            calibration_taken <= calibration_go;
             if (fit_valid) begin
                 calibration_address <= {1'b0, fit_beamlet};
             end else if (calibration_go) begin
@@ -295,6 +294,8 @@ module demodulator (
             end
         end
     end
+
+    assign calibration_taken = calibration_go;
 
     state_ram u_calibration_ram (
         .clock      (clock),
@@ -505,10 +506,13 @@ module demodulator (
         if (!reset_n) begin
             busy <= 1'b0;
         end else begin
-            busy <= fit_valid || stage != '0 || restart_taken || calibration_go || calibration_taken
+            busy <= fit_valid || stage != '0 || restart_taken || calibration_go || calibration_write
                 || readback_go || readback_stage != '0 || memory_read_done;
         end
     end
+
+    // Check that the fit clock gives each calibration write its macro edge
+    assert property (@(posedge core_clock) disable iff (!reset_n) calibration_write |-> clock_enabled);
 
     // Check the result spacing and the defocus bound
     assert property (@(posedge clock) disable iff (!reset_n) fit_valid |-> stage[STAGE_FOCUS-1:1] == '0);

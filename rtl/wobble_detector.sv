@@ -354,8 +354,13 @@ module wobble_detector #(
     logic [15:0]            pass_cycles;
     logic                   fit_busy;
     logic                   demodulator_busy;
+    logic                   calibration_arrival;
     logic                   calibration_pending;
+    logic                   calibration_activity;
     logic                   memory_read_request;
+
+    // Wake the fit region as a calibration packet arrives, so that its write can go in the next cycle
+    assign calibration_activity = calibration_arrival || calibration_pending;
 
     burst_sequencer #(.LANES(LANES)) u_burst_sequencer (
         .clock               (core_clock),
@@ -395,7 +400,7 @@ module wobble_detector #(
         .phase_known         (phase_known),
         .fit_busy            (fit_busy),
         .demodulator_busy    (demodulator_busy),
-        .calibration_pending (calibration_pending),
+        .calibration_pending (calibration_activity),
         .memory_read_request (memory_read_request),
         .lane_enable         (lane_enable),
         .memory_enable       (memory_enable),
@@ -558,6 +563,7 @@ module wobble_detector #(
         .period_log2         (period_log2),
         .period_write        (period_write),
         .sign_invert         (sign_invert),
+        .calibration_arrival (calibration_arrival),
         .calibration_pending (calibration_pending),
         .calibration_beamlet (calibration_beamlet),
         .calibration_data    (calibration_data),
