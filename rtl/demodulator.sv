@@ -16,6 +16,7 @@ module demodulator (
 
     input  logic        burst_sign,
     input  logic [6:0]  burst_count,
+    input  logic        burst_running,
     input  logic [2:0]  period_log2,
     input  logic        period_write,
     input  logic        phase_restart,
@@ -63,9 +64,12 @@ module demodulator (
 
     logic [STAGE_FOCUS:1] stage;
 
+    logic               restart_request;
     logic               restart_pending;
-    logic               restart_recent;
-    logic               restart_taken;
+    logic               running_seen;
+    logic               burst_opening;
+    logic               start_restart;
+    logic [2:0]         start_period;
     logic               burst_open;
     logic               burst_negative;
     logic [6:0]         burst_number;
@@ -146,29 +150,38 @@ module demodulator (
         end
     end
 
-    // Hold a window restart
-    // The fit region clock may be stopped when CONTROL is written or the lens side resets, so the
-    // request is held on the ungated clock until the first result of the next burst takes it.
-    // restart_taken arrives one cycle after the take, so a request from the cycle of the take is
-    // kept for the following burst.
+    // Take the window restart and period as a burst starts
+    // Both are latched on the ungated clock in the burst's first running cycle, since the fit
+    // clock may be stopped then, and wait there for the burst's first result. A request seen in
+    // that same cycle (period_write or phase_restart high) goes to this burst, because
+    // period_log2 already holds the written value in that cycle. A later one waits for the next.
+    assign restart_request = period_write || phase_restart;
+    assign burst_opening = burst_running && !running_seen;
+
     always_ff @(posedge core_clock or negedge reset_n) begin
         if (!reset_n) begin
+            running_seen <= 1'b0;
             restart_pending <= 1'b0;
-            restart_recent <= 1'b0;
+            start_restart <= 1'b0;
+            start_period <= '0;
         end else begin
-            restart_recent <= period_write || phase_restart;
-            if (period_write || phase_restart) begin
-                restart_pending <= 1'b1;
-            end else if (restart_taken && !restart_recent) begin
+            running_seen <= burst_running;
+            if (burst_opening) begin
+                start_restart <= restart_pending || restart_request;
+                start_period <= period_log2;
                 restart_pending <= 1'b0;
+            end else if (restart_request) begin
+                restart_pending <= 1'b1;
             end
         end
     end
 
     // Window index and burst parameters
+    // burst_sign and burst_count load only as a burst starts, and the next start waits for this
+    // burst's last round, so they still hold this burst's values at its first result.
     assign burst_start = !burst_open;
-    assign period_now = burst_start ? period_log2 : burst_period;
-    assign index_now = burst_start && restart_pending ? 7'd0 : window_index;
+    assign period_now = burst_start ? start_period : burst_period;
+    assign index_now = burst_start && start_restart ? 7'd0 : window_index;
     assign window_end_now = index_now == 7'((8'd1 << period_now) - 8'd1);
 
     always_ff @(posedge clock or negedge reset_n) begin
@@ -178,15 +191,13 @@ module demodulator (
             burst_number <= '0;
             burst_period <= '0;
             window_index <= '0;
-            restart_taken <= 1'b0;
         end else begin
-            restart_taken <= fit_valid && burst_start && restart_pending;
             if (fit_valid) begin
                 burst_open <= !fit_last;
                 if (burst_start) begin
                     burst_negative <= burst_sign;
                     burst_number <= burst_count;
-                    burst_period <= period_log2;
+                    burst_period <= start_period;
                 end
                 if (!fit_last) begin
                     window_index <= index_now;
@@ -506,7 +517,7 @@ module demodulator (
         if (!reset_n) begin
             busy <= 1'b0;
         end else begin
-            busy <= fit_valid || stage != '0 || restart_taken || calibration_go || calibration_write
+            busy <= fit_valid || stage != '0 || calibration_go || calibration_write
                 || readback_go || readback_stage != '0 || memory_read_done;
         end
     end

@@ -505,6 +505,7 @@ module wobble_detector #(
         .fit_last            (fit_last),
         .burst_sign          (burst_sign),
         .burst_count         (burst_count),
+        .burst_running       (burst_running),
         .period_log2         (period_log2),
         .period_write        (period_write),
         .phase_restart       (phase_restart),
