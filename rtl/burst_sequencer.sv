@@ -267,7 +267,7 @@ module burst_sequencer #(
             assign readers[i] = lane_read[i] && lane_memory[i] == 3'(m);
         end
 
-        one_reader : assert property (@(posedge clock) disable iff (!reset_n) $onehot0(readers));
+        one_reader : assert property (@(posedge clock) disable iff (reset_n !== 1'b1) $onehot0(readers));
     end
 
     // Delay the crossbar selects to the read data
@@ -495,13 +495,13 @@ module burst_sequencer #(
     end
 
     // Check that every transfer into a gated region meets its clock
-    reads_meet_memory_clock : assert property (@(posedge clock) disable iff (!reset_n)
+    reads_meet_memory_clock : assert property (@(posedge clock) disable iff (reset_n !== 1'b1)
         (|read_request || |select_valid || |fresh_clear) |-> memory_enable);
 
-    issues_meet_lane_clock : assert property (@(posedge clock) disable iff (!reset_n)
+    issues_meet_lane_clock : assert property (@(posedge clock) disable iff (reset_n !== 1'b1)
         (mac_enable & ~lane_enable) == '0);
 
-    reports_meet_fit_clock : assert property (@(posedge clock) disable iff (!reset_n)
+    reports_meet_fit_clock : assert property (@(posedge clock) disable iff (reset_n !== 1'b1)
         (round_done || burst_done) |-> fit_enable);
 
 endmodule

@@ -186,7 +186,7 @@ module config_regs (
     assign calibration_data = calibration_data_queue[calibration_head];
 
     // Check that a write is granted only from a waiting entry
-    assert property (@(posedge clock) disable iff (!reset_n) calibration_taken |-> calibration_pending);
+    assert property (@(posedge clock) disable iff (reset_n !== 1'b1) calibration_taken |-> calibration_pending);
 
     // Queue read requests
 

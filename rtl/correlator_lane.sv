@@ -277,32 +277,32 @@ module correlator_lane (
 
   // Check the schedule
   // A row has exactly 32 issues, and mac_first and mac_last come with its first and last.
-  row_issues : assert property (@(posedge clock) disable iff (!reset_n)
+  row_issues : assert property (@(posedge clock) disable iff (reset_n !== 1'b1)
     issue |-> issue_row_start == (issue_count == 5'd0));
 
-  controls_with_issue : assert property (@(posedge clock) disable iff (!reset_n)
+  controls_with_issue : assert property (@(posedge clock) disable iff (reset_n !== 1'b1)
     row_start || mac_first || mac_last |-> mac_enable);
 
-  round_first_issue : assert property (@(posedge clock) disable iff (!reset_n)
+  round_first_issue : assert property (@(posedge clock) disable iff (reset_n !== 1'b1)
     mac_first |-> row_start);
 
-  round_last_issue : assert property (@(posedge clock) disable iff (!reset_n)
+  round_last_issue : assert property (@(posedge clock) disable iff (reset_n !== 1'b1)
     issue_last |-> issue_count == 5'd31);
 
-  round_contiguous : assert property (@(posedge clock) disable iff (!reset_n)
+  round_contiguous : assert property (@(posedge clock) disable iff (reset_n !== 1'b1)
     mac_enable && !mac_last |=> mac_enable);
 
   // A live word arrives exactly one cycle ahead of issues 0 and 2 of a frame and at no
   // other time, which the choice between the newer and the older word relies on.
-  live_word_ahead : assert property (@(posedge clock) disable iff (!reset_n)
+  live_word_ahead : assert property (@(posedge clock) disable iff (reset_n !== 1'b1)
     live_arrival |=> issue && issue_position[2:0] inside {3'd0, 3'd2});
 
-  live_word_needed : assert property (@(posedge clock) disable iff (!reset_n)
+  live_word_needed : assert property (@(posedge clock) disable iff (reset_n !== 1'b1)
     !live_arrival |=> !(issue && issue_position[2:0] inside {3'd0, 3'd2}));
 
   // The next reference row is complete, and none of the row after it has arrived,
   // when a row starts.
-  reference_row_ready : assert property (@(posedge clock) disable iff (!reset_n)
+  reference_row_ready : assert property (@(posedge clock) disable iff (reset_n !== 1'b1)
     issue_row_start |-> reference_slot == 3'd0 && !reference_pending);
 
 endmodule

@@ -523,10 +523,10 @@ module demodulator (
     end
 
     // Check that the fit clock gives each calibration write its macro edge
-    assert property (@(posedge core_clock) disable iff (!reset_n) calibration_write |-> clock_enabled);
+    assert property (@(posedge core_clock) disable iff (reset_n !== 1'b1) calibration_write |-> clock_enabled);
 
     // Check the result spacing and the defocus bound
-    assert property (@(posedge clock) disable iff (!reset_n) fit_valid |-> stage[STAGE_FOCUS-1:1] == '0);
-    assert property (@(posedge clock) disable iff (!reset_n) stage[STAGE_WRITE] |-> defocus >= -24'sd262144 && defocus <= 24'sd262144);
+    assert property (@(posedge clock) disable iff (reset_n !== 1'b1) fit_valid |-> stage[STAGE_FOCUS-1:1] == '0);
+    assert property (@(posedge clock) disable iff (reset_n !== 1'b1) stage[STAGE_WRITE] |-> defocus >= -24'sd262144 && defocus <= 24'sd262144);
 
 endmodule

@@ -52,6 +52,6 @@ module divider #(
 
     // Check operand range
     // The fit guarantees numerator <= denominator, which keeps the quotient within 2^(QUOTIENT_BITS-1).
-    assert property (@(posedge clock) disable iff (!reset_n) start |-> denominator != '0 && numerator <= denominator);
+    assert property (@(posedge clock) disable iff (reset_n !== 1'b1) start |-> denominator != '0 && numerator <= denominator);
 
 endmodule

@@ -145,7 +145,7 @@ module peak_search (
   end
 
   // Check that the bank holds still during the search
-  bank_held : assert property (@(posedge clock) disable iff (!reset_n)
+  bank_held : assert property (@(posedge clock) disable iff (reset_n !== 1'b1)
     group_valid || peak_found |-> !start);
 
 endmodule

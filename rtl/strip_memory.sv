@@ -125,7 +125,7 @@ module strip_memory (
                 .band_data(band_data[m - 4])
             );
 
-            one_read_per_band : assert property (@(posedge clock) disable iff (!reset_n)
+            one_read_per_band : assert property (@(posedge clock) disable iff (reset_n !== 1'b1)
                 !(memory_read[m] && memory_read[m - 4]));
         end
     end

@@ -801,7 +801,7 @@ module strip_writer (
     end
 
     // Check the pop lookahead
-    buffer_never_overflows : assert property (@(posedge clock) disable iff (!reset_n)
+    buffer_never_overflows : assert property (@(posedge clock) disable iff (reset_n !== 1'b1)
         take |-> buffer_count != 2'd2 || advance);
 
 endmodule

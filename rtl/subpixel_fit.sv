@@ -208,9 +208,9 @@ module subpixel_fit #(
     end
 
     // Check the handshakes and the peak rule
-    assert property (@(posedge clock) disable iff (!reset_n) round_done |-> !round_active);
-    assert property (@(posedge clock) disable iff (!reset_n) round_active && step == STEP_MAGNITUDE && !edge_peak
+    assert property (@(posedge clock) disable iff (reset_n !== 1'b1) round_done |-> !round_active);
+    assert property (@(posedge clock) disable iff (reset_n !== 1'b1) round_active && step == STEP_MAGNITUDE && !edge_peak
         |-> denominator >= 0 && 27'(difference) <= denominator && 27'(-difference) <= denominator);
-    assert property (@(posedge clock) disable iff (!reset_n) round_active && step == STEP_SHIFT && dividing |-> divide_done);
+    assert property (@(posedge clock) disable iff (reset_n !== 1'b1) round_active && step == STEP_SHIFT && dividing |-> divide_done);
 
 endmodule

@@ -62,7 +62,9 @@ module wobble_detector #(
     logic pix_reset_n;
     logic lens_reset_n;
 
-    reset_sync #(.DEPTH(16)) u_core_reset_sync (
+    // The core reset asserts at the second core_clk edge after core_rst_n falls. The memory clocks
+    // run through a reset, so their pin registers must clear on a timed path, never near a macro edge.
+    reset_sync #(.DEPTH(16), .CLOCKED_STAGES(2)) u_core_reset_sync (
         .clock       (core_clock),
         .reset_in_n  (core_rst_n),
         .test_mode   (test_mode),
