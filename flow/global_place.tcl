@@ -79,7 +79,8 @@ foreach port {core_clk lens_clk} {
 set reset_pin [[lindex [[$block findBTerm core_rst_n] getBPins] 0] getBBox]
 set stages {}
 foreach inst [$block getInsts] {
-    if {[regexp {^u_core_reset_sync\.stage\\?\[(\d+)\\?\]} [$inst getName] -> index]} {
+    if {[regexp {^u_core_reset_sync\.stage\\?\[(\d+)\\?\]} [$inst getName] -> index]
+            && [$inst findITerm Q] ne "NULL"} {
         dict set stages $index $inst
     }
 }

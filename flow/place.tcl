@@ -320,18 +320,24 @@ report_tns > $out_dir/tns.txt
 set report [open $out_dir/reset_tree.txt w]
 puts $report "domain  latest (ns)  earliest (ns)  from the synchronizer output, slow corner, placement wires"
 foreach domain {core pix lens} {
-    set stages [get_cells "u_${domain}_reset_sync.stage*"]
-    set names [lsort -dictionary [lmap cell $stages {get_full_name $cell}]]
-    set last [lindex $names end]
+    # Take the stage with the highest index among the flops, since tie cells share the prefix
+    set last ""
+    set last_index -1
     set output ""
-    foreach cell $stages {
-        if {[get_full_name $cell] eq $last} {
-            foreach pin [get_pins -of_objects $cell] {
-                if {[get_property $pin lib_pin_name] eq "Q"} {
-                    set output $pin
-                }
+    foreach cell [get_cells "u_${domain}_reset_sync.stage*"] {
+        if {![regexp {stage\\?\[(\d+)\\?\]} [get_full_name $cell] -> index]} {
+            continue
+        }
+        foreach pin [get_pins -of_objects $cell] {
+            if {[get_property $pin lib_pin_name] eq "Q" && $index > $last_index} {
+                set last [get_full_name $cell]
+                set last_index $index
+                set output $pin
             }
         }
+    }
+    if {$output eq ""} {
+        error "place: no output stage found for the $domain reset synchronizer"
     }
     set figures {}
     foreach delay {max min} {
