@@ -85,7 +85,7 @@
       "+test=phase +seed=4",
       "+test=phase +seed=5",
       "+test=overlap +seed=6",
-      "+test=window +seed=7",
+      "+test=window +seed=7 +then=calibration_rate +then_seed=14",
       "+test=drops +seed=8",
       "+test=backpressure +seed=9",
       "+test=invalid +seed=10",

@@ -17,6 +17,10 @@ package wobble_bench_pkg;
     bit [63:0] state;
 
     function new(int unsigned seed);
+      reseed(seed);
+    endfunction
+
+    function void reseed(int unsigned seed);
       state = 64'h9E37_79B9_7F4A_7C15 ^ {32'h0, seed} ^ ({32'h0, seed} << 31);
       if (state == 0)
         state = 1;
@@ -528,6 +532,12 @@ package wobble_bench_pkg;
   } read_expectation_t;
 
   typedef struct {
+    int        space;
+    int        address;
+    bit [31:0] data;
+  } readback_t;
+
+  typedef struct {
     bit [23:0] value;
     real       rise_time;
   } lens_word_t;
@@ -677,6 +687,7 @@ package wobble_bench_pkg;
     bit                 quiet;
     int                 readbacks;
     bit [31:0]          last_readback;
+    readback_t          readback_log [$];
     bit                 verbose;
     slow_window_t       slow_windows [$];
 
@@ -1467,6 +1478,7 @@ package wobble_bench_pkg;
       read_expectation_t expectation;
       readbacks++;
       last_readback = words[1];
+      readback_log.push_back('{space, address, words[1]});
       while (reads.size() != 0 && reads[0].may_drop &&
              (reads[0].space != space || reads[0].address != address)) begin
         void'(reads.pop_front());

@@ -1347,12 +1347,110 @@
   // Run a second test after the first
   task automatic run_second_test();
     string second;
+    int unsigned second_seed;
     if (!$value$plusargs("then=%s", second))
       return;
+    if (second != "lags" && $value$plusargs("then_seed=%d", second_seed))
+      rng.reseed(second_seed);
     case (second)
-      "lags":  lag_phase();
-      default: fail($sformatf("unknown second test %s", second));
+      "lags":              lag_phase();
+      "calibration_rate":  calibration_rate_phase();
+      default:             fail($sformatf("unknown second test %s", second));
     endcase
+  endtask
+
+  // Let the first test's traffic end, with the link and lens ready
+  task automatic settle();
+    ready_policy = 0;
+    ack_policy = 0;
+    drain_bus();
+    pause(2000.0);
+  endtask
+
+  // Draw a calibration word unlike the beamlet's present one
+  function automatic bit [31:0] new_calibration(int beamlet);
+    bit [31:0] word;
+    do
+      word = {16'(rng.range(1, 65535)), 16'(rng.range(2048, 8191))};
+    while (word == calibration_words[beamlet]);
+    return word;
+  endfunction
+
+  // Read the calibration of beamlets 0 to count - 1, eight idle bus words apart, and count the
+  // entries that hold the given words
+  task automatic read_calibration_back(int count, bit [31:0] words [BEAMLETS], output int matched,
+                                       output bit [31:0] found [BEAMLETS]);
+    int first = scoreboard.readback_log.size();
+    bit seen [BEAMLETS];
+    matched = 0;
+    for (int b = 0; b < BEAMLETS; b++) begin
+      seen[b] = 0;
+      found[b] = 0;
+    end
+    for (int b = 0; b < count; b++) begin
+      push(packet_word(rng, read_payload(1, b)));
+      push_idle(8);
+    end
+    drain_bus();
+    wait_scoreboard();
+    for (int i = first; i < scoreboard.readback_log.size(); i++) begin
+      readback_t entry = scoreboard.readback_log[i];
+      if (entry.space != 1 || entry.address >= count || seen[entry.address])
+        continue;
+      seen[entry.address] = 1;
+      found[entry.address] = entry.data;
+      if (entry.data == words[entry.address])
+        matched++;
+    end
+    for (int b = 0; b < count; b++)
+      if (!seen[b])
+        fail($sformatf("no read-back of the calibration of beamlet %0d", b));
+  endtask
+
+  // Send calibration packets for beamlets 0 to count - 1 on consecutive pixel cycles, then read
+  // every entry back and CONFIG_DROPS
+  task automatic calibration_run(int count);
+    bit [31:0] words [BEAMLETS];
+    bit [31:0] found [BEAMLETS];
+    int matched;
+    int drops_before;
+    string lost = "";
+
+    read_quiet(0, REG_CONFIG_DROPS);
+    drops_before = int'(scoreboard.last_readback);
+    note($sformatf("%0d calibration packets on consecutive pixel cycles", count));
+    for (int b = 0; b < count; b++) begin
+      words[b] = new_calibration(b);
+      calibration_words[b] = words[b];
+      push(packet_word(rng, calibration_payload(b, words[b])));
+    end
+    push_idle(40);
+    drain_bus();
+    pause(1000.0);
+
+    read_calibration_back(count, words, matched, found);
+    for (int b = 0; b < count; b++)
+      if (found[b] != words[b])
+        lost = {lost, $sformatf(" %0d", b)};
+    note($sformatf("%0d of %0d calibration words read back new%s%s", matched, count,
+                   lost.len() ? ", old in beamlets" : "", lost));
+    if (matched != count)
+      fail($sformatf("%0d of %0d calibration packets on consecutive pixel cycles were not written", count - matched,
+                     count));
+    read_quiet(0, REG_CONFIG_DROPS);
+    if (int'(scoreboard.last_readback) != drops_before)
+      fail($sformatf("CONFIG_DROPS rose by %0d with %0d packets on consecutive pixel cycles, the queue drops none",
+                     int'(scoreboard.last_readback) - drops_before, count));
+  endtask
+
+  // Write calibration at the full bus rate, with no burst and no read waiting
+  task automatic calibration_rate_phase();
+    settle();
+    note("calibration words for 32 beamlets, one packet in three pixel cycles");
+    write_all_calibration(0, BEAMLETS);
+    wait_scoreboard();
+    calibration_run(3);
+    calibration_run(BEAMLETS);
   endtask
 
   // Correlate shallow peaks at every lag index in every lane
