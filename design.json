@@ -90,7 +90,7 @@
       "+test=backpressure +seed=9",
       "+test=invalid +seed=10",
       "+test=edges +seed=11 +then=lags +then_seed=13",
-      "+test=held +seed=12"
+      "+test=held +seed=12 +then=window_restart +then_seed=15"
     ]
   },
   "spec": "doc/plan.rst",

@@ -3,6 +3,7 @@
   localparam int MARK_LAST = 1;
   localparam int MARK_STALE = 2;
   localparam int MARK_FIRST = 3;
+  localparam int MARK_RESTART = 4;
 
   // Hold-back margins about the stated 1,445 cycles, in core cycles at the pins
   localparam int HOLD_BACK = 165 + ROUND_CYCLES * (ROUNDS - 1);
@@ -1355,6 +1356,7 @@
     case (second)
       "lags":              lag_phase();
       "calibration_rate":  calibration_rate_phase();
+      "window_restart":    window_restart_phase();
       default:             fail($sformatf("unknown second test %s", second));
     endcase
   endtask
@@ -1451,6 +1453,99 @@
     wait_scoreboard();
     calibration_run(3);
     calibration_run(BEAMLETS);
+  endtask
+
+  // Send a reference and a live frame of all 32 beamlets and return the time of the last strip word
+  task automatic full_period(output real last_time);
+    frame_plan reference;
+    frame_plan live;
+    stimulus.make(current_sign);
+    reference = plan_of(0, 0, 0, BEAMLETS, 0);
+    live = plan_of(0, 0, 0, BEAMLETS, 1);
+    reference.interleave = 1;
+    live.interleave = 1;
+    reference.idle_percent = 3;
+    live.idle_percent = 3;
+    send_full_frame(reference, PHASE_A);
+    send_full_frame(live, PHASE_B);
+    last_time = mark_times[MARK_LAST];
+  endtask
+
+  // Restart a window of two in round 0 of its first burst, by a CONTROL write that also sets
+  // sign_invert or by a lens reset, some core cycles after the strips end
+  task automatic restart_case(int cycles, bit lens_reset);
+    burst_record bursts [3];
+    real last_time;
+    real offset;
+    int started;
+    bit [31:0] control = {27'h0, 1'b1, 3'd1, 1'b1};
+    string cause = lens_reset ? "a lens reset" : "a CONTROL write";
+
+    note($sformatf("window of 2 restarted by %s %0d cycles after the strips end", cause, cycles));
+    set_control(1, 1, 0);
+    for (int n = 0; n < 3; n++) begin
+      started = scoreboard.bursts_started;
+      full_period(last_time);
+      if (n == 0) begin
+        pause_until(last_time + real'(cycles) * core_period);
+        if (lens_reset) begin
+          lens_pulse_request = 3;
+          wait (!lens_rst_n);
+          offset = ($realtime - last_time) / core_period;
+          wait (lens_rst_n);
+          note($sformatf("lens_rst_n low for %0.0f ns from %0.1f cycles after the strips end",
+                         $realtime - last_time - offset * core_period, offset));
+        end else begin
+          bus_word_t word = packet_word(rng, register_payload(REG_CONTROL, control));
+          word.action = ACTION_MARK_TIME;
+          word.argument = MARK_RESTART;
+          mark_times.delete(MARK_RESTART);
+          push(word);
+          push_idle(2);
+          wait_mark(MARK_RESTART);
+          offset = (mark_times[MARK_RESTART] - last_time) / core_period;
+          note($sformatf("CONTROL %h written %0.1f cycles after the strips end", control, offset));
+        end
+        if (offset < real'(cycles) || offset > real'(cycles) + 4.0)
+          fail($sformatf("bench: restart %0.1f cycles after the strips end, planned %0d", offset, cycles));
+      end
+      wait_results(started);
+      if (scoreboard.bursts_started != started + 1) begin
+        fail($sformatf("%0d bursts from one live frame", scoreboard.bursts_started - started));
+        return;
+      end
+      bursts[n] = scoreboard.latest_burst;
+      expect_valid('{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 16, 17, 18, 19, 20, 21, 22, 23, 24, 25,
+                     26, 27, 28, 29, 30, 31}, "from fresh strips of one sign");
+      next_period_phase();
+    end
+
+    // Require the planned window positions from the model, then the closing burst's focus word
+    if (bursts[0].window_index != 0 || bursts[1].window_index != 0 || bursts[2].window_index != 1 ||
+        bursts[1].window_end || !bursts[2].window_end)
+      fail($sformatf("bench: the model places bursts %0d to %0d at window indices %0d %0d %0d", bursts[0].number,
+                     bursts[2].number, bursts[0].window_index, bursts[1].window_index, bursts[2].window_index));
+    if (!bursts[2].focus_seen || !bursts[2].focus_sent)
+      fail($sformatf("burst %0d closes a window of bursts %0d and %0d, focus packet %0d sent %0d", bursts[2].number,
+                     bursts[1].number, bursts[2].number, bursts[2].focus_seen, bursts[2].focus_sent));
+    else
+      note($sformatf("burst %0d closes the window of bursts %0d and %0d, focus word %0d", bursts[2].number,
+                     bursts[1].number, bursts[2].number, $signed(bursts[2].focus_word)));
+  endtask
+
+  // Restart the integration window at several times in round 0, then by a lens reset
+  task automatic window_restart_phase();
+    int cycles [3] = '{20, 100, 180};
+    settle();
+    note("calibration with a weight for every beamlet, window at line 0, word 0");
+    write_all_calibration(0, BEAMLETS);
+    set_window(0, 0);
+    drain_bus();
+    stimulus.random_defocus(0, BEAMLETS);
+    foreach (cycles[i])
+      restart_case(cycles[i], 0);
+    restart_case(100, 1);
+    read_quiet(0, REG_FOCUS_SKIPS);
   endtask
 
   // Correlate shallow peaks at every lag index in every lane
