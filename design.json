@@ -81,7 +81,7 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=resets +seed=2",
-      "+test=resets +seed=3",
+      "+test=resets +seed=3 +then=calibration_reset +then_seed=16",
       "+test=phase +seed=4",
       "+test=phase +seed=5",
       "+test=overlap +seed=6",

@@ -640,6 +640,7 @@ package wobble_bench_pkg;
     int                 invert_before;
     real                invert_time;
     calibration_t       calibration [BEAMLETS];
+    bit                 calibration_reset_doubt [BEAMLETS];
     int                 window_index;
     int                 period_log2;
     bit                 restart_pending;
@@ -695,8 +696,10 @@ package wobble_bench_pkg;
       tap = new();
       writer = new();
       core_period = period;
-      for (int b = 0; b < BEAMLETS; b++)
+      for (int b = 0; b < BEAMLETS; b++) begin
         calibration[b].options = {};
+        calibration_reset_doubt[b] = 0;
+      end
       reset_core();
       lens_matched = 0;
       loop_worst = -1;
@@ -906,7 +909,9 @@ package wobble_bench_pkg;
                    event_in.index, event_in.beamlet, time_pin, half, sign, known, drop);
         writer.strip_word(event_in.beamlet, event_in.index, event_in.bytes, half, sign, known, drop);
       end else if (event_in.kind == KIND_PACKET) begin
-        if (fifo_drop != NO || stored == MAYBE) begin
+        if (fifo_drop == NO && stored == MAYBE && event_in.payload[63:60] == 4'd3) begin
+          calibration_maybe_lost(time_pin, int'(event_in.payload[52:48]), event_in.payload[31:0]);
+        end else if (fifo_drop != NO || stored == MAYBE) begin
           fail($sformatf("bench: packet at %0.1f ns is in doubt, the scenario must not do that", time_pin));
         end else begin
           quiet = (tag & TAG_QUIET) != 0;
@@ -974,6 +979,7 @@ package wobble_bench_pkg;
         config_drops_high++;
       end else begin
         options = {data};
+        calibration_reset_doubt[beamlet] = 0;
       end
       if (latest_burst != null)
         if (!latest_burst.finalized && burst_active(time_pin + 200.0))
@@ -981,6 +987,22 @@ package wobble_bench_pkg;
             if (!(options[i] inside {latest_burst.calibration[beamlet].options}))
               latest_burst.calibration[beamlet].options.push_back(options[i]);
       calibration[beamlet].options = options;
+    endfunction
+
+    // Keep the old word as well as the new one for a calibration packet that a reset may have lost.
+    // A write lost this way is not a queue drop, so it leaves CONFIG_DROPS alone.
+    function void calibration_maybe_lost(real time_pin, int beamlet, bit [31:0] data);
+      if (verbose)
+        $display("model: calibration packet for beamlet %0d at %0.1f ns may be lost to a reset", beamlet, time_pin);
+      if (calibration[beamlet].options.size() == 0)
+        return;
+      if (!(data inside {calibration[beamlet].options}))
+        calibration[beamlet].options.push_back(data);
+      calibration_reset_doubt[beamlet] = 1;
+      if (latest_burst != null)
+        if (!latest_burst.finalized && burst_active(time_pin + 200.0))
+          if (!(data inside {latest_burst.calibration[beamlet].options}))
+            latest_burst.calibration[beamlet].options.push_back(data);
     endfunction
 
     // End a frame and start a burst when it was taken in half B. A request that meets a running
@@ -1512,7 +1534,10 @@ package wobble_bench_pkg;
           return;
         if (!(data inside {options}))
           fail($sformatf("%s: %h, calibration options %p", where, data, options));
-        else if (options.size() > 1) begin
+        else if (calibration_reset_doubt[expectation.address % 32]) begin
+          calibration[expectation.address % 32].options = {data};
+          calibration_reset_doubt[expectation.address % 32] = 0;
+        end else if (options.size() > 1) begin
           if (data != options[options.size() - 1])
             config_drops_low++;
           config_drops_high -= options.size() - 1;

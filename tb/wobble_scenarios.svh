@@ -4,6 +4,7 @@
   localparam int MARK_STALE = 2;
   localparam int MARK_FIRST = 3;
   localparam int MARK_RESTART = 4;
+  localparam int MARK_RESET = 5;
 
   // Hold-back margins about the stated 1,445 cycles, in core cycles at the pins
   localparam int HOLD_BACK = 165 + ROUND_CYCLES * (ROUNDS - 1);
@@ -1357,6 +1358,7 @@
       "lags":              lag_phase();
       "calibration_rate":  calibration_rate_phase();
       "window_restart":    window_restart_phase();
+      "calibration_reset": calibration_reset_phase();
       default:             fail($sformatf("unknown second test %s", second));
     endcase
   endtask
@@ -1434,8 +1436,9 @@
     for (int b = 0; b < count; b++)
       if (found[b] != words[b])
         lost = {lost, $sformatf(" %0d", b)};
-    note($sformatf("%0d of %0d calibration words read back new%s%s", matched, count,
-                   lost.len() ? ", old in beamlets" : "", lost));
+    if (lost.len() != 0)
+      lost = {", old in beamlets", lost};
+    note($sformatf("%0d of %0d calibration words read back new%s", matched, count, lost));
     if (matched != count)
       fail($sformatf("%0d of %0d calibration packets on consecutive pixel cycles were not written", count - matched,
                      count));
@@ -1546,6 +1549,69 @@
       restart_case(cycles[i], 0);
     restart_case(100, 1);
     read_quiet(0, REG_FOCUS_SKIPS);
+  endtask
+
+  // Reset the core in the middle of a run of calibration writes and read every entry back
+  task automatic calibration_reset_phase();
+    bit [31:0] old_words [BEAMLETS];
+    bit [31:0] words [BEAMLETS];
+    bit [31:0] found [BEAMLETS];
+    real fall_time;
+    int cut;
+    int matched;
+    string kept_old = "";
+    string took_new = "";
+
+    settle();
+    note("calibration words for 32 beamlets, one packet in three pixel cycles");
+    write_all_calibration(0, BEAMLETS);
+    wait_scoreboard();
+
+    // Send new words, one packet in three pixel cycles, and reset the core after packet cut
+    cut = rng.range(8, 20);
+    mark_times.delete(MARK_RESET);
+    for (int b = 0; b < BEAMLETS; b++) begin
+      bus_word_t word;
+      old_words[b] = calibration_words[b];
+      words[b] = new_calibration(b);
+      calibration_words[b] = words[b];
+      word = packet_word(rng, calibration_payload(b, words[b]));
+      if (b == cut) begin
+        word.action = ACTION_MARK_TIME;
+        word.argument = MARK_RESET;
+      end
+      push(word);
+      push_idle(2);
+    end
+    wait_mark(MARK_RESET);
+    pause(real'(rng.range(0, 30)));
+    core_assert_request = 1;
+    wait (!core_rst_n);
+    fall_time = $realtime;
+    repeat (rng.range(2, 5)) @(negedge core_clk);
+    core_release_request = 1;
+    wait (core_rst_n);
+    note($sformatf("core reset from %0.1f to %0.1f ns, in the run of calibration packets", fall_time, $realtime));
+    drain_bus();
+    wait (core_edges >= 17);
+    pause(3000.0);
+
+    // Read every entry back: the old word, the new one for a packet near the reset, nothing else
+    read_calibration_back(BEAMLETS, words, matched, found);
+    for (int b = 0; b < BEAMLETS; b++)
+      if (found[b] == old_words[b])
+        kept_old = {kept_old, $sformatf(" %0d", b)};
+      else if (found[b] == words[b])
+        took_new = {took_new, $sformatf(" %0d", b)};
+    if (took_new.len() == 0)
+      took_new = " none";
+    if (kept_old.len() == 0)
+      kept_old = " none";
+    note($sformatf("new words in beamlets%s", took_new));
+    note($sformatf("old words in beamlets%s", kept_old));
+    if (matched == 0 || matched == BEAMLETS)
+      fail($sformatf("bench: %0d of 32 entries new, so the reset did not fall inside the run of writes", matched));
+    read_quiet(0, REG_CONFIG_DROPS);
   endtask
 
   // Correlate shallow peaks at every lag index in every lane
