@@ -144,7 +144,8 @@ check-equiv: $(CHECK_NETLIST) tools/equiv/wobble_detector.yaml scripts/edit_netl
 	grep -q 'Verdict: EQUIVALENT (exit 0)' $$work/eqcheck.log || { echo "check-equiv: no verdict in $$work/eqcheck.log"; exit 1; }; \
 	echo "check-equiv: PASS, equivalent in $$seconds s"
 
-# Lane and strip memory pin gating in every run of the testbench, with a monitor bound to their clocks
+# Lane and strip memory pin gating in every run of the testbench, with a monitor bound to their clocks,
+# and the pins of every memory held to the rising edges of its clock
 # GATING_BREAK=lane_in_use runs a copy of the RTL in which a lane never leaves use,
 # GATING_BREAK=test_enable one in which lane 2's gate takes an inverted test enable, and
 # GATING_BREAK=sram_output one in which memory 2's output gate is held open. All three must fail.
@@ -154,7 +155,8 @@ GATING_FAULT_test_enable := tests/faults/lane_gate_test_inverted.patch
 GATING_FAULT_sram_output := tests/faults/sram_output_gate_held.patch
 GATING_TIMEOUT ?= 300
 GATING_DIR := $(CHECK_DIR)/$(if $(GATING_BREAK),gating_break_$(GATING_BREAK),gating)
-GATING_BENCH := model/wobble_model.sv tb/wobble_bench_pkg.sv tb/wobble_detector_tb.sv tests/gating/lane_gate_check.sv
+GATING_BENCH := model/wobble_model.sv tb/wobble_bench_pkg.sv tb/wobble_detector_tb.sv tests/gating/lane_gate_check.sv \
+	tests/gating/memory_pin_timing.sv
 # Each run takes the core clock's period from design.json, as the sign-off's testbench runs do.
 GATING_RUNS := $(shell python3 -c "import json; design = json.load(open('design.json')); \
 	period = next(clock['period_ns'] for clock in design['clocks'] if clock['port'] == 'core_clk'); \
