@@ -365,12 +365,29 @@ module wobble_detector_tb;
 
   packet_log_t packet_log [$];
 
+  // A core reset takes effect at the second rising core_clk edge after core_rst_n falls
+  int  core_low_edges = 0;
+  bit  core_reset_owed = 0;
+  bit  valid_at_edge = 0;
+
   always @(posedge core_clk) begin
     core_cycle++;
+    valid_at_edge = res_valid;
     if (!core_rst_n)
       core_edges = 0;
     else
       core_edges++;
+
+    // Give the model the reset when the core takes it, after any word the link passed before it
+    if (!core_rst_n) begin
+      core_low_edges++;
+      if (core_low_edges == 2 && core_reset_owed) begin
+        reset_event(EVENT_CORE);
+        core_reset_owed = 0;
+      end
+    end else begin
+      core_low_edges = 0;
+    end
     if (core_rst_n && core_edges == 16) begin
       core_wake_pending = 1;
       core_wake_count = 0;
@@ -416,7 +433,9 @@ module wobble_detector_tb;
 
   always @(negedge core_clk) begin
     // Check the link hold rule and frame the words
-    if (!core_rst_n) begin
+    // Until the reset takes effect the link may still pass a word, and the reset may withdraw one
+    // that is waiting, so only the transfers seen at the edge count then.
+    if (!core_rst_n && core_low_edges >= 2) begin
       if (link_checks)
         assert (res_valid === 1'b0)
           else fail("res_valid high while the core domain is in reset");
@@ -425,9 +444,9 @@ module wobble_detector_tb;
     end else if (link_checks) begin
       assert (!$isunknown({res_valid, res_last}) && !(res_valid && $isunknown(res_data)))
         else fail("res_valid, res_last or res_data unknown");
-      if (previous_valid && previous_ready)
+      if (previous_valid && previous_ready && valid_at_edge)
         link_word(previous_data, previous_last, core_cycle);
-      else if (previous_valid)
+      else if (previous_valid && core_rst_n)
         assert (res_valid && res_data == previous_data && res_last == previous_last)
           else fail($sformatf("link word %h (last %0d) changed or withdrawn before it was taken", previous_data,
                               previous_last));
@@ -446,11 +465,15 @@ module wobble_detector_tb;
         gap.store_from = 1.0e30;
         core_gaps.push_back(gap);
       end
-      reset_event(EVENT_CORE);
+      core_reset_owed = 1;
       phase_event($realtime, MAYBE, MAYBE, NO);
       core_wake_pending = 0;
       core_wake_count = 3;
     end else if (core_release_request) begin
+      if (core_reset_owed) begin
+        reset_event(EVENT_CORE);
+        core_reset_owed = 0;
+      end
       core_rst_n = 1;
       core_release_request = 0;
     end
