@@ -1567,6 +1567,14 @@
     write_all_calibration(0, BEAMLETS);
     wait_scoreboard();
 
+    // Hold a read-back on the link over the reset, which drops it
+    ready_policy = 2;
+    request_read(0, REG_CONTROL, TAG_MAY_DROP);
+    drain_bus();
+    pause(500.0);
+    if (!res_valid)
+      fail("bench: no read-back waits on the link before the core reset");
+
     // Send new words, one packet in three pixel cycles, and reset the core after packet cut
     cut = rng.range(8, 20);
     mark_times.delete(MARK_RESET);
@@ -1592,6 +1600,7 @@
     core_release_request = 1;
     wait (core_rst_n);
     note($sformatf("core reset from %0.1f to %0.1f ns, in the run of calibration packets", fall_time, $realtime));
+    ready_policy = 0;
     drain_bus();
     wait (core_edges >= 17);
     pause(3000.0);
