@@ -81,16 +81,16 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=resets +seed=2",
-      "+test=resets +seed=3",
+      "+test=resets +seed=3 +then=calibration_reset +then_seed=16",
       "+test=phase +seed=4",
       "+test=phase +seed=5",
       "+test=overlap +seed=6",
-      "+test=window +seed=7",
+      "+test=window +seed=7 +then=calibration_rate +then_seed=14",
       "+test=drops +seed=8",
       "+test=backpressure +seed=9",
       "+test=invalid +seed=10",
       "+test=edges +seed=11 +then=lags +then_seed=13",
-      "+test=held +seed=12"
+      "+test=held +seed=12 +then=window_restart +then_seed=15"
     ]
   },
   "spec": "doc/plan.rst",

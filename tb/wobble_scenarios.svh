@@ -3,6 +3,8 @@
   localparam int MARK_LAST = 1;
   localparam int MARK_STALE = 2;
   localparam int MARK_FIRST = 3;
+  localparam int MARK_RESTART = 4;
+  localparam int MARK_RESET = 5;
 
   // Hold-back margins about the stated 1,445 cycles, in core cycles at the pins
   localparam int HOLD_BACK = 165 + ROUND_CYCLES * (ROUNDS - 1);
@@ -1347,12 +1349,278 @@
   // Run a second test after the first
   task automatic run_second_test();
     string second;
+    int unsigned second_seed;
     if (!$value$plusargs("then=%s", second))
       return;
+    if (second != "lags" && $value$plusargs("then_seed=%d", second_seed))
+      rng.reseed(second_seed);
     case (second)
-      "lags":  lag_phase();
-      default: fail($sformatf("unknown second test %s", second));
+      "lags":              lag_phase();
+      "calibration_rate":  calibration_rate_phase();
+      "window_restart":    window_restart_phase();
+      "calibration_reset": calibration_reset_phase();
+      default:             fail($sformatf("unknown second test %s", second));
     endcase
+  endtask
+
+  // Let the first test's traffic end, with the link and lens ready
+  task automatic settle();
+    ready_policy = 0;
+    ack_policy = 0;
+    drain_bus();
+    pause(2000.0);
+  endtask
+
+  // Draw a calibration word unlike the beamlet's present one
+  function automatic bit [31:0] new_calibration(int beamlet);
+    bit [31:0] word;
+    do
+      word = {16'(rng.range(1, 65535)), 16'(rng.range(2048, 8191))};
+    while (word == calibration_words[beamlet]);
+    return word;
+  endfunction
+
+  // Read the calibration of beamlets 0 to count - 1, eight idle bus words apart, and count the
+  // entries that hold the given words
+  task automatic read_calibration_back(int count, bit [31:0] words [BEAMLETS], output int matched,
+                                       output bit [31:0] found [BEAMLETS]);
+    int first = scoreboard.readback_log.size();
+    bit seen [BEAMLETS];
+    matched = 0;
+    for (int b = 0; b < BEAMLETS; b++) begin
+      seen[b] = 0;
+      found[b] = 0;
+    end
+    for (int b = 0; b < count; b++) begin
+      push(packet_word(rng, read_payload(1, b)));
+      push_idle(8);
+    end
+    drain_bus();
+    wait_scoreboard();
+    for (int i = first; i < scoreboard.readback_log.size(); i++) begin
+      readback_t entry = scoreboard.readback_log[i];
+      if (entry.space != 1 || entry.address >= count || seen[entry.address])
+        continue;
+      seen[entry.address] = 1;
+      found[entry.address] = entry.data;
+      if (entry.data == words[entry.address])
+        matched++;
+    end
+    for (int b = 0; b < count; b++)
+      if (!seen[b])
+        fail($sformatf("no read-back of the calibration of beamlet %0d", b));
+  endtask
+
+  // Send calibration packets for beamlets 0 to count - 1 on consecutive pixel cycles, then read
+  // every entry back and CONFIG_DROPS
+  task automatic calibration_run(int count);
+    bit [31:0] words [BEAMLETS];
+    bit [31:0] found [BEAMLETS];
+    int matched;
+    int drops_before;
+    string lost = "";
+
+    read_quiet(0, REG_CONFIG_DROPS);
+    drops_before = int'(scoreboard.last_readback);
+    note($sformatf("%0d calibration packets on consecutive pixel cycles", count));
+    for (int b = 0; b < count; b++) begin
+      words[b] = new_calibration(b);
+      calibration_words[b] = words[b];
+      push(packet_word(rng, calibration_payload(b, words[b])));
+    end
+    push_idle(40);
+    drain_bus();
+    pause(1000.0);
+
+    read_calibration_back(count, words, matched, found);
+    for (int b = 0; b < count; b++)
+      if (found[b] != words[b])
+        lost = {lost, $sformatf(" %0d", b)};
+    if (lost.len() != 0)
+      lost = {", old in beamlets", lost};
+    note($sformatf("%0d of %0d calibration words read back new%s", matched, count, lost));
+    if (matched != count)
+      fail($sformatf("%0d of %0d calibration packets on consecutive pixel cycles were not written", count - matched,
+                     count));
+    read_quiet(0, REG_CONFIG_DROPS);
+    if (int'(scoreboard.last_readback) != drops_before)
+      fail($sformatf("CONFIG_DROPS rose by %0d with %0d packets on consecutive pixel cycles, the queue drops none",
+                     int'(scoreboard.last_readback) - drops_before, count));
+  endtask
+
+  // Write calibration at the full bus rate, with no burst and no read waiting
+  task automatic calibration_rate_phase();
+    settle();
+    note("calibration words for 32 beamlets, one packet in three pixel cycles");
+    write_all_calibration(0, BEAMLETS);
+    wait_scoreboard();
+    calibration_run(3);
+    calibration_run(BEAMLETS);
+  endtask
+
+  // Send a reference and a live frame of all 32 beamlets and return the time of the last strip word
+  task automatic full_period(output real last_time);
+    frame_plan reference;
+    frame_plan live;
+    stimulus.make(current_sign);
+    reference = plan_of(0, 0, 0, BEAMLETS, 0);
+    live = plan_of(0, 0, 0, BEAMLETS, 1);
+    reference.interleave = 1;
+    live.interleave = 1;
+    reference.idle_percent = 3;
+    live.idle_percent = 3;
+    send_full_frame(reference, PHASE_A);
+    send_full_frame(live, PHASE_B);
+    last_time = mark_times[MARK_LAST];
+  endtask
+
+  // Restart a window of two in round 0 of its first burst, by a CONTROL write that also sets
+  // sign_invert or by a lens reset, some core cycles after the strips end
+  task automatic restart_case(int cycles, bit lens_reset);
+    burst_record bursts [3];
+    real last_time;
+    real offset;
+    int started;
+    bit [31:0] control = {27'h0, 1'b1, 3'd1, 1'b1};
+    string cause = lens_reset ? "a lens reset" : "a CONTROL write";
+
+    note($sformatf("window of 2 restarted by %s %0d cycles after the strips end", cause, cycles));
+    set_control(1, 1, 0);
+    for (int n = 0; n < 3; n++) begin
+      started = scoreboard.bursts_started;
+      full_period(last_time);
+      if (n == 0) begin
+        pause_until(last_time + real'(cycles) * core_period);
+        if (lens_reset) begin
+          lens_pulse_request = 3;
+          wait (!lens_rst_n);
+          offset = ($realtime - last_time) / core_period;
+          wait (lens_rst_n);
+          note($sformatf("lens_rst_n low for %0.0f ns from %0.1f cycles after the strips end",
+                         $realtime - last_time - offset * core_period, offset));
+        end else begin
+          bus_word_t word = packet_word(rng, register_payload(REG_CONTROL, control));
+          word.action = ACTION_MARK_TIME;
+          word.argument = MARK_RESTART;
+          mark_times.delete(MARK_RESTART);
+          push(word);
+          push_idle(2);
+          wait_mark(MARK_RESTART);
+          offset = (mark_times[MARK_RESTART] - last_time) / core_period;
+          note($sformatf("CONTROL %h written %0.1f cycles after the strips end", control, offset));
+        end
+        if (offset < real'(cycles) || offset > real'(cycles) + 4.0)
+          fail($sformatf("bench: restart %0.1f cycles after the strips end, planned %0d", offset, cycles));
+      end
+      wait_results(started);
+      if (scoreboard.bursts_started != started + 1) begin
+        fail($sformatf("%0d bursts from one live frame", scoreboard.bursts_started - started));
+        return;
+      end
+      bursts[n] = scoreboard.latest_burst;
+      expect_valid('{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 16, 17, 18, 19, 20, 21, 22, 23, 24, 25,
+                     26, 27, 28, 29, 30, 31}, "from fresh strips of one sign");
+      next_period_phase();
+    end
+
+    // Require the planned window positions from the model, then the closing burst's focus word
+    if (bursts[0].window_index != 0 || bursts[1].window_index != 0 || bursts[2].window_index != 1 ||
+        bursts[1].window_end || !bursts[2].window_end)
+      fail($sformatf("bench: the model places bursts %0d to %0d at window indices %0d %0d %0d", bursts[0].number,
+                     bursts[2].number, bursts[0].window_index, bursts[1].window_index, bursts[2].window_index));
+    if (!bursts[2].focus_seen || !bursts[2].focus_sent)
+      fail($sformatf("burst %0d closes a window of bursts %0d and %0d, focus packet %0d sent %0d", bursts[2].number,
+                     bursts[1].number, bursts[2].number, bursts[2].focus_seen, bursts[2].focus_sent));
+    else
+      note($sformatf("burst %0d closes the window of bursts %0d and %0d, focus word %0d", bursts[2].number,
+                     bursts[1].number, bursts[2].number, $signed(bursts[2].focus_word)));
+  endtask
+
+  // Restart the integration window at several times in round 0, then by a lens reset
+  task automatic window_restart_phase();
+    int cycles [3] = '{20, 100, 180};
+    settle();
+    note("calibration with a weight for every beamlet, window at line 0, word 0");
+    write_all_calibration(0, BEAMLETS);
+    set_window(0, 0);
+    drain_bus();
+    stimulus.random_defocus(0, BEAMLETS);
+    foreach (cycles[i])
+      restart_case(cycles[i], 0);
+    restart_case(100, 1);
+    read_quiet(0, REG_FOCUS_SKIPS);
+  endtask
+
+  // Reset the core in the middle of a run of calibration writes and read every entry back
+  task automatic calibration_reset_phase();
+    bit [31:0] old_words [BEAMLETS];
+    bit [31:0] words [BEAMLETS];
+    bit [31:0] found [BEAMLETS];
+    real fall_time;
+    int cut;
+    int matched;
+    string kept_old = "";
+    string took_new = "";
+
+    settle();
+    note("calibration words for 32 beamlets, one packet in three pixel cycles");
+    write_all_calibration(0, BEAMLETS);
+    wait_scoreboard();
+
+    // Hold a read-back on the link over the reset, which drops it
+    ready_policy = 2;
+    request_read(0, REG_CONTROL, TAG_MAY_DROP);
+    drain_bus();
+    pause(500.0);
+    if (!res_valid)
+      fail("bench: no read-back waits on the link before the core reset");
+
+    // Send new words, one packet in three pixel cycles, and reset the core after packet cut
+    cut = rng.range(8, 20);
+    mark_times.delete(MARK_RESET);
+    for (int b = 0; b < BEAMLETS; b++) begin
+      bus_word_t word;
+      old_words[b] = calibration_words[b];
+      words[b] = new_calibration(b);
+      calibration_words[b] = words[b];
+      word = packet_word(rng, calibration_payload(b, words[b]));
+      if (b == cut) begin
+        word.action = ACTION_MARK_TIME;
+        word.argument = MARK_RESET;
+      end
+      push(word);
+      push_idle(2);
+    end
+    wait_mark(MARK_RESET);
+    pause(real'(rng.range(0, 30)));
+    core_assert_request = 1;
+    wait (!core_rst_n);
+    fall_time = $realtime;
+    repeat (rng.range(2, 5)) @(negedge core_clk);
+    core_release_request = 1;
+    wait (core_rst_n);
+    note($sformatf("core reset from %0.1f to %0.1f ns, in the run of calibration packets", fall_time, $realtime));
+    ready_policy = 0;
+    drain_bus();
+    wait (core_edges >= 17);
+    pause(3000.0);
+
+    // Read every entry back: the old word, the new one for a packet near the reset, nothing else
+    read_calibration_back(BEAMLETS, words, matched, found);
+    for (int b = 0; b < BEAMLETS; b++)
+      if (found[b] == old_words[b])
+        kept_old = {kept_old, $sformatf(" %0d", b)};
+      else if (found[b] == words[b])
+        took_new = {took_new, $sformatf(" %0d", b)};
+    if (took_new.len() == 0)
+      took_new = " none";
+    if (kept_old.len() == 0)
+      kept_old = " none";
+    note($sformatf("new words in beamlets%s", took_new));
+    note($sformatf("old words in beamlets%s", kept_old));
+    if (matched == 0 || matched == BEAMLETS)
+      fail($sformatf("bench: %0d of 32 entries new, so the reset did not fall inside the run of writes", matched));
+    read_quiet(0, REG_CONFIG_DROPS);
   endtask
 
   // Correlate shallow peaks at every lag index in every lane
