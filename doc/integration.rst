@@ -117,8 +117,10 @@ each SRAM's clock lead. The Liberty
 models carry the clock tree paths of each clock at both corners.
 
 Each reset may be asserted at any time and held for at least two periods of
-its own clock. The block releases each domain through its own synchronizer, as
-the interface document describes, so a reset needs no timing against the
+its own clock. The core domain enters reset at the second ``core_clk`` edge
+after ``core_rst_n`` falls, so ``core_clk`` must run during a core reset. The
+block releases each domain through its own synchronizer, as the interface
+document describes, so a reset needs no timing against the
 clock beyond a bound from the pin to the synchronizer of one period of the
 faster clock that the reset touches, less that clock's setup uncertainty:
 5.543 ns for ``core_rst_n``, 9.7 ns for ``pix_rst_n`` and 19.4 ns for

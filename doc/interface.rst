@@ -16,16 +16,19 @@ Port            Dir   Period    Use
 ``pix_clk``     in    10.0 ns   Front-end bus clock. Asynchronous to the others.
 ``lens_clk``    in    20.0 ns   Lens-driver clock. Asynchronous to the others.
 ``scan_clk``    in    20.0 ns   Scan shift clock, used only when ``test_mode`` is 1.
-``core_rst_n``  in              Core domain reset, active low, asynchronous.
+``core_rst_n``  in              Core domain reset, active low, taken at the second ``core_clk`` edge after it falls.
 ``pix_rst_n``   in              Pixel domain reset, active low, asynchronous.
 ``lens_rst_n``  in              Lens domain reset, active low, asynchronous.
 ``test_mode``   in              0 in functional mode. 1 selects ``scan_clk`` for every domain and holds every reset released.
 ``scan_en``     in              0 in functional mode. 1 shifts the scan chains.
 =============== ===== ========= ================================================
 
-Every reset is asserted asynchronously and released through a synchronizer
-in its own domain. A reset port must be held low for at least two periods of
-its own clock. The domain leaves reset at a fixed rising edge of its clock
+The pixel and lens resets are asserted asynchronously. The core domain
+enters reset at the second rising edge of ``core_clk`` after ``core_rst_n``
+falls (the third if the fall comes inside the first edge's setup time), so
+``core_clk`` must run for a core reset to act. Each reset is released through
+a synchronizer in its own domain. A reset port must be held low for at least
+two periods of its own clock. The domain leaves reset at a fixed rising edge of its clock
 after the port rises, and a transfer presented for the next edge is taken:
 
 ============ ========================== ==========================
@@ -121,11 +124,21 @@ The end of a frame's strips is the first of these events: the last strip word
 (``i`` = 31) of every beamlet has passed in this frame; a valid pixel word
 arrives whose line is past the window; a word with ``frame_start`` arrives. It
 is seen once per frame. A frame whose strips were taken in wobble half B starts
-a correlation burst when it ends.
+a correlation burst when it ends. If a burst is running then, the request is
+held, one deep, and a later request replaces a held one. A held burst starts
+1,456 core cycles after the running burst started, 11 cycles after that
+burst's last round is released. The focus loop bound (300 core cycles beyond
+the pass, from the last phase-B strip pixel) applies to a held burst with the
+time that its request was held added.
 
 A burst correlates beamlet ``b`` in round ``floor(b / 3)``. A strip word of
-beamlet ``b`` that reaches the writer while the burst has not yet released that
-round is an overrun: it is dropped and counted in OVERRUNS, and that strip is
+beamlet ``b`` that reaches the writer after the burst has started and before it
+has released that round is an overrun: it is dropped and counted in OVERRUNS,
+and that strip is invalid. An overrun on word 0 still opens its strip, in
+error, so the strip's later words are not gaps. A strip word that reaches the
+writer after the strips' end but before the burst they requested has started
+is no overrun and is handled as any other word. If it is stored, it replaces
+the stored strip of its half, so that beamlet's result in the burst is
 invalid. Round ``k`` is released at the latest ``165 + 128 k`` core cycles after
 the burst starts (one cycle past its last operand issue). The front end must
 therefore hold back the next phase-A window of beamlets 30 and 31 for at least
@@ -149,9 +162,24 @@ Opcode       Packet         Payload fields
 other        (none)         Ignored.
 ============ ============== ===================================================
 
-Read spaces: 0 registers, 1 calibration (address = beamlet, bits 4:0), 2
-demodulator state (address bits 4:0 = beamlet, bit 5 selects the upper 32 bits
-of the 64-bit entry). Space 3 returns zero.
+Read spaces: 0 registers (address bits 7:0), 1 calibration (bits 4:0 give
+the beamlet, bits 7:5 are ignored), 2 demodulator state (bits 4:0 give the
+beamlet, bit 5 selects the upper word of the 64-bit entry, bits 7:6 are
+ignored). Space 3 returns zero. A state entry holds:
+
+===== ======= =========================================================
+Bit 5 Bits    Field
+===== ======= =========================================================
+0     23:0    the beamlet's sum after its last burst, 24-bit two's complement
+0     24      the window's validity so far
+0     25      defocus valid of the last window end
+0     31:26   zero
+1     31:0    defocus of the last window end, sign-extended from 24 bits
+===== ======= =========================================================
+
+A reset does not clear the state memory, and its content after power-up is
+undefined. The sum and bit 24 are defined from the beamlet's first burst on,
+bit 25 and the upper word from its first window end.
 
 Registers
 ---------
@@ -165,10 +193,10 @@ and saturates at 0xFFFF. Counters clear only at core reset.
 Address Name             Acc. Reset       Fields
 ======= ================ ==== =========== =========================================
 0x00    CONTROL          RW   0x0000_0001 [0] enable: bursts start only when 1. [3:1] ``period_log2``: the demodulator integrates N = 2^period_log2 periods (1 to 128). [4] ``sign_invert``: the sign in use is the inverse of the marker's sign bit.
-0x01    STATUS           RO   0x0000_0000 [0] phase known, [1] current half, [2] current sign in use, [3] burst running, [10:4] burst count, [17:11] period index in the window.
+0x01    STATUS           RO   0x0000_0000 [0] phase known, [1] current half, [2] current sign in use, [3] burst running, [10:4] burst count, [17:11] period index ``j``: from a burst's first result to its last that burst's ``j``, then the ``j`` that follows it (0 after a window's last burst). A restart shows from the first result of the burst that takes it.
 0x02    FIFO_DROPS       RO   0           Words dropped at the front end because the strip FIFO was full, in [7:0], counting modulo 256.
 0x03    GAPS             RO   0           Strip words out of sequence or without a first word.
-0x04    OVERRUNS         RO   0           Strip words dropped because the running burst had not yet read the strip they would overwrite (either half).
+0x04    OVERRUNS         RO   0           Strip words dropped because the running burst had not yet released their beamlet's round (`Strip window`_).
 0x05    RESULT_DROPS     RO   0           Result packets dropped because the result queue was full.
 0x06    READ_DROPS       RO   0           Read requests dropped because the read queue was full.
 0x07    FOCUS_SKIPS      RO   0           Integration windows that sent no focus word.
@@ -176,7 +204,9 @@ Address Name             Acc. Reset       Fields
 0x09    PASS_CYCLES      RO   0           Length of the last correlation pass in core cycles: from the first operand issue of round 0 to one past the last operand issue of the last round.
 ======= ================ ==== =========== =========================================
 
-A write of CONTROL restarts the integration window at the next burst. A
+A write of CONTROL restarts the integration window at the next burst to
+start, which takes the new ``period_log2``. A write that reaches the register
+at the edge that starts a burst applies to that burst. A
 window cut short by a restart sends no focus packet and is not counted in
 FOCUS_SKIPS. FIFO_DROPS keeps its count across a pixel reset.
 
@@ -266,13 +296,16 @@ Word  Bits    Field
 1     31:0    data
 ===== ======= =========================================================
 
-Result packets wait in a queue of four packets. A result that finds the queue
+Result packets wait in a queue of four, besides the packet being sent. A result that finds the queue
 full is dropped whole and counted in RESULT_DROPS. Results never stall the
 correlator, fit or demodulator, so the focus loop does not depend on
 ``res_ready``. A focus packet waits in a register of its own, and a newer focus packet
 replaces one that is still waiting. Read requests
 wait in a queue of four, and a request that finds it full is dropped and
-counted in READ_DROPS. A register is read when its read-back packet is formed.
+counted in READ_DROPS. With ``res_ready`` high and no burst running, the block
+serves a register read every three core cycles and a calibration or state read
+every seven or eight, so read requests on consecutive bus cycles overflow the
+queue. A register is read when its read-back packet is formed.
 A calibration or state read waits for a cycle in which the demodulator does not
 use that memory.
 
@@ -305,8 +338,9 @@ A beamlet's result in a burst is valid when all of these hold:
 
 * its reference strip (half A) and its live strip (half B) each have all 32
   words, in order, with the half unchanged from the first word to the last;
-* the reference was completed after the previous burst read this beamlet
-  (each burst consumes the reference and the live strip it reads);
+* its reference and its live strip were each completed after the previous
+  burst read this beamlet (each burst consumes the reference and the live
+  strip it reads);
 * both strips were taken with the same sign;
 * the phase marker was known at every word of both strips (it is unknown
   from core reset or lens reset until the next marker arrives, so a strip that
@@ -381,15 +415,22 @@ No port accepts a transfer while the logic behind it is in reset.
 Reset           Effect
 =============== ==========================================================================
 pixel alone     The bus stages clear (``acq_marker`` zero), the window returns to its reset value, the line and column counts clear. The strip FIFO clears on both sides. The core drops every strip in progress and treats the reset as a window change, so every stored strip becomes invalid.
-core alone      Registers, counters, queues and the burst clear. ``res_valid`` is low. The strip FIFO clears on both sides, so words in flight are lost. A focus handshake already shown on ``lens_valid`` completes, but no new word follows until one forms after the reset. The phase marker becomes unknown until the lens side sends it again, which it does after every core reset.
+core alone      Registers, counters, queues and the burst clear. ``res_valid`` is low. The strip FIFO clears on both sides, so words in flight are lost. Every stored strip becomes invalid. A focus handshake already shown on ``lens_valid`` completes, but no new word follows until one forms after the reset. The phase marker becomes unknown until the lens side sends it again, which it does after every core reset.
 lens alone      ``lens_valid`` is low and ``lens_ack`` is ignored. The core withdraws its request, discards the waiting focus word, marks the phase unknown until a marker arrives after the release, and restarts the integration window. After release the lens side takes a new request only once it has seen the request low.
 =============== ==========================================================================
+
+After a core or a pixel reset, the frame that was in progress ends without
+starting a burst. The first strip word after the reset opens a new frame,
+which starts a burst when it ends if that word was taken in half B. A lens
+reset ends no frame, so the frame goes on in the half of its first word.
 
 After each reset the first access (a bus word, a link word, a lens
 acknowledge) may come at the first edge that takes data (table in `Clocks and
 resets`_), and it is treated like any other. A bus word presented while the
-core is in reset, or in the two pixel cycles after the core leaves reset, is
-passed through but not stored.
+core is in reset is passed through but not stored. Counting the rising edges
+of ``pix_clk`` from the first one after the core's 16th edge (the last still in
+reset), a word presented for edge 1 or 2 is never stored, a word for edge 4 or
+later is stored, and a word for edge 3 may be stored or not.
 
 Scan
 ----

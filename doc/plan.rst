@@ -117,9 +117,11 @@ strip (valid, sign, mean, fresh).
   dropped, the strip is marked in error and the expected word moves past it,
   so one lost word counts one gap. A word with no open strip is a gap too.
 * A word that arrives after the half has changed marks the strip in error.
-* A word whose strip the running burst has not yet read (its round has not
-  ended) is an overrun. It is counted and dropped and the strip is marked in
-  error.
+* A word of a beamlet whose round the running burst has not yet released is
+  an overrun. It is counted and dropped and the strip is marked in error. An
+  overrun on word 0 still opens its strip, in error. A word that arrives
+  after the strips' end but before the burst they requested has started is
+  no overrun and is handled as any other word.
 * A stored strip stays valid until the first word of its successor reaches
   the memory.
 * Word 31 closes the strip. The stored status becomes valid when there was no
@@ -242,7 +244,10 @@ the state back and passes the result packet to the link. At the window's last
 burst it adds ``weight x defocus`` into the focus sum as each beamlet closes,
 so the focus word is ready a few cycles after the last result of the burst.
 The rules are given in *Wobble detector interface*, section Integration and
-focus word. An invalid beamlet with a non-zero weight makes the window send no
+focus word. A pending window restart and ``period_log2`` are latched on the
+ungated core clock in the first cycle of each burst and used at its first
+result, about 187 cycles later, so a CONTROL write or a lens reset during a
+burst goes to the next one. An invalid beamlet with a non-zero weight makes the window send no
 focus word, because a normalized sum over the remaining beamlets would need a
 division and would hide the fault from the lens driver.
 
@@ -257,7 +262,7 @@ Strip being read, new word     The word is an overrun: dropped, counted, its str
 Strip FIFO full                The word is dropped and counted. Its strip has a gap and is invalid.
 Window packet in a strip row   Applied at the next frame start. No strip mixes two windows.
 Window change between halves   Every stored strip becomes invalid. Results stay invalid until both halves are taken again.
-Calibration memory             Demodulator reads first, then read-backs, then the calibration write queue (2 entries, a full queue drops the packet and counts it).
+Calibration memory             Demodulator reads first, then read-backs, then the calibration write queue (2 entries). A write is issued in every free cycle and leaves the queue in that cycle. A packet that finds the queue full is taken if a write leaves in the same cycle, and is otherwise dropped and counted.
 State memory                   Demodulator first, then read-backs.
 Result link                    Focus packet, then result packet, then read-back. Packets never interleave.
 Result queue full              The result packet is dropped whole and counted. The focus loop is not stalled.
@@ -327,9 +332,16 @@ is within 0.25 ns of the core's.
 Resets
 ------
 
-Each domain has its own reset port, asserted asynchronously and released
-through ``reset_sync``, a shift register of 16 (core), 4 (pixel) or 3 (lens)
-stages. Another domain's reset reaches a domain only through a ``sync_cell``,
+Each domain has its own reset port, released through ``reset_sync``, a shift
+register of 16 (core), 4 (pixel) or 3 (lens) stages. The pixel and lens resets
+are asserted asynchronously. In the core the top two stages have no
+asynchronous clear, so the core enters reset at the second ``core_clk`` edge
+after its port falls, the first of the two taking the metastability. The
+memory clocks run through a core reset, and a pin register cleared between
+edges could change a memory's inputs inside its setup and hold window and
+store a partial word or write another entry. Cleared from a clocked source,
+every core register and memory pin changes about 2 ns after an edge, on the
+reset tree that recovery and removal checks already time. Another domain's reset reaches a domain only through a ``sync_cell``,
 as a synchronous clear, so the logic that keeps running sees no asynchronous
 change. These four synchronizers have no reset of their own: they keep
 sampling while their own domain is in reset, so that a domain leaving reset
@@ -345,12 +357,12 @@ it before it ends:
 ========== ============================== ===================================
 Domain     Shortest internal reset        Slowest observer (two stages + one)
 ========== ============================== ===================================
-core       (2 + 16) x 5.714 = 103 ns      lens, 3 x 20 = 60 ns
+core       16 x 5.714 = 91 ns             lens, 3 x 20 = 60 ns
 pixel      (2 + 4) x 10 = 60 ns           core, 3 x 5.714 = 17 ns
 lens       (2 + 3) x 20 = 100 ns          core, 17 ns
 ========== ============================== ===================================
 
-The FIFO side of the domain in reset clears at once and the other side clears
+The FIFO side of the domain in reset clears with it and the other side clears
 within three of its own cycles, before the first side is released. Neither
 side can then read a stale pointer, and the first word after the release lands
 at its own address. The table in *Wobble detector interface*, section Resets of
@@ -466,9 +478,10 @@ south bands      about 60%          writer, sequencer, lens port, test logic
 Power and layers
 ----------------
 
-Signals use Metal1 to Metal5. The grid has Metal1 rails, Metal5 straps across
-the rows and over each SRAM's Metal4 power pins, and TopMetal1 straps running
-north-south, which are the block's power pins. TopMetal2 is left to the chip.
+Signals use Metal1 to Metal5. The grid has Metal1 rails, TopMetal1 straps
+running north-south, which are the block's power pins, and Metal5 straps over
+each SRAM's Metal4 power pins. Metal5 runs parallel to the rails, so straps on
+it over the rows would only cut the via stacks of the other supply. TopMetal2 is left to the chip.
 The static IR drop limit is 3% of the supply on each rail, with the grid fed
 where the chip's TopMetal2 straps, assumed every 200 um, cross the TopMetal1
 pins.
@@ -788,8 +801,9 @@ values, see clocks of known value on every gated register. Every gated register
 keeps its asynchronous reset, which holds it at its reset value for the whole
 reset, so an edge through the open gate changes no stored value then. This
 holds for the FIFO entries too, which the core side may still read in the
-cycles before the synchronized pixel reset reaches it, exactly as in release
-2.1.
+cycles before the synchronized pixel reset reaches it. An entry that the core
+samples in the instant that the pixel reset clears it can give a word of mixed
+bits, and nothing guards against that.
 
 SRAM pin registers
 ~~~~~~~~~~~~~~~~~~
