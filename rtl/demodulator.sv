@@ -18,6 +18,7 @@ module demodulator (
     input  logic [6:0]  burst_count,
     input  logic        burst_running,
     input  logic [2:0]  period_log2,
+    input  logic        sign_invert,
     input  logic        period_write,
     input  logic        phase_restart,
     output logic [6:0]  window_index,
@@ -70,6 +71,7 @@ module demodulator (
     logic               burst_opening;
     logic               start_restart;
     logic [2:0]         start_period;
+    logic               start_invert;
     logic               burst_open;
     logic               burst_negative;
     logic [6:0]         burst_number;
@@ -150,11 +152,12 @@ module demodulator (
         end
     end
 
-    // Take the window restart and period as a burst starts
-    // Both are latched on the ungated clock in the burst's first running cycle, since the fit
+    // Take the window restart, period and sign convention as a burst starts
+    // All three are latched on the ungated clock in the burst's first running cycle, since the fit
     // clock may be stopped then, and wait there for the burst's first result. A request seen in
     // that same cycle (period_write or phase_restart high) goes to this burst, because
-    // period_log2 already holds the written value in that cycle. A later one waits for the next.
+    // period_log2 and sign_invert already hold the written values in that cycle. A later one waits
+    // for the next.
     assign restart_request = period_write || phase_restart;
     assign burst_opening = burst_running && !running_seen;
 
@@ -164,11 +167,13 @@ module demodulator (
             restart_pending <= 1'b0;
             start_restart <= 1'b0;
             start_period <= '0;
+            start_invert <= 1'b0;
         end else begin
             running_seen <= burst_running;
             if (burst_opening) begin
                 start_restart <= restart_pending || restart_request;
                 start_period <= period_log2;
+                start_invert <= sign_invert;
                 restart_pending <= 1'b0;
             end else if (restart_request) begin
                 restart_pending <= 1'b1;
@@ -195,7 +200,7 @@ module demodulator (
             if (fit_valid) begin
                 burst_open <= !fit_last;
                 if (burst_start) begin
-                    burst_negative <= burst_sign;
+                    burst_negative <= burst_sign ^ start_invert;
                     burst_number <= burst_count;
                     burst_period <= start_period;
                 end

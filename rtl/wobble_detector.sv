@@ -241,7 +241,10 @@ module wobble_detector #(
         .lens_phase      (lens_phase)
     );
 
-    // Apply the lens's sign convention
+    // Show the sign in use in STATUS
+    // The strips keep the marker's own sign, and the demodulator inverts a burst's sign as the
+    // burst starts, together with the window restart of the same CONTROL write, so that one
+    // window never mixes the two conventions.
     assign phase_in_use = {phase[1] ^ sign_invert, phase[0]};
 
     // Strip writer
@@ -273,7 +276,7 @@ module wobble_detector #(
         .fifo_valid    (fifo_valid),
         .fifo_data     (fifo_read_data),
         .fifo_pop      (fifo_pop),
-        .phase         (phase_in_use),
+        .phase         (phase),
         .phase_known   (phase_known),
         .packet_valid  (packet_valid),
         .packet_data   (packet_data),
@@ -509,6 +512,7 @@ module wobble_detector #(
         .burst_count         (burst_count),
         .burst_running       (burst_running),
         .period_log2         (period_log2),
+        .sign_invert         (sign_invert),
         .period_write        (period_write),
         .phase_restart       (phase_restart),
         .window_index        (window_index),
