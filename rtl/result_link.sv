@@ -372,16 +372,26 @@ module result_link (
     always_ff @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             skid_valid <= 1'b0;
+        end else if (advance) begin
+            skid_valid <= 1'b0;
+        end else if (word_taken) begin
+            skid_valid <= 1'b1;
+        end
+    end
+
+    // Clear the port registers at an edge
+    // The core reset clears the rest of the link about 2 ns after its edge, and the path from a
+    // clear pin to the port is not timed. A synchronous clear keeps every change at the pins on
+    // the timed path from a clock edge, so the port drops res_valid at the next edge.
+    always_ff @(posedge clock) begin
+        if (!reset_n) begin
             res_valid <= 1'b0;
             res_data <= '0;
             res_last <= 1'b0;
         end else if (advance) begin
-            skid_valid <= 1'b0;
             res_valid <= skid_valid || word_taken;
             res_data <= skid_valid ? skid_data : word_data;
             res_last <= skid_valid ? skid_last : word_last;
-        end else if (word_taken) begin
-            skid_valid <= 1'b1;
         end
     end
 
