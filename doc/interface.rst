@@ -59,7 +59,7 @@ Port                  Dir   Clock    Function
 ``lens_focus[23:0]``  out   lens_clk Focus word, two's complement.
 ``lens_valid``        out   lens_clk Focus word valid.
 ``lens_ack``          in    lens_clk Focus word taken by the lens driver.
-``lens_phase[1:0]``   in    lens_clk Wobble marker: bit 0 is the half (0 for A, 1 for B), bit 1 the sign (0 for +, 1 for -, inverted by CONTROL ``sign_invert``).
+``lens_phase[1:0]``   in    lens_clk Wobble marker: bit 0 is the half (0 for A, 1 for B), bit 1 the sign (0 for +, 1 for -). A burst's sign is inverted when CONTROL ``sign_invert`` is set as the burst starts.
 ``scan_in[15:0]``     in    scan_clk Scan chain inputs, shift mode only.
 ``scan_out[15:0]``    out   scan_clk Scan chain outputs, shift mode only. In functional mode they follow each chain's last flop and carry no data.
 ===================== ===== ======== =================================================
@@ -192,7 +192,7 @@ and saturates at 0xFFFF. Counters clear only at core reset.
 ======= ================ ==== =========== =========================================
 Address Name             Acc. Reset       Fields
 ======= ================ ==== =========== =========================================
-0x00    CONTROL          RW   0x0000_0001 [0] enable: bursts start only when 1. [3:1] ``period_log2``: the demodulator integrates N = 2^period_log2 periods (1 to 128). [4] ``sign_invert``: the sign in use is the inverse of the marker's sign bit.
+0x00    CONTROL          RW   0x0000_0001 [0] enable: bursts start only when 1. [3:1] ``period_log2``: the demodulator integrates N = 2^period_log2 periods (1 to 128). [4] ``sign_invert``: a burst's sign is the inverse of its live strips' marker sign.
 0x01    STATUS           RO   0x0000_0000 [0] phase known, [1] current half, [2] current sign in use, [3] burst running, [10:4] burst count, [17:11] period index ``j``: from a burst's first result to its last that burst's ``j``, then the ``j`` that follows it (0 after a window's last burst). A restart shows from the first result of the burst that takes it.
 0x02    FIFO_DROPS       RO   0           Words dropped at the front end because the strip FIFO was full, in [7:0], counting modulo 256.
 0x03    GAPS             RO   0           Strip words out of sequence or without a first word.
@@ -204,23 +204,24 @@ Address Name             Acc. Reset       Fields
 0x09    PASS_CYCLES      RO   0           Length of the last correlation pass in core cycles: from the first operand issue of round 0 to one past the last operand issue of the last round.
 ======= ================ ==== =========== =========================================
 
-A write of CONTROL restarts the integration window at the next burst to
-start, which takes the new ``period_log2``. A write that reaches the register
-at the edge that starts a burst applies to that burst. A
-window cut short by a restart sends no focus packet and is not counted in
-FOCUS_SKIPS. FIFO_DROPS keeps its count across a pixel reset.
+A write of CONTROL applies from the next burst to start. That burst takes
+the new ``period_log2`` and ``sign_invert`` and is ``j`` = 0 of a new
+integration window. Because configuration packets and strip words keep their
+order through the block, a write presented at the west pins before the word
+that ends a frame's strips applies to the burst that those strips start, and a
+write presented after that word applies to a later burst. A held burst takes
+the values in force when it starts. A window cut short by a restart sends no
+focus packet and is not counted in FOCUS_SKIPS. FIFO_DROPS keeps its count
+across a pixel reset.
 
 Set ``sign_invert`` for a lens whose coil is wound the other way, or for a
-driver with the opposite sign convention. The block then uses the inverse of
-the marker's sign bit everywhere it uses the sign: the sign taken with each
-strip, the burst sign of the demodulator and STATUS bit 2, which always shows
-the sign in use. The focus word and each beamlet's sum and defocus change sign
-with it. The bit takes effect with the write, at the marker that the block
-holds at that moment. Strips keep the sign they were taken with, so a burst
-whose reference strip was taken before the change and its live strip after it
-sees two signs and gives an invalid result, unless the marker's sign changed
-too. Because the same write restarts the integration window, a window never
-mixes the two conventions.
+driver with the opposite sign convention. Strips always keep the marker's own
+sign bit, and the two strips of a burst must agree on it. The demodulator
+inverts the burst sign of every burst that starts while the bit is set, so the
+focus word and each beamlet's sum and defocus change sign with it. STATUS bit 2
+shows the marker's sign, inverted while the bit is set. Because the burst that
+takes a new value of the bit also opens a new window, a window never mixes the
+two conventions.
 Clearing ``enable`` lets a running burst finish and starts no new one. A
 frame end that would start a burst while ``enable`` is 0 is dropped, and so is
 a waiting one when ``enable`` is cleared.
@@ -341,7 +342,7 @@ A beamlet's result in a burst is valid when all of these hold:
 * its reference and its live strip were each completed after the previous
   burst read this beamlet (each burst consumes the reference and the live
   strip it reads);
-* both strips were taken with the same sign;
+* both strips were taken with the same marker sign;
 * the phase marker was known at every word of both strips (it is unknown
   from core reset or lens reset until the next marker arrives, so a strip that
   is open when the lens domain is reset is invalid);
@@ -377,8 +378,9 @@ says so and FOCUS_SKIPS counts it. The window restarts (``j`` = 0 at the next
 burst) after its last burst, at core reset, at lens reset and when
 CONTROL is written.
 
-The burst sign is the sign held with the live strips of the frame that started
-the burst (the sign at the frame's first strip word).
+The burst sign is the marker's sign held with the live strips of the frame
+that started the burst (the sign at the frame's first strip word), inverted
+when ``sign_invert`` was set as the burst started.
 
 Shift and correlation
 ---------------------
@@ -415,7 +417,7 @@ No port accepts a transfer while the logic behind it is in reset.
 Reset           Effect
 =============== ==========================================================================
 pixel alone     The bus stages clear (``acq_marker`` zero), the window returns to its reset value, the line and column counts clear. The strip FIFO clears on both sides. The core drops every strip in progress and treats the reset as a window change, so every stored strip becomes invalid.
-core alone      Registers, counters, queues and the burst clear. ``res_valid`` is low. The strip FIFO clears on both sides, so words in flight are lost. Every stored strip becomes invalid. A focus handshake already shown on ``lens_valid`` completes, but no new word follows until one forms after the reset. The phase marker becomes unknown until the lens side sends it again, which it does after every core reset.
+core alone      Registers, counters, queues and the burst clear. ``res_valid`` is low from the third ``core_clk`` edge after ``core_rst_n`` falls, and a packet cut short by the reset is lost. The strip FIFO clears on both sides, so words in flight are lost. Every stored strip becomes invalid. A focus handshake already shown on ``lens_valid`` completes, but no new word follows until one forms after the reset. The phase marker becomes unknown until the lens side sends it again, which it does after every core reset.
 lens alone      ``lens_valid`` is low and ``lens_ack`` is ignored. The core withdraws its request, discards the waiting focus word, marks the phase unknown until a marker arrives after the release, and restarts the integration window. After release the lens side takes a new request only once it has seen the request low.
 =============== ==========================================================================
 

@@ -109,10 +109,9 @@ word, byte sum, an error flag) and, for each half, the status of the stored
 strip (valid, sign, mean, fresh).
 
 * Strip word 0 opens a strip in the half that is current at that moment, with
-  the current sign in use. Opening a strip abandons one that was still open.
-  The sign in use is the marker's sign bit, inverted at the top level by
-  CONTROL ``sign_invert``, so the writer, the demodulator and STATUS see the
-  same sign.
+  the marker's sign bit. Opening a strip abandons one that was still open.
+  CONTROL ``sign_invert`` acts only in the demodulator, which latches it with
+  the window restart as each burst starts.
 * A word other than the expected one is a gap. It is counted, the word is
   dropped, the strip is marked in error and the expected word moves past it,
   so one lost word counts one gap. A word with no open strip is a gap too.
@@ -244,10 +243,13 @@ the state back and passes the result packet to the link. At the window's last
 burst it adds ``weight x defocus`` into the focus sum as each beamlet closes,
 so the focus word is ready a few cycles after the last result of the burst.
 The rules are given in *Wobble detector interface*, section Integration and
-focus word. A pending window restart and ``period_log2`` are latched on the
-ungated core clock in the first cycle of each burst and used at its first
-result, about 187 cycles later, so a CONTROL write or a lens reset during a
-burst goes to the next one. An invalid beamlet with a non-zero weight makes the window send no
+focus word. A pending window restart, ``period_log2`` and ``sign_invert`` are
+latched on the ungated core clock in the first cycle of each burst and used at
+its first result, about 187 cycles later, so a CONTROL write or a lens reset
+during a burst goes to the next one. A restart that arrives in the latching
+cycle goes to the burst that latches. The window index and period that a
+burst's results use are loaded at its first result, so a held burst that
+starts before the running burst's last results leaves them alone. An invalid beamlet with a non-zero weight makes the window send no
 focus word, because a normalized sum over the remaining beamlets would need a
 division and would hide the fault from the lens driver.
 
