@@ -10,6 +10,9 @@ map was chosen added the findings S1 to S6. The change to three lanes, with the
 crossbar, the five regional gates and the new floorplan, was reviewed in the
 same way and added the findings T1 to T5. The power recovery (plan, section
 Power recovery) was reviewed before its RTL, and added the findings P1 to P10.
+The repairs of release 2.3 (a core reset taken at a clock edge, the window
+parameters latched as a burst starts, a calibration write in every free cycle)
+were reviewed before their layout, and added the findings V1 to V13.
 
 Severity is serious where the case gives a wrong result or a timing failure
 that the plan would not catch, and minor where it affects a figure or a
@@ -194,3 +197,68 @@ budget.
      - minor
      - Outside a core reset, an input gate may pulse only at an edge where ``pin_enable`` loads 1, and an output gate only at the edge after a read. The monitor does not judge the gates during a core reset.
      - ``make check-gating`` on all twelve runs, the reset runs included, and on the planted output gate fault
+   * - V1
+     - With the core reset taken at an edge, the reset tree clears the link about 2.0 to 2.6 ns after that edge, on paths from clear pins that neither recovery and removal checks nor the slack checks trace. ``res_valid`` and ``res_data`` could then change at the north pins past their 2.9 ns output budget, inside the host's setup window at the next edge.
+     - serious
+     - The result port registers clear synchronously, so they change at the third edge after ``core_rst_n`` falls on a timed path. The SRAM pin registers keep their asynchronous clear, all from the one clocked source, so every pin of a memory clears in the same cycle, about 1.4 ns after the memory's hold at its edge and 2 ns before its next setup by the plan's figures. That margin is not checked by a timing tool (plan, section Resets).
+     - ``resets`` and ``calibration_reset``: ``res_valid`` low from the third edge; the memory pin monitor of ``make check-gating``
+   * - V2
+     - A CONTROL write that sets ``sign_invert`` inside the live frame of the next burst: the burst's strips took the old sign in use, the restart latched at the burst's start made it ``j`` = 0, and the next burst added its term under the new convention, so one window mixed the two.
+     - serious
+     - Strips keep the marker's own sign. The demodulator latches ``sign_invert`` with the restart and ``period_log2`` as the burst starts and inverts the burst sign, so every parameter of a window is taken at one moment.
+     - ``window_convention``: the write inside burst 1's live frame
+   * - V3
+     - A calibration write issued while the fit region's gate is closed would find no clock edge and be lost without a count.
+     - not a fault
+     - No change. A write is issued only in a cycle whose fit clock edge is already enabled, and a packet's arrival in the register unit opens the fit gate for the next cycle. An assertion checks that every write has its edge. The plan now says so (Where requests meet).
+     - ``calibration_rate``: 3 and 32 packets on consecutive bus cycles, every word read back
+   * - V4
+     - A core reset just after the lens request rises would clear the core-side focus word that the lens side copies.
+     - not a fault
+     - No change. The hold register has no reset and loads only while the request is low (plan, section Resets).
+     - ``resets``: a core reset one lens cycle after a request (R2)
+   * - V5
+     - A pixel reset clears the FIFO entries asynchronously while the core may read one. A calibration or register-write packet read in that instant can reach the register unit with some payload bits cleared before the synchronized pixel reset arrives, and change a calibration word or CONTROL, which the reset should leave alone.
+     - serious
+     - Not mended in this release. The plan and the README list it as open. The mend would keep the entries and the write pointer out of the asynchronous pixel reset.
+     - None
+   * - V6
+     - The table of shortest internal resets overstated each: the core's is 15 periods when the fall is taken at the third edge and the rise at the first, the pixel's 50 ns and the lens's 80 ns.
+     - minor
+     - The table is corrected. Each still exceeds its slowest observer.
+     - ``resets``
+   * - V7
+     - Counted at the pins, the core reset may take effect one edge earlier or later than counted at the synchronizer, since the clock reaches it 2.4 to 3.0 ns after its pin.
+     - minor
+     - The interface gives the second or the third edge.
+     - ``resets``
+   * - V8
+     - The CONFIG_DROPS counter's gate enable now depends on the same cycle's grant from the demodulator, more than the three levels the plan states for entry enables.
+     - minor
+     - The plan states the exception. The enable is timed at its gate like every other.
+     - ``make gate-enables`` on the release views
+   * - V9
+     - The interface did not say that a read-back outranks a waiting write, so a read-back just after a packet returns the old word, nor when a run of packets can still lose one.
+     - minor
+     - The interface states both.
+     - ``calibration_full``
+   * - V10
+     - It was not stated whether a lens reset restarts the window by its level or its start, which decides whether a window whose last burst runs during the reset still sends its focus word.
+     - minor
+     - The restart is taken at the start of a lens reset and applies from the next burst to start, like a CONTROL write, so a window whose last burst runs during the reset still ends with it. The interface says so.
+     - ``window_restart``: a lens reset in round 0
+   * - V11
+     - A held burst starts before the running burst's last two results and its focus sum, so the values latched at its start must not reach them.
+     - minor
+     - The plan states that the window index, period and sign that a burst's results use are loaded at its first result.
+     - ``held``
+   * - V12
+     - A restart that reaches the pending flag in the cycle in which a burst latches it could be consumed and lost.
+     - minor
+     - The latch takes a restart of that cycle, so it goes to that burst, with the ``period_log2`` and ``sign_invert`` of the same write. The plan says so.
+     - None; the two cycles around a start were simulated outside the testbench
+   * - V13
+     - A reset port held low in shift mode clears the synchronizer stages that keep their asynchronous clear, which are on the scan chains, and breaks the chains.
+     - minor
+     - The integration notes ask for every reset port held high in shift mode.
+     - ``make check-scan`` (resets held high)

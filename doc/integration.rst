@@ -274,7 +274,9 @@ Test
 In shift mode (``test_mode`` = 1, ``scan_en`` = 1) every domain runs on
 ``scan_clk``, and chain ``i`` shifts from ``scan_in[i]`` to ``scan_out[i]``.
 Hold ``test_mode`` and ``scan_en`` at 0 in functional mode. Both are static in
-each mode and are not timed as signals.
+each mode and are not timed as signals. Hold every reset port high in shift
+mode, because the first stages of each reset synchronizer keep their
+asynchronous clear and are on the chains.
 
 ========= ============ ===========
 Chains    Domain       Flops

@@ -242,7 +242,11 @@ Bits   Field     Format
 
 A calibration write is performed in the first core cycle in which neither
 the demodulator nor a read-back uses the calibration memory, at most 16 cycles
-after the packet leaves the FIFO. A result whose demodulation reads the memory before the
+after the packet leaves the FIFO. A read-back of the calibration space
+outranks a waiting write, so a read-back of a beamlet whose packet has not yet
+been written returns the old word. The write queue holds two packets. A packet
+that finds it full is taken if a write leaves in the same cycle and is
+otherwise dropped and counted in CONFIG_DROPS. A result whose demodulation reads the memory before the
 write is performed uses the old word. For a write during a burst the order is
 therefore free within that burst, and every result of a later burst uses the
 new word.
@@ -418,7 +422,7 @@ Reset           Effect
 =============== ==========================================================================
 pixel alone     The bus stages clear (``acq_marker`` zero), the window returns to its reset value, the line and column counts clear. The strip FIFO clears on both sides. The core drops every strip in progress and treats the reset as a window change, so every stored strip becomes invalid.
 core alone      Registers, counters, queues and the burst clear. ``res_valid`` is low from the third ``core_clk`` edge after ``core_rst_n`` falls, and a packet cut short by the reset is lost. The strip FIFO clears on both sides, so words in flight are lost. Every stored strip becomes invalid. A focus handshake already shown on ``lens_valid`` completes, but no new word follows until one forms after the reset. The phase marker becomes unknown until the lens side sends it again, which it does after every core reset.
-lens alone      ``lens_valid`` is low and ``lens_ack`` is ignored. The core withdraws its request, discards the waiting focus word, marks the phase unknown until a marker arrives after the release, and restarts the integration window. After release the lens side takes a new request only once it has seen the request low.
+lens alone      ``lens_valid`` is low and ``lens_ack`` is ignored. The core withdraws its request, discards the waiting focus word, marks the phase unknown until a marker arrives after the release, and restarts the integration window from the next burst to start (the restart is taken as the reset begins). After release the lens side takes a new request only once it has seen the request low.
 =============== ==========================================================================
 
 After a core or a pixel reset, the frame that was in progress ends without

@@ -264,7 +264,7 @@ Strip being read, new word     The word is an overrun: dropped, counted, its str
 Strip FIFO full                The word is dropped and counted. Its strip has a gap and is invalid.
 Window packet in a strip row   Applied at the next frame start. No strip mixes two windows.
 Window change between halves   Every stored strip becomes invalid. Results stay invalid until both halves are taken again.
-Calibration memory             Demodulator reads first, then read-backs, then the calibration write queue (2 entries). A write is issued in every free cycle and leaves the queue in that cycle. A packet that finds the queue full is taken if a write leaves in the same cycle, and is otherwise dropped and counted.
+Calibration memory             Demodulator reads first, then read-backs, then the calibration write queue (2 entries). A write is issued in every free cycle whose fit clock edge is enabled and leaves the queue in that cycle, and a packet's arrival opens the fit gate. A packet that finds the queue full is taken if a write leaves in the same cycle, and is otherwise dropped and counted.
 State memory                   Demodulator first, then read-backs.
 Result link                    Focus packet, then result packet, then read-back. Packets never interleave.
 Result queue full              The result packet is dropped whole and counted. The focus loop is not stalled.
@@ -342,8 +342,12 @@ after its port falls, the first of the two taking the metastability. The
 memory clocks run through a core reset, and a pin register cleared between
 edges could change a memory's inputs inside its setup and hold window and
 store a partial word or write another entry. Cleared from a clocked source,
-every core register and memory pin changes about 2 ns after an edge, on the
-reset tree that recovery and removal checks already time. Another domain's reset reaches a domain only through a ``sync_cell``,
+every core register and memory pin changes in one cycle, 1.6 to 2.2 ns after
+the edge at placement, so a memory's pins all clear about 1.4 ns after its
+hold at the edge and 2 ns before its next setup. Recovery and removal checks
+time the release on this tree, but no timing check traces the clear itself,
+so the result link's port registers, whose change reaches the pins, clear
+synchronously at the next edge instead. Another domain's reset reaches a domain only through a ``sync_cell``,
 as a synchronous clear, so the logic that keeps running sees no asynchronous
 change. These four synchronizers have no reset of their own: they keep
 sampling while their own domain is in reset, so that a domain leaving reset
@@ -359,9 +363,9 @@ it before it ends:
 ========== ============================== ===================================
 Domain     Shortest internal reset        Slowest observer (two stages + one)
 ========== ============================== ===================================
-core       16 x 5.714 = 91 ns             lens, 3 x 20 = 60 ns
-pixel      (2 + 4) x 10 = 60 ns           core, 3 x 5.714 = 17 ns
-lens       (2 + 3) x 20 = 100 ns          core, 17 ns
+core       15 x 5.714 = 86 ns             lens, 3 x 20 = 60 ns
+pixel      (1 + 4) x 10 = 50 ns           core, 3 x 5.714 = 17 ns
+lens       (1 + 3) x 20 = 80 ns           core, 17 ns
 ========== ============================== ===================================
 
 The FIFO side of the domain in reset clears with it and the other side clears
@@ -781,7 +785,9 @@ Enable timing
 ~~~~~~~~~~~~~
 
 Each entry enable is a decode of registered signals (a write index and a
-strobe), at most three levels of logic, or a register. Each gate is placed
+strobe), at most three levels of logic, or a register. The CONFIG_DROPS
+counter's enable is the exception, since a drop depends on the same cycle's
+grant from the demodulator. Each gate is placed
 beside its register group, so its clock runs only the delay of its own
 subtree, about 0.2 to 0.4 ns, ahead of its flops, and its enable path has most
 of the period. Every enable meets setup and hold at its gate without a timing
