@@ -58,7 +58,7 @@ SPARE_PNG := $(FLOW_DIR)/final/spares.png
 CORNER_VIEWS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 	$(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
 
-.PHONY: synth floorplan scan pdn spares global stitch place cts shift route eco gds final release-1.2 release-2.1 check-spares clock-report utilization check-floorplan path-classes pin-positions clean FORCE
+.PHONY: synth floorplan scan pdn spares global stitch place cts shift route eco gds final release-1.2 release-2.1 release-2.2 check-spares clock-report utilization check-floorplan path-classes pin-positions clean FORCE
 
 synth: $(NETLIST)
 floorplan: $(FLOORPLAN_DB)
@@ -228,6 +228,15 @@ RELEASE_2_1_SHA256 := \
 	39d9a92b12b2a96db8084f1e6b99806c7cca9eb2d33ee7f1c32bd09a5f5bf8a5:$(DESIGN).v \
 	539ef496a1027b80b7081e97efeea4183d11726618fe68d7941f73df9018887b:$(DESIGN).gds
 
+# Release 2.2, the power recovery
+RELEASE_2_2_COMMIT := e87e67e
+RELEASE_2_2_FINAL := build/flow/final
+RELEASE_2_2_SHA256 := \
+	230a5c118269447fc46e1601396784c0aa74e28fd492c12c9ff73e9b6c06dc70:$(DESIGN).odb \
+	7e861d91d3c5aca66f25ee21d9f0f2ddbeb1b84221b0166faa4a79332910c304:$(DESIGN).def \
+	1e13e83b55691d88f959dec750c68d655ca69215d224601e5f52a822c000ad11:$(DESIGN).v \
+	fb392d5c0c2a8325b334ef8c3f916d3090bd5a7e67ff4b24f0db47fb5d0d6d51:$(DESIGN).gds
+
 # $(1) release name, $(2) variable prefix
 define release_rule
 release-$(1):
@@ -250,6 +259,7 @@ endef
 
 $(eval $(call release_rule,1.2,RELEASE_1_2))
 $(eval $(call release_rule,2.1,RELEASE_2_1))
+$(eval $(call release_rule,2.2,RELEASE_2_2))
 
 # Pin shapes of release 1.2, which every layout keeps
 # Rebuild release 1.2 first (make release-1.2); the file is committed.
