@@ -177,7 +177,7 @@ package wobble_model_pkg;
     return result;
   endfunction
 
-  // Take the sign in use from the marker's sign bit and CONTROL.sign_invert
+  // Apply CONTROL.sign_invert to a marker sign, for a burst as it starts and for STATUS
   function automatic int sign_in_use(int marker_sign, int invert);
     if (marker_sign == MAYBE || invert == MAYBE)
       return MAYBE;

@@ -180,9 +180,9 @@ package wobble_bench_pkg;
   // CONTROL bits that read back: enable, period_log2 and sign_invert
   localparam bit [31:0] CONTROL_BITS = 32'h0000_001F;
 
-  // A strip word this long behind a CONTROL write at the pins may still meet the old setting,
-  // because the write lands a few core cycles after the packet leaves the FIFO
-  localparam real CONTROL_LAG = 100.0;
+  // A CONTROL write this close to a held burst's start at the pins may reach the core before or
+  // after the burst starts, because a word takes 60 to 150 ns to reach the writer
+  localparam real CONTROL_LAG = 250.0;
 
   // Textures
   class texture_maker;
@@ -637,7 +637,7 @@ package wobble_bench_pkg;
     real                core_period;
 
     bit [31:0]          control;
-    int                 invert_before;
+    bit                 invert_before;
     real                invert_time;
     calibration_t       calibration [BEAMLETS];
     bit                 calibration_reset_doubt [BEAMLETS];
@@ -860,21 +860,15 @@ package wobble_bench_pkg;
       return 0;
     endfunction
 
-    // Tell whether sign_invert was in force for a word at the pins
-    function int invert_at(real time_pin);
-      if (time_pin < invert_time + CONTROL_LAG && invert_before != int'(control[4]))
-        return MAYBE;
-      return int'(control[4]);
-    endfunction
-
-    // Take a word from the west pins, with the marker's half and sign bit as the core held them
+    // Take a word from the west pins, with the marker's half and sign bit as the core held them.
+    // A strip keeps the marker's own sign, and sign_invert acts on the burst alone.
     function void bus_word(real time_pin, bit [127:0] pixel, bit [15:0] marker, int tag, int stored,
                            int half, int marker_sign, int known);
       tap_event_t event_in;
       int drop;
       int overrun;
       int fifo_drop;
-      int sign = sign_in_use(marker_sign, invert_at(time_pin));
+      int sign = marker_sign;
 
       start_held(time_pin);
       event_in = tap.process(pixel, marker);
@@ -946,11 +940,16 @@ package wobble_bench_pkg;
         int address = int'(payload[55:48]);
         if (address == REG_CONTROL) begin
           restart_pending = 1;
-          invert_before = invert_at(time_pin);
+          invert_before = control[4];
           invert_time = time_pin;
           control = payload[31:0];
           if (!control[0])
             held_pending = 0;
+
+          // Leave open the sign of a held burst that started just before the write reached the core
+          if (latest_burst != null && latest_burst.held && control[4] != invert_before &&
+              time_pin < latest_burst.start_time + CONTROL_LAG)
+            latest_burst.sign = MAYBE;
         end
       end else if (opcode == 3) begin
         int beamlet = int'(payload[52:48]);
@@ -1057,7 +1056,12 @@ package wobble_bench_pkg;
       burst.window_index = window_index;
       burst.period_log2 = period_log2;
       burst.window_end = (window_index == (1 << period_log2) - 1);
-      burst.sign = sign;
+
+      // Invert the burst sign with the sign_invert in force as the burst starts, which a held
+      // burst leaves open when a write came just before it
+      burst.sign = sign_in_use(sign, int'(control[4]));
+      if (held && start - invert_time < CONTROL_LAG && control[4] != invert_before)
+        burst.sign = MAYBE;
       burst.start_time = start;
       burst.last_pixel_time = strip_time;
       burst.held = held;

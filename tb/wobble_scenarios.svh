@@ -399,6 +399,18 @@
       note($sformatf("burst %0d, sign in use %s, focus word %0d", burst.number, sign ? "-" : "+", value));
   endtask
 
+  // Require a focus packet from the last burst that says the word was skipped
+  task automatic expect_focus_skipped();
+    burst_record burst = scoreboard.latest_burst;
+    if (burst == null || !burst.window_end || !burst.focus_seen)
+      fail("bench: the last burst closed no window with a focus packet");
+    else if (burst.focus_sent)
+      fail($sformatf("burst %0d sent focus word %0d, which must be skipped", burst.number,
+                     $signed(burst.focus_word)));
+    else
+      note($sformatf("burst %0d skipped its focus word", burst.number));
+  endtask
+
   // Change the marker after the last live pixel and in mid-strip, and reset the lens domain
   task automatic test_phase();
     int delays [4] = '{0, 1000, 4000, 7000};
@@ -549,8 +561,9 @@
     plain_period(0, 0, 0, 8);
     expect_focus_sent(1 - current_sign);
 
-    // Set the bit inside a reference frame, just before the first word of beamlet 4. Beamlets 0 to
-    // 3 then meet strips of two signs, beamlets 6 and 7 do not, and 4 and 5 are left open.
+    // Set the bit inside a reference frame, just before the first word of beamlet 4. The strips keep
+    // the marker's sign, so every beamlet is valid, and the live frame's burst takes the new
+    // convention in a new window.
     note("sign_invert set inside a reference frame, before the first word of beamlet 4");
     stimulus.make(current_sign);
     pause(400.0);
@@ -561,11 +574,11 @@
     started = scoreboard.bursts_started;
     send_live(plan_of(0, 0, 0, 8, 1));
     wait_results(started);
-    expect_invalid('{0, 1, 2, 3}, "from strips of two signs");
-    expect_valid('{6, 7}, "from strips taken after the write");
+    expect_valid('{0, 1, 2, 3, 4, 5, 6, 7}, "from strips of one marker sign");
+    expect_focus_sent(1 - current_sign);
     next_period_phase();
 
-    // Clear it together with a change of the marker's sign, which keeps the two strips alike
+    // Clear it together with a change of the marker's sign, which gives strips of two marker signs
     note("sign_invert cleared and the marker's sign changed between the frames");
     stimulus.make(current_sign);
     send_reference(plan_of(0, 0, 0, 8, 0));
@@ -574,8 +587,8 @@
     started = scoreboard.bursts_started;
     send_live(plan_of(0, 0, 0, 8, 1));
     wait_results(started);
-    expect_valid('{0, 1, 2, 3, 4, 5, 6, 7}, "from strips of one sign in use");
-    expect_focus_sent(current_sign);
+    expect_invalid('{0, 1, 2, 3, 4, 5, 6, 7}, "from strips of two marker signs");
+    expect_focus_skipped();
     next_period_phase();
 
     // Follow the window with lines of bus words, so that the strips end well before the frame does
