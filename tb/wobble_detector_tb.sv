@@ -365,8 +365,9 @@ module wobble_detector_tb;
 
   packet_log_t packet_log [$];
 
-  // A core reset takes effect at the second rising core_clk edge after core_rst_n falls
-  int  core_low_edges = 0;
+  // Count core_clk edges since core_rst_n last fell. The core takes the reset at the second edge
+  // and the link's port registers clear at the third, which may still pass the word they hold.
+  int  core_fall_edges = 0;
   bit  core_reset_owed = 0;
   bit  valid_at_edge = 0;
 
@@ -377,17 +378,8 @@ module wobble_detector_tb;
       core_edges = 0;
     else
       core_edges++;
-
-    // Give the model the reset when the core takes it, after any word the link passed before it
-    if (!core_rst_n) begin
-      core_low_edges++;
-      if (core_low_edges == 2 && core_reset_owed) begin
-        reset_event(EVENT_CORE);
-        core_reset_owed = 0;
-      end
-    end else begin
-      core_low_edges = 0;
-    end
+    if (core_fall_edges < 3)
+      core_fall_edges++;
     if (core_rst_n && core_edges == 16) begin
       core_wake_pending = 1;
       core_wake_count = 0;
@@ -432,27 +424,38 @@ module wobble_detector_tb;
   endfunction
 
   always @(negedge core_clk) begin
-    // Check the link hold rule and frame the words
-    // Until the reset takes effect the link may still pass a word, and the reset may withdraw one
-    // that is waiting, so only the transfers seen at the edge count then.
-    if (!core_rst_n && core_low_edges >= 2) begin
+    bit port_cleared;
+
+    // Frame the word taken at the edge just passed, which up to the third edge after a fall of
+    // core_rst_n still comes from the port registers
+    if (link_checks && previous_valid && previous_ready && valid_at_edge)
+      link_word(previous_data, previous_last, core_cycle);
+
+    // Hold res_valid low from the third edge after the fall until the core leaves reset, and lose
+    // the packet that the reset cut short
+    port_cleared = core_fall_edges >= 3 && (!core_rst_n || core_edges <= 16);
+    if (port_cleared) begin
       if (link_checks)
         assert (res_valid === 1'b0)
-          else fail("res_valid high while the core domain is in reset");
+          else fail("res_valid high from the third core_clk edge after core_rst_n fell, in the core reset");
       packet_words = {};
       previous_valid = 0;
     end else if (link_checks) begin
       assert (!$isunknown({res_valid, res_last}) && !(res_valid && $isunknown(res_data)))
         else fail("res_valid, res_last or res_data unknown");
-      if (previous_valid && previous_ready && valid_at_edge)
-        link_word(previous_data, previous_last, core_cycle);
-      else if (previous_valid && core_rst_n)
+      if (previous_valid && !(previous_ready && valid_at_edge))
         assert (res_valid && res_data == previous_data && res_last == previous_last)
           else fail($sformatf("link word %h (last %0d) changed or withdrawn before it was taken", previous_data,
                               previous_last));
       previous_valid = res_valid;
       previous_data = res_data;
       previous_last = res_last;
+    end
+
+    // Give the model the reset after the last word that the link could pass before it
+    if (core_reset_owed && core_fall_edges >= 3) begin
+      reset_event(EVENT_CORE);
+      core_reset_owed = 0;
     end
 
     // Apply core reset requests
@@ -466,14 +469,11 @@ module wobble_detector_tb;
         core_gaps.push_back(gap);
       end
       core_reset_owed = 1;
+      core_fall_edges = 0;
       phase_event($realtime, MAYBE, MAYBE, NO);
       core_wake_pending = 0;
       core_wake_count = 3;
     end else if (core_release_request) begin
-      if (core_reset_owed) begin
-        reset_event(EVENT_CORE);
-        core_reset_owed = 0;
-      end
       core_rst_n = 1;
       core_release_request = 0;
     end
