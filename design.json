@@ -88,7 +88,7 @@
       "+test=window +seed=7 +then=calibration_rate +then_seed=14",
       "+test=drops +seed=8",
       "+test=backpressure +seed=9",
-      "+test=invalid +seed=10",
+      "+test=invalid +seed=10 +then=window_convention +then_seed=17",
       "+test=edges +seed=11 +then=lags +then_seed=13",
       "+test=held +seed=12 +then=window_restart +then_seed=15"
     ]

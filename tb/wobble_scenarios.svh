@@ -1372,6 +1372,7 @@
       "calibration_rate":  calibration_rate_phase();
       "window_restart":    window_restart_phase();
       "calibration_reset": calibration_reset_phase();
+      "window_convention": window_convention_phase();
       default:             fail($sformatf("unknown second test %s", second));
     endcase
   endtask
@@ -1644,7 +1645,9 @@
 
   // Send a frame of all 32 beamlets. The plan takes the first beamlet as its spare and fills its
   // words with noise, which is why that beamlet's strip is written back into them here.
-  task automatic send_full_frame(frame_plan plan, int half);
+  // A CONTROL write, when asked for, goes just before the frame's last strip word, the word that
+  // ends its strips.
+  task automatic send_full_frame(frame_plan plan, int half, bit write_control = 0, bit [31:0] control = 0);
     int spare = plan.beamlets[0];
     pause(400.0);
     set_phase(half, current_sign);
@@ -1657,6 +1660,8 @@
         for (int k = 0; k < 8; k++)
           plan.words[i].pixel[16 * k + 8 +: 8] = plan.strips[spare][byte_offset(row, 8 * word + k) +: 8];
     end
+    if (write_control)
+      plan.insert(plan.words.size() - 1, packet_word(rng, register_payload(REG_CONTROL, control)));
     plan.add_idle(rng);
     if (half == PHASE_B) begin
       mark_times.delete(MARK_LAST);
@@ -1773,4 +1778,61 @@
           fail($sformatf("lane %0d: peak index %0d had %0d negative and %0d positive fractions", lane, k,
                          lag_fractions[lane][k][0], lag_fractions[lane][k][1]));
     end
+  endtask
+
+  // Set sign_invert inside the live frame of a window's first burst, before the word that ends its
+  // strips, so that this burst already takes the new convention
+  task automatic window_convention_phase();
+    burst_record bursts [3];
+    int marker_signs [3];
+    bit [31:0] control = {27'h0, 1'b1, 3'd1, 1'b1};
+    int started;
+    frame_plan reference;
+    frame_plan live;
+
+    settle();
+    note("calibration with a weight for every beamlet, window of 2 at its first burst, sign_invert 0");
+    write_all_calibration(0, BEAMLETS);
+    set_window(0, 0);
+    drain_bus();
+    set_control(1, 1, 0);
+    stimulus.random_defocus(0, BEAMLETS);
+    for (int n = 0; n < 3; n++) begin
+      started = scoreboard.bursts_started;
+      marker_signs[n] = current_sign;
+      stimulus.make(current_sign);
+      reference = plan_of(0, 0, 0, BEAMLETS, 0);
+      live = plan_of(0, 0, 0, BEAMLETS, 1);
+      reference.idle_percent = 3;
+      live.idle_percent = 3;
+      send_full_frame(reference, PHASE_A);
+      if (n == 0)
+        note($sformatf("CONTROL %h written before the last strip word of burst %0d's live frame", control,
+                       started + 1));
+      send_full_frame(live, PHASE_B, n == 0, control);
+      wait_results(started);
+      if (scoreboard.bursts_started != started + 1) begin
+        fail($sformatf("%0d bursts from one live frame", scoreboard.bursts_started - started));
+        return;
+      end
+      bursts[n] = scoreboard.latest_burst;
+      expect_valid('{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 16, 17, 18, 19, 20, 21, 22, 23, 24, 25,
+                     26, 27, 28, 29, 30, 31}, "from strips of one marker sign");
+      next_period_phase();
+    end
+
+    // Require the new window and the inverted sign from the model, then the closing focus word
+    for (int n = 0; n < 3; n++)
+      if (bursts[n].window_index != n % 2 || bursts[n].period_log2 != 1 || bursts[n].sign != 1 - marker_signs[n])
+        fail($sformatf("bench: the model places burst %0d at window index %0d of %0d with sign %0d, marker sign %0d",
+                       bursts[n].number, bursts[n].window_index, 1 << bursts[n].period_log2, bursts[n].sign,
+                       marker_signs[n]));
+    if (!bursts[1].window_end || !bursts[1].focus_seen || !bursts[1].focus_sent)
+      fail($sformatf("burst %0d closes a window of bursts %0d and %0d, focus packet %0d sent %0d", bursts[1].number,
+                     bursts[0].number, bursts[1].number, bursts[1].focus_seen, bursts[1].focus_sent));
+    else
+      note($sformatf("burst %0d closes the window of bursts %0d and %0d, both inverted, focus word %0d",
+                     bursts[1].number, bursts[0].number, bursts[1].number, $signed(bursts[1].focus_word)));
+    read_quiet(0, REG_CONTROL);
+    read_quiet(0, REG_FOCUS_SKIPS);
   endtask
