@@ -86,7 +86,7 @@
       "+test=phase +seed=5",
       "+test=overlap +seed=6",
       "+test=window +seed=7 +then=calibration_rate +then_seed=14",
-      "+test=drops +seed=8",
+      "+test=drops +seed=8 +then=calibration_full +then_seed=18",
       "+test=backpressure +seed=9",
       "+test=invalid +seed=10 +then=window_convention +then_seed=17",
       "+test=edges +seed=11 +then=lags +then_seed=13",

@@ -1373,6 +1373,7 @@
       "window_restart":    window_restart_phase();
       "calibration_reset": calibration_reset_phase();
       "window_convention": window_convention_phase();
+      "calibration_full":  calibration_full_phase();
       default:             fail($sformatf("unknown second test %s", second));
     endcase
   endtask
@@ -1835,4 +1836,93 @@
                      bursts[1].number, bursts[0].number, bursts[1].number, $signed(bursts[1].focus_word)));
     read_quiet(0, REG_CONTROL);
     read_quiet(0, REG_FOCUS_SKIPS);
+  endtask
+
+  // Queue calibration packets and calibration reads while core_clk is stopped, so that they leave
+  // the FIFO on consecutive core cycles. The queue holds two writes, so the first two packets must
+  // be written, and each later one is written or dropped and counted.
+  task automatic calibration_queue_case(int reads, ref int written, ref int dropped);
+    bus_word_t words [$];
+    bit [31:0] old_words [BEAMLETS];
+    bit [31:0] new_words [BEAMLETS];
+    bit [31:0] found [BEAMLETS];
+    int writes = 8 - reads;
+    int matched;
+    int drops_before;
+    int old_count = 0;
+    string order = "";
+
+    read_quiet(0, REG_CONFIG_DROPS);
+    drops_before = int'(scoreboard.last_readback);
+
+    // Draw the order of writes to beamlets 0 up and reads of beamlets 16 up
+    for (int b = 0; b < writes; b++) begin
+      old_words[b] = calibration_words[b];
+      new_words[b] = new_calibration(b);
+      calibration_words[b] = new_words[b];
+      words.push_back(packet_word(rng, calibration_payload(b, new_words[b])));
+      if (b >= 2)
+        words[words.size() - 1].tag = TAG_IN_DOUBT;
+    end
+    for (int i = 0; i < reads; i++)
+      words.insert(rng.range(1, words.size()), packet_word(rng, read_payload(1, 16 + rng.below(16))));
+    foreach (words[i])
+      order = {order, words[i].pixel[63:60] == 4'd3 ? " write" : " read"};
+    note($sformatf("core_clk stopped over%s", order));
+
+    // Stop the clock with the FIFO empty, fill eight entries and restart it on an idle bus
+    push_idle(20);
+    begin
+      bus_word_t stop = idle_word(rng);
+      stop.action = ACTION_STOP_CORE;
+      push(stop);
+    end
+    push_idle(12);
+    foreach (words[i])
+      push(words[i]);
+    push_idle(12);
+    begin
+      bus_word_t start = idle_word(rng);
+      start.action = ACTION_START_CORE;
+      push(start);
+    end
+    push_idle(28);
+    drain_bus();
+    pause(1000.0);
+
+    // Read the entries back: new words where written, old where dropped
+    read_calibration_back(writes, new_words, matched, found);
+    for (int b = 0; b < writes; b++)
+      if (found[b] == old_words[b] && found[b] != new_words[b]) begin
+        old_count++;
+        if (b < 2)
+          fail($sformatf("calibration packet %0d of the stop was dropped with the queue not yet full", b));
+      end else if (found[b] != new_words[b]) begin
+        fail($sformatf("beamlet %0d reads %h, neither its old word %h nor its new one %h", b, found[b], old_words[b],
+                       new_words[b]));
+      end
+    written += writes - old_count;
+    dropped += old_count;
+    note($sformatf("%0d of %0d calibration packets written, %0d dropped", writes - old_count, writes, old_count));
+
+    // Require CONFIG_DROPS to count exactly the packets that read back old
+    read_quiet(0, REG_CONFIG_DROPS);
+    if (scoreboard.config_drops_high != 0)
+      fail($sformatf("bench: %0d calibration packets still in doubt after the read-back", scoreboard.config_drops_high));
+    if (int'(scoreboard.last_readback) != drops_before + old_count)
+      fail($sformatf("CONFIG_DROPS rose by %0d, but %0d calibration packets read back old",
+                     int'(scoreboard.last_readback) - drops_before, old_count));
+  endtask
+
+  task automatic calibration_full_phase();
+    int reads [4] = '{0, 1, 2, 3};
+    int written = 0;
+    int dropped = 0;
+    settle();
+    note("calibration words for 32 beamlets, then calibration packets with core_clk stopped");
+    write_all_calibration(0, BEAMLETS);
+    wait_scoreboard();
+    foreach (reads[i])
+      calibration_queue_case(reads[i], written, dropped);
+    note($sformatf("calibration queue: %0d packets written, %0d dropped and counted", written, dropped));
   endtask
