@@ -399,6 +399,18 @@
       note($sformatf("burst %0d, sign in use %s, focus word %0d", burst.number, sign ? "-" : "+", value));
   endtask
 
+  // Require a focus packet from the last burst that says the word was skipped
+  task automatic expect_focus_skipped();
+    burst_record burst = scoreboard.latest_burst;
+    if (burst == null || !burst.window_end || !burst.focus_seen)
+      fail("bench: the last burst closed no window with a focus packet");
+    else if (burst.focus_sent)
+      fail($sformatf("burst %0d sent focus word %0d, which must be skipped", burst.number,
+                     $signed(burst.focus_word)));
+    else
+      note($sformatf("burst %0d skipped its focus word", burst.number));
+  endtask
+
   // Change the marker after the last live pixel and in mid-strip, and reset the lens domain
   task automatic test_phase();
     int delays [4] = '{0, 1000, 4000, 7000};
@@ -549,8 +561,9 @@
     plain_period(0, 0, 0, 8);
     expect_focus_sent(1 - current_sign);
 
-    // Set the bit inside a reference frame, just before the first word of beamlet 4. Beamlets 0 to
-    // 3 then meet strips of two signs, beamlets 6 and 7 do not, and 4 and 5 are left open.
+    // Set the bit inside a reference frame, just before the first word of beamlet 4. The strips keep
+    // the marker's sign, so every beamlet is valid, and the live frame's burst takes the new
+    // convention in a new window.
     note("sign_invert set inside a reference frame, before the first word of beamlet 4");
     stimulus.make(current_sign);
     pause(400.0);
@@ -561,11 +574,11 @@
     started = scoreboard.bursts_started;
     send_live(plan_of(0, 0, 0, 8, 1));
     wait_results(started);
-    expect_invalid('{0, 1, 2, 3}, "from strips of two signs");
-    expect_valid('{6, 7}, "from strips taken after the write");
+    expect_valid('{0, 1, 2, 3, 4, 5, 6, 7}, "from strips of one marker sign");
+    expect_focus_sent(1 - current_sign);
     next_period_phase();
 
-    // Clear it together with a change of the marker's sign, which keeps the two strips alike
+    // Clear it together with a change of the marker's sign, which gives strips of two marker signs
     note("sign_invert cleared and the marker's sign changed between the frames");
     stimulus.make(current_sign);
     send_reference(plan_of(0, 0, 0, 8, 0));
@@ -574,8 +587,8 @@
     started = scoreboard.bursts_started;
     send_live(plan_of(0, 0, 0, 8, 1));
     wait_results(started);
-    expect_valid('{0, 1, 2, 3, 4, 5, 6, 7}, "from strips of one sign in use");
-    expect_focus_sent(current_sign);
+    expect_invalid('{0, 1, 2, 3, 4, 5, 6, 7}, "from strips of two marker signs");
+    expect_focus_skipped();
     next_period_phase();
 
     // Follow the window with lines of bus words, so that the strips end well before the frame does
@@ -1359,6 +1372,8 @@
       "calibration_rate":  calibration_rate_phase();
       "window_restart":    window_restart_phase();
       "calibration_reset": calibration_reset_phase();
+      "window_convention": window_convention_phase();
+      "calibration_full":  calibration_full_phase();
       default:             fail($sformatf("unknown second test %s", second));
     endcase
   endtask
@@ -1631,7 +1646,9 @@
 
   // Send a frame of all 32 beamlets. The plan takes the first beamlet as its spare and fills its
   // words with noise, which is why that beamlet's strip is written back into them here.
-  task automatic send_full_frame(frame_plan plan, int half);
+  // A CONTROL write, when asked for, goes just before the frame's last strip word, the word that
+  // ends its strips.
+  task automatic send_full_frame(frame_plan plan, int half, bit write_control = 0, bit [31:0] control = 0);
     int spare = plan.beamlets[0];
     pause(400.0);
     set_phase(half, current_sign);
@@ -1644,6 +1661,8 @@
         for (int k = 0; k < 8; k++)
           plan.words[i].pixel[16 * k + 8 +: 8] = plan.strips[spare][byte_offset(row, 8 * word + k) +: 8];
     end
+    if (write_control)
+      plan.insert(plan.words.size() - 1, packet_word(rng, register_payload(REG_CONTROL, control)));
     plan.add_idle(rng);
     if (half == PHASE_B) begin
       mark_times.delete(MARK_LAST);
@@ -1760,4 +1779,150 @@
           fail($sformatf("lane %0d: peak index %0d had %0d negative and %0d positive fractions", lane, k,
                          lag_fractions[lane][k][0], lag_fractions[lane][k][1]));
     end
+  endtask
+
+  // Set sign_invert inside the live frame of a window's first burst, before the word that ends its
+  // strips, so that this burst already takes the new convention
+  task automatic window_convention_phase();
+    burst_record bursts [3];
+    int marker_signs [3];
+    bit [31:0] control = {27'h0, 1'b1, 3'd1, 1'b1};
+    int started;
+    frame_plan reference;
+    frame_plan live;
+
+    settle();
+    note("calibration with a weight for every beamlet, window of 2 at its first burst, sign_invert 0");
+    write_all_calibration(0, BEAMLETS);
+    set_window(0, 0);
+    drain_bus();
+    set_control(1, 1, 0);
+    stimulus.random_defocus(0, BEAMLETS);
+    for (int n = 0; n < 3; n++) begin
+      started = scoreboard.bursts_started;
+      marker_signs[n] = current_sign;
+      stimulus.make(current_sign);
+      reference = plan_of(0, 0, 0, BEAMLETS, 0);
+      live = plan_of(0, 0, 0, BEAMLETS, 1);
+      reference.idle_percent = 3;
+      live.idle_percent = 3;
+      send_full_frame(reference, PHASE_A);
+      if (n == 0)
+        note($sformatf("CONTROL %h written before the last strip word of burst %0d's live frame", control,
+                       started + 1));
+      send_full_frame(live, PHASE_B, n == 0, control);
+      wait_results(started);
+      if (scoreboard.bursts_started != started + 1) begin
+        fail($sformatf("%0d bursts from one live frame", scoreboard.bursts_started - started));
+        return;
+      end
+      bursts[n] = scoreboard.latest_burst;
+      expect_valid('{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 16, 17, 18, 19, 20, 21, 22, 23, 24, 25,
+                     26, 27, 28, 29, 30, 31}, "from strips of one marker sign");
+      next_period_phase();
+    end
+
+    // Require the new window and the inverted sign from the model, then the closing focus word
+    for (int n = 0; n < 3; n++)
+      if (bursts[n].window_index != n % 2 || bursts[n].period_log2 != 1 || bursts[n].sign != 1 - marker_signs[n])
+        fail($sformatf("bench: the model places burst %0d at window index %0d of %0d with sign %0d, marker sign %0d",
+                       bursts[n].number, bursts[n].window_index, 1 << bursts[n].period_log2, bursts[n].sign,
+                       marker_signs[n]));
+    if (!bursts[1].window_end || !bursts[1].focus_seen || !bursts[1].focus_sent)
+      fail($sformatf("burst %0d closes a window of bursts %0d and %0d, focus packet %0d sent %0d", bursts[1].number,
+                     bursts[0].number, bursts[1].number, bursts[1].focus_seen, bursts[1].focus_sent));
+    else
+      note($sformatf("burst %0d closes the window of bursts %0d and %0d, both inverted, focus word %0d",
+                     bursts[1].number, bursts[0].number, bursts[1].number, $signed(bursts[1].focus_word)));
+    read_quiet(0, REG_CONTROL);
+    read_quiet(0, REG_FOCUS_SKIPS);
+  endtask
+
+  // Queue calibration packets and calibration reads while core_clk is stopped, so that they leave
+  // the FIFO on consecutive core cycles. The queue holds two writes, so the first two packets must
+  // be written, and each later one is written or dropped and counted.
+  task automatic calibration_queue_case(int reads, ref int written, ref int dropped);
+    bus_word_t words [$];
+    bit [31:0] old_words [BEAMLETS];
+    bit [31:0] new_words [BEAMLETS];
+    bit [31:0] found [BEAMLETS];
+    int writes = 8 - reads;
+    int matched;
+    int drops_before;
+    int old_count = 0;
+    string order = "";
+
+    read_quiet(0, REG_CONFIG_DROPS);
+    drops_before = int'(scoreboard.last_readback);
+
+    // Draw the order of writes to beamlets 0 up and reads of beamlets 16 up
+    for (int b = 0; b < writes; b++) begin
+      old_words[b] = calibration_words[b];
+      new_words[b] = new_calibration(b);
+      calibration_words[b] = new_words[b];
+      words.push_back(packet_word(rng, calibration_payload(b, new_words[b])));
+      if (b >= 2)
+        words[words.size() - 1].tag = TAG_IN_DOUBT;
+    end
+    for (int i = 0; i < reads; i++)
+      words.insert(rng.range(1, words.size()), packet_word(rng, read_payload(1, 16 + rng.below(16))));
+    foreach (words[i])
+      order = {order, words[i].pixel[63:60] == 4'd3 ? " write" : " read"};
+    note($sformatf("core_clk stopped over%s", order));
+
+    // Stop the clock with the FIFO empty, fill eight entries and restart it on an idle bus
+    push_idle(20);
+    begin
+      bus_word_t stop = idle_word(rng);
+      stop.action = ACTION_STOP_CORE;
+      push(stop);
+    end
+    push_idle(12);
+    foreach (words[i])
+      push(words[i]);
+    push_idle(12);
+    begin
+      bus_word_t start = idle_word(rng);
+      start.action = ACTION_START_CORE;
+      push(start);
+    end
+    push_idle(28);
+    drain_bus();
+    pause(1000.0);
+
+    // Read the entries back: new words where written, old where dropped
+    read_calibration_back(writes, new_words, matched, found);
+    for (int b = 0; b < writes; b++)
+      if (found[b] == old_words[b] && found[b] != new_words[b]) begin
+        old_count++;
+        if (b < 2)
+          fail($sformatf("calibration packet %0d of the stop was dropped with the queue not yet full", b));
+      end else if (found[b] != new_words[b]) begin
+        fail($sformatf("beamlet %0d reads %h, neither its old word %h nor its new one %h", b, found[b], old_words[b],
+                       new_words[b]));
+      end
+    written += writes - old_count;
+    dropped += old_count;
+    note($sformatf("%0d of %0d calibration packets written, %0d dropped", writes - old_count, writes, old_count));
+
+    // Require CONFIG_DROPS to count exactly the packets that read back old
+    read_quiet(0, REG_CONFIG_DROPS);
+    if (scoreboard.config_drops_high != 0)
+      fail($sformatf("bench: %0d calibration packets still in doubt after the read-back", scoreboard.config_drops_high));
+    if (int'(scoreboard.last_readback) != drops_before + old_count)
+      fail($sformatf("CONFIG_DROPS rose by %0d, but %0d calibration packets read back old",
+                     int'(scoreboard.last_readback) - drops_before, old_count));
+  endtask
+
+  task automatic calibration_full_phase();
+    int reads [4] = '{0, 1, 2, 3};
+    int written = 0;
+    int dropped = 0;
+    settle();
+    note("calibration words for 32 beamlets, then calibration packets with core_clk stopped");
+    write_all_calibration(0, BEAMLETS);
+    wait_scoreboard();
+    foreach (reads[i])
+      calibration_queue_case(reads[i], written, dropped);
+    note($sformatf("calibration queue: %0d packets written, %0d dropped and counted", written, dropped));
   endtask
