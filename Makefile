@@ -376,13 +376,14 @@ $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call timi
 
 # Clock report document from the routed layout
 # The regions are measured twice at the slow corner: on wires extracted at nominal RC, where the
-# flow's clock targets are judged, and with the hand-off parasitics at maximum RC.
+# flow's clock targets are judged, and with the hand-off parasitics at maximum RC. Both runs only
+# report their targets, so that the document also lists a miss, which make clock-report fails on.
 CLOCK_DOC_DIR := $(HANDOFF_DIR)/clock
 CLOCK_DOCUMENT := doc/clock_report.rst
 
 clock-document: $(FINAL_DB) $(FINAL_DEF) $(HANDOFF_DIR)/spef/$(DESIGN)_slow.spef scripts/clock_report.tcl scripts/clock_document.py
 	@mkdir -p $(CLOCK_DOC_DIR)
-	CLOCK_STAGE=final CLOCK_REPORT=$(CLOCK_DOC_DIR)/nominal.txt CLOCK_DATA=$(CLOCK_DOC_DIR)/nominal.tsv \
+	CLOCK_STAGE=final CLOCK_TARGETS=report CLOCK_REPORT=$(CLOCK_DOC_DIR)/nominal.txt CLOCK_DATA=$(CLOCK_DOC_DIR)/nominal.tsv \
 		$(PNR_RUN) scripts/clock_report.tcl 2>&1 | tee $(CLOCK_DOC_DIR)/nominal.log
 	CLOCK_STAGE=final CLOCK_SPEF=$(HANDOFF_DIR)/spef/$(DESIGN)_slow.spef CLOCK_TARGETS=report \
 		CLOCK_REPORT=$(CLOCK_DOC_DIR)/max_rc.txt CLOCK_DATA=$(CLOCK_DOC_DIR)/max_rc.tsv \

@@ -13,17 +13,19 @@ GATE_LABELS = {
 }
 CLOCK_LABELS = {
     "core_clk ungated": "Ungated rest of core_clk",
-    "core_clk": "core_clk, all regions",
+    "core_clk": "core_clk, every sink",
+    "core_clk registers": "core_clk, registers only",
     "pix_clk": "pix_clk",
     "lens_clk": "lens_clk",
     "scan_clk": "All clock pins",
 }
-REGION_ORDER = list(GATE_LABELS) + ["core_clk ungated", "core_clk", "pix_clk", "lens_clk"]
+REGION_ORDER = list(GATE_LABELS) + ["core_clk ungated", "core_clk", "core_clk registers", "pix_clk", "lens_clk"]
 
 
 def read_figures(path):
     """Read the tab-separated figures of one clock report run."""
-    figures = {"func": {}, "shift": {}, "lead": {}, "entry": {}, "gated": None, "window": None, "verdict": {}}
+    figures = {"func": {}, "shift": {}, "lead": {}, "entry": {}, "gated": None, "window": None, "verdict": {},
+               "sink": {}}
     with open(path) as stream:
         for number, line in enumerate(stream, 1):
             fields = line.rstrip("\n").split("\t")
@@ -39,6 +41,8 @@ def read_figures(path):
                     figures["gated"] = (int(fields[2]), int(fields[3]))
                 elif kind == "window" and len(fields) == 4:
                     figures["window"] = (float(fields[2]), float(fields[3]))
+                elif kind == "sink" and len(fields) == 4 and fields[1] in ("earliest", "latest"):
+                    figures["sink"][fields[1]] = (fields[2], float(fields[3]))
                 elif kind == "verdict" and len(fields) == 4:
                     figures["verdict"][fields[1]] = (fields[2], fields[3])
                 else:
@@ -50,9 +54,9 @@ def read_figures(path):
             if region not in figures[kind]:
                 sys.exit(f"clock_document: {path} has no {kind} figures for {region}")
     if "scan_clk" not in figures["shift"] or figures["gated"] is None or figures["window"] is None \
-            or len(figures["lead"]) != 10:
-        sys.exit(f"clock_document: {path} lacks the scan clock, the gated share, the lead window "
-                 "or the ten memory leads")
+            or len(figures["lead"]) != 10 or len(figures["sink"]) != 2:
+        sys.exit(f"clock_document: {path} lacks the scan clock, the gated share, the lead window, "
+                 "the ten memory leads or the earliest and latest core sinks")
     return figures
 
 
@@ -125,9 +129,19 @@ def main():
         "",
     ]
     text += table(header, region_rows(nominal, max_rc, "func", REGION_ORDER))
+    earliest_pin, earliest = nominal["sink"]["earliest"]
+    latest_pin, latest = nominal["sink"]["latest"]
+    everything = nominal["func"]["core_clk"]
+    registers = nominal["func"]["core_clk registers"]
     text += [
         "",
-        f"Of the {total:,} clock pins of ``core_clk``, {gated:,} ({100.0 * gated / total:.1f}%) are",
+        "The skew target of ``core_clk`` spans every sink of the domain, the memory clock",
+        f"pins included. Its earliest sink is ``{earliest_pin}``",
+        f"at {earliest:.3f} ns and its latest ``{latest_pin}``",
+        f"at {latest:.3f} ns, so the domain's skew is {everything[4]:.3f} ns, against {registers[4]:.3f} ns",
+        "over its registers alone.",
+        "",
+        f"Of the {total:,} registers on ``core_clk``, {gated:,} ({100.0 * gated / total:.1f}%) are",
         "behind a regional gate or an entry gate.",
         "",
     ]
@@ -180,11 +194,12 @@ def main():
 
     # Figures outside the plan's targets
     misses = [(name, detail) for name, (verdict, detail) in max_rc["verdict"].items() if verdict != "ok"]
-    nominal_misses = [name for name, (verdict, _) in nominal["verdict"].items() if verdict != "ok"]
+    nominal_misses = [(name, detail) for name, (verdict, detail) in nominal["verdict"].items() if verdict != "ok"]
     text += ["", "Targets", "-------", ""]
     if nominal_misses:
-        text.append("At nominal RC, where the plan's clock targets are judged, these figures miss them: "
-                    + ", ".join(f"``{name}``" for name in nominal_misses) + ".")
+        text += ["At nominal RC, where the plan's clock targets are judged, these figures miss them:", ""]
+        text += [f"- ``{name}``: {detail}" for name, detail in nominal_misses]
+        text.append("")
     else:
         text.append("At nominal RC, where the plan's clock targets are judged, every figure meets them.")
     if misses:

@@ -88,26 +88,53 @@ proc registers_below {net} {
     return $pins
 }
 
+proc memories_below {net} {
+    set pins {}
+    foreach pin [sinks_below $net] {
+        if {[[[$pin getInst] getMaster] isBlock]} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
 # Gather the regions
+# Each region holds its registers and the clock pins of its memories, since the skew target
+# spans every sink of the domain.
 set core_mux [clock_mux_of core_clk]
 set pix_mux [clock_mux_of pix_clk]
 set lens_mux [clock_mux_of lens_clk]
 set regions {}
 set gated {}
+set memory_pins {}
 foreach inst [regional_gates] {
-    set flops [registers_below [[$inst findITerm GCLK] getNet]]
-    dict set regions [$inst getName] $flops
+    set net [[$inst findITerm GCLK] getNet]
+    set flops [registers_below $net]
+    set memories [memories_below $net]
+    dict set regions [$inst getName] [concat $flops $memories]
     lappend gated {*}$flops
+    lappend memory_pins {*}$memories
 }
 if {[dict size $regions] != $cts(gate_count)} {
     puts "clock: found [dict size $regions] regional gates, the plan has $cts(gate_count)"
     exit 1
 }
-set ungated {}
-foreach pin [registers_below [[$core_mux findITerm X] getNet]] {
-    lappend ungated $pin
+set ungated [registers_below [[$core_mux findITerm X] getNet]]
+set ungated_memories [memories_below [[$core_mux findITerm X] getNet]]
+dict set regions "core_clk ungated" [concat $ungated $ungated_memories]
+lappend memory_pins {*}$ungated_memories
+
+# Check that every memory clock pin is a sink of the core tree
+set memory_count 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        incr memory_count
+    }
 }
-dict set regions "core_clk ungated" $ungated
+if {[llength [lsort -unique $memory_pins]] != $memory_count} {
+    puts "clock: found [llength [lsort -unique $memory_pins]] memory clock pins below the core tree, the design has $memory_count memories"
+    exit 1
+}
 
 # Gather the entry gates of each region
 # An entry gate hangs below a regional gate, on the ungated core branches or on pix_clk, through
@@ -154,8 +181,15 @@ if {$entry_total != [llength [entry_gates]]} {
     puts "clock: found $entry_total entry gates below the regions, the design has [llength [entry_gates]]"
     exit 1
 }
-set core [concat [lmap gate [regional_gates] {dict get $regions [$gate getName]}] $ungated]
-set core [concat {*}$core]
+set core {}
+dict for {name pins} $regions {
+    foreach pin $pins {
+        if {$pin ni $memory_pins} {
+            lappend core $pin
+        }
+    }
+}
+set core_sinks [concat $core $memory_pins]
 set pix [registers_below [[$pix_mux findITerm X] getNet]]
 set lens [registers_below [[$lens_mux findITerm X] getNet]]
 dict set regions pix_clk $pix
@@ -168,8 +202,8 @@ foreach {name pins} [list core $core pix $pix lens $lens] {
 }
 
 # Tabulate each region
-set table [list [format "%-40s %6s %8s %8s %8s %8s" region flops min mean max skew]]
-dict for {name pins} [concat $regions [list core_clk $core]] {
+set table [list [format "%-40s %6s %8s %8s %8s %8s" region sinks min mean max skew]]
+dict for {name pins} [concat $regions [list core_clk $core_sinks "core_clk registers" $core]] {
     if {[llength $pins] == 0} {
         puts "clock: region $name has no flops"
         exit 1
@@ -193,11 +227,21 @@ dict for {name entry} $entry_regions {
     lappend table [format "%-40s %6d %6d %8.3f %8.3f %8.3f %8.3f" $name $count [llength $pins] $low $average $high $skew]
 }
 
-# Check the core tree
-lassign $figures(core_clk) low core_mean high skew
+# Check the core tree over every sink, the memory clock pins included
+proc extreme {pins which} {
+    set times [arrivals $pins]
+    set index [lsearch -exact -real $times [tcl::mathfunc::$which {*}$times]]
+    return [list [pin_name [lindex $pins $index]] [lindex $times $index]]
+}
+lassign $figures(core_clk) low average high skew
+lassign [extreme $core_sinks min] earliest_pin earliest
+lassign [extreme $core_sinks max] latest_pin latest
+set core_mean [lindex $figures(core_clk registers) 1]
 result core_insertion [expr {$high <= $cts(max_insertion)}] \
     [format "latest %.3f ns, at most %.1f" $high $cts(max_insertion)]
-result core_skew [expr {$skew <= $cts(target_skew)}] [format "%.3f ns, at most %.1f" $skew $cts(target_skew)]
+result core_skew [expr {$skew <= $cts(target_skew)}] \
+    [format "%.3f ns over %d sinks, at most %.1f, from %s at %.3f to %s at %.3f" $skew [llength $core_sinks] \
+        $cts(target_skew) $earliest_pin $earliest $latest_pin $latest]
 set share [expr {double([llength $gated]) / [llength $core]}]
 result gated_share [expr {$share >= $cts(gated_share)}] \
     [format "%d of %d core flops, %.1f%%, at least %.0f%%" [llength $gated] [llength $core] [expr {100 * $share}] [expr {100 * $cts(gated_share)}]]
@@ -247,13 +291,13 @@ foreach {name pins} [list pix $pix lens $lens] {
 }
 
 # Tabulate each region on the scan clock
-lappend table "" [format "%-40s %6s %8s %8s %8s %8s" "scan_clk region" flops min mean max skew]
-dict for {name pins} [concat $regions [list core_clk $core]] {
+lappend table "" [format "%-40s %6s %8s %8s %8s %8s" "scan_clk region" sinks min mean max skew]
+dict for {name pins} [concat $regions [list core_clk $core_sinks "core_clk registers" $core]] {
     lassign [spread $pins] low average high skew
     lappend table [format "%-40s %6d %8.3f %8.3f %8.3f %8.3f" $name [llength $pins] $low $average $high $skew]
     set shift_figures($name) [list $low $average $high $skew]
 }
-set everything [concat $core $pix $lens]
+set everything [concat $core_sinks $pix $lens]
 lassign [spread $everything] low average high skew
 lappend table [format "%-40s %6d %8.3f %8.3f %8.3f %8.3f" "scan_clk" [llength $everything] $low $average $high $skew]
 set shift_figures(scan_clk) [list $low $average $high $skew]
@@ -276,13 +320,15 @@ puts [join $table \n]
 # Each line holds tab-separated fields: kind, name, then counts and times in ns.
 if {[info exists ::env(CLOCK_DATA)]} {
     set data [open $::env(CLOCK_DATA) w]
-    foreach name [concat [dict keys $regions] core_clk] {
-        set pins [expr {$name eq "core_clk" ? $core : [dict get $regions $name]}]
+    foreach name [concat [dict keys $regions] [list core_clk "core_clk registers"]] {
+        set pins [dict get [concat $regions [list core_clk $core_sinks "core_clk registers" $core]] $name]
         puts $data [join [concat func [list [string map [list \\ ""] $name]] [llength $pins] $figures($name)] \t]
         puts $data [join [concat shift [list [string map [list \\ ""] $name]] [llength $pins] $shift_figures($name)] \t]
     }
     puts $data [join [concat shift scan_clk [llength $everything] $shift_figures(scan_clk)] \t]
     puts $data [join [list gated core_clk [llength $gated] [llength $core]] \t]
+    puts $data [join [list sink earliest [string map [list \\ ""] $earliest_pin] $earliest] \t]
+    puts $data [join [list sink latest [string map [list \\ ""] $latest_pin] $latest] \t]
     dict for {name entry} $entry_regions {
         lassign $entry count pins
         puts $data [join [concat entry [list [string map [list \\ ""] $name]] $count [llength $pins] $figures(entry,$name)] \t]
