@@ -477,9 +477,12 @@ dict for {gate_name root} $memory_roots {
 
 # Bring the memories and their pin registers to the late edge of the core tree
 # The reads close on the placement estimates with the read registers 0.52 ns after the memory's
-# clock, and the memory's clock aims 0.03 ns inside the skew target.
+# clock, and the memory's clock aims 0.03 ns inside the skew target. The state memory's read
+# closed 0.004 ns short on the routed wires at a lead of 0.48 ns, so the 64 x 64 memories keep
+# 0.56 ns.
+set read_leads {RM_IHPSG13_1P_256x64_c2_bm_bist 0.52 RM_IHPSG13_1P_64x64_c2_bm_bist 0.56}
 source [file join [file dirname [info script]] memory_clocks.tcl]
-place_memory_clocks cts: 0.52 0.03
+place_memory_clocks cts: $read_leads 0.03
 
 # Pad the pixel tree to its planned mean insertion
 # The padding stands ahead of the mux on the functional input, so it leaves the shift mode alone.
@@ -614,7 +617,7 @@ foreach inst [$block getInsts] {
     }
 }
 estimate_parasitics -placement
-place_memory_clocks {cts: after the repairs,} 0.52 0.03
+place_memory_clocks {cts: after the repairs,} $read_leads 0.03
 foreach name $held_nets {
     set net [$block findNet $name]
     if {$net ne "NULL"} {

@@ -145,16 +145,14 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 remove_fillers
 
-# Place the memory clocks on the extracted wires
-# The skew target spans every core sink, the memory clock pins included, and a memory's lead on
-# its pin registers stays within 0.45 to 0.6 ns. The routed wires move each memory's clock and
-# its pin registers by up to about 0.1 ns from the estimates that the earlier stages placed them
-# on, so the last round moves each memory's clock once more, by a delay cell of some drive at its
-# clock pin or by another drive for a delay cell already there, up to three moves. Of the moves
-# that keep its reads 0.04 ns in hand on these wires (about 0.02 ns on the hand-off views) and its
-# lead 0.03 ns above the low end of its range, for the legalization and routing after them, the
-# smallest that brings the clock within the skew target is taken, or else the one that comes
-# nearest.
+# Mend the memory clocks on the extracted wires
+# The routed wires move each memory's clock and its pin registers by up to about 0.1 ns from the
+# estimates that the clock tree stage placed them on. The last round therefore moves the clock of
+# a memory whose read is less than 0.04 ns in hand on these wires (about 0.02 ns on the hand-off
+# views) or whose lead is over 0.6 ns, by a delay cell of some drive at its clock pin or by
+# another drive for a delay cell already there, up to three moves. A move for the skew target
+# alone is not made: on a trial the routing after such a move took 0.15 ns from a read that it had
+# left 0.058 ns in hand.
 set eco(read_margin) 0.04
 set eco(skew_margin) 0.01
 set eco(lead_margin) 0.03
@@ -197,7 +195,7 @@ if {$round eq "2"} {
         }
         set clock_pin [$memory findITerm A_CLK]
         lassign [memory_state $memory] arrival slack lead
-        if {$arrival >= $earliest && $lead <= $lead_high} {
+        if {$lead <= $lead_high && $slack >= $eco(read_margin)} {
             puts [format "eco: memory %s clock %.3f ns, %.3f ns before the latest register, lead %.3f ns, read slack %.3f ns" \
                 [$memory getName] $arrival [expr {$latest - $arrival}] $lead $slack]
             continue
@@ -207,7 +205,7 @@ if {$round eq "2"} {
         set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $unit}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $unit}]]
         set start $arrival
         set moved {}
-        for {set step 0} {$step < 3 && ($arrival < $earliest || $lead > $lead_high)} {incr step} {
+        for {set step 0} {$step < 3 && ($lead > $lead_high || $slack < $eco(read_margin))} {incr step} {
 
             # Find the delay cells that serve this memory alone
             set chain {}
@@ -243,9 +241,23 @@ if {$round eq "2"} {
             }
 
             # Take the smallest move that meets the skew target, or the one that comes nearest
+            # A read short of its margin comes first, so such a memory takes the smallest move, either
+            # way, that restores the read, even where its clock then leaves the skew target further.
             set best ""
+            set read_short [expr {$slack < $eco(read_margin)}]
             foreach move $moves {
                 lassign $move cell master value read value_lead
+                if {$read_short} {
+                    if {$read < $eco(read_margin) || $value_lead > $lead_high} {
+                        continue
+                    }
+                    set change [expr {abs($value - $arrival)}]
+                    if {$best eq "" || $change < $best_change} {
+                        set best $move
+                        set best_change $change
+                    }
+                    continue
+                }
                 if {$read < $eco(read_margin) || $value_lead < $lead_low + $eco(lead_margin) || $value_lead > $lead_high ||
                         $value <= $arrival} {
                     continue

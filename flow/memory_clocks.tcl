@@ -191,7 +191,7 @@ proc pin_groups {memory gate_flops} {
     return $groups
 }
 
-proc place_memory_clocks {label read_lead skew_margin} {
+proc place_memory_clocks {label read_leads skew_margin} {
     global cts read_window pin_window
     set block [ord::get_db_block]
     set memories {}
@@ -251,7 +251,7 @@ proc place_memory_clocks {label read_lead skew_margin} {
             }
         }
         set earliest [expr {$latest - $cts(target_skew) + $skew_margin}]
-        set read_limit [expr {[mean [arrivals $readers]] - $read_lead}]
+        set read_limit [expr {[mean [arrivals $readers]] - [dict get $read_leads [[$memory getMaster] getName]]}]
         if {$read_limit < $earliest} {
             puts [format "%s memory %s reads close only %.3f ns before the latest register" \
                 $label [$memory getName] [expr {$latest - $read_limit}]]
