@@ -146,8 +146,8 @@ $(PLACE_PNG): $(PLACE_DEF) flow/picture.tcl
 	$(VIEWER_RUN) flow/picture.tcl 2>&1 | tee $(FLOW_DIR)/place/picture.log
 
 # Clock trees and timing repair at both corners
-$(FLOW_DIR)/cts/inputs.sha: $(PLACE_DB) flow/cts.tcl flow/memory_clocks.tcl $(CORNER_VIEWS) $(FLOW_COMMON) FORCE
-	$(call stamp,$(PLACE_DB) flow/cts.tcl flow/memory_clocks.tcl $(CORNER_VIEWS) $(FLOW_COMMON))
+$(FLOW_DIR)/cts/inputs.sha: $(PLACE_DB) flow/cts.tcl $(CORNER_VIEWS) $(FLOW_COMMON) FORCE
+	$(call stamp,$(PLACE_DB) flow/cts.tcl $(CORNER_VIEWS) $(FLOW_COMMON))
 
 $(CTS_DB): $(FLOW_DIR)/cts/inputs.sha
 	$(PNR_RUN) flow/cts.tcl 2>&1 | tee $(FLOW_DIR)/cts/cts.log

@@ -475,15 +475,6 @@ dict for {gate_name root} $memory_roots {
     trim_memory_leads [lindex $root 2] cts:
 }
 
-# Bring the memories and their pin registers to the late edge of the core tree
-# The reads close on the placement estimates with the read registers 0.52 ns after the memory's
-# clock, and the memory's clock aims 0.03 ns inside the skew target. The state memory's read
-# closed 0.004 ns short on the routed wires at a lead of 0.48 ns, so the 64 x 64 memories keep
-# 0.56 ns.
-set read_leads {RM_IHPSG13_1P_256x64_c2_bm_bist 0.52 RM_IHPSG13_1P_64x64_c2_bm_bist 0.56}
-source [file join [file dirname [info script]] memory_clocks.tcl]
-place_memory_clocks cts: $read_leads 0.03
-
 # Pad the pixel tree to its planned mean insertion
 # The padding stands ahead of the mux on the functional input, so it leaves the shift mode alone.
 # It stops at the first cell that reaches the low end of the window, so it overshoots by up to
@@ -566,13 +557,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Report the core and pixel arrivals
-set memory_clock_pins {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        lappend memory_clock_pins [$inst findITerm A_CLK]
-    }
-}
-foreach {name sinks} [list core $core_sinks "core with memories" [concat $core_sinks $memory_clock_pins] pix $pix_sinks] {
+foreach {name sinks} [list core $core_sinks pix $pix_sinks] {
     set times [arrivals $sinks]
     puts [format "cts: %s registers %d, arrival %.3f to %.3f ns, mean %.3f, skew %.3f" $name [llength $sinks] \
         [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [mean $times] \
@@ -592,54 +577,58 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
-# Place the memory clocks again after the repairs
+# Trim the memory leads again after the repairs
 # The hold repair and the legalization after it move the pin registers' leaf buffers and the
-# cells on the memory pins, which moved the leads by 20 to 70 ps and some pin registers by up to
-# 0.1 ns on the estimates that the clock tree stage is judged on, so the memories and their pin
-# registers are placed again. A fresh reading of the database still puts some delayed groups up to
-# 0.1 ns later than this session does, for a cause not found, so the last repair round places the
-# memory clocks once more on the extracted wires.
+# cells on the memory pins, which left the leads of release 2.1's strip memories 2 and 3 4 and 5
+# ps over 0.6 ns, and five leads of the gated design 20 to 70 ps over, on the estimates that the
+# clock tree stage is judged on. A memory still over 0.6 ns gets one more delay cell at its clock
+# pin, unless that takes its lead under the plan's 0.45 ns. The route stage trims again on the
+# global routes, with its margin for the routed wires.
 # The held clock nets keep the wire estimates of the tree as built, so they are freed for a new
-# estimate of the legalized places, which a later reading of the database gives, and held again
-# with the delay cells added here.
+# estimate of the legalized places, which a later reading of the database gives, and held again.
 set held_nets {}
 foreach net [$block getNets] {
     if {[$net isDoNotTouch]} {
-        lappend held_nets [$net getName]
+        lappend held_nets $net
         $net setDoNotTouch 0
     }
 }
-set held_cells {}
-foreach inst [$block getInsts] {
-    if {[$inst isDoNotTouch] && ![[$inst getMaster] isBlock]} {
-        lappend held_cells [$inst getName]
-        $inst setDoNotTouch 0
-    }
-}
 estimate_parasitics -placement
-place_memory_clocks {cts: after the repairs,} $read_leads 0.03
-foreach name $held_nets {
-    set net [$block findNet $name]
-    if {$net ne "NULL"} {
-        $net setDoNotTouch 1
-    }
+foreach net $held_nets {
+    $net setDoNotTouch 1
 }
-foreach name $held_cells {
-    set inst [$block findInst $name]
-    if {$inst ne "NULL"} {
-        $inst setDoNotTouch 1
+lassign $cts(sram_lead) lead_low lead_high
+set trimmed 0
+foreach memory [$block getInsts] {
+    if {![[$memory getMaster] isBlock]} {
+        continue
     }
-}
-foreach inst [$block getInsts] {
-    if {[string match clock_delay* [$inst getName]] && ![$inst isDoNotTouch]} {
-        $inst setDoNotTouch 1
-        foreach iterm [$inst getITerms] {
-            if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
-                [$iterm getNet] setDoNotTouch 1
-            }
+    set registers [pin_registers $memory]
+    set clock_pin [$memory findITerm A_CLK]
+    set before [expr {[mean [arrivals $registers]] - [lindex [arrivals [list $clock_pin]] 0]}]
+    if {$before <= $lead_high} {
+        continue
+    }
+    set net [$clock_pin getNet]
+    $net setDoNotTouch 0
+    pad_pins [list $clock_pin] [list $clock_pin] [expr {[lindex [arrivals [list $clock_pin]] 0] + 0.01}]
+    set buffer [driver_of [$clock_pin getNet]]
+    set after [expr {[mean [arrivals $registers]] - [lindex [arrivals [list $clock_pin]] 0]}]
+    if {$after < $lead_low} {
+        foreach object [list $buffer [$clock_pin getNet] [[$buffer findITerm A] getNet]] {
+            $object setDoNotTouch 0
         }
+        remove_delay_cell $buffer
+        puts [format "cts: memory %s left at %.3f ns, since a trim took it to %.3f ns" [$memory getName] $before $after]
+    } else {
+        $buffer setDoNotTouch 1
+        [$clock_pin getNet] setDoNotTouch 1
+        incr trimmed
+        puts [format "cts: memory %s trimmed after the repairs from %.3f to %.3f ns" [$memory getName] $before $after]
     }
+    $net setDoNotTouch 1
 }
+puts "cts: $trimmed memory leads trimmed after the repairs"
 
 # Report timing by corner
 estimate_parasitics -placement

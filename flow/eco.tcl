@@ -145,157 +145,41 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 remove_fillers
 
-# Mend the memory clocks on the extracted wires
-# The routed wires move each memory's clock and its pin registers by up to about 0.1 ns from the
-# estimates that the clock tree stage placed them on. The last round therefore moves the clock of
-# a memory whose read is less than 0.04 ns in hand on these wires (about 0.02 ns on the hand-off
-# views) or whose lead is over 0.6 ns, by a delay cell of some drive at its clock pin or by
-# another drive for a delay cell already there, up to three moves. A move for the skew target
-# alone is not made: on a trial the routing after such a move took 0.15 ns from a read that it had
-# left 0.058 ns in hand.
-set eco(read_margin) 0.04
-set eco(skew_margin) 0.01
-set eco(lead_margin) 0.03
-set delay_masters {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-
-proc memory_state {memory} {
-    set clock_pin [$memory findITerm A_CLK]
-    set arrival [lindex [arrivals [list $clock_pin]] 0]
-    set ends [find_timing_paths -path_delay max -from [get_pins [$memory getName]/A_DOUT*] -group_path_count 1]
-    set slack [get_property [lindex $ends 0] slack]
-    set lead [expr {[mean [arrivals [pin_registers $memory]]] - $arrival}]
-    return [list $arrival $slack $lead]
-}
-
-proc take_out_cell {buffer} {
-    set input_net [[$buffer findITerm A] getNet]
-    set output_net [[$buffer findITerm X] getNet]
-    foreach iterm [$output_net getITerms] {
-        if {[$iterm isInputSignal]} {
-            $iterm disconnect
-            $iterm connect $input_net
-        }
-    }
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $output_net
-}
-
+# Trim the memory leads on the extracted wires
+# On the global routes a lead reads up to 0.07 ns away from its extracted value, which the clock
+# targets are judged on, so the last round gives a memory that leads by more than 0.6 ns one more
+# delay cell at its clock pin. A cell takes 0.09 to 0.13 ns, so a lead is trimmed only if that
+# leaves it 0.45 ns or more ahead.
+set eco(trim_cell_delay) 0.13
 if {$round eq "2"} {
     lassign $cts(sram_lead) lead_low lead_high
-    set core_pins [flops_of [sinks_below [[[clock_mux_of core_clk] findITerm X] getNet]]]
-    foreach gate [regional_gates] {
-        lappend core_pins {*}[flops_of [sinks_below [[$gate findITerm GCLK] getNet]]]
-    }
-    set latest [tcl::mathfunc::max {*}[arrivals $core_pins]]
-    set earliest [expr {$latest - $cts(target_skew) + $eco(skew_margin)}]
-    set unit [$block getDbUnitsPerMicron]
     foreach memory [$block getInsts] {
         if {![[$memory getMaster] isBlock]} {
             continue
         }
+        set registers [pin_registers $memory]
         set clock_pin [$memory findITerm A_CLK]
-        lassign [memory_state $memory] arrival slack lead
-        if {$lead <= $lead_high && $slack >= $eco(read_margin)} {
-            puts [format "eco: memory %s clock %.3f ns, %.3f ns before the latest register, lead %.3f ns, read slack %.3f ns" \
-                [$memory getName] $arrival [expr {$latest - $arrival}] $lead $slack]
+        set lead [expr {[mean [arrivals $registers]] - [lindex [arrivals [list $clock_pin]] 0]}]
+        if {$lead <= $lead_high || $lead - $eco(trim_cell_delay) < $lead_low - 0.01} {
             continue
         }
+        set net [$clock_pin getNet]
+        $net setDoNotTouch 0
         $memory setDoNotTouch 0
         set box [$clock_pin getBBox]
-        set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $unit}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $unit}]]
-        set start $arrival
-        set moved {}
-        for {set step 0} {$step < 3 && ($lead > $lead_high || $slack < $eco(read_margin))} {incr step} {
-
-            # Find the delay cells that serve this memory alone
-            set chain {}
-            set net [$clock_pin getNet]
-            while {1} {
-                set driver [driver_of $net]
-                if {![string match clock_delay* [$driver getName]] || [llength [$net getITerms]] != 2} {
-                    break
-                }
-                lappend chain $driver
-                set net [[$driver findITerm A] getNet]
-            }
-            foreach object [concat $chain [list [$clock_pin getNet]]] {
-                $object setDoNotTouch 0
-            }
-
-            # Try each drive of each of them, and each drive of one more cell
-            set moves {}
-            foreach cell $chain {
-                set original [[$cell getMaster] getName]
-                foreach master $delay_masters {
-                    if {$master ne $original} {
-                        $cell swapMaster [[ord::get_db] findMaster $master]
-                        lappend moves [concat [list $cell $master] [memory_state $memory]]
-                    }
-                }
-                $cell swapMaster [[ord::get_db] findMaster $original]
-            }
-            foreach master $delay_masters {
-                insert_buffer -buffer_cell $master -load_pins [get_pins [pin_name $clock_pin]] -buffer_name clock_delay -location $location
-                lappend moves [concat [list add $master] [memory_state $memory]]
-                take_out_cell [driver_of [$clock_pin getNet]]
-            }
-
-            # Take the smallest move that meets the skew target, or the one that comes nearest
-            # A read short of its margin comes first, so such a memory takes the smallest move, either
-            # way, that restores the read, even where its clock then leaves the skew target further.
-            set best ""
-            set read_short [expr {$slack < $eco(read_margin)}]
-            foreach move $moves {
-                lassign $move cell master value read value_lead
-                if {$read_short} {
-                    if {$read < $eco(read_margin) || $value_lead > $lead_high} {
-                        continue
-                    }
-                    set change [expr {abs($value - $arrival)}]
-                    if {$best eq "" || $change < $best_change} {
-                        set best $move
-                        set best_change $change
-                    }
-                    continue
-                }
-                if {$read < $eco(read_margin) || $value_lead < $lead_low + $eco(lead_margin) || $value_lead > $lead_high ||
-                        $value <= $arrival} {
-                    continue
-                }
-                set miss [expr {max(0.0, $earliest - $value)}]
-                if {$best eq "" || $miss < $best_miss - 0.001 || ($miss <= $best_miss + 0.001 && $value < $best_value)} {
-                    set best $move
-                    set best_miss $miss
-                    set best_value $value
-                }
-            }
-            if {$best eq ""} {
-                break
-            }
-            lassign $best cell master
-            if {$cell eq "add"} {
-                insert_buffer -buffer_cell $master -load_pins [get_pins [pin_name $clock_pin]] -buffer_name clock_delay -location $location
-                set cell [driver_of [$clock_pin getNet]]
-                set region [fence_of $memory]
-                if {$region ne "NULL"} {
-                    $region addInst $cell
-                }
-                lappend moved "add $master"
-            } else {
-                $cell swapMaster [[ord::get_db] findMaster $master]
-                lappend moved "[$cell getName] to $master"
-            }
-            lassign [memory_state $memory] arrival slack lead
+        set unit [$block getDbUnitsPerMicron]
+        insert_buffer -buffer_cell $cts(delay_cell) -load_pins [get_pins [pin_name $clock_pin]] -buffer_name clock_delay \
+            -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $unit}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $unit}]]
+        set buffer [driver_of [$clock_pin getNet]]
+        set region [fence_of $memory]
+        if {$region ne "NULL"} {
+            $region addInst $buffer
         }
-        foreach inst [$block getInsts] {
-            if {[string match clock_delay* [$inst getName]] && ![$inst isDoNotTouch]} {
-                $inst setDoNotTouch 1
-            }
+        foreach held [list $net [$clock_pin getNet]] {
+            $held setDoNotTouch 1
         }
-        [$clock_pin getNet] setDoNotTouch 1
-        puts [format "eco: memory %s clock %.3f to %.3f ns (%s), %.3f ns before the latest register, lead %.3f ns, read slack %.3f ns" \
-            [$memory getName] $start $arrival [expr {[llength $moved] ? [join $moved ", "] : "no move keeps its reads and lead"}] \
-            [expr {$latest - $arrival}] $lead $slack]
+        $buffer setDoNotTouch 1
+        puts [format "eco: memory %s leads by %.3f ns, one delay cell at its clock pin" [$memory getName] $lead]
     }
 }
 puts "eco: [hold_reset_trees 1] reset tree nets held against repair"
