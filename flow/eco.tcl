@@ -149,8 +149,11 @@ remove_fillers
 # On the global routes a lead reads up to 0.07 ns away from its extracted value, which the clock
 # targets are judged on, so the last round gives a memory that leads by more than 0.6 ns one more
 # delay cell at its clock pin. A cell takes 0.09 to 0.13 ns, so a lead is trimmed only if that
-# leaves it 0.45 ns or more ahead.
+# leaves it 0.45 ns or more ahead. One cell took as little as 0.10 ns, and the round's own reading
+# of a lead came out up to 0.01 ns below the clock report's on the same wires, so a lead that one
+# cell leaves over 0.59 ns gets a second.
 set eco(trim_cell_delay) 0.13
+set eco(trim_margin) 0.01
 if {$round eq "2"} {
     lassign $cts(sram_lead) lead_low lead_high
     foreach memory [$block getInsts] {
@@ -160,26 +163,34 @@ if {$round eq "2"} {
         set registers [pin_registers $memory]
         set clock_pin [$memory findITerm A_CLK]
         set lead [expr {[mean [arrivals $registers]] - [lindex [arrivals [list $clock_pin]] 0]}]
-        if {$lead <= $lead_high || $lead - $eco(trim_cell_delay) < $lead_low - 0.01} {
-            continue
+        set start $lead
+        set cells 0
+
+        while {$cells < 2 && $lead > $lead_high - ($cells > 0 ? $eco(trim_margin) : 0.0)
+                && $lead - $eco(trim_cell_delay) >= $lead_low - 0.01} {
+            set net [$clock_pin getNet]
+            $net setDoNotTouch 0
+            $memory setDoNotTouch 0
+            set box [$clock_pin getBBox]
+            set unit [$block getDbUnitsPerMicron]
+            insert_buffer -buffer_cell $cts(delay_cell) -load_pins [get_pins [pin_name $clock_pin]] -buffer_name clock_delay \
+                -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $unit}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $unit}]]
+            set buffer [driver_of [$clock_pin getNet]]
+            set region [fence_of $memory]
+            if {$region ne "NULL"} {
+                $region addInst $buffer
+            }
+            foreach held [list $net [$clock_pin getNet]] {
+                $held setDoNotTouch 1
+            }
+            $buffer setDoNotTouch 1
+            incr cells
+            set lead [expr {[mean [arrivals $registers]] - [lindex [arrivals [list $clock_pin]] 0]}]
         }
-        set net [$clock_pin getNet]
-        $net setDoNotTouch 0
-        $memory setDoNotTouch 0
-        set box [$clock_pin getBBox]
-        set unit [$block getDbUnitsPerMicron]
-        insert_buffer -buffer_cell $cts(delay_cell) -load_pins [get_pins [pin_name $clock_pin]] -buffer_name clock_delay \
-            -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $unit}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $unit}]]
-        set buffer [driver_of [$clock_pin getNet]]
-        set region [fence_of $memory]
-        if {$region ne "NULL"} {
-            $region addInst $buffer
+        if {$cells > 0} {
+            puts [format "eco: memory %s leads by %.3f ns, %d delay cells at its clock pin, now %.3f ns" \
+                [$memory getName] $start $cells $lead]
         }
-        foreach held [list $net [$clock_pin getNet]] {
-            $held setDoNotTouch 1
-        }
-        $buffer setDoNotTouch 1
-        puts [format "eco: memory %s leads by %.3f ns, one delay cell at its clock pin" [$memory getName] $lead]
     }
 }
 puts "eco: [hold_reset_trees 1] reset tree nets held against repair"
