@@ -185,8 +185,8 @@ budget.
    * - P8
      - A group of more than 64 flops needs two buffer levels below its gate under the kit's fanout limit of 8, so a region's groups arrive at different times. A skew that also counted the memory clock pins, which lead by 0.45 to 0.6 ns, would exceed 0.6 ns.
      - minor
-     - The flow balances the groups of a region by padding. The skew target counts registers only, because the memories lead by design. A lead raises the hold margin at a memory's inputs (the pin registers launch after the memory's edge), so it needs no hold cells there.
-     - The clock report after the clock tree and on the routed layout (skew over registers, lead of each memory), and hold at the memory pins in the sign-off's slack check
+     - The flow balances the groups of a region by padding. The skew target counts every sink, the memory clock pins included, which the layout misses (plan, section Budgets). A lead raises the hold margin at a memory's inputs (the pin registers launch after the memory's edge), so it needs no hold cells there.
+     - The clock report after the clock tree and on the routed layout (skew over every sink, lead of each memory), and hold at the memory pins in the sign-off's slack check
    * - P9
      - The estimate did not match its own tables: the classes add up to 88.71 mW against the total of 88.64 mW, and the groups hold about 4,600 flops, not 3,200.
      - minor

@@ -560,9 +560,13 @@ SRAM read. Clock to data out is 5.15 to 5.30 ns at the slow corner, up to
 0.171 ns of uncertainty, the read has ``5.714 - 5.57 - 0.30 - 0.171 = -0.33``
 ns at zero skew, so it can close only with the memory clocked early. Each
 SRAM's clock pin is placed 0.45 to 0.6 ns ahead of its own pin registers. The
-lower end leaves about 0.1 ns of read slack after the register's wire, and the
-upper end is the skew target of 0.6 ns over every core sink, because the memory
-pins are the earliest sinks and their pin registers among the latest.
+lower end leaves about 0.1 ns of read slack after the register's wire. The core
+skew target of 0.6 ns counts every sink of the domain, the memory clock pins
+included. The memory pins are the earliest sinks, so the target holds only if
+each memory's pin registers stand within about 0.15 ns of the domain's latest
+register. The clock tree places the pin registers where their region's tree
+puts them, up to 0.28 ns earlier, so the skew over every sink misses the
+target (README, section Targets and results).
 
 SRAM input hold. The inputs need about 1.07 ns of hold at the slow corner
 against about 0.36 ns of clock to output. The early SRAM clock recovers 0.4 to
@@ -827,7 +831,7 @@ flops) go behind an output gate that opens only at the edge that takes a
 read's data, from the registered read flag. The register then holds a read's
 word until the next read, where release 2.1 took the memory's output on every
 edge. Each memory's clock lead of 0.45 to 0.6 ns is measured against the gated
-pin registers, whose clock now arrives later by the gate's delay, so the flow
+pin registers, whose clock arrives later by the gate's delay, so the flow
 trims the memory's own clock to keep the lead in its window.
 
 A pin gate that opens too often changes no port, because the memory ignores its
@@ -846,9 +850,8 @@ The entry gates are sinks of the regional trees, and each drives a small tree
 of its own, built with the leaf cluster size of 8 that the kit's fanout limit
 sets. A group of up to 64 flops has one buffer level below its gate and a
 larger one two, so the flow balances the groups of a region by padding, as it
-balances the regions. The skew target counts the registers only, since the
-memory clock pins lead their pin registers by design. The tree must still meet core insertion 3.0 ns, skew 0.6 ns over the
-domain, ``pix_clk`` insertion 2.7 ns within 0.1 ns and skew 0.5 ns, and the
+balances the regions. The tree must meet core insertion 3.0 ns, skew 0.6 ns
+over every sink of the domain (section Budgets), ``pix_clk`` insertion 2.7 ns within 0.1 ns and skew 0.5 ns, and the
 memory leads. The gated share counts every flop behind any gate and rises
 from 91.5%. The clock network's 21.6 mW is read by buffer size and level
 before the tree is rebuilt: the padding that brings ``pix_clk`` to 2.7 ns
