@@ -5,10 +5,9 @@ These notes are for the chip team that places ``wobble_detector`` in the
 column controller. The block is one hard macro of 2,754.72 x 1,719.90 um with
 ten kit SRAMs inside. Its function and ports are specified in *Wobble detector
 interface*, its plan in *Wobble detector plan*, and its clock arrivals in
-*Wobble detector clock report*. Release 2.0 runs ``core_clk`` at 5.714 ns
+*Wobble detector clock report*. Release 2.3 runs ``core_clk`` at 5.714 ns
 (175 MHz) on the outline, pins and memory places of release 1.1, with a layout
-made by the whole flow. Release 2.1 is the same layout, signed off with the
-testbench that holds the lag cases. The figures in these notes come from
+made by the whole flow from synthesis. The figures in these notes come from
 that layout, and the runs are recorded under ``runs/``.
 
 Placement and pins
@@ -81,11 +80,11 @@ The grid inside the block was sized for a static drop of 3% of the supply on
 each rail with TopMetal2 straps every 200 um, and the sign-off measures the
 drop with the supply fed where such straps cross the pins. The rails reach
 the straps through two-cut via stacks at every other strap of each rail, which
-leaves the router room on Metal2 to Metal5. At release 2.2 the block draws
-63.1 mW on the workload run at 175 MHz (typical corner; release 2.1 drew 88.6
-mW), and the drop is 7.56 mV (0.63%) on ``VDD`` and 7.76 mV (0.65%) on
-``VSS``, worst at the inner end of the east SRAM wall (x 1,897 um for ``VDD``
-and 1,888 um for ``VSS``, y 795 um). A wider
+leaves the router room on Metal2 to Metal5. At release 2.3 the block draws
+62.9 mW on the workload run at 175 MHz (typical corner; release 2.1 drew 88.6
+mW), and the drop is 7.56 mV (0.63%) on ``VDD`` and 8.70 mV (0.73%) on
+``VSS``, worst beside a clock buffer at the inner end of the east SRAM wall
+(x 1,893 um, y 795 um). A wider
 TopMetal2 pitch raises the drop inside the block, and the chip's own drop adds
 to it, so the chip budget must leave the block its share.
 
@@ -100,16 +99,18 @@ arrivals at the slow corner, nominal RC, with the 5% late derate, are:
 ============ ============== ===========================================================
 Clock        Mean (ns)      Notes
 ============ ============== ===========================================================
-``core_clk`` 2.671          Skew 0.440 ns, 95.6% of the clock pins behind a regional or entry gate
-``pix_clk``  2.638          Padded towards 2.7 ns to line up the bus pass-through
-``lens_clk`` 2.611          Padded to the core's insertion
-``scan_clk`` 3.712          Shift mode, through the clock multiplexers
+``core_clk`` 2.696          Skew 0.813 ns over every sink, the memory clock pins included (0.413 ns over the registers), 95.5% of the registers behind a regional or entry gate
+``pix_clk``  2.711          Padded towards 2.7 ns to line up the bus pass-through
+``lens_clk`` 2.612          Padded to the core's insertion
+``scan_clk`` 3.698          Shift mode, through the clock multiplexers
 ============ ============== ===========================================================
 
 Since release 2.2, 190 entry clock gates inside the regions clock the tables
 that load one entry at a time (plan, section Power recovery). They are internal
 and change nothing at the pins, but the insertion rose from release 2.1's
-2.087 ns mean to 2.671 ns, which your tree must allow for.
+2.087 ns mean to 2.696 ns, which your tree must allow for. The memory clock
+pins lead the domain's latest register by up to 0.813 ns, against the
+requirements' 0.6 ns (README, section Targets and results).
 
 *Wobble detector clock report* gives the minimum, mean and maximum of every
 region, the registers behind the entry gates, the figures at maximum RC and
@@ -149,7 +150,7 @@ islands over the routed layout:
 place, and ``make check-spares`` holds the routed layout to it. Every cell of
 the block has an island within 200 um, except the state memory's pin
 registers in the channel under it, which are within 280 um (274 um at release
-2.0). The spares are 1.63% of the other standard cells' area, and none is in
+2.3). The spares are 1.63% of the other standard cells' area, and none is in
 use. By region of the plan:
 
 ============== ======= ===== ===============
@@ -281,25 +282,31 @@ asynchronous clear and are on the chains.
 ========= ============ ===========
 Chains    Domain       Flops
 ========= ============ ===========
-0         ``core_clk`` 1,163
-1 to 12   ``core_clk`` 1,162 each
+0 to 11   ``core_clk`` 1,163 each
+12        ``core_clk`` 1,162
 13 and 14 ``pix_clk``  722 and 721
 15        ``lens_clk`` 44
 ========= ============ ===========
 
-The 16,594 flops take 1,163 shift cycles to load. ``sign_invert`` is on a
+The 16,605 flops take 1,163 shift cycles to load. ``sign_invert`` is on a
 chain like every other functional register.
 
 Open items
 ----------
 
-- The global router ends 9 tracks over its adjusted capacity on 9 gcell edges,
-  each by one track and each with free tracks, in the die margin west of the
-  west wall at the ends of the bus band. Detailed routing ends with no violation.
+- The core clock skew over every sink is 0.813 ns, over the requirements'
+  0.6 ns, because the memory clock pins lead their pin registers by 0.45 to
+  0.6 ns and those stand up to 0.28 ns before the latest registers.
+- The global router ends one track over its adjusted capacity on one Metal3
+  gcell edge, with no edge short of its real tracks. Detailed routing ends
+  with no violation.
+- A pixel reset clears the FIFO entries asynchronously while the core may read
+  one, so a calibration or register-write packet read in that instant can
+  change a calibration word or CONTROL with some bits cleared.
 - The state memory's pin registers are up to 274 um from the nearest spare
   island, since their fenced channel holds no other rows.
-- The worst memory read has +0.136 ns of setup slack at the slow corner on the
-  hand-off views (``make memory-reads``), and the worst setup path +0.076 ns.
+- The worst memory read has +0.024 ns of setup slack at the slow corner on the
+  hand-off views (``make memory-reads``), and it is the worst setup path.
 - The kit's extra DRC rules and the density check were not run, and the SRAMs
   are black boxes to DRC and LVS.
 - The IR drop is static, with ideal supplies at the assumed TopMetal2

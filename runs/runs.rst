@@ -50,6 +50,12 @@ Entry trees, trial 6 (18)            -       routing, clock report       +0.065 
 Entry trees wide, trial 7 (18)       -       routing, clock report       +0.080                   0      +0.084                     0        0   core latest 3.043 ns
 Gates lifted, trial 11 (18)          -       routing, clock report       +0.051                   0      +0.055                     0        0   core latest 2.980 ns
 Release 2.2 (19)                     e87e67e release sign-off, PASS      +0.057                   0      +0.054 shift, +0.068 func  0        0   2,163,600 cells
+Repaired RTL, first layout (20)      c3e689e routing                     -0.031                   -0.598 +0.051                     1 adj.   0   core latest 3.232 ns
+Sign at burst start (20)             04601a5 routing                     +0.040                   0      +0.077                     1 adj.   0   -
+Memory pins late (20)                19d9c4a routing                     -0.029                   -0.057 +0.063                     2 adj.   0   state read -0.004
+Memory pins late, reads only (20)    81f86b9 routing                     +0.036                   0      +0.066                     -        0   skew 0.727 ns
+Release 2.2 trims, second cell (20)  ded6cb4 routing                     +0.040                   0      +0.077                     1 adj.   0   skew 0.813 ns
+Release 2.3 (20)                     d73f359 release sign-off, PASS      +0.024                   0      +0.059 shift, +0.059 func  1 adj.   0   2,164,008 cells
 ==================================== ======= =========================== ======================== ====== ========================== ======== === =====================
 
 The clock-tree and routed rows come from flow runs made while the clock-tree
@@ -70,3 +76,7 @@ The power trials and the clock tree trials of the power recovery took their
 figures from the flow's ECO stage (``build/flow/eco/timing.txt``); their
 power is in the run record. Trials 6 to 11 ran on flow scripts that were
 committed afterwards, with trial 11's in commit d59797a.
+
+The routed rows of release 2.3 before its release run took their figures
+from the ECO stage on the extracted wires. The commit of the first is that of
+its flow scripts; its RTL was that of 9c133a7.
