@@ -124,7 +124,9 @@ GDS              ff60e76aafbf9eda0796897881a2f17285ddf41ab1e56294a8b4fb82f186161
 ================ ================================================================
 
 The worktree build of the same files that the figures below also come from
-gave the same DEF.
+gave the same DEF. A CI run (``.ci/run`` with an empty home folder) on a clean
+clone of commit 7b16ddb passed all 9 steps in 32 minutes and rebuilt the same
+four sums.
 
 Release run
 -----------
