@@ -20,11 +20,20 @@ module bus_stage (
         if (!reset_n) begin
             first_pixel <= '0;
             first_marker <= '0;
-            second_pixel <= '0;
-            second_marker <= '0;
         end else begin
             first_pixel <= fe_pixel;
             first_marker <= fe_marker;
+        end
+    end
+
+    // Clear the port registers at an edge
+    // The pixel reset clears the domain about 2 ns after its edge, on a path from a clear pin that
+    // is not timed. A synchronous clear keeps every change at the east pins on a timed path.
+    always_ff @(posedge clock) begin
+        if (!reset_n) begin
+            second_pixel <= '0;
+            second_marker <= '0;
+        end else begin
             second_pixel <= first_pixel;
             second_marker <= first_marker;
         end

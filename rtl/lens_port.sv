@@ -43,6 +43,7 @@ module lens_port (
     logic        toggle;
     logic        toggle_returned;
     logic        marker_free;
+    logic        marker_load;
 
     logic        toggle_synced;
     logic        toggle_seen;
@@ -166,10 +167,11 @@ module lens_port (
 
     // The held marker changes only while no toggle is in flight. It is sent again after every
     // reset of either side, but only once the sample holds the port, not its reset value.
+    assign marker_load = !core_clear_lens && marker_free && lens_settle[0] && (!marker_sent || phase_sample != phase_held);
+
     always_ff @(posedge lens_clock or negedge lens_reset_n) begin
         if (!lens_reset_n) begin
             phase_sample <= '0;
-            phase_held <= '0;
             marker_sent <= 1'b0;
             toggle <= 1'b0;
         end else begin
@@ -177,11 +179,17 @@ module lens_port (
             if (core_clear_lens) begin
                 marker_sent <= 1'b0;
                 toggle <= 1'b0;
-            end else if (marker_free && lens_settle[0] && (!marker_sent || phase_sample != phase_held)) begin
-                phase_held <= phase_sample;
+            end else if (marker_load) begin
                 marker_sent <= 1'b1;
                 toggle <= !toggle;
             end
+        end
+    end
+
+    // The held marker has no reset, so a lens reset never changes it while the core takes it
+    always_ff @(posedge lens_clock) begin
+        if (marker_load) begin
+            phase_held <= phase_sample;
         end
     end
 

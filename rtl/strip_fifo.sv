@@ -31,19 +31,20 @@ module strip_fifo (
     logic [3:0]  read_gray;
     logic [3:0]  read_binary_next;
     logic [3:0]  write_gray_synced;
+    logic [3:0]  write_binary_synced;
     logic        read_enable;
 
     // Write side
 
+    // The pointer and the entries keep their values through a pixel reset, so that the core never
+    // sees the pointer jump or a visible entry change, and the core side flushes instead. They
+    // clear only at a core reset, while the core cannot read them.
     assign full = write_gray == {~read_gray_synced[3:2], read_gray_synced[1:0]};
     assign write_enable = write && !full && !write_clear;
     assign write_binary_next = write_binary + 4'd1;
 
-    always_ff @(posedge write_clock or negedge write_reset_n) begin
-        if (!write_reset_n) begin
-            write_binary <= '0;
-            write_gray <= '0;
-        end else if (write_clear) begin
+    always_ff @(posedge write_clock) begin
+        if (write_clear) begin
             write_binary <= '0;
             write_gray <= '0;
         end else if (write_enable) begin
@@ -52,14 +53,15 @@ module strip_fifo (
         end
     end
 
-    // Gate each entry on a write into it
+    // Gate each entry on a write into it or a core reset
     // The tap never writes while the FIFO is full, so full is left out of the gate enables to
-    // keep them shallow.
+    // keep them shallow. The gates stay closed through a pixel reset, because the core may still
+    // read the entries then.
     for (genvar i = 0; i < DEPTH; i++) begin : g_entry
         logic entry_load;
         logic entry_clock;
 
-        assign entry_load = (write && !write_clear && write_binary[2:0] == 3'(i)) || !write_reset_n;
+        assign entry_load = (write && write_binary[2:0] == 3'(i)) || write_clear;
 
         clock_gate u_entry_gate (
             .clock(write_clock),
@@ -68,9 +70,8 @@ module strip_fifo (
             .gated_clock(entry_clock)
         );
 
-        // Zero the entry at pixel reset so that a read during the reset reads kind 0
-        always_ff @(posedge entry_clock or negedge write_reset_n) begin
-            if (!write_reset_n) begin
+        always_ff @(posedge entry_clock) begin
+            if (write_clear) begin
                 entry[i] <= '0;
             end else begin
                 entry[i] <= write_data;
@@ -96,13 +97,22 @@ module strip_fifo (
     assign read_binary_next = read_binary + 4'd1;
     assign read_data = entry[read_binary[2:0]];
 
+    always_comb begin
+        for (int b = 0; b < 4; b++) begin
+            write_binary_synced[b] = ^(write_gray_synced >> b);
+        end
+    end
+
+    // Flush to the write pointer at a pixel reset
+    // The write side keeps its pointer, so the entries still waiting are skipped, and an entry
+    // read before the clear arrived was read whole.
     always_ff @(posedge read_clock or negedge read_reset_n) begin
         if (!read_reset_n) begin
             read_binary <= '0;
             read_gray <= '0;
         end else if (read_clear) begin
-            read_binary <= '0;
-            read_gray <= '0;
+            read_binary <= write_binary_synced;
+            read_gray <= write_gray_synced;
         end else if (read_enable) begin
             read_binary <= read_binary_next;
             read_gray <= read_binary_next ^ (read_binary_next >> 1);

@@ -71,7 +71,10 @@ module wobble_detector #(
         .reset_out_n (core_reset_n)
     );
 
-    reset_sync #(.DEPTH(4)) u_pix_reset_sync (
+    // The pixel reset asserts at the second pix_clk edge after pix_rst_n falls, so that the FIFO
+    // pointer and entries, which the core reads and which keep their values through the reset,
+    // are never loaded from a register that clears between edges.
+    reset_sync #(.DEPTH(4), .CLOCKED_STAGES(2)) u_pix_reset_sync (
         .clock       (pix_clock),
         .reset_in_n  (pix_rst_n),
         .test_mode   (test_mode),
