@@ -209,7 +209,10 @@ the new ``period_log2`` and ``sign_invert`` and is ``j`` = 0 of a new
 integration window. Because configuration packets and strip words keep their
 order through the block, a write presented at the west pins before the word
 that ends a frame's strips applies to the burst that those strips start, and a
-write presented after that word applies to a later burst. A held burst takes
+write presented after that word applies to a later burst. The exception is a
+write in the bus cycle right after a word 31 that ends the strips. The end of
+the strips then travels with the write, so the write also applies to the burst
+that those strips start. A held burst takes
 the values in force when it starts. A window cut short by a restart sends no
 focus packet and is not counted in FOCUS_SKIPS. FIFO_DROPS keeps its count
 across a pixel reset.
