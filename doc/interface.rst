@@ -17,17 +17,19 @@ Port            Dir   Period    Use
 ``lens_clk``    in    20.0 ns   Lens-driver clock. Asynchronous to the others.
 ``scan_clk``    in    20.0 ns   Scan shift clock, used only when ``test_mode`` is 1.
 ``core_rst_n``  in              Core domain reset, active low, taken at the second ``core_clk`` edge after it falls.
-``pix_rst_n``   in              Pixel domain reset, active low, asynchronous.
+``pix_rst_n``   in              Pixel domain reset, active low, taken at the second ``pix_clk`` edge after it falls.
 ``lens_rst_n``  in              Lens domain reset, active low, asynchronous.
 ``test_mode``   in              0 in functional mode. 1 selects ``scan_clk`` for every domain and holds every reset released.
 ``scan_en``     in              0 in functional mode. 1 shifts the scan chains.
 =============== ===== ========= ================================================
 
-The pixel and lens resets are asserted asynchronously. The core domain
-enters reset at the second rising edge of ``core_clk`` after ``core_rst_n``
-falls (the third if the fall comes inside the first edge's setup time), so
-``core_clk`` must run for a core reset to act. Each reset is released through
-a synchronizer in its own domain. A reset port must be held low for at least
+The lens reset is asserted asynchronously. The core and pixel domains enter
+reset at the second rising edge of their own clock after the port falls (the
+third if the fall comes inside the first edge's setup time), so ``core_clk``
+and ``pix_clk`` must run for these resets to act. Each reset is released
+through a synchronizer in its own domain. At power-up, hold ``core_rst_n`` low
+with ``core_clk`` and ``pix_clk`` running, because the strip FIFO between the
+two domains clears only at a core reset. A reset port must be held low for at least
 two periods of its own clock. The domain leaves reset at a fixed rising edge of its clock
 after the port rises, and a transfer presented for the next edge is taken:
 
@@ -72,8 +74,9 @@ Front-end bus
 
 Every ``pix_clk`` cycle the bus carries one word. The pass-through is exact:
 ``acq_pixel`` and ``acq_marker`` equal ``fe_pixel`` and ``fe_marker`` two cycles
-earlier, whatever the word holds. While the pixel domain is in reset, and for the
-two cycles after it leaves reset, ``acq_pixel`` and ``acq_marker`` are zero.
+earlier, whatever the word holds. They are zero from the third ``pix_clk``
+edge after ``pix_rst_n`` falls (the fourth if the fall comes inside the first
+edge's setup time) until two cycles after the pixel domain leaves reset.
 
 ================== ============= =================================================
 ``fe_marker`` bits Name          Meaning
@@ -423,13 +426,23 @@ No port accepts a transfer while the logic behind it is in reset.
 =============== ==========================================================================
 Reset           Effect
 =============== ==========================================================================
-pixel alone     The bus stages clear (``acq_marker`` zero), the window returns to its reset value, the line and column counts clear. The strip FIFO clears on both sides. The core drops every strip in progress and treats the reset as a window change, so every stored strip becomes invalid.
+pixel alone     The bus stages clear (``acq_marker`` zero from the third ``pix_clk`` edge after ``pix_rst_n`` falls), the window returns to its reset value, the line and column counts clear. The strip FIFO clears on both sides, and the words in it are taken whole or dropped (below). The core drops every strip in progress and treats the reset as a window change, so every stored strip becomes invalid. The calibration memory and CONTROL keep their contents.
 core alone      Registers, counters, queues and the burst clear. ``res_valid`` is low from the third ``core_clk`` edge after ``core_rst_n`` falls, and a packet cut short by the reset is lost. The strip FIFO clears on both sides, so words in flight are lost. Every stored strip becomes invalid. A focus handshake already shown on ``lens_valid`` completes, but no new word follows until one forms after the reset. The phase marker becomes unknown until the lens side sends it again, which it does after every core reset.
 lens alone      ``lens_valid`` is low and ``lens_ack`` is ignored. The core withdraws its request, discards the waiting focus word, marks the phase unknown until a marker arrives after the release, and restarts the integration window from the next burst to start (the restart is taken as the reset begins). After release the lens side takes a new request only once it has seen the request low.
 =============== ==========================================================================
 
+At a pixel reset, counting the rising edges of ``pix_clk`` from the fall of
+``pix_rst_n``, a bus word presented for edge 1 or later is never stored, and one
+presented for the last edge before the fall may be stored or not. Words and
+packets stored before the reset that are still in the strip FIFO when the
+reset reaches the core, at most eight, are each either taken whole or dropped.
+A calibration or register write in flight is therefore performed with its
+whole payload or not at all.
+
 After a core or a pixel reset, the frame that was in progress ends without
-starting a burst. The first strip word after the reset opens a new frame,
+starting a burst. At a pixel reset, a frame whose strips ended just before
+the reset may still start its burst if the core takes the end of its strips
+from the FIFO. The first strip word after the reset opens a new frame,
 which starts a burst when it ends if that word was taken in half B. A lens
 reset ends no frame, so the frame goes on in the half of its first word.
 
