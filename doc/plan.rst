@@ -335,44 +335,71 @@ Resets
 ------
 
 Each domain has its own reset port, released through ``reset_sync``, a shift
-register of 16 (core), 4 (pixel) or 3 (lens) stages. The pixel and lens resets
-are asserted asynchronously. In the core the top two stages have no
-asynchronous clear, so the core enters reset at the second ``core_clk`` edge
-after its port falls, the first of the two taking the metastability. The
-memory clocks run through a core reset, and a pin register cleared between
-edges could change a memory's inputs inside its setup and hold window and
-store a partial word or write another entry. Cleared from a clocked source,
-every core register and memory pin changes in one cycle, 1.6 to 2.2 ns after
-the edge at placement, so a memory's pins all clear about 1.4 ns after its
-hold at the edge and 2 ns before its next setup. Recovery and removal checks
-time the release on this tree, but no timing check traces the clear itself,
-so the result link's port registers, whose change reaches the pins, clear
-synchronously at the next edge instead. Another domain's reset reaches a domain only through a ``sync_cell``,
+register of 16 (core), 4 (pixel) or 3 (lens) stages. The lens reset is
+asserted asynchronously. In the core and pixel synchronizers the top two
+stages have no asynchronous clear, so these domains enter reset at the second
+edge of their clock after the port falls, the first of the two stages taking
+the metastability. The memory clocks run through a core reset, and a pin
+register cleared between edges could change a memory's inputs inside its
+setup and hold window and store a partial word or write another entry. In the
+pixel domain the FIFO's write pointer and entries keep their values through
+the reset (below), and a register without a reset that loads from one that
+clears between edges can load part of a word. Cleared from a clocked source,
+every register of the domain changes in one cycle, in the core 1.6 to 2.2 ns
+after the edge at placement, so a memory's pins all clear about 1.4 ns after
+its hold at the edge and 2 ns before its next setup. Recovery and removal
+checks time the release on these trees, but no timing check traces the clear
+itself, so the port registers whose change reaches the pins (the result link
+and the acquisition bus) clear synchronously at the next edge instead.
+
+Another domain's reset reaches a domain only through a ``sync_cell``,
 as a synchronous clear, so the logic that keeps running sees no asynchronous
 change. These four synchronizers have no reset of their own: they keep
 sampling while their own domain is in reset, so that a domain leaving reset
-sees the other domain's true state at once.
+sees the other domain's true state at once. The state that one domain reads
+from another must not change under the other domain's reset while it may be
+read:
+
+============================= ========== ==========================================================
+Crossing state                Read by    At a reset of its own domain
+============================= ========== ==========================================================
+FIFO entries, write pointer   core       Kept. They clear at a core reset, while the core cannot read them.
+Phase marker (``phase_held``) core       Kept, since it has no reset. It loads only while no toggle is in flight.
+Focus hold register           lens       Kept, since it has no reset. It loads only while the request is low.
+FIFO read pointer             pixel      Cleared at a core reset. A word that the pixel side writes while it samples the change is cleared before the core leaves reset.
+Drop count (Gray)             core       Cleared at a pixel reset. The core applies each step a cycle late and drops it while the clear is high.
+Handshake levels, toggles     both       Cleared. Each is one bit, and the side that reads it treats the change as the reset.
+============================= ========== ==========================================================
 
 The regional gate enables are registers without a reset that load 1 while the
 core is in reset, so every gated region is clocked during a core reset. A flop
 with an asynchronous reset in a stopped region would otherwise keep its
 power-up value in simulation when the reset never has an edge. Silicon would
-reset it without a clock, but the netlist simulations must agree with it. The lengths make each domain's reset long enough for the others to see
-it before it ends:
+reset it without a clock, but the netlist simulations must agree with it.
+
+The lengths make each domain's reset long enough for the others to see it
+before it ends:
 
 ========== ============================== ===================================
 Domain     Shortest internal reset        Slowest observer (two stages + one)
 ========== ============================== ===================================
 core       15 x 5.714 = 86 ns             lens, 3 x 20 = 60 ns
-pixel      (1 + 4) x 10 = 50 ns           core, 3 x 5.714 = 17 ns
+pixel      3 x 10 = 30 ns                 core, 3 x 5.714 = 17 ns
 lens       (1 + 3) x 20 = 80 ns           core, 17 ns
 ========== ============================== ===================================
 
-The FIFO side of the domain in reset clears with it and the other side clears
-within three of its own cycles, before the first side is released. Neither
-side can then read a stale pointer, and the first word after the release lands
-at its own address. The table in *Wobble detector interface*, section Resets of
-one domain, gives what the ports see.
+At a core reset the read side clears with the core, and the write side,
+entries included, clears within three pixel cycles while the core is still in
+reset. At a pixel reset the write side keeps its pointer and its entries, and
+the read side sets its pointer to the synchronized write pointer for as long
+as the synchronized reset is high, which it sees within three core cycles.
+An entry that the core takes before then is read whole, the entries still
+waiting are dropped, and no entry is read twice, because the write pointer
+never jumps. The read pointer's own jump comes while the pixel side is still
+in reset, so its synchronizer there never samples it. In both cases the first
+word after the release lands at the address that both sides expect. The
+table in *Wobble detector interface*, section Resets of one domain, gives what
+the ports see.
 
 Reset distribution. Each domain's reset leaves its synchronizer's last stage
 through the test-mode OR and fans out to every asynchronous reset pin of the
@@ -388,7 +415,9 @@ Held, the core tree reaches its pins 1.6 to 2.2 ns after the synchronizer at
 placement. The sign-off times recovery and removal on every reset pin.
 
 On the lens side the focus hold register has no reset, and it stays fixed while
-the request is high. A core reset that arrives just after a request rose
+the request is high. The held phase marker has no reset either, and it loads
+only once the core has taken the previous marker, so a lens reset never
+changes it while the core takes it. A core reset that arrives just after a request rose
 therefore gives the lens driver either no word or the whole word. A lens reset
 makes the core withdraw its request and discard the waiting word, and the lens
 side takes a new request only after seeing the request low, so a word is never
@@ -760,7 +789,7 @@ Unit                Group                                Flops Gates Enable
 ``config_regs``     Calibration and read-back queue      10,   6     A push into that entry
                     entries                              37
 ``config_regs``     Event counters                       16    6     The counted event
-``strip_fifo``      Entry                                78    8     A write into that entry
+``strip_fifo``      Entry                                78    8     A write into that entry, or a core reset
 ``pixel_tap``       Word and entry fields                103,  2     A bus word, a pixel or forwarded word
                                                          74
 =================== ==================================== ===== ===== =============================================
@@ -811,11 +840,12 @@ inverted domain reset), so that the latch inside the gate holds a known value
 when the reset ends and the netlist simulations, which start from unknown
 values, see clocks of known value on every gated register. Every gated register
 keeps its asynchronous reset, which holds it at its reset value for the whole
-reset, so an edge through the open gate changes no stored value then. This
-holds for the FIFO entries too, which the core side may still read in the
-cycles before the synchronized pixel reset reaches it. An entry that the core
-samples in the instant that the pixel reset clears it can give a word of mixed
-bits, and nothing guards against that.
+reset, so an edge through the open gate changes no stored value then. The FIFO
+entries are the exception. The core may still read them in the cycles before
+the synchronized pixel reset reaches it, so they have no reset, and their
+gates stay closed through a pixel reset and open only for a write or for the
+clear at a core reset. Their enables are known in reset all the same, because
+the tap's write strobe is then low.
 
 SRAM pin registers
 ~~~~~~~~~~~~~~~~~~
