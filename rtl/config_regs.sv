@@ -4,7 +4,6 @@ module config_regs (
     input  logic        clock,
     input  logic        reset_n,
     input  logic        test_mode,
-    input  logic        clear,
 
     input  logic        packet_valid,
     // Each opcode reads only its own fields
@@ -91,7 +90,6 @@ module config_regs (
     logic [7:0]  drop_count_binary;
     logic [7:0]  drop_count_previous;
     logic [7:0]  drop_step;
-    logic [7:0]  drop_step_delayed;
     logic [7:0]  fifo_drops;
 
     localparam int COUNTERS = 6;
@@ -237,9 +235,12 @@ module config_regs (
 
     // Count FIFO drops
 
+    // The pixel count keeps its value through a pixel reset and clears only at a core reset, so
+    // this synchronizer has no reset and keeps sampling through a core reset. The last count seen
+    // then is the base that the count after the release is taken from.
     sync_cell #(.WIDTH(8)) u_drop_count_sync (
         .clock(clock),
-        .reset_n(reset_n),
+        .reset_n(1'b1),
         .data_in(drop_count_gray),
         .data_out(drop_count_synced)
     );
@@ -252,22 +253,15 @@ module config_regs (
 
     assign drop_step = drop_count_binary - drop_count_previous;
 
-    // The pixel count restarts at zero at a pixel reset and may be seen mid-change for a cycle
-    // before the clear arrives. Each step is therefore applied one cycle late and discarded while
-    // the clear is high, so FIFO_DROPS keeps its value until a core reset.
+    always_ff @(posedge clock) begin
+        drop_count_previous <= drop_count_binary;
+    end
+
     always_ff @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
-            drop_count_previous <= '0;
-            drop_step_delayed <= '0;
             fifo_drops <= '0;
         end else begin
-            drop_count_previous <= drop_count_binary;
-            if (clear) begin
-                drop_step_delayed <= '0;
-            end else begin
-                drop_step_delayed <= drop_step;
-                fifo_drops <= fifo_drops + drop_step_delayed;
-            end
+            fifo_drops <= fifo_drops + drop_step;
         end
     end
 

@@ -128,7 +128,6 @@ module lens_port (
 
     always_ff @(posedge lens_clock or negedge lens_reset_n) begin
         if (!lens_reset_n) begin
-            lens_valid <= 1'b0;
             acknowledge <= 1'b0;
             armed <= 1'b0;
         end else if (lens_valid) begin
@@ -136,7 +135,6 @@ module lens_port (
                 armed <= 1'b1;
             end
             if (lens_ack) begin
-                lens_valid <= 1'b0;
                 acknowledge <= request_synced && !armed;
             end
         end else if (acknowledge) begin
@@ -149,8 +147,22 @@ module lens_port (
         end else if (!armed) begin
             armed <= !request_synced && lens_settle[1];
         end else if (request_synced) begin
-            lens_valid <= 1'b1;
             armed <= 1'b0;
+        end
+    end
+
+    // Clear the valid port register at an edge
+    // The lens reset clears the domain about 2 ns after its edge, on a path from a clear pin that
+    // is not timed, so the port register clears synchronously.
+    always_ff @(posedge lens_clock) begin
+        if (!lens_reset_n) begin
+            lens_valid <= 1'b0;
+        end else if (lens_valid) begin
+            if (lens_ack) begin
+                lens_valid <= 1'b0;
+            end
+        end else if (show_word) begin
+            lens_valid <= 1'b1;
         end
     end
 

@@ -340,15 +340,14 @@ module pixel_tap (
     end
 
     // Count dropped words in Gray code
+    // The count keeps its value through a pixel reset, since the core reads it then, and clears
+    // only with the core.
 
     assign drop = entry_kind != KIND_NONE && fifo_full && !entry_blocked;
     assign drop_binary_next = drop_binary + 8'd1;
 
-    always_ff @(posedge clock or negedge reset_n) begin
-        if (!reset_n) begin
-            drop_binary <= '0;
-            drop_count_gray <= '0;
-        end else if (entry_blocked) begin
+    always_ff @(posedge clock) begin
+        if (clear || entry_blocked) begin
             drop_binary <= '0;
             drop_count_gray <= '0;
         end else if (drop) begin

@@ -38,17 +38,22 @@ module strip_fifo (
 
     // The pointer and the entries keep their values through a pixel reset, so that the core never
     // sees the pointer jump or a visible entry change, and the core side flushes instead. They
-    // clear only at a core reset, while the core cannot read them.
+    // clear only at a core reset, while the core cannot read them. The pointer is held in Gray
+    // code alone, so that any value it takes is a valid pointer.
+    always_comb begin
+        for (int b = 0; b < 4; b++) begin
+            write_binary[b] = ^(write_gray >> b);
+        end
+    end
+
     assign full = write_gray == {~read_gray_synced[3:2], read_gray_synced[1:0]};
     assign write_enable = write && !full && !write_clear;
     assign write_binary_next = write_binary + 4'd1;
 
     always_ff @(posedge write_clock) begin
         if (write_clear) begin
-            write_binary <= '0;
             write_gray <= '0;
         end else if (write_enable) begin
-            write_binary <= write_binary_next;
             write_gray <= write_binary_next ^ (write_binary_next >> 1);
         end
     end
@@ -103,14 +108,13 @@ module strip_fifo (
         end
     end
 
-    // Flush to the write pointer at a pixel reset
-    // The write side keeps its pointer, so the entries still waiting are skipped, and an entry
-    // read before the clear arrived was read whole.
-    always_ff @(posedge read_clock or negedge read_reset_n) begin
-        if (!read_reset_n) begin
-            read_binary <= '0;
-            read_gray <= '0;
-        end else if (read_clear) begin
+    // Flush to the write pointer at a reset of either domain
+    // The write side keeps its pointer through a pixel reset, so the entries still waiting are
+    // skipped, and an entry read before the clear arrived was read whole. Through a core reset the
+    // read pointer follows the write pointer as well, so that the two agree even when the write
+    // side has had no clock edge to clear.
+    always_ff @(posedge read_clock) begin
+        if (!read_reset_n || read_clear) begin
             read_binary <= write_binary_synced;
             read_gray <= write_gray_synced;
         end else if (read_enable) begin
@@ -121,7 +125,7 @@ module strip_fifo (
 
     sync_cell #(.WIDTH(4)) u_write_pointer_sync (
         .clock(read_clock),
-        .reset_n(read_reset_n),
+        .reset_n(1'b1),
         .data_in(write_gray),
         .data_out(write_gray_synced)
     );

@@ -71,9 +71,10 @@ module wobble_detector #(
         .reset_out_n (core_reset_n)
     );
 
-    // The pixel reset asserts at the second pix_clk edge after pix_rst_n falls, so that the FIFO
-    // pointer and entries, which the core reads and which keep their values through the reset,
-    // are never loaded from a register that clears between edges.
+    // The pixel and lens resets assert at the second edge of their clocks too. The state that the
+    // core reads from them (the FIFO pointer and entries, the drop count, the phase marker) keeps
+    // its value through their resets, and it must never load from a register that clears between
+    // edges.
     reset_sync #(.DEPTH(4), .CLOCKED_STAGES(2)) u_pix_reset_sync (
         .clock       (pix_clock),
         .reset_in_n  (pix_rst_n),
@@ -81,7 +82,7 @@ module wobble_detector #(
         .reset_out_n (pix_reset_n)
     );
 
-    reset_sync #(.DEPTH(3)) u_lens_reset_sync (
+    reset_sync #(.DEPTH(3), .CLOCKED_STAGES(2)) u_lens_reset_sync (
         .clock       (lens_clock),
         .reset_in_n  (lens_rst_n),
         .test_mode   (test_mode),
@@ -555,7 +556,6 @@ module wobble_detector #(
         .clock               (core_clock),
         .reset_n             (core_reset_n),
         .test_mode           (test_mode),
-        .clear               (pix_clear_core),
         .packet_valid        (packet_valid),
         .packet_data         (packet_data),
         .gap_event           (gap_event),
