@@ -118,8 +118,10 @@ each SRAM's clock lead. The Liberty
 models carry the clock tree paths of each clock at both corners.
 
 Each reset may be asserted at any time and held for at least two periods of
-its own clock. The core domain enters reset at the second ``core_clk`` edge
-after ``core_rst_n`` falls, so ``core_clk`` must run during a core reset. The
+its own clock. Each domain enters reset at the second edge of its own clock
+after the port falls, so a domain's clock must run for its reset to act. At
+power-up, assert all three resets with the three functional clocks running.
+The
 block releases each domain through its own synchronizer, as the interface
 document describes, so a reset needs no timing against the
 clock beyond a bound from the pin to the synchronizer of one period of the
@@ -300,9 +302,6 @@ Open items
 - The global router ends one track over its adjusted capacity on one Metal3
   gcell edge, with no edge short of its real tracks. Detailed routing ends
   with no violation.
-- A pixel reset clears the FIFO entries asynchronously while the core may read
-  one, so a calibration or register-write packet read in that instant can
-  change a calibration word or CONTROL with some bits cleared.
 - The state memory's pin registers are up to 274 um from the nearest spare
   island, since their fenced channel holds no other rows.
 - The worst memory read has +0.024 ns of setup slack at the slow corner on the

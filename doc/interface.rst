@@ -18,18 +18,18 @@ Port            Dir   Period    Use
 ``scan_clk``    in    20.0 ns   Scan shift clock, used only when ``test_mode`` is 1.
 ``core_rst_n``  in              Core domain reset, active low, taken at the second ``core_clk`` edge after it falls.
 ``pix_rst_n``   in              Pixel domain reset, active low, taken at the second ``pix_clk`` edge after it falls.
-``lens_rst_n``  in              Lens domain reset, active low, asynchronous.
+``lens_rst_n``  in              Lens domain reset, active low, taken at the second ``lens_clk`` edge after it falls.
 ``test_mode``   in              0 in functional mode. 1 selects ``scan_clk`` for every domain and holds every reset released.
 ``scan_en``     in              0 in functional mode. 1 shifts the scan chains.
 =============== ===== ========= ================================================
 
-The lens reset is asserted asynchronously. The core and pixel domains enter
-reset at the second rising edge of their own clock after the port falls (the
-third if the fall comes inside the first edge's setup time), so ``core_clk``
-and ``pix_clk`` must run for these resets to act. Each reset is released
-through a synchronizer in its own domain. At power-up, hold ``core_rst_n`` low
-with ``core_clk`` and ``pix_clk`` running, because the strip FIFO between the
-two domains clears only at a core reset. A reset port must be held low for at least
+Each domain enters reset at the second rising edge of its own clock after its
+reset port falls. A fall inside the setup time of the first edge after it
+moves this to the third edge, and a fall inside the hold time of the edge
+before it moves it to the first. A domain's clock must therefore run for its
+reset to act. Each reset is released through a synchronizer in its own
+domain. At power-up, assert every reset with all three functional clocks
+running. A reset port must be held low for at least
 two periods of its own clock. The domain leaves reset at a fixed rising edge of its clock
 after the port rises, and a transfer presented for the next edge is taken:
 
@@ -74,9 +74,9 @@ Front-end bus
 
 Every ``pix_clk`` cycle the bus carries one word. The pass-through is exact:
 ``acq_pixel`` and ``acq_marker`` equal ``fe_pixel`` and ``fe_marker`` two cycles
-earlier, whatever the word holds. They are zero from the third ``pix_clk``
-edge after ``pix_rst_n`` falls (the fourth if the fall comes inside the first
-edge's setup time) until two cycles after the pixel domain leaves reset.
+earlier, whatever the word holds. They are zero from the edge after the one
+at which the pixel domain enters reset (the third ``pix_clk`` edge after
+``pix_rst_n`` falls) until two cycles after the domain leaves reset.
 
 ================== ============= =================================================
 ``fe_marker`` bits Name          Meaning
@@ -215,10 +215,9 @@ that ends a frame's strips applies to the burst that those strips start, and a
 write presented after that word applies to a later burst. The exception is a
 write in the bus cycle right after a word 31 that ends the strips. The end of
 the strips then travels with the write, so the write also applies to the burst
-that those strips start. A held burst takes
-the values in force when it starts. A window cut short by a restart sends no
-focus packet and is not counted in FOCUS_SKIPS. FIFO_DROPS keeps its count
-across a pixel reset.
+that those strips start. A held burst takes the values in force when it
+starts. A window cut short by a restart sends no focus packet and is not
+counted in FOCUS_SKIPS.
 
 Set ``sign_invert`` for a lens whose coil is wound the other way, or for a
 driver with the opposite sign convention. Strips always keep the marker's own
@@ -426,18 +425,18 @@ No port accepts a transfer while the logic behind it is in reset.
 =============== ==========================================================================
 Reset           Effect
 =============== ==========================================================================
-pixel alone     The bus stages clear (``acq_marker`` zero from the third ``pix_clk`` edge after ``pix_rst_n`` falls), the window returns to its reset value, the line and column counts clear. The strip FIFO clears on both sides, and the words in it are taken whole or dropped (below). The core drops every strip in progress and treats the reset as a window change, so every stored strip becomes invalid. The calibration memory and CONTROL keep their contents.
+pixel alone     The bus stages clear (``acq_marker`` zero from the third ``pix_clk`` edge after ``pix_rst_n`` falls), the window returns to its reset value, the line and column counts clear. The strip FIFO empties, and each word or packet in it is taken whole or dropped (below). The core drops every strip in progress and treats the reset as a window change, so every stored strip becomes invalid. The calibration memory, CONTROL and FIFO_DROPS keep their contents, and a word dropped at the reset is still counted.
 core alone      Registers, counters, queues and the burst clear. ``res_valid`` is low from the third ``core_clk`` edge after ``core_rst_n`` falls, and a packet cut short by the reset is lost. The strip FIFO clears on both sides, so words in flight are lost. Every stored strip becomes invalid. A focus handshake already shown on ``lens_valid`` completes, but no new word follows until one forms after the reset. The phase marker becomes unknown until the lens side sends it again, which it does after every core reset.
-lens alone      ``lens_valid`` is low and ``lens_ack`` is ignored. The core withdraws its request, discards the waiting focus word, marks the phase unknown until a marker arrives after the release, and restarts the integration window from the next burst to start (the restart is taken as the reset begins). After release the lens side takes a new request only once it has seen the request low.
+lens alone      ``lens_valid`` is low from the third ``lens_clk`` edge after ``lens_rst_n`` falls, and ``lens_ack`` is ignored from then on. The core withdraws its request, discards the waiting focus word, marks the phase unknown until a marker arrives after the release, and restarts the integration window from the next burst to start (the restart is taken as the reset begins). After release the lens side takes a new request only once it has seen the request low.
 =============== ==========================================================================
 
-At a pixel reset, counting the rising edges of ``pix_clk`` from the fall of
-``pix_rst_n``, a bus word presented for edge 1 or later is never stored, and one
-presented for the last edge before the fall may be stored or not. Words and
-packets stored before the reset that are still in the strip FIFO when the
-reset reaches the core, at most eight, are each either taken whole or dropped.
-A calibration or register write in flight is therefore performed with its
-whole payload or not at all.
+At a pixel reset, a bus word presented for the first ``pix_clk`` edge after
+the fall of ``pix_rst_n`` or later is never stored, one presented for either of
+the two edges before the fall may be stored or not, and an earlier one is
+stored as usual. Words and packets that are still in the strip FIFO or the
+writer's input buffer when the reset reaches the core are each either taken
+whole or dropped, and none is taken twice. A calibration or register write in
+flight is therefore performed with its whole payload or not at all.
 
 After a core or a pixel reset, the frame that was in progress ends without
 starting a burst. At a pixel reset, a frame whose strips ended just before

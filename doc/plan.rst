@@ -294,8 +294,8 @@ tap just above the hub and the fit gate on the trunk at the north tap.
 Each enable is a register in ``burst_sequencer`` placed beside its gate, with
 no logic after it, and it is decided one cycle ahead. The lanes run only during
 a burst. The memory region runs while the FIFO holds a word, the writer is busy,
-a burst runs or the phase is unknown (so that the writer marks open strips
-invalid at once). The fit region runs during a burst, while a calibration write
+a burst runs, the synchronized pixel reset is high or the phase is unknown (so
+that the writer drops or marks open strips invalid at once). The fit region runs during a burst, while a calibration write
 or a memory read-back waits, and while its own units are busy. Each enable
 stays high for four cycles after the last activity, and every signal that
 leaves a gated region is registered and idle before its clock stops.
@@ -335,22 +335,22 @@ Resets
 ------
 
 Each domain has its own reset port, released through ``reset_sync``, a shift
-register of 16 (core), 4 (pixel) or 3 (lens) stages. The lens reset is
-asserted asynchronously. In the core and pixel synchronizers the top two
-stages have no asynchronous clear, so these domains enter reset at the second
-edge of their clock after the port falls, the first of the two stages taking
-the metastability. The memory clocks run through a core reset, and a pin
-register cleared between edges could change a memory's inputs inside its
-setup and hold window and store a partial word or write another entry. In the
-pixel domain the FIFO's write pointer and entries keep their values through
-the reset (below), and a register without a reset that loads from one that
-clears between edges can load part of a word. Cleared from a clocked source,
-every register of the domain changes in one cycle, in the core 1.6 to 2.2 ns
-after the edge at placement, so a memory's pins all clear about 1.4 ns after
-its hold at the edge and 2 ns before its next setup. Recovery and removal
-checks time the release on these trees, but no timing check traces the clear
-itself, so the port registers whose change reaches the pins (the result link
-and the acquisition bus) clear synchronously at the next edge instead.
+register of 16 (core), 4 (pixel) or 3 (lens) stages. In each synchronizer the
+top two stages have no asynchronous clear, so every domain enters reset at the
+second edge of its clock after the port falls, the first of the two stages
+taking the metastability. The memory clocks run through a core reset, and a
+pin register cleared between edges could change a memory's inputs inside its
+setup and hold window and store a partial word or write another entry. The
+pixel and lens domains hold state that the core reads through their resets
+(below), and a register without a reset that loads from one that clears
+between edges can load part of a word, or load at all when a decoded enable
+glitches. Cleared from a clocked source, every register of a domain changes in
+one cycle, in the core 1.6 to 2.2 ns after the edge at placement, so a
+memory's pins all clear about 1.4 ns after its hold at the edge and 2 ns
+before its next setup. Recovery and removal checks time the release on these
+trees, but no timing check traces the clear itself, so the port registers
+whose change reaches the pins (the result link, the acquisition bus and
+``lens_valid``) clear synchronously at the next edge instead.
 
 Another domain's reset reaches a domain only through a ``sync_cell``,
 as a synchronous clear, so the logic that keeps running sees no asynchronous
@@ -364,11 +364,11 @@ read:
 Crossing state                Read by    At a reset of its own domain
 ============================= ========== ==========================================================
 FIFO entries, write pointer   core       Kept. They clear at a core reset, while the core cannot read them.
+Drop count (Gray)             core       Kept. It clears at a core reset, and the core adds every step it sees.
 Phase marker (``phase_held``) core       Kept, since it has no reset. It loads only while no toggle is in flight.
 Focus hold register           lens       Kept, since it has no reset. It loads only while the request is low.
-FIFO read pointer             pixel      Cleared at a core reset. A word that the pixel side writes while it samples the change is cleared before the core leaves reset.
-Drop count (Gray)             core       Cleared at a pixel reset. The core applies each step a cycle late and drops it while the clear is high.
-Handshake levels, toggles     both       Cleared. Each is one bit, and the side that reads it treats the change as the reset.
+FIFO read pointer             pixel      Follows the write pointer through a core reset. A word that the pixel side writes or drops while it samples the jump is cleared with the rest of its side.
+Handshake levels, toggles     both       Cleared. Each is one bit, and the side that reads it sees the reset in it. The core stages the toggle change of a lens reset like a marker and drops it, since the lens clear reaches it within a cycle.
 ============================= ========== ==========================================================
 
 The regional gate enables are registers without a reset that load 1 while the
@@ -385,12 +385,14 @@ Domain     Shortest internal reset        Slowest observer (two stages + one)
 ========== ============================== ===================================
 core       15 x 5.714 = 86 ns             lens, 3 x 20 = 60 ns
 pixel      3 x 10 = 30 ns                 core, 3 x 5.714 = 17 ns
-lens       (1 + 3) x 20 = 80 ns           core, 17 ns
+lens       2 x 20 = 40 ns                 core, 17 ns
 ========== ============================== ===================================
 
-At a core reset the read side clears with the core, and the write side,
-entries included, clears within three pixel cycles while the core is still in
-reset. At a pixel reset the write side keeps its pointer and its entries, and
+At a core reset the write side, entries included, clears within four pixel
+edges, while the core is still in reset, and the read side sets its pointer to
+the synchronized write pointer on every core edge of the reset. The two
+therefore agree even when ``pix_clk`` stops through the core reset and the
+write side keeps its pointer. At a pixel reset the write side keeps its pointer and its entries, and
 the read side sets its pointer to the synchronized write pointer for as long
 as the synchronized reset is high, which it sees within three core cycles.
 An entry that the core takes before then is read whole, the entries still
@@ -416,8 +418,8 @@ placement. The sign-off times recovery and removal on every reset pin.
 
 On the lens side the focus hold register has no reset, and it stays fixed while
 the request is high. The held phase marker has no reset either, and it loads
-only once the core has taken the previous marker, so a lens reset never
-changes it while the core takes it. A core reset that arrives just after a request rose
+only once the core has taken the previous marker, so a lens reset, taken at a
+lens clock edge, never changes it while the core takes it. A core reset that arrives just after a request rose
 therefore gives the lens driver either no word or the whole word. A lens reset
 makes the core withdraw its request and discard the waiting word, and the lens
 side takes a new request only after seeing the request low, so a word is never
@@ -759,8 +761,8 @@ others keep their value in that cycle through a hold multiplexer, since an
 open strip's expected word, bank and sign are still read after its good flag
 is cleared.
 
-The gates as built are listed below. Each enable is also ORed with the
-inverted domain reset.
+The gates as built are listed below. Each enable except the FIFO entries' is
+also ORed with the inverted domain reset.
 
 =================== ==================================== ===== ===== =============================================
 Unit                Group                                Flops Gates Enable
