@@ -525,6 +525,7 @@ package wobble_bench_pkg;
     int  address;
     real request_time;
     bit  may_drop;
+    bit  reset_doubt;
     int  status_half;
     int  status_sign;
     int  status_known;
@@ -637,6 +638,8 @@ package wobble_bench_pkg;
     real                core_period;
 
     bit [31:0]          control;
+    bit [31:0]          control_doubt [$];
+    bit                 restart_before_doubt;
     bit                 invert_before;
     real                invert_time;
     calibration_t       calibration [BEAMLETS];
@@ -733,6 +736,7 @@ package wobble_bench_pkg;
 
       writer.reset();
       control = 32'h1;
+      control_doubt = {};
       invert_before = 0;
       invert_time = -1.0e30;
       window_index = 0;
@@ -903,9 +907,10 @@ package wobble_bench_pkg;
                    event_in.index, event_in.beamlet, time_pin, half, sign, known, drop);
         writer.strip_word(event_in.beamlet, event_in.index, event_in.bytes, half, sign, known, drop);
       end else if (event_in.kind == KIND_PACKET) begin
-        if (fifo_drop == NO && stored == MAYBE && event_in.payload[63:60] == 4'd3) begin
+        int opcode = int'(event_in.payload[63:60]);
+        if (fifo_drop == NO && stored == MAYBE && opcode == 3) begin
           calibration_maybe_lost(time_pin, int'(event_in.payload[52:48]), event_in.payload[31:0]);
-        end else if (fifo_drop != NO || stored == MAYBE) begin
+        end else if (fifo_drop != NO || (stored == MAYBE && opcode != 2 && opcode != 4)) begin
           fail($sformatf("bench: packet at %0.1f ns is in doubt, the scenario must not do that", time_pin));
         end else begin
           quiet = (tag & TAG_QUIET) != 0;
@@ -913,9 +918,12 @@ package wobble_bench_pkg;
           calibration_may_drop = (tag & TAG_IN_DOUBT) != 0;
           // Take STATUS with every earlier CONTROL write in force, since a read follows it
           status_half = half;
-          status_sign = sign_in_use(marker_sign, int'(control[4]));
+          status_sign = sign_in_use(marker_sign, invert_in_force());
           status_known = known;
-          packet(time_pin, event_in.payload);
+          if (stored == MAYBE)
+            packet_maybe_lost(time_pin, event_in.payload);
+          else
+            packet(time_pin, event_in.payload);
         end
       end
 
@@ -939,6 +947,7 @@ package wobble_bench_pkg;
       if (opcode == 2) begin
         int address = int'(payload[55:48]);
         if (address == REG_CONTROL) begin
+          control_doubt = {};
           restart_pending = 1;
           invert_before = control[4];
           invert_time = time_pin;
@@ -960,12 +969,42 @@ package wobble_bench_pkg;
         expectation.address = int'(payload[55:48]);
         expectation.request_time = time_pin;
         expectation.may_drop = reads_may_drop;
+        expectation.reset_doubt = 0;
         expectation.status_half = status_half;
         expectation.status_sign = status_sign;
         expectation.status_known = status_known;
         expectation.quiet = quiet;
         reads.push_back(expectation);
       end
+    endfunction
+
+    // Take a register write or read request that a pixel reset may have dropped whole. A read
+    // may then get no read-back, which READ_DROPS does not count, and a CONTROL write leaves
+    // the value before it possible until a read-back of CONTROL settles it.
+    function void packet_maybe_lost(real time_pin, bit [63:0] payload);
+      bit [31:0] earlier [$] = control_doubt;
+      bit [31:0] previous = control;
+      bit restart_before = restart_pending;
+      if (verbose)
+        $display("model: packet %h at %0.1f ns may be lost to a reset", payload, time_pin);
+      packet(time_pin, payload);
+      if (payload[63:60] == 4'd4) begin
+        reads[reads.size() - 1].may_drop = 1;
+        reads[reads.size() - 1].reset_doubt = 1;
+      end else if (int'(payload[55:48]) == REG_CONTROL) begin
+        if (earlier.size() == 0)
+          restart_before_doubt = restart_before;
+        earlier.push_back(previous);
+        control_doubt = earlier;
+      end
+    endfunction
+
+    // Give sign_invert as CONTROL holds it, open while a lost write leaves it in doubt
+    function int invert_in_force();
+      foreach (control_doubt[i])
+        if (control_doubt[i][4] != control[4])
+          return MAYBE;
+      return int'(control[4]);
     endfunction
 
     // Write calibration, which within a burst may land before or after each use
@@ -1040,6 +1079,9 @@ package wobble_bench_pkg;
 
     function void start_burst(real start, int sign, real strip_time, bit held);
       burst_record burst;
+
+      if (control_doubt.size() != 0)
+        fail($sformatf("bench: burst at %0.1f ns starts while a CONTROL write lost to a reset is unsettled", start));
 
       // Place the burst in its window
       if (restart_pending) begin
@@ -1507,8 +1549,9 @@ package wobble_bench_pkg;
       readback_log.push_back('{space, address, words[1]});
       while (reads.size() != 0 && reads[0].may_drop &&
              (reads[0].space != space || reads[0].address != address)) begin
-        void'(reads.pop_front());
-        read_drops_low++;
+        read_expectation_t skipped = reads.pop_front();
+        if (!skipped.reset_doubt)
+          read_drops_low++;
       end
       if (reads.size() == 0) begin
         fail($sformatf("read-back of space %0d address %h that was not requested", space, address));
@@ -1558,9 +1601,7 @@ package wobble_bench_pkg;
       int lost_high;
       case (expectation.address)
         REG_CONTROL: begin
-          if (data != (control & CONTROL_BITS))
-            fail($sformatf("%s: CONTROL %h, expected %h (written %h)", where, data, control & CONTROL_BITS,
-                           control));
+          check_control(data, where);
           return;
         end
         REG_STATUS: begin
@@ -1593,7 +1634,7 @@ package wobble_bench_pkg;
           low = read_drops_low;
           high = read_drops_low;
           foreach (reads[i])
-            if (reads[i].may_drop)
+            if (reads[i].may_drop && !reads[i].reset_doubt)
               high++;
         end
         REG_FOCUS_SKIPS: begin
@@ -1623,6 +1664,31 @@ package wobble_bench_pkg;
         low = 65535;
       if (data > high || data < low)
         fail($sformatf("%s: %0d, expected %0d to %0d", where, data, low, high));
+    endfunction
+
+    // Take CONTROL as written, or as an earlier write left it where a later one may be lost, and
+    // settle the doubt with the value read
+    function void check_control(bit [31:0] data, string where);
+      int found = -1;
+      if (data == (control & CONTROL_BITS)) begin
+        control_doubt = {};
+        return;
+      end
+      for (int i = control_doubt.size() - 1; i >= 0 && found < 0; i--)
+        if (data == (control_doubt[i] & CONTROL_BITS))
+          found = i;
+      if (found < 0) begin
+        string earlier = "";
+        foreach (control_doubt[i])
+          earlier = {earlier, $sformatf(" or %h", control_doubt[i] & CONTROL_BITS)};
+        fail($sformatf("%s: CONTROL %h, expected %h%s (written %h)", where, data, control & CONTROL_BITS, earlier,
+                       control));
+        return;
+      end
+      control = control_doubt[found];
+      if (found == 0)
+        restart_pending = restart_before_doubt;
+      control_doubt = {};
     endfunction
 
     function void check_status(read_expectation_t expectation, bit [31:0] data, string where);

@@ -288,11 +288,11 @@ module wobble_detector_tb;
       if (time_pin >= start - 250.0 && time_pin < start - 15.0)
         result = MAYBE;
     end
+    // A word for the last pixel edge before pix_rst_n falls may still be stored, and a word still
+    // in the FIFO as the reset reaches the core is taken or dropped. Later words are never fed.
     foreach (pix_reset_times[i]) begin
       real start = pix_reset_times[i];
-      if (time_pin >= start - 6.0 && time_pin < start)
-        return NO;
-      if (time_pin >= start - 250.0 && time_pin < start - 6.0)
+      if (time_pin >= start - 250.0 && time_pin < start)
         result = MAYBE;
     end
     return result;
@@ -492,6 +492,8 @@ module wobble_detector_tb;
   bit [127:0] sent_pixel [2];
   bit [15:0]  sent_marker [2];
   bit [1:0]   take_history = 0;
+  bit [1:0]   pass_history = 0;
+  int         pix_fall_edges = 3;
   bit         pass_checks = 0;
   int         current_tag = 0;
   bit         pix_first_armed = 0;
@@ -510,6 +512,12 @@ module wobble_detector_tb;
       pix_edges++;
     takes = pix_rst_n && pix_edges >= 5;
     take_history = {take_history[0], takes};
+
+    // Keep the port registers passing words for two edges after pix_rst_n falls, because the
+    // domain takes the reset at the second edge and clears them at the third
+    if (pix_fall_edges < 3)
+      pix_fall_edges++;
+    pass_history = {pass_history[0], takes || (!pix_rst_n && pix_fall_edges <= 2 && pass_history[0])};
 
     // Note the third pixel edge after the core leaves reset, the first one stored
     if (core_wake_pending) begin
@@ -580,7 +588,7 @@ module wobble_detector_tb;
 
     // Check the pass-through
     if (pass_checks) begin
-      if (pix_rst_n && take_history == 2'b11) begin
+      if (pass_history == 2'b11) begin
         expected_pixel = sent_pixel[1];
         expected_marker = sent_marker[1];
       end else begin
@@ -597,6 +605,7 @@ module wobble_detector_tb;
     if (pix_assert_request) begin
       pix_rst_n = 0;
       pix_assert_request = 0;
+      pix_fall_edges = 0;
       pix_reset_times.push_back($realtime);
       reset_event(EVENT_PIX);
     end else if (pix_release_request) begin

@@ -185,6 +185,12 @@
     next_period_phase();
   endtask
 
+  // Read STATUS in the first word after pix_rst_n falls, which is never stored. The read just
+  // before it may be stored or not, so this one must get no read-back either way.
+  function automatic bus_word_t stale_after_fall();
+    return packet_word(rng, read_payload(0, REG_STATUS));
+  endfunction
+
   // Reset each domain alone in mid-traffic
   task automatic test_resets();
     frame_plan reference;
@@ -218,6 +224,7 @@
     word.argument = MARK_STALE;
     mark_times.delete(MARK_STALE);
     push(word);
+    push(stale_after_fall());
     wait_mark(MARK_STALE);
     pix_assert_request = 1;
     wait (!pix_rst_n);
@@ -258,6 +265,7 @@
     word.argument = MARK_STALE;
     mark_times.delete(MARK_STALE);
     push(word);
+    push(stale_after_fall());
     wait_mark(MARK_STALE);
     pix_assert_request = 1;
     wait (!pix_rst_n);
