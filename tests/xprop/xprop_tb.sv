@@ -138,8 +138,19 @@ module xprop_tb;
             core_reset_seen <= 1'b1;
     end
 
+    // The bus outputs are zero from the third pix_clk edge after pix_rst_n falls through the fifth
+    // after it rises, the first edge that takes data
+    int pix_edge = 0;
+    int pix_fall_edge = 0;
+    int pix_last_low_edge = -100;
+
     always @(posedge pix_clk) begin
-        pix_in_reset <= !pix_rst_n;
+        pix_edge++;
+        if (!pix_rst_n && pix_last_low_edge != pix_edge - 1)
+            pix_fall_edge = pix_edge;
+        if (!pix_rst_n)
+            pix_last_low_edge = pix_edge;
+        pix_in_reset <= pix_edge >= pix_fall_edge + 2 && pix_edge <= pix_last_low_edge + 5;
         if (!pix_rst_n)
             pix_reset_seen <= 1'b1;
     end
