@@ -151,6 +151,7 @@ module wobble_detector_tb;
 
   // Domain edges since each reset port rose
   longint core_cycle = 0;
+  real    core_rise_time = 0.0;
   int     core_edges = 0;
   int     pix_edges = 0;
   int     lens_edges = 0;
@@ -373,6 +374,7 @@ module wobble_detector_tb;
 
   always @(posedge core_clk) begin
     core_cycle++;
+    core_rise_time = $realtime;
     valid_at_edge = res_valid;
     if (!core_rst_n)
       core_edges = 0;
@@ -757,6 +759,14 @@ module wobble_detector_tb;
     end
     lens_previous_ack = lens_ack && lens_rst_n;
   end
+
+  // Assert the lens reset at once, between lens_clk edges, since the lens domain takes it
+  // asynchronously. The release still comes at a falling lens_clk edge.
+  task automatic lens_reset_now();
+    lens_rst_n = 0;
+    reset_event(EVENT_LENS);
+    phase_event($realtime, -1, -1, NO);
+  endtask
 
   // Stimulus helpers
   task automatic push(bus_word_t word);

@@ -1382,6 +1382,8 @@
       "calibration_reset": calibration_reset_phase();
       "window_convention": window_convention_phase();
       "calibration_full":  calibration_full_phase();
+      "pixel_reset_phases": pixel_reset_phases_phase();
+      "lens_reset_marker": lens_reset_marker_phase();
       default:             fail($sformatf("unknown second test %s", second));
     endcase
   endtask
@@ -1933,4 +1935,381 @@
     foreach (reads[i])
       calibration_queue_case(reads[i], written, dropped);
     note($sformatf("calibration queue: %0d packets written, %0d dropped and counted", written, dropped));
+  endtask
+
+  // Pixel resets at every phase of core_clk
+  localparam int PHASE_BINS = 16;
+  localparam int PHASE_RESETS = 2 * PHASE_BINS;
+  localparam int PACKET_MARK = 1000;
+  localparam real PHASE_STRETCH = 1.005;
+
+  typedef struct {
+    int        beamlet;
+    bit [31:0] value;
+    int        mark;
+  } phase_packet_t;
+
+  phase_packet_t phase_packets [$];
+  int            phase_beamlet = 0;
+  int            phase_controls = 0;
+
+  // Queue a calibration packet for the next beamlet, or every eighth packet a CONTROL write, and
+  // mark the time it is driven. CONTROL keeps enable set and takes a new period_log2 and
+  // sign_invert each time, so a lost or partial write reads back as another value.
+  task automatic queue_phase_packet();
+    phase_packet_t entry;
+    bus_word_t word;
+    entry.mark = PACKET_MARK + phase_packets.size();
+    if (phase_packets.size() % 8 == 7) begin
+      phase_controls++;
+      entry.beamlet = -1;
+      entry.value = {27'h0, 4'((phase_controls % 15) + 1), 1'b1};
+      word = packet_word(rng, register_payload(REG_CONTROL, entry.value));
+    end else begin
+      entry.beamlet = phase_beamlet;
+      entry.value = new_calibration(phase_beamlet);
+      calibration_words[phase_beamlet] = entry.value;
+      phase_beamlet = (phase_beamlet + 1) % BEAMLETS;
+      word = packet_word(rng, calibration_payload(entry.beamlet, entry.value));
+    end
+    word.action = ACTION_MARK_TIME;
+    word.argument = entry.mark;
+    phase_packets.push_back(entry);
+    push(word);
+  endtask
+
+  // Give the place of a time in the core_clk period, as a bin of PHASE_BINS
+  function automatic real core_phase_position(real at);
+    real period = core_period * core_stretch;
+    real since = at - core_rise_time;
+    return (since - period * $floor(since / period)) / period * real'(PHASE_BINS);
+  endfunction
+
+  // Reset the pixel domain so that it takes the reset at the given phase bin of core_clk, with
+  // packets on the bus throughout, and return the bin it met
+  // The reset falls at a falling pix_clk edge and the domain takes it two rising edges later. With
+  // exact periods those edges meet only four core phases, so core_clk runs 0.5% slow, within 1% of
+  // its period, until one of them comes to the middle of the bin.
+  task automatic pixel_reset_at_phase(int target, output int bin);
+    real position;
+    forever begin
+      @(posedge pix_clk);
+      while (bus_queue.size() < 2)
+        queue_phase_packet();
+      position = core_phase_position($realtime + 2.0 * PIX_PERIOD);
+      if (int'($floor(position)) == target && position - $floor(position) >= 0.1 && position - $floor(position) <= 0.9)
+        break;
+      core_stretch = PHASE_STRETCH;
+    end
+    pix_assert_request = 1;
+    wait (!pix_rst_n);
+    bus_queue.delete();
+    repeat (2) @(posedge pix_clk);
+    bin = int'($floor(core_phase_position($realtime)));
+    if (bin >= PHASE_BINS)
+      bin = PHASE_BINS - 1;
+    core_stretch = 1.0;
+  endtask
+
+  // Tell whether a packet reached the FIFO: driven, and not for the first edge after a fall of
+  // pix_rst_n, the only one driven before the domain takes data again
+  function automatic bit phase_packet_sent(phase_packet_t entry);
+    real at;
+    if (!mark_times.exists(entry.mark))
+      return 0;
+    at = mark_times[entry.mark];
+    foreach (pix_reset_times[i])
+      if (at >= pix_reset_times[i] && at < pix_reset_times[i] + PIX_PERIOD)
+        return 0;
+    return 1;
+  endfunction
+
+  // Last two words written to each entry
+  bit [31:0] phase_last [BEAMLETS];
+  bit [31:0] phase_earlier [BEAMLETS];
+  bit [31:0] phase_control_last;
+  bit [31:0] phase_control_earlier;
+  int        phase_kept_earlier = 0;
+  int        phase_checked = 0;
+
+  // Read back the given calibration entries and CONTROL, and require each to hold its last word
+  // or, for a packet near a reset, the one before it. Each then holds the word read.
+  task automatic check_phase_entries(int beamlets [$], bit with_control);
+    int first = scoreboard.readback_log.size();
+    bit seen [BEAMLETS];
+    bit control_seen = 0;
+    for (int b = 0; b < BEAMLETS; b++)
+      seen[b] = 0;
+    foreach (beamlets[i]) begin
+      push(packet_word(rng, read_payload(1, beamlets[i])));
+      push_idle(8);
+    end
+    if (with_control) begin
+      push(packet_word(rng, read_payload(0, REG_CONTROL)));
+      push_idle(2);
+    end
+    drain_bus();
+    wait_scoreboard();
+    for (int i = first; i < scoreboard.readback_log.size(); i++) begin
+      readback_t entry = scoreboard.readback_log[i];
+      int b = entry.address % BEAMLETS;
+      if (entry.space == 1 && !seen[b]) begin
+        seen[b] = 1;
+        phase_checked++;
+        if (entry.data != phase_last[b] && entry.data != phase_earlier[b])
+          fail($sformatf("beamlet %0d reads %h, neither its last word %h nor the one before it %h", b, entry.data,
+                         phase_last[b], phase_earlier[b]));
+        else if (entry.data != phase_last[b])
+          phase_kept_earlier++;
+        phase_last[b] = entry.data;
+        phase_earlier[b] = entry.data;
+      end else if (entry.space == 0 && entry.address == REG_CONTROL && !control_seen) begin
+        control_seen = 1;
+        phase_checked++;
+        if (entry.data != (phase_control_last & CONTROL_BITS) && entry.data != (phase_control_earlier & CONTROL_BITS))
+          fail($sformatf("CONTROL reads %h, neither its last write %h nor the one before it %h", entry.data,
+                         phase_control_last, phase_control_earlier));
+        else if (entry.data != (phase_control_last & CONTROL_BITS))
+          phase_kept_earlier++;
+        phase_control_last = entry.data;
+        phase_control_earlier = entry.data;
+      end
+    end
+    foreach (beamlets[i])
+      if (!seen[beamlets[i]])
+        fail($sformatf("no read-back of the calibration of beamlet %0d", beamlets[i]));
+    if (with_control && !control_seen)
+      fail("no read-back of CONTROL");
+  endtask
+
+  // Take the packets of one run in the order they were driven, and list the entries that the
+  // last twelve before the reset wrote, which may still have been in the FIFO
+  task automatic phase_run_entries(int first, output int beamlets [$], output bit with_control);
+    int recent = 0;
+    beamlets = {};
+    with_control = 0;
+    for (int i = first; i < phase_packets.size(); i++)
+      if (phase_packet_sent(phase_packets[i])) begin
+        if (phase_packets[i].beamlet < 0) begin
+          phase_control_earlier = phase_control_last;
+          phase_control_last = phase_packets[i].value;
+        end else begin
+          phase_earlier[phase_packets[i].beamlet] = phase_last[phase_packets[i].beamlet];
+          phase_last[phase_packets[i].beamlet] = phase_packets[i].value;
+        end
+      end
+    for (int i = phase_packets.size() - 1; i >= first && recent < 12; i--)
+      if (phase_packet_sent(phase_packets[i])) begin
+        recent++;
+        if (phase_packets[i].beamlet < 0)
+          with_control = 1;
+        else if (!(phase_packets[i].beamlet inside {beamlets}))
+          beamlets.push_back(phase_packets[i].beamlet);
+      end
+  endtask
+
+  // Reset the pixel domain in runs of calibration and CONTROL writes, at every phase of core_clk,
+  // and read back what the packets near each reset wrote, then every entry
+  task automatic pixel_reset_phases_phase();
+    int hits [PHASE_BINS];
+    bit [31:0] found [BEAMLETS];
+    int matched;
+    int sent = 0;
+    string counts = "";
+
+    settle();
+    note("calibration words for 32 beamlets and CONTROL, then pixel resets in runs of packets");
+    set_control(1, 0, 0);
+    write_all_calibration(0, BEAMLETS);
+    wait_scoreboard();
+    for (int b = 0; b < BEAMLETS; b++) begin
+      phase_last[b] = calibration_words[b];
+      phase_earlier[b] = calibration_words[b];
+    end
+    phase_control_last = 32'h1;
+    phase_control_earlier = 32'h1;
+    foreach (hits[i])
+      hits[i] = 0;
+    phase_packets = {};
+
+    // Place each reset in its bin, the bins taken in a scattered order
+    for (int n = 0; n < PHASE_RESETS; n++) begin
+      int target = (n * 5) % PHASE_BINS;
+      int bin;
+      int first = phase_packets.size();
+      int beamlets [$];
+      bit with_control;
+      for (int k = 0; k < 6; k++)
+        queue_phase_packet();
+      wait_mark(phase_packets[first + 5].mark);
+      pixel_reset_at_phase(target, bin);
+      hits[bin]++;
+      repeat (rng.range(2, 4)) @(negedge pix_clk);
+      pix_release_request = 1;
+      wait (!pix_release_request);
+      wait (pix_edges >= 5);
+      phase_run_entries(first, beamlets, with_control);
+      check_phase_entries(beamlets, with_control);
+    end
+    foreach (hits[i])
+      counts = {counts, $sformatf(" %0d", hits[i])};
+    note($sformatf("%0d pixel resets by core_clk phase, in bins of 1/%0d period:%s", PHASE_RESETS, PHASE_BINS, counts));
+    foreach (hits[i])
+      if (hits[i] == 0)
+        fail($sformatf("bench: no pixel reset met core_clk phase bin %0d", i));
+    foreach (phase_packets[i])
+      sent += phase_packet_sent(phase_packets[i]);
+    note($sformatf("%0d of %0d packets driven before a reset, %0d CONTROL writes; %0d entries read near the resets, %0d held the word before the last",
+                   sent, phase_packets.size(), phase_controls, phase_checked, phase_kept_earlier));
+
+    // Read every entry back at the end
+    read_calibration_back(BEAMLETS, phase_last, matched, found);
+    for (int b = 0; b < BEAMLETS; b++)
+      if (found[b] != phase_last[b] && found[b] != phase_earlier[b])
+        fail($sformatf("beamlet %0d reads %h, neither its last word %h nor the one before it %h", b, found[b],
+                       phase_last[b], phase_earlier[b]));
+    read_quiet(0, REG_CONTROL);
+    if (scoreboard.last_readback != (phase_control_last & CONTROL_BITS) &&
+        scoreboard.last_readback != (phase_control_earlier & CONTROL_BITS))
+      fail($sformatf("CONTROL reads %h, neither its last write %h nor the one before it %h", scoreboard.last_readback,
+                     phase_control_last, phase_control_earlier));
+    note($sformatf("%0d of 32 beamlets hold their last calibration word at the end, CONTROL %h", matched,
+                   scoreboard.last_readback));
+  endtask
+
+  // Lens resets after a marker change
+  localparam int MARKER_FIRST_NS = 20;
+  localparam int MARKER_LAST_NS = 60;
+  localparam int MARKER_STEP_NS = 2;
+  localparam real LENS_HOLD_NS = 400.0;
+  localparam real MARKER_BURST_LAG = 1000.0;
+
+  // Change the marker on a falling lens_clk edge to a value other than the present one, never
+  // zero, and return the time of the change
+  task automatic change_marker(output bit [1:0] value, output real at);
+    value = (lens_phase == 2'b11) ? 2'b01 : lens_phase + 2'b01;
+    phase_request_value = value;
+    phase_request = 1;
+    wait (!phase_request);
+    at = $realtime;
+  endtask
+
+  // Release the lens reset and note the marker that the lens side sends again once it has
+  // sampled the port. It reaches the core within 100 ns of that sample, five lens_clk edges
+  // after the release at the latest.
+  task automatic release_lens(bit [1:0] value);
+    lens_release_request = 1;
+    wait (!lens_release_request);
+    phase_event($realtime + 100.0, value[0], value[1], YES);
+  endtask
+
+  // Reset the lens domain at a sweep of times after a marker change, some of them while the
+  // marker is on its way to the core, and read STATUS in the reset and after it
+  task automatic marker_sweep();
+    int offsets = 0;
+    note($sformatf("lens resets %0d to %0d ns after a marker change, in steps of %0d ns", MARKER_FIRST_NS,
+                   MARKER_LAST_NS, MARKER_STEP_NS));
+    for (int offset = MARKER_FIRST_NS; offset <= MARKER_LAST_NS; offset += MARKER_STEP_NS) begin
+      bit [1:0] value;
+      real changed;
+      real fall;
+      change_marker(value, changed);
+      pause(real'(offset));
+      lens_reset_now();
+      fall = $realtime;
+
+      // The core marks the phase unknown while the lens domain is in reset
+      pause(120.0);
+      request_read(0, REG_STATUS);
+      pause_until(fall + LENS_HOLD_NS);
+      release_lens(value);
+
+      // After the release the core holds the marker that the lens side sends again
+      pause(400.0);
+      read_quiet(0, REG_STATUS);
+      if (scoreboard.last_readback[2:0] != {value[1], value[0], 1'b1})
+        fail($sformatf("STATUS %h after a lens reset %0.1f ns after the marker changed to half %0d sign %0d",
+                       scoreboard.last_readback, fall - changed, value[0], value[1]));
+      offsets++;
+    end
+    note($sformatf("%0d lens resets after a marker change, STATUS read in each reset and after it", offsets));
+  endtask
+
+  // Restart a window of two by a lens reset in the flight of the next period's marker, with the
+  // last window's focus word still shown on lens_valid when it is not the first trial
+  // The marker changes 1 us after the strips end, once the burst has surely started, because a
+  // restart that the core takes in the burst's first cycle goes to that burst.
+  task automatic marker_restart_case(int trial);
+    burst_record bursts [3];
+    real last_time;
+    real changed;
+    int started;
+    int rises;
+
+    set_control(1, 1, 0);
+    for (int n = 0; n < 3; n++) begin
+      started = scoreboard.bursts_started;
+      full_period(last_time);
+      if (n == 0) begin
+        bit [1:0] value;
+        int offset = rng.range(31, 40);
+        pause_until(last_time + MARKER_BURST_LAG);
+        current_sign = 1 - current_sign;
+        value = {current_sign[0], 1'b0};
+        phase_request_value = value;
+        phase_request = 1;
+        wait (!phase_request);
+        changed = $realtime;
+        pause(real'(offset));
+        if (trial > 0 && !lens_valid)
+          fail("bench: the last window's focus word is no longer shown at the lens reset");
+        lens_reset_now();
+        note($sformatf("lens reset %0d ns after the marker change to half A sign %0d, lens_valid %0d", offset,
+                       current_sign, lens_valid));
+        ack_policy = 0;
+        repeat (3) @(negedge lens_clk);
+        release_lens(value);
+        rises = lens_rises;
+      end
+      if (n == 2)
+        ack_policy = 1;
+      wait_results(started);
+      if (scoreboard.bursts_started != started + 1) begin
+        fail($sformatf("%0d bursts from one live frame", scoreboard.bursts_started - started));
+        return;
+      end
+      bursts[n] = scoreboard.latest_burst;
+      if (n == 1 && lens_rises != rises)
+        fail("lens_valid rose after the lens reset before the restarted window closed");
+      if (n != 0)
+        next_period_phase();
+    end
+
+    // Require the window restarted at the burst after the reset, and the closing burst's focus word
+    if (bursts[0].window_index != 0 || bursts[1].window_index != 0 || bursts[2].window_index != 1 ||
+        bursts[1].window_end || !bursts[2].window_end)
+      fail($sformatf("bench: the model places bursts %0d to %0d at window indices %0d %0d %0d", bursts[0].number,
+                     bursts[2].number, bursts[0].window_index, bursts[1].window_index, bursts[2].window_index));
+    if (!bursts[2].focus_seen || !bursts[2].focus_sent)
+      fail($sformatf("burst %0d closes a window of bursts %0d and %0d, focus packet %0d sent %0d", bursts[2].number,
+                     bursts[1].number, bursts[2].number, bursts[2].focus_seen, bursts[2].focus_sent));
+    else
+      note($sformatf("burst %0d closes the window of bursts %0d and %0d, focus word %0d", bursts[2].number,
+                     bursts[1].number, bursts[2].number, $signed(bursts[2].focus_word)));
+  endtask
+
+  task automatic lens_reset_marker_phase();
+    settle();
+    set_control(1, 0, 0);
+    marker_sweep();
+    note("calibration with a weight for every beamlet, window at line 0, word 0");
+    write_all_calibration(0, BEAMLETS);
+    set_window(0, 0);
+    drain_bus();
+    stimulus.random_defocus(0, BEAMLETS);
+    for (int trial = 0; trial < 2; trial++)
+      marker_restart_case(trial);
+    wait (lens_valid);
+    ack_policy = 0;
+    read_quiet(0, REG_STATUS);
   endtask
