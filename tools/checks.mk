@@ -145,7 +145,8 @@ check-equiv: $(CHECK_NETLIST) tools/equiv/wobble_detector.yaml scripts/edit_netl
 	echo "check-equiv: PASS, equivalent in $$seconds s"
 
 # Lane and strip memory pin gating in every run of the testbench, with a monitor bound to their clocks,
-# and the pins of every memory held to the rising edges of its clock
+# the pins of every memory held to the rising edges of its clock, the strip FIFO entries that the core
+# may take held still, and the held phase marker held while it crosses to the core
 # GATING_BREAK=lane_in_use runs a copy of the RTL in which a lane never leaves use,
 # GATING_BREAK=test_enable one in which lane 2's gate takes an inverted test enable, and
 # GATING_BREAK=sram_output one in which memory 2's output gate is held open. All three must fail.
@@ -156,7 +157,7 @@ GATING_FAULT_sram_output := tests/faults/sram_output_gate_held.patch
 GATING_TIMEOUT ?= 300
 GATING_DIR := $(CHECK_DIR)/$(if $(GATING_BREAK),gating_break_$(GATING_BREAK),gating)
 GATING_BENCH := model/wobble_model.sv tb/wobble_bench_pkg.sv tb/wobble_detector_tb.sv tests/gating/lane_gate_check.sv \
-	tests/gating/memory_pin_timing.sv
+	tests/gating/memory_pin_timing.sv tests/gating/strip_fifo_hold.sv tests/gating/phase_marker_hold.sv
 # Each run takes the core clock's period from design.json, as the sign-off's testbench runs do.
 GATING_RUNS := $(shell python3 -c "import json; design = json.load(open('design.json')); \
 	period = next(clock['period_ns'] for clock in design['clocks'] if clock['port'] == 'core_clk'); \
