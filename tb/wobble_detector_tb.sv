@@ -151,6 +151,7 @@ module wobble_detector_tb;
 
   // Domain edges since each reset port rose
   longint core_cycle = 0;
+  real    core_rise_time = 0.0;
   int     core_edges = 0;
   int     pix_edges = 0;
   int     lens_edges = 0;
@@ -288,11 +289,11 @@ module wobble_detector_tb;
       if (time_pin >= start - 250.0 && time_pin < start - 15.0)
         result = MAYBE;
     end
+    // A word for the last pixel edge before pix_rst_n falls may still be stored, and a word still
+    // in the FIFO as the reset reaches the core is taken or dropped. Later words are never fed.
     foreach (pix_reset_times[i]) begin
       real start = pix_reset_times[i];
-      if (time_pin >= start - 6.0 && time_pin < start)
-        return NO;
-      if (time_pin >= start - 250.0 && time_pin < start - 6.0)
+      if (time_pin >= start - 250.0 && time_pin < start)
         result = MAYBE;
     end
     return result;
@@ -373,6 +374,7 @@ module wobble_detector_tb;
 
   always @(posedge core_clk) begin
     core_cycle++;
+    core_rise_time = $realtime;
     valid_at_edge = res_valid;
     if (!core_rst_n)
       core_edges = 0;
@@ -492,6 +494,8 @@ module wobble_detector_tb;
   bit [127:0] sent_pixel [2];
   bit [15:0]  sent_marker [2];
   bit [1:0]   take_history = 0;
+  bit [1:0]   pass_history = 0;
+  int         pix_fall_edges = 3;
   bit         pass_checks = 0;
   int         current_tag = 0;
   bit         pix_first_armed = 0;
@@ -510,6 +514,12 @@ module wobble_detector_tb;
       pix_edges++;
     takes = pix_rst_n && pix_edges >= 5;
     take_history = {take_history[0], takes};
+
+    // Keep the port registers passing words for two edges after pix_rst_n falls, because the
+    // domain takes the reset at the second edge and clears them at the third
+    if (pix_fall_edges < 3)
+      pix_fall_edges++;
+    pass_history = {pass_history[0], takes || (!pix_rst_n && pix_fall_edges <= 2 && pass_history[0])};
 
     // Note the third pixel edge after the core leaves reset, the first one stored
     if (core_wake_pending) begin
@@ -580,7 +590,7 @@ module wobble_detector_tb;
 
     // Check the pass-through
     if (pass_checks) begin
-      if (pix_rst_n && take_history == 2'b11) begin
+      if (pass_history == 2'b11) begin
         expected_pixel = sent_pixel[1];
         expected_marker = sent_marker[1];
       end else begin
@@ -597,6 +607,7 @@ module wobble_detector_tb;
     if (pix_assert_request) begin
       pix_rst_n = 0;
       pix_assert_request = 0;
+      pix_fall_edges = 0;
       pix_reset_times.push_back($realtime);
       reset_event(EVENT_PIX);
     end else if (pix_release_request) begin
@@ -748,6 +759,14 @@ module wobble_detector_tb;
     end
     lens_previous_ack = lens_ack && lens_rst_n;
   end
+
+  // Assert the lens reset at once, between lens_clk edges, since the lens domain takes it
+  // asynchronously. The release still comes at a falling lens_clk edge.
+  task automatic lens_reset_now();
+    lens_rst_n = 0;
+    reset_event(EVENT_LENS);
+    phase_event($realtime, -1, -1, NO);
+  endtask
 
   // Stimulus helpers
   task automatic push(bus_word_t word);
