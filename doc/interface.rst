@@ -445,6 +445,12 @@ from the FIFO. The first strip word after the reset opens a new frame,
 which starts a burst when it ends if that word was taken in half B. A lens
 reset ends no frame, so the frame goes on in the half of its first word.
 
+A lens reset restarts the window from the next burst to start in the core.
+Counted from the word that ends a frame's strips at the west pins, the burst
+that those strips start takes a lens reset whose port falls more than 20 ns
+before that word, and leaves one that falls more than 100 ns after it to a
+later burst. Between the two it may take the reset or leave it.
+
 After each reset the first access (a bus word, a link word, a lens
 acknowledge) may come at the first edge that takes data (table in `Clocks and
 resets`_), and it is treated like any other. A bus word presented while the
