@@ -304,6 +304,42 @@ foreach net [memory_tree_nets] {
     set_net_routing -layers $cts(trunk_layers) [get_nets [$net getName]]
 }
 
+# Upsize the entry trees and the weak buffers of the gates' own trees
+# The memory region's entry tree spans 2 mm with 158 gates, and the tree builder drives its
+# branches with cells of drive 4 and 8, whose long wires made the region's gates 0.15 ns later at
+# a trial than at release 2.3, so that its latest registers passed the 3.0 ns insertion. Every
+# branching cell of an entry tree takes drive 16, which brought the gates' registers 0.3 ns
+# earlier at that trial. On the gates' own trees each cell of drive 1 or 2 takes drive 4.
+proc upsize_tree {nets branch_drive single_drive} {
+    set upsized 0
+    set front $nets
+    while {[llength $front] > 0} {
+        set next {}
+        foreach net $front {
+            foreach iterm [$net getITerms] {
+                set load [$iterm getInst]
+                if {![$iterm isInputSignal] || ![regexp {^sg13g2_(buf|inv)_(\d+)$} [[$load getMaster] getName] -> kind drive]} {
+                    continue
+                }
+                set output [[$load findITerm [expr {$kind eq "buf" ? "X" : "Y"}]] getNet]
+                set fanout [expr {[llength [$output getITerms]] - 1}]
+                set want [expr {$fanout > 1 ? $branch_drive : $single_drive}]
+                if {$drive < $want && [string match clkbuf_* [$load getName]]} {
+                    $load swapMaster [[ord::get_db] findMaster sg13g2_${kind}_$want]
+                    incr upsized
+                }
+                lappend next $output
+            }
+        }
+        set front $next
+    }
+    return $upsized
+}
+set upsized [upsize_tree [lmap {name root} $entry_roots {lindex $root 1}] 16 4]
+puts "cts: $upsized branching cells of the entry trees upsized to drive 16"
+set upsized [upsize_tree [lmap gate [entry_gates] {output_net $gate GCLK}] 4 4]
+puts "cts: $upsized cells of the entry gates' own trees upsized to drive 4"
+
 # Route the entry trees wide on the upper layers, down to the nets that feed the gates
 # Their wires span a region, 2 mm for the memory region's, and its gates' registers come 0.4 to
 # 0.8 ns after the gates, so the trees' own delay decides the region's latest registers.
