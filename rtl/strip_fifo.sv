@@ -19,7 +19,7 @@ module strip_fifo (
 
     localparam int DEPTH = 8;
 
-    logic [77:0] entry [DEPTH];
+    logic [DEPTH-1:0][77:0] entry;
 
     logic [3:0]  write_binary;
     logic [3:0]  write_gray;
