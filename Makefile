@@ -58,7 +58,7 @@ SPARE_PNG := $(FLOW_DIR)/final/spares.png
 CORNER_VIEWS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 	$(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
 
-.PHONY: synth floorplan scan pdn spares global stitch place cts shift route eco gds final release-1.2 release-2.1 release-2.2 check-spares clock-report utilization check-floorplan path-classes pin-positions clean FORCE
+.PHONY: synth floorplan scan pdn spares global stitch place cts shift route eco gds final release-1.2 release-2.1 release-2.2 release-2.3 check-spares clock-report utilization check-floorplan path-classes pin-positions clean FORCE
 
 synth: $(NETLIST)
 floorplan: $(FLOORPLAN_DB)
@@ -237,6 +237,15 @@ RELEASE_2_2_SHA256 := \
 	1e13e83b55691d88f959dec750c68d655ca69215d224601e5f52a822c000ad11:$(DESIGN).v \
 	fb392d5c0c2a8325b334ef8c3f916d3090bd5a7e67ff4b24f0db47fb5d0d6d51:$(DESIGN).gds
 
+# Release 2.3, three repairs
+RELEASE_2_3_COMMIT := d73f359
+RELEASE_2_3_FINAL := build/flow/final
+RELEASE_2_3_SHA256 := \
+	efe10d5b0047759b64d4c376e419a063e3685c898e18d8e34e40d258687fb399:$(DESIGN).odb \
+	8245722f3a5c896b56af1eab02c2d6f5b7e7ec68ca302fd9a5f7f929c8dabc1a:$(DESIGN).def \
+	09fcc58c0c6080b90732293a4cbfdfc04a54a38e2181e63a430d43fcd08ea1cb:$(DESIGN).v \
+	ff60e76aafbf9eda0796897881a2f17285ddf41ab1e56294a8b4fb82f186161e:$(DESIGN).gds
+
 # $(1) release name, $(2) variable prefix
 define release_rule
 release-$(1):
@@ -260,6 +269,7 @@ endef
 $(eval $(call release_rule,1.2,RELEASE_1_2))
 $(eval $(call release_rule,2.1,RELEASE_2_1))
 $(eval $(call release_rule,2.2,RELEASE_2_2))
+$(eval $(call release_rule,2.3,RELEASE_2_3))
 
 # Pin shapes of release 1.2, which every layout keeps
 # Rebuild release 1.2 first (make release-1.2); the file is committed.
