@@ -99,17 +99,17 @@ arrivals at the slow corner, nominal RC, with the 5% late derate, are:
 ============ ============== ===========================================================
 Clock        Mean (ns)      Notes
 ============ ============== ===========================================================
-``core_clk`` 2.696          Skew 0.813 ns over every sink, the memory clock pins included (0.413 ns over the registers), 95.5% of the registers behind a regional or entry gate
-``pix_clk``  2.711          Padded towards 2.7 ns to line up the bus pass-through
-``lens_clk`` 2.612          Padded to the core's insertion
-``scan_clk`` 3.698          Shift mode, through the clock multiplexers
+``core_clk`` 2.438          Skew 0.815 ns over every sink, the memory clock pins included (0.307 ns over the registers), 95.6% of the registers behind a regional or entry gate
+``pix_clk``  2.624          Padded towards 2.7 ns to line up the bus pass-through
+``lens_clk`` 2.431          Padded to the core's insertion
+``scan_clk`` 3.494          Shift mode, through the clock multiplexers
 ============ ============== ===========================================================
 
 Since release 2.2, 190 entry clock gates inside the regions clock the tables
 that load one entry at a time (plan, section Power recovery). They are internal
 and change nothing at the pins, but the insertion rose from release 2.1's
-2.087 ns mean to 2.696 ns, which your tree must allow for. The memory clock
-pins lead the domain's latest register by up to 0.813 ns, against the
+2.087 ns mean to 2.438 ns, which your tree must allow for. The memory clock
+pins lead the domain's latest register by up to 0.815 ns, against the
 requirements' 0.6 ns (README, section Targets and results).
 
 *Wobble detector clock report* gives the minimum, mean and maximum of every
@@ -151,8 +151,8 @@ islands over the routed layout:
 ``build/flow/spares/spares.txt`` lists every spare with its island, cell and
 place, and ``make check-spares`` holds the routed layout to it. Every cell of
 the block has an island within 200 um, except the state memory's pin
-registers in the channel under it, which are within 280 um (274 um at release
-2.3). The spares are 1.63% of the other standard cells' area, and none is in
+registers in the channel under it, which are within 280 um (276 um at release
+2.4). The spares are 1.63% of the other standard cells' area, and none is in
 use. By region of the plan:
 
 ============== ======= ===== ===============
@@ -281,30 +281,30 @@ each mode and are not timed as signals. Hold every reset port high in shift
 mode, because the first stages of each reset synchronizer keep their
 asynchronous clear and are on the chains.
 
-========= ============ ===========
-Chains    Domain       Flops
-========= ============ ===========
-0 to 11   ``core_clk`` 1,163 each
-12        ``core_clk`` 1,162
-13 and 14 ``pix_clk``  722 and 721
-15        ``lens_clk`` 44
-========= ============ ===========
+========================== ============ ===========
+Chains                     Domain       Flops
+========================== ============ ===========
+0, 3, 6 and 9              ``core_clk`` 1,163 each
+1, 2, 4, 5, 7, 8, 10 to 12 ``core_clk`` 1,162 each
+13 and 14                  ``pix_clk``  720 and 719
+15                         ``lens_clk`` 44
+========================== ============ ===========
 
-The 16,605 flops take 1,163 shift cycles to load. ``sign_invert`` is on a
+The 16,593 flops take 1,163 shift cycles to load. ``sign_invert`` is on a
 chain like every other functional register.
 
 Open items
 ----------
 
-- The core clock skew over every sink is 0.813 ns, over the requirements'
+- The core clock skew over every sink is 0.815 ns, over the requirements'
   0.6 ns, because the memory clock pins lead their pin registers by 0.45 to
-  0.6 ns and those stand up to 0.28 ns before the latest registers.
+  0.6 ns and those stand up to 0.25 ns before the latest registers.
 - The global router ends one track over its adjusted capacity on one Metal3
   gcell edge, with no edge short of its real tracks. Detailed routing ends
   with no violation.
-- The state memory's pin registers are up to 274 um from the nearest spare
+- The state memory's pin registers are up to 276 um from the nearest spare
   island, since their fenced channel holds no other rows.
-- The worst memory read has +0.024 ns of setup slack at the slow corner on the
+- The worst memory read has +0.046 ns of setup slack at the slow corner on the
   hand-off views (``make memory-reads``), and it is the worst setup path.
 - The kit's extra DRC rules and the density check were not run, and the SRAMs
   are black boxes to DRC and LVS.
