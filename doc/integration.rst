@@ -130,7 +130,7 @@ faster clock that the reset touches, less that clock's setup uncertainty:
 ``lens_rst_n`` in functional mode, and 19.4 ns for each in shift mode. The core
 synchronizer stands beside its pin. Inside the block each released reset
 reaches its pins through a balanced buffer tree from the synchronizer, the
-core's in 1.6 to 2.1 ns at placement.
+core's in 2.6 to 3.2 ns at placement.
 
 Spare cells
 -----------

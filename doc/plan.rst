@@ -345,9 +345,13 @@ pixel and lens domains hold state that the core reads through their resets
 (below), and a register without a reset that loads from one that clears
 between edges can load part of a word, or load at all when a decoded enable
 glitches. Cleared from a clocked source, every register of a domain changes in
-one cycle, in the core 1.6 to 2.2 ns after the edge at placement, so a
-memory's pins all clear about 1.4 ns after its hold at the edge and 2 ns
-before its next setup. Recovery and removal checks time the release on these
+one cycle. The core's tree reaches its clear pins 2.6 to 3.2 ns after the
+synchronizer's clock edge at placement, and the memories are clocked about
+0.5 ns ahead of the synchronizer, so a memory's pins clear 3.3 to 4.1 ns
+after the memory's own edge. Its hold window ends about 0.9 ns after that
+edge, and its setup window at the next edge opens about 1.8 ns after the last
+pin has cleared, since the memory's setup times are negative. Recovery and
+removal checks time the release on these
 trees, but no timing check traces the clear itself, so the port registers
 whose change reaches the pins (the result link, the acquisition bus and
 ``lens_valid``) clear synchronously at the next edge instead.
@@ -413,8 +417,8 @@ tree of fanout 8 on that net, as for a clock, and the tree's nets are held
 against repair until routing. Repair reads a long tree wire as a fault and
 would otherwise string buffers along it: at release 1.0 thirty of them in
 series brought the farthest core reset pin to 4.9 ns after the synchronizer.
-Held, the core tree reaches its pins 1.6 to 2.2 ns after the synchronizer at
-placement. The sign-off times recovery and removal on every reset pin.
+Held, the core tree reaches its pins 2.6 to 3.2 ns after the synchronizer's
+clock edge at placement. The sign-off times recovery and removal on every reset pin.
 
 On the lens side the focus hold register has no reset, and it stays fixed while
 the request is high. The held phase marker has no reset either, and it loads
