@@ -12,7 +12,10 @@ same way and added the findings T1 to T5. The power recovery (plan, section
 Power recovery) was reviewed before its RTL, and added the findings P1 to P10.
 The repairs of release 2.3 (a core reset taken at a clock edge, the window
 parameters latched as a burst starts, a calibration write in every free cycle)
-were reviewed before their layout, and added the findings V1 to V13.
+were reviewed before their layout, and added the findings V1 to V13. The
+reset changes of release 2.4 (every domain's reset taken at a clock edge, and
+the FIFO, the drop count and the phase marker kept through their own domain's
+reset) were reviewed before their layout, and added the findings W1 to W8.
 
 Severity is serious where the case gives a wrong result or a timing failure
 that the plan would not catch, and minor where it affects a figure or a
@@ -30,7 +33,7 @@ budget.
    * - R1
      - A reset of one domain alone leaves the FIFO pointers apart. A pixel reset with both pointers at 19 (Gray 11010) clears three Gray bits at once, so the core can sample 28 and read 9 stale words. A core reset alone lets the pixel side write on, and after release the core sees phantom entries.
      - serious
-     - Each side of the FIFO is also cleared by the other domain's reset, synchronized, and each internal reset lasts long enough for the other side to clear before it ends (Resets in the plan). The core drops the strip in progress, packets are single words, so there is no partial packet.
+     - A core reset clears the write side through its synchronized copy while the read side follows the write pointer, and a pixel reset keeps the write side's pointer while the read side skips to it, so the pointers never part and never jump (Resets in the plan). The core drops the strip in progress, and packets are single words, so there is no partial packet.
      - ``resets``: each reset alone with words in the FIFO and the pointers past a wrap
    * - R2
      - The focus handshake across resets. A lens reset with ``lens_valid`` high drops the word while the core's request stays high, so the word is shown again after release. A core reset one lens cycle after the request rises clears the hold register while the lens side loads it.
@@ -175,7 +178,7 @@ budget.
    * - P6
      - With the FIFO entry gates held open during a pixel reset, the entries would load the tap's output while the core side still reads them.
      - not a fault
-     - No change. Every FIFO entry keeps its asynchronous reset, which holds it at zero for the whole pixel reset in release 2.1 and now alike, so an edge through the open gate changes nothing. The plan now says so (Clears and resets).
+     - No change at release 2.2, when every FIFO entry kept its asynchronous reset. Since release 2.4 the entries have no reset and their gates stay closed through a pixel reset (plan, Clears and resets).
      - ``resets``, and the four-state reset simulation
    * - P7
      - If the sum and table stages loaded only on a written word, a mark-only FIFO entry (the end of a frame's strips) would leave the previous word in them.
@@ -220,8 +223,8 @@ budget.
    * - V5
      - A pixel reset clears the FIFO entries asynchronously while the core may read one. A calibration or register-write packet read in that instant can reach the register unit with some payload bits cleared before the synchronized pixel reset arrives, and change a calibration word or CONTROL, which the reset should leave alone.
      - serious
-     - Not mended in this release. The plan and the README list it as open. The mend would keep the entries and the write pointer out of the asynchronous pixel reset.
-     - None
+     - Mended in release 2.4. The entries and the write pointer keep their values through a pixel reset, and the core sets its read pointer to the synchronized write pointer while the synchronized reset is high, so an entry is taken whole or skipped and never taken twice. The pixel reset is taken at a clock edge, so the kept registers never load from one that clears between edges.
+     - ``pixel_reset_phases`` behind ``resets`` seed 2, and the FIFO hold monitor of ``make check-gating``, which failed on release 2.3's RTL (23 visible entries changed) and passes
    * - V6
      - The table of shortest internal resets overstated each: the core's is 15 periods when the fall is taken at the third edge and the rise at the first, the pixel's 50 ns and the lens's 80 ns.
      - minor
@@ -262,3 +265,43 @@ budget.
      - minor
      - The integration notes ask for every reset port held high in shift mode.
      - ``make check-scan`` (resets held high)
+   * - W1
+     - A core reset, or a core and pixel reset together, with ``pix_clk`` stopped. The write side keeps its pointer, since the pixel reset now needs a clock edge, while the core cleared its read pointer to 0, so after the release the core read old entries again and performed their packets twice (CONTROL read back 0x7 instead of its reset value).
+     - serious
+     - The read pointer follows the synchronized write pointer on every core edge of a core reset, through a synchronizer that keeps sampling in reset, so the two agree whether or not the write side had an edge to clear. The write pointer is held in Gray code alone.
+     - ``core_reset_replay`` behind ``overlap`` seed 6: on the RTL whose read pointer cleared to 0 it replayed the FIFO after five of its six stopped parts, and it passes
+   * - W2
+     - The testbench's pass-through check and the four-state check still expected the bus outputs zero as soon as ``pix_rst_n`` fell.
+     - serious
+     - Both checks expect the bus outputs zero from the edge after the one at which the domain takes the reset, as the interface gives it.
+     - ``resets`` seeds 2 and 3, ``make check-xprop``
+   * - W3
+     - FIFO_DROPS lost drops at a pixel reset: the pixel count cleared and the core discarded steps while its clear was high, so a word dropped at the reset, or every drop that a stopped core had not yet seen, was never counted.
+     - minor
+     - The count keeps its value through a pixel reset and clears only at a core reset, and the core adds every step it sees.
+     - ``drops_reset`` behind ``backpressure`` seed 9: release 2.3's RTL read 0 in all three parts, and it passes
+   * - W4
+     - A fall of a reset port inside the hold time of the edge before it can be taken one edge early, which the interface's edge counts left out.
+     - minor
+     - The interface gives the setup and the hold case, and the bus words that a pixel reset may drop count both.
+     - None, since a zero-delay simulation cannot place a fall inside a hold window
+   * - W5
+     - The lens reset was still asserted asynchronously, and the held marker's load enable is decoded from lens registers that clear at that instant, so the marker could load a half-cleared sample while the core staged it.
+     - minor
+     - The lens domain also enters reset at the second edge of its clock, and ``lens_valid`` clears synchronously.
+     - ``lens_reset_marker`` behind ``phase`` seed 5 and the phase marker monitor of ``make check-gating`` (the glitch itself needs a timed simulation)
+   * - W6
+     - The plan gave three pixel cycles for the write side to clear at a core reset, where the synchronizer and the synchronous clear take up to four edges.
+     - minor
+     - The plan says four pixel edges. The core reset lasts at least 86 ns, so nothing changes.
+     - None
+   * - W7
+     - No run put a register or calibration packet in the FIFO at a pixel reset and read the registers back.
+     - minor
+     - A case resets the pixel domain at every phase of ``core_clk`` in a run of calibration and CONTROL writes and reads every beamlet and CONTROL back.
+     - ``pixel_reset_phases`` behind ``resets`` seed 2
+   * - W8
+     - Statements of the documents no longer true for the changed design: every entry gate ORed with the inverted reset, the FIFO clearing on both sides at a pixel reset, the toggle treated as the reset, a core clock alone needed for a reset, the open item of the FIFO, the rows P6, R1 and V5, the memory region's activity list, the port registers that clear synchronously, the FIFO's eight entries at most.
+     - minor
+     - Each statement is corrected in the plan, the interface, the integration notes and this table.
+     - None
