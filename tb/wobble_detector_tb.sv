@@ -650,11 +650,26 @@ module wobble_detector_tb;
   bit        lens_seen_word = 0;
   int        lens_rises = 0;
 
+  // Lens edges since lens_rst_n last fell, counted from the first edge after the fall. The domain
+  // takes the reset at the second and lens_valid clears at the third, so the handshake goes on
+  // until then.
+  int  lens_fall_edges = 3;
+  real lens_fall_time = -1.0;
+
+  function automatic void lens_fall_noted();
+    lens_fall_edges = 0;
+    lens_fall_time = $realtime;
+    reset_event(EVENT_LENS);
+    phase_event($realtime, -1, -1, NO);
+  endfunction
+
   always @(posedge lens_clk) begin
     if (!lens_rst_n)
       lens_edges = 0;
     else
       lens_edges++;
+    if (lens_fall_edges < 3 && $realtime > lens_fall_time)
+      lens_fall_edges++;
     if (phase_record && lens_rst_n && lens_edges >= 4) begin
       phase_event($realtime, lens_phase[0], lens_phase[1], YES);
     end
@@ -671,11 +686,15 @@ module wobble_detector_tb;
   endfunction
 
   always @(negedge lens_clk) begin
-    // Check the focus handshake
-    if (!lens_rst_n) begin
+    bit port_cleared;
+
+    // Check the focus handshake, with lens_valid held low from the third edge after lens_rst_n fell
+    // until the domain leaves reset
+    port_cleared = lens_fall_edges >= 3 && (!lens_rst_n || lens_edges <= 3);
+    if (port_cleared) begin
       if (lens_checks)
         assert (lens_valid === 1'b0)
-          else fail("lens_valid high while the lens domain is in reset");
+          else fail("lens_valid high from the third lens_clk edge after lens_rst_n fell, in the lens reset");
       if (lens_previous_valid)
         lens_fall();
       lens_previous_valid = 0;
@@ -718,8 +737,7 @@ module wobble_detector_tb;
     if (lens_assert_request || lens_pulse_request != 0) begin
       if (lens_rst_n) begin
         lens_rst_n = 0;
-        reset_event(EVENT_LENS);
-        phase_event($realtime, -1, -1, NO);
+        lens_fall_noted();
       end
       lens_assert_request = 0;
       if (lens_pulse_request > 0) begin
@@ -745,8 +763,8 @@ module wobble_detector_tb;
       phase_request = 0;
     end
 
-    // Drive the acknowledge
-    if (!lens_rst_n) begin
+    // Drive the acknowledge, at random once the domain ignores it, from the third edge after the fall
+    if (!lens_rst_n && lens_fall_edges >= 2) begin
       lens_ack = rng.chance(50);
     end else if (!lens_valid) begin
       lens_ack = 0;
@@ -757,15 +775,14 @@ module wobble_detector_tb;
       else
         ack_wait--;
     end
-    lens_previous_ack = lens_ack && lens_rst_n;
+    lens_previous_ack = lens_ack && (lens_rst_n || lens_fall_edges < 2);
   end
 
-  // Assert the lens reset at once, between lens_clk edges, since the lens domain takes it
-  // asynchronously. The release still comes at a falling lens_clk edge.
+  // Drop lens_rst_n at once, at any time between lens_clk edges. The domain still takes the reset
+  // at the second edge after the fall, and the release comes at a falling lens_clk edge.
   task automatic lens_reset_now();
     lens_rst_n = 0;
-    reset_event(EVENT_LENS);
-    phase_event($realtime, -1, -1, NO);
+    lens_fall_noted();
   endtask
 
   // Stimulus helpers
