@@ -490,6 +490,13 @@ package wobble_bench_pkg;
     bit                   loop_checked;
     int                   loop_cycles;
     bit                   held;
+    bit                   restart_open;
+    int                   take_log2;
+    bit                   take_end;
+    int                   leave_index;
+    int                   leave_log2;
+    bit                   leave_end;
+    real                  window_falls [$];
 
     function new();
       received_count = 0;
@@ -502,6 +509,7 @@ package wobble_bench_pkg;
       loop_checked = 1;
       loop_cycles = -1;
       held = 0;
+      restart_open = 0;
       for (int b = 0; b < BEAMLETS; b++) begin
         received[b] = 0;
         valid_seen[b] = 0;
@@ -647,6 +655,10 @@ package wobble_bench_pkg;
     int                 window_index;
     int                 period_log2;
     bit                 restart_pending;
+    real                lens_reset_falls [$];
+    burst_record        restart_open_burst;
+    int                 restarts_taken;
+    int                 restarts_left;
     integration_state_t states [BEAMLETS][$];
     int                 bursts_started;
     bit                 pass_done;
@@ -717,6 +729,8 @@ package wobble_bench_pkg;
       quiet = 0;
       readbacks = 0;
       verbose = 0;
+      restarts_taken = 0;
+      restarts_left = 0;
     endfunction
 
     // Reset the core. Requests that had time to be answered before it must have been.
@@ -742,6 +756,10 @@ package wobble_bench_pkg;
       window_index = 0;
       period_log2 = 0;
       restart_pending = 0;
+      restart_open_burst = null;
+      for (int i = lens_reset_falls.size() - 1; i >= 0; i--)
+        if (lens_reset_falls[i] < at)
+          lens_reset_falls.delete(i);
       bursts_started = 0;
       pass_done = 0;
       burst_known = 0;
@@ -781,10 +799,17 @@ package wobble_bench_pkg;
       writer.drop_open_strips();
     endfunction
 
+    // The window restart of a lens reset is placed from lens_reset_falls as each burst starts
     function void reset_lens();
-      restart_pending = 1;
       foreach (lens_expected[i])
         lens_expected[i].burst.lens_optional = 1;
+    endfunction
+
+    function bit lens_fall_before(real at);
+      foreach (lens_reset_falls[i])
+        if (lens_reset_falls[i] < at)
+          return 1;
+      return 0;
     endfunction
 
     function void forget_calibration();
@@ -1079,22 +1104,55 @@ package wobble_bench_pkg;
 
     function void start_burst(real start, int sign, real strip_time, bit held);
       burst_record burst;
+      bit restart;
+      real window_falls [$];
 
       if (control_doubt.size() != 0)
         fail($sformatf("bench: burst at %0.1f ns starts while a CONTROL write lost to a reset is unsettled", start));
+      if (restart_open_burst != null)
+        fail($sformatf("bench: burst at %0.1f ns starts before a result of burst %0d settled its window restart",
+                       start, restart_open_burst.number));
 
-      // Place the burst in its window
-      if (restart_pending) begin
+      // Give this burst the lens resets that fall more than 20 ns before the word that ends its
+      // strips, and leave open those from 20 ns before that word to 100 ns after it
+      restart = restart_pending;
+      for (int i = lens_reset_falls.size() - 1; i >= 0; i--)
+        if (lens_reset_falls[i] < start - 20.0) begin
+          restart = 1;
+          lens_reset_falls.delete(i);
+        end else if (lens_reset_falls[i] <= start + 100.0) begin
+          window_falls.push_back(lens_reset_falls[i]);
+        end
+
+      burst = new();
+      bursts_started++;
+      burst.number = bursts_started;
+
+      // Place the burst in its window, or keep both places where a lens reset near the strips' end
+      // leaves the restart open. The first result's window end flag then tells them apart.
+      if (window_falls.size() != 0 && !restart) begin
+        burst.restart_open = 1;
+        burst.window_falls = window_falls;
+        burst.take_log2 = int'(control[3:1]);
+        burst.take_end = burst.take_log2 == 0;
+        burst.leave_index = window_index;
+        burst.leave_log2 = (window_index == 0) ? int'(control[3:1]) : period_log2;
+        burst.leave_end = window_index == (1 << burst.leave_log2) - 1;
+        if (burst.take_end == burst.leave_end)
+          fail($sformatf("bench: a lens reset at %0.1f ns near the strips' end at %0.1f ns leaves window index 0 or %0d, which give the same window end",
+                         window_falls[0], start, window_index));
+        restart_open_burst = burst;
+      end else if (window_falls.size() != 0) begin
+        fail($sformatf("bench: a lens reset at %0.1f ns near the strips' end at %0.1f ns meets a burst that restarts anyway",
+                       window_falls[0], start));
+      end
+      if (restart) begin
         window_index = 0;
         period_log2 = int'(control[3:1]);
         restart_pending = 0;
       end
       if (window_index == 0)
         period_log2 = int'(control[3:1]);
-
-      burst = new();
-      bursts_started++;
-      burst.number = bursts_started;
       burst.window_index = window_index;
       burst.period_log2 = period_log2;
       burst.window_end = (window_index == (1 << period_log2) - 1);
@@ -1114,7 +1172,8 @@ package wobble_bench_pkg;
       pass_done = 1;
       for (int b = 0; b < BEAMLETS; b++)
         burst.calibration[b].options = calibration[b].options;
-      window_index = burst.window_end ? 0 : window_index + 1;
+      if (!burst.restart_open)
+        window_index = burst.window_end ? 0 : window_index + 1;
 
       // Close earlier bursts, whose results are all in by now, but not the one a held burst follows
       if (!held)
@@ -1126,8 +1185,37 @@ package wobble_bench_pkg;
       burst_start_time = start;
       burst_known = 1;
       if (verbose)
-        $display("[%10.1f ns] model: burst %0d%s, window index %0d of %0d, sign %0d", start, burst.number,
-                 held ? " (held)" : "", burst.window_index, 1 << burst.period_log2, burst.sign);
+        $display("[%10.1f ns] model: burst %0d%s, window index %0d of %0d%s, sign %0d", start, burst.number,
+                 held ? " (held)" : "", burst.window_index, 1 << burst.period_log2,
+                 burst.restart_open ? $sformatf(" or 0 of %0d", 1 << burst.take_log2) : "", burst.sign);
+    endfunction
+
+    // Place a burst whose restart was left open, by the window end flag of its first result
+    function void settle_restart(burst_record burst, bit window_end);
+      bit took = window_end == burst.take_end;
+      burst.restart_open = 0;
+      restart_open_burst = null;
+      if (took) begin
+        burst.window_index = 0;
+        burst.period_log2 = burst.take_log2;
+        foreach (burst.window_falls[i])
+          foreach (lens_reset_falls[j])
+            if (lens_reset_falls[j] == burst.window_falls[i]) begin
+              lens_reset_falls.delete(j);
+              break;
+            end
+        restarts_taken++;
+      end else begin
+        burst.window_index = burst.leave_index;
+        burst.period_log2 = burst.leave_log2;
+        restarts_left++;
+      end
+      burst.window_end = burst.window_index == (1 << burst.period_log2) - 1;
+      window_index = burst.window_end ? 0 : burst.window_index + 1;
+      period_log2 = burst.period_log2;
+      if (verbose)
+        $display("model: burst %0d %s the restart of the lens reset at %0.1f ns, window index %0d of %0d", burst.number,
+                 took ? "took" : "left", burst.window_falls[0], burst.window_index, 1 << burst.period_log2);
     endfunction
 
     function burst_record find_burst(int number);
@@ -1158,6 +1246,8 @@ package wobble_bench_pkg;
         return;
       end
       where = $sformatf("burst %0d beamlet %0d", burst.number, beamlet);
+      if (burst.restart_open)
+        settle_restart(burst, window_end);
       if (burst.received[beamlet]) begin
         fail($sformatf("%s: second result packet", where));
         return;
@@ -1310,6 +1400,12 @@ package wobble_bench_pkg;
 
       if (burst.finalized)
         return;
+      if (burst.restart_open) begin
+        if (!burst.abandoned)
+          fail($sformatf("burst %0d closed with no result to settle its window restart", burst.number));
+        burst.restart_open = 0;
+        restart_open_burst = null;
+      end
       burst.finalized = 1;
       summarize(burst);
       for (int b = 0; b < BEAMLETS; b++)
@@ -1706,7 +1802,8 @@ package wobble_bench_pkg;
         fail($sformatf("%s: burst running while the bench is idle", where));
       if (data[10:4] != bursts_started % 128)
         fail($sformatf("%s: burst count %0d, expected %0d", where, data[10:4], bursts_started % 128));
-      if (!restart_pending && data[17:11] != window_index)
+      if (!restart_pending && restart_open_burst == null && !lens_fall_before(expectation.request_time) &&
+          data[17:11] != window_index)
         fail($sformatf("%s: period index %0d, expected %0d", where, data[17:11], window_index));
       if (data[31:18] != 0)
         fail($sformatf("%s: bits 31:18 are %h", where, data[31:18]));

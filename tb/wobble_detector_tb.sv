@@ -661,6 +661,7 @@ module wobble_detector_tb;
     lens_fall_time = $realtime;
     reset_event(EVENT_LENS);
     phase_event($realtime, -1, -1, NO);
+    scoreboard.lens_reset_falls.push_back($realtime);
   endfunction
 
   always @(posedge lens_clk) begin

@@ -2182,7 +2182,7 @@
   localparam int MARKER_LAST_NS = 60;
   localparam int MARKER_STEP_NS = 2;
   localparam real LENS_HOLD_NS = 400.0;
-  localparam real MARKER_BURST_LAG = 1000.0;
+  localparam real MARKER_BURST_LAG = 200.0;
 
   // Change the marker on a falling lens_clk edge to a value other than the present one, never
   // zero, and return the time of the change
@@ -2237,8 +2237,8 @@
 
   // Restart a window of two by a lens reset in the flight of the next period's marker, with the
   // last window's focus word still shown on lens_valid when it is not the first trial
-  // The marker changes 1 us after the strips end, once the burst has surely started, because a
-  // restart that the core takes in the burst's first cycle goes to that burst.
+  // The marker changes 200 ns after the strips end, too late to apply to their last word, so the
+  // lens reset falls more than 100 ns after that word and must go to the next burst.
   task automatic marker_restart_case(int trial);
     burst_record bursts [3];
     real last_time;
