@@ -82,7 +82,7 @@
       "+test=workload +seed=1",
       "+test=resets +seed=2 +then=pixel_reset_phases +then_seed=19",
       "+test=resets +seed=3 +then=calibration_reset +then_seed=16",
-      "+test=phase +seed=4",
+      "+test=phase +seed=4 +then=lens_reset_window +then_seed=21",
       "+test=phase +seed=5 +then=lens_reset_marker +then_seed=20",
       "+test=overlap +seed=6",
       "+test=window +seed=7 +then=calibration_rate +then_seed=14",

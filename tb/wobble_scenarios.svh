@@ -1384,6 +1384,7 @@
       "calibration_full":  calibration_full_phase();
       "pixel_reset_phases": pixel_reset_phases_phase();
       "lens_reset_marker": lens_reset_marker_phase();
+      "lens_reset_window": lens_reset_window_phase();
       default:             fail($sformatf("unknown second test %s", second));
     endcase
   endtask
@@ -2311,5 +2312,135 @@
       marker_restart_case(trial);
     wait (lens_valid);
     ack_policy = 0;
+    read_quiet(0, REG_STATUS);
+  endtask
+
+  // Lens resets near the end of a frame's strips
+  localparam int  END_GAP_WORDS = 30;
+  localparam real RESTART_TAKEN_NS = 20.0;
+  localparam real RESTART_LEFT_NS = 100.0;
+
+  // Run one period of beamlets 0 to 7 with the live strips ended by a word below the window, 30
+  // idle words after the last strip word, and drop lens_rst_n at the given offset from the pin
+  // time of that word. The gap keeps the marker of every strip word clear of the reset.
+  task automatic lens_window_period(real offset, output burst_record burst);
+    frame_plan live;
+    int started = scoreboard.bursts_started;
+    int index;
+    real end_time;
+    real fall;
+    string side;
+    stimulus.make(current_sign);
+    send_reference(plan_of(0, 0, 0, 8, 0));
+    pause(400.0);
+    set_phase(PHASE_B, current_sign);
+    pause(400.0);
+    live = plan_of(0, 0, 0, 8, 1);
+    live.build(rng);
+    index = live.words.size() - 1;
+    for (int i = 0; i < END_GAP_WORDS; i++)
+      live.insert(index, idle_word(rng));
+    mark_word(live, index, MARK_LAST);
+    mark_times.delete(MARK_LAST);
+    foreach (live.words[i])
+      push(live.words[i]);
+    wait_mark(MARK_LAST);
+    end_time = mark_times[MARK_LAST] + real'(END_GAP_WORDS) * PIX_PERIOD;
+
+    // Drop the reset and release it at a falling lens_clk edge two to five periods later
+    pause_until(end_time + offset);
+    lens_reset_now();
+    fall = $realtime;
+    repeat (rng.range(3, 6)) @(negedge lens_clk);
+    lens_release_request = 1;
+    wait (!lens_release_request);
+    side = (fall > end_time) ? "after" : "before";
+    note($sformatf("lens_rst_n low from %0.1f ns %s the word that ends the strips, for %0.0f ns", (fall > end_time) ?
+                   fall - end_time : end_time - fall, side, $realtime - fall));
+    drain_bus();
+    wait_results(started);
+    burst = scoreboard.latest_burst;
+    if (scoreboard.bursts_started != started + 1)
+      fail($sformatf("%0d bursts from one live frame", scoreboard.bursts_started - started));
+    next_period_phase();
+  endtask
+
+  // Require a burst placed at a window index, with no restart left open since the last call
+  int placed_settled = 0;
+
+  function automatic void expect_placed(burst_record burst, int index, string cause);
+    int settled = scoreboard.restarts_taken + scoreboard.restarts_left;
+    if (burst == null)
+      return;
+    if (settled != placed_settled)
+      fail($sformatf("bench: the model left open the restart of burst %0d %s", burst.number, cause));
+    placed_settled = settled;
+    if (burst.window_index != index)
+      fail($sformatf("bench: burst %0d is placed at window index %0d %s, not %0d", burst.number, burst.window_index,
+                     cause, index));
+    else
+      note($sformatf("burst %0d at window index %0d %s", burst.number, index, cause));
+  endfunction
+
+  // Place lens resets more than 20 ns before the word that ends a frame's strips, which the burst of
+  // those strips must take, more than 100 ns after it, which must go to the next burst, and between
+  // the two, where either is accepted, in a window of two
+  task automatic lens_reset_window_phase();
+    burst_record burst;
+    burst_record last;
+    real offsets [3];
+    int taken_before;
+    int taken_start = scoreboard.restarts_taken;
+    int left_start = scoreboard.restarts_left;
+    int open_cases = 0;
+
+    settle();
+    placed_settled = taken_start + left_start;
+    note("calibration for beamlets 0 to 7, window of 2 at line 0, word 0");
+    write_all_calibration(0, 8);
+    set_window(0, 0);
+    drain_bus();
+    set_control(1, 1, 0);
+    stimulus.random_defocus(0, 8);
+    plain_period(0, 0, 0, 8);
+    expect_placed(scoreboard.latest_burst, 0, "after the CONTROL write");
+
+    // Take a reset that falls more than 20 ns before the strips end into their own burst
+    lens_window_period(-RESTART_TAKEN_NS - real'(rng.range(5, 60)), burst);
+    expect_placed(burst, 0, "restarted by the lens reset before its strips ended");
+    plain_period(0, 0, 0, 8);
+    expect_placed(scoreboard.latest_burst, 1, "closing the restarted window");
+
+    // Leave one that falls more than 100 ns after them to the next burst
+    lens_window_period(RESTART_LEFT_NS + real'(rng.range(5, 60)), burst);
+    expect_placed(burst, 0, "opening a window, with a lens reset after its strips ended");
+    plain_period(0, 0, 0, 8);
+    expect_placed(scoreboard.latest_burst, 0, "restarted by the lens reset after the last strips ended");
+    plain_period(0, 0, 0, 8);
+    expect_placed(scoreboard.latest_burst, 1, "closing the restarted window");
+
+    // Accept either burst for a reset between the two, after a burst at index 0
+    offsets[0] = -RESTART_TAKEN_NS + real'(rng.range(0, 10));
+    offsets[1] = real'(rng.range(30, 60));
+    offsets[2] = RESTART_LEFT_NS - real'(rng.range(0, 10));
+    foreach (offsets[i]) begin
+      last = scoreboard.latest_burst;
+      if (last != null && last.window_index != 0)
+        plain_period(0, 0, 0, 8);
+      taken_before = scoreboard.restarts_taken;
+      lens_window_period(offsets[i], burst);
+      if (burst != null) begin
+        open_cases++;
+        note($sformatf("burst %0d %s the lens reset at %0.0f ns from its strips' end, window index %0d", burst.number,
+                       scoreboard.restarts_taken != taken_before ? "took" : "left", offsets[i], burst.window_index));
+      end
+    end
+    plain_period(0, 0, 0, 8);
+    note($sformatf("%0d lens resets between %0.0f ns before and %0.0f ns after the strips' end: %0d taken by their burst, %0d left to the next",
+                   open_cases, RESTART_TAKEN_NS, RESTART_LEFT_NS, scoreboard.restarts_taken - taken_start,
+                   scoreboard.restarts_left - left_start));
+    if (scoreboard.restarts_taken - taken_start + scoreboard.restarts_left - left_start != open_cases)
+      fail($sformatf("bench: the model settled %0d open restarts, %0d were placed", scoreboard.restarts_taken -
+                     taken_start + scoreboard.restarts_left - left_start, open_cases));
     read_quiet(0, REG_STATUS);
   endtask
