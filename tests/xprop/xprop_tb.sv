@@ -122,8 +122,9 @@ module xprop_tb;
     endfunction
 
     // Track the resets for the checks
-    // A domain counts as reset once its port has been low at one of its own rising edges, and
-    // every check waits until all three domains have been reset once.
+    // Each domain takes its reset at the second rising edge of its clock after the port falls and
+    // clears its port registers at the third. A domain counts as reset once its port has been low
+    // at that third edge, and every check waits until all three domains have been reset once.
     bit core_reset_seen = 1'b0;
     bit pix_reset_seen = 1'b0;
     bit lens_reset_seen = 1'b0;
@@ -132,9 +133,20 @@ module xprop_tb;
     bit lens_in_reset = 1'b0;
     wire armed = core_reset_seen && pix_reset_seen && lens_reset_seen;
 
+    // res_valid is low from the third core_clk edge after core_rst_n falls through the 16th after
+    // it rises, the last still in reset
+    int core_edge = 0;
+    int core_fall_edge = 0;
+    int core_last_low_edge = -100;
+
     always @(posedge core_clk) begin
-        core_in_reset <= !core_rst_n;
+        core_edge++;
+        if (!core_rst_n && core_last_low_edge != core_edge - 1)
+            core_fall_edge = core_edge;
         if (!core_rst_n)
+            core_last_low_edge = core_edge;
+        core_in_reset <= core_edge >= core_fall_edge + 2 && core_edge <= core_last_low_edge + 16;
+        if (!core_rst_n && core_edge >= core_fall_edge + 2)
             core_reset_seen <= 1'b1;
     end
 
@@ -151,13 +163,24 @@ module xprop_tb;
         if (!pix_rst_n)
             pix_last_low_edge = pix_edge;
         pix_in_reset <= pix_edge >= pix_fall_edge + 2 && pix_edge <= pix_last_low_edge + 5;
-        if (!pix_rst_n)
+        if (!pix_rst_n && pix_edge >= pix_fall_edge + 2)
             pix_reset_seen <= 1'b1;
     end
 
+    // lens_valid is low from the third lens_clk edge after lens_rst_n falls through the third after
+    // it rises, the last still in reset
+    int lens_edge = 0;
+    int lens_fall_edge = 0;
+    int lens_last_low_edge = -100;
+
     always @(posedge lens_clk) begin
-        lens_in_reset <= !lens_rst_n;
+        lens_edge++;
+        if (!lens_rst_n && lens_last_low_edge != lens_edge - 1)
+            lens_fall_edge = lens_edge;
         if (!lens_rst_n)
+            lens_last_low_edge = lens_edge;
+        lens_in_reset <= lens_edge >= lens_fall_edge + 2 && lens_edge <= lens_last_low_edge + 3;
+        if (!lens_rst_n && lens_edge >= lens_fall_edge + 2)
             lens_reset_seen <= 1'b1;
     end
 
