@@ -87,7 +87,7 @@
       "+test=overlap +seed=6",
       "+test=window +seed=7 +then=calibration_rate +then_seed=14",
       "+test=drops +seed=8 +then=calibration_full +then_seed=18",
-      "+test=backpressure +seed=9",
+      "+test=backpressure +seed=9 +then=drops_reset +then_seed=22",
       "+test=invalid +seed=10 +then=window_convention +then_seed=17",
       "+test=edges +seed=11 +then=lags +then_seed=13",
       "+test=held +seed=12 +then=window_restart +then_seed=15"

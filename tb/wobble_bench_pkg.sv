@@ -891,7 +891,7 @@ package wobble_bench_pkg;
 
     // Take a word from the west pins, with the marker's half and sign bit as the core held them.
     // A strip keeps the marker's own sign, and sign_invert acts on the burst alone.
-    function void bus_word(real time_pin, bit [127:0] pixel, bit [15:0] marker, int tag, int stored,
+    function void bus_word(real time_pin, bit [127:0] pixel, bit [15:0] marker, int tag, int stored, bit cut,
                            int half, int marker_sign, int known);
       tap_event_t event_in;
       int drop;
@@ -919,7 +919,8 @@ package wobble_bench_pkg;
         drop = either(fifo_drop, overrun);
         if (stored == MAYBE)
           drop = either(drop, MAYBE);
-        if (fifo_drop == YES)
+        // A word that a pixel reset may take from the tap is not certain to be counted
+        if (fifo_drop == YES && !cut)
           fifo_drops_low++;
         if (fifo_drop != NO)
           fifo_drops_high++;

@@ -289,14 +289,29 @@ module wobble_detector_tb;
       if (time_pin >= start - 250.0 && time_pin < start - 15.0)
         result = MAYBE;
     end
-    // A word for the last pixel edge before pix_rst_n falls may still be stored, and a word still
-    // in the FIFO as the reset reaches the core is taken or dropped. Later words are never fed.
+    // A word for either of the two pixel edges before pix_rst_n falls may still be stored, and a
+    // word still in the FIFO as the reset reaches the core is taken or dropped. Later words are
+    // never fed. With core_clk stopped the FIFO keeps its words until the core runs again, so every
+    // word stored in the stop before the fall is in doubt.
     foreach (pix_reset_times[i]) begin
       real start = pix_reset_times[i];
       if (time_pin >= start - 250.0 && time_pin < start)
         result = MAYBE;
+      foreach (scoreboard.slow_windows[j])
+        if (scoreboard.slow_windows[j].stopped && time_pin >= scoreboard.slow_windows[j].start_time &&
+            time_pin < start && start <= scoreboard.slow_windows[j].end_time)
+          result = MAYBE;
     end
     return result;
+  endfunction
+
+  // Tell whether a word was presented for one of the two pixel edges before pix_rst_n fell, which
+  // the reset may take from the tap before the FIFO stores or drops it
+  function automatic bit cut_by_pixel_reset(real time_pin);
+    foreach (pix_reset_times[i])
+      if (time_pin >= pix_reset_times[i] - 2.0 * PIX_PERIOD && time_pin < pix_reset_times[i])
+        return 1;
+    return 0;
   endfunction
 
   task automatic process_feed(real limit);
@@ -320,7 +335,7 @@ module wobble_detector_tb;
         int known;
         phase_at(fed.time_pin, half, sign, known);
         scoreboard.bus_word(fed.time_pin, fed.word.pixel, fed.word.marker, fed.word.tag,
-                    stored_class(fed.time_pin), half, sign, known);
+                    stored_class(fed.time_pin), cut_by_pixel_reset(fed.time_pin), half, sign, known);
       end else if (arrival_time < limit) begin
         arrival_t arrival = arrivals.pop_front();
         if (arrival.kind == 1)
@@ -505,6 +520,20 @@ module wobble_detector_tb;
   real        first_access_time = 0.0;
   real        mark_times [int];
 
+  // Note a fall of pix_rst_n. The model places the words stored in a stop of core_clk against
+  // the fall only if it comes within its feed lag of the stop.
+  function automatic void pix_fall_noted();
+    pix_fall_edges = 0;
+    pix_reset_times.push_back($realtime);
+    reset_event(EVENT_PIX);
+    foreach (scoreboard.slow_windows[i])
+      if (scoreboard.slow_windows[i].stopped && scoreboard.slow_windows[i].start_time <= $realtime &&
+          scoreboard.slow_windows[i].end_time > $realtime &&
+          $realtime - scoreboard.slow_windows[i].start_time > FEED_LAG - 150.0)
+        fail($sformatf("bench: pixel reset at %0.1f ns, %0.0f ns into a stop of core_clk, too late for the model",
+                       $realtime, $realtime - scoreboard.slow_windows[i].start_time));
+  endfunction
+
   always @(posedge pix_clk) begin
     bit takes;
     fed_word_t fed;
@@ -607,9 +636,7 @@ module wobble_detector_tb;
     if (pix_assert_request) begin
       pix_rst_n = 0;
       pix_assert_request = 0;
-      pix_fall_edges = 0;
-      pix_reset_times.push_back($realtime);
-      reset_event(EVENT_PIX);
+      pix_fall_noted();
     end else if (pix_release_request) begin
       pix_rst_n = 1;
       pix_release_request = 0;

@@ -1385,6 +1385,7 @@
       "pixel_reset_phases": pixel_reset_phases_phase();
       "lens_reset_marker": lens_reset_marker_phase();
       "lens_reset_window": lens_reset_window_phase();
+      "drops_reset":       drops_reset_phase();
       default:             fail($sformatf("unknown second test %s", second));
     endcase
   endtask
@@ -2443,4 +2444,115 @@
       fail($sformatf("bench: the model settled %0d open restarts, %0d were placed", scoreboard.restarts_taken -
                      taken_start + scoreboard.restarts_left - left_start, open_cases));
     read_quiet(0, REG_STATUS);
+  endtask
+
+  // FIFO drops across a pixel reset
+  localparam int DROPS_STOPPED = 0;
+  localparam int DROPS_RESTARTED = 1;
+  localparam int DROPS_RUNNING = 2;
+
+  // Stop core_clk on an empty FIFO in a reference frame of beamlets 0 to 7, send the eight strip
+  // words that fill the FIFO and some that it drops, and reset the pixel domain with the bus idle
+  // around the fall, so that the model knows every drop. core_clk runs again after the release
+  // (stopped), while the domain is in reset (restarted), or from the fall on (running). With the
+  // core still stopped after the release, a few more words of the new frame are dropped too.
+  task automatic drops_reset_case(int mode);
+    frame_plan reference;
+    bus_word_t word;
+    int first = rng.below(6);
+    int dropped = rng.range(3, 8);
+    int after = (mode == DROPS_STOPPED) ? rng.range(3, 8) : 0;
+    int index;
+    int low_before = scoreboard.fifo_drops_low;
+    string how [3] = '{"stopped through the reset", "restarted inside the reset", "running from the fall"};
+
+    stimulus.make(current_sign);
+    set_phase(PHASE_A, current_sign);
+    pause(400.0);
+    reference = plan_of(0, 0, 0, 8, 0);
+    reference.build(rng);
+    index = reference.position(first, 1, 0);
+    for (int i = 0; i < index; i++)
+      push(reference.words[i]);
+
+    // Stop the core with the FIFO empty, then fill it and drop the rest
+    push_idle(20);
+    word = idle_word(rng);
+    word.action = ACTION_STOP_CORE;
+    push(word);
+    push_idle(12);
+    for (int i = index; i < index + 8 + dropped; i++)
+      push(reference.words[i]);
+    push_idle(10);
+    while (bus_queue.size() != 0)
+      @(negedge pix_clk);
+
+    // Reset the pixel domain, with core_clk restarted at the fall when it runs through the reset
+    if (mode == DROPS_RUNNING) begin
+      word = idle_word(rng);
+      word.action = ACTION_START_CORE;
+      push(word);
+    end
+    pix_assert_request = 1;
+    wait (!pix_rst_n);
+    push_idle(2);
+    if (mode == DROPS_RESTARTED) begin
+      word = idle_word(rng);
+      word.action = ACTION_START_CORE;
+      push(word);
+    end
+    push_idle(2);
+    drain_bus();
+    pix_release_request = 1;
+    wait (!pix_release_request);
+    wait (pix_edges >= 5);
+
+    // Send strip words of the new frame, which a still full FIFO drops
+    push_idle(20);
+    for (int i = 0; i < 8; i++) begin
+      bit [7:0] bytes [8];
+      for (int k = 0; k < 8; k++)
+        bytes[k] = rng.next();
+      if (i < after || mode != DROPS_STOPPED)
+        push(pixel_word(rng, 8 + first, bytes, 0, 0));
+    end
+    push_idle(12);
+    if (mode == DROPS_STOPPED) begin
+      word = idle_word(rng);
+      word.action = ACTION_START_CORE;
+      push(word);
+    end
+    push_idle(28);
+    drain_bus();
+    pause(1000.0);
+
+    // Require the model to know every drop, then read FIFO_DROPS
+    wait_scoreboard();
+    note($sformatf("core_clk %s: %0d words dropped before the reset and %0d after it, model %0d to %0d in all",
+                   how[mode], dropped, after, scoreboard.fifo_drops_low, scoreboard.fifo_drops_high));
+    if (scoreboard.fifo_drops_low != scoreboard.fifo_drops_high || scoreboard.fifo_drops_low != low_before + dropped + after)
+      fail($sformatf("bench: the model counts %0d to %0d FIFO drops, not exactly %0d", scoreboard.fifo_drops_low,
+                     scoreboard.fifo_drops_high, low_before + dropped + after));
+    read_quiet(0, REG_FIFO_DROPS);
+    if (scoreboard.last_readback != 32'(scoreboard.fifo_drops_low))
+      fail($sformatf("FIFO_DROPS reads %0d after a pixel reset with core_clk %s, %0d words were dropped",
+                     scoreboard.last_readback, how[mode], scoreboard.fifo_drops_low));
+
+    // Store a whole period again
+    plain_period(0, 0, 0, 8);
+  endtask
+
+  task automatic drops_reset_phase();
+    settle();
+    note("calibration for beamlets 0 to 7, window at line 0, word 0, then FIFO drops across pixel resets");
+    write_all_calibration(0, 8);
+    set_window(0, 0);
+    drain_bus();
+    stimulus.random_defocus(0, 8);
+    plain_period(0, 0, 0, 8);
+    read_quiet(0, REG_FIFO_DROPS);
+    drops_reset_case(DROPS_STOPPED);
+    drops_reset_case(DROPS_RESTARTED);
+    drops_reset_case(DROPS_RUNNING);
+    check_counters();
   endtask
