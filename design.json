@@ -84,7 +84,7 @@
       "+test=resets +seed=3 +then=calibration_reset +then_seed=16",
       "+test=phase +seed=4 +then=lens_reset_window +then_seed=21",
       "+test=phase +seed=5 +then=lens_reset_marker +then_seed=20",
-      "+test=overlap +seed=6",
+      "+test=overlap +seed=6 +then=core_reset_replay +then_seed=23",
       "+test=window +seed=7 +then=calibration_rate +then_seed=14",
       "+test=drops +seed=8 +then=calibration_full +then_seed=18",
       "+test=backpressure +seed=9 +then=drops_reset +then_seed=22",

@@ -24,6 +24,7 @@ module wobble_detector_tb;
   bit          settings_ready = 0;
   bit          resets_applied = 0;
   bit          core_stopped = 0;
+  bit          pix_stopped = 0;
 
   random_source       rng;
   detector_scoreboard scoreboard;
@@ -122,6 +123,7 @@ module wobble_detector_tb;
     wait (settings_ready && resets_applied);
     #(pix_offset);
     forever begin
+      wait (!pix_stopped);
       pix_clk = 1;
       #(PIX_PERIOD / 2.0);
       pix_clk = 0;
@@ -545,10 +547,11 @@ module wobble_detector_tb;
     take_history = {take_history[0], takes};
 
     // Keep the port registers passing words for two edges after pix_rst_n falls, because the
-    // domain takes the reset at the second edge and clears them at the third
+    // domain takes the reset at the second edge and clears them at the third. With pix_clk stopped
+    // at the fall these are the first edges after it runs again, whether or not the port has risen.
     if (pix_fall_edges < 3)
       pix_fall_edges++;
-    pass_history = {pass_history[0], takes || (!pix_rst_n && pix_fall_edges <= 2 && pass_history[0])};
+    pass_history = {pass_history[0], takes || (pix_fall_edges <= 2 && pass_history[0])};
 
     // Note the third pixel edge after the core leaves reset, the first one stored
     if (core_wake_pending) begin
@@ -805,6 +808,29 @@ module wobble_detector_tb;
     end
     lens_previous_ack = lens_ack && (lens_rst_n || lens_fall_edges < 2);
   end
+
+  // Stop pix_clk low after a falling edge, and run it again from a rising edge
+  task automatic stop_pix_clock();
+    @(negedge pix_clk);
+    pix_stopped = 1;
+    pause(PIX_PERIOD);
+  endtask
+
+  task automatic start_pix_clock();
+    pix_stopped = 0;
+  endtask
+
+  // Drop and raise pix_rst_n while pix_clk is stopped. The domain takes the reset at the second
+  // edge after the clock runs again, so the edge counts start there.
+  task automatic pix_reset_now();
+    pix_rst_n = 0;
+    pix_edges = 0;
+    pix_fall_noted();
+  endtask
+
+  task automatic pix_release_now();
+    pix_rst_n = 1;
+  endtask
 
   // Drop lens_rst_n at once, at any time between lens_clk edges. The domain still takes the reset
   // at the second edge after the fall, and the release comes at a falling lens_clk edge.

@@ -1386,6 +1386,7 @@
       "lens_reset_marker": lens_reset_marker_phase();
       "lens_reset_window": lens_reset_window_phase();
       "drops_reset":       drops_reset_phase();
+      "core_reset_replay": core_reset_replay_phase();
       default:             fail($sformatf("unknown second test %s", second));
     endcase
   endtask
@@ -2555,4 +2556,153 @@
     drops_reset_case(DROPS_RESTARTED);
     drops_reset_case(DROPS_RUNNING);
     check_counters();
+  endtask
+
+  // Core resets in runs of packets
+  localparam int REPLAY_RUNNING = 0;
+  localparam int REPLAY_STOPPED = 1;
+  localparam int REPLAY_BOTH_RELEASED = 2;
+  localparam int REPLAY_BOTH_HELD = 3;
+  localparam int REPLAY_MARK = 5000;
+  localparam int REPLAY_BEAMLETS = 6;
+
+  phase_packet_t replay_packets [$];
+  int            replay_controls = 0;
+  bit [31:0]     replay_last [BEAMLETS];
+
+  // Queue a calibration packet for the next of beamlets 0 to 5, a CONTROL write or a calibration
+  // read, in turn, and mark the time it is driven. Each CONTROL write keeps enable set and differs
+  // from the reset value, so a replayed one reads back. The reads take beamlets 16 up, because a
+  // read may pass a waiting write of its own beamlet.
+  task automatic queue_replay_packet();
+    phase_packet_t entry;
+    bus_word_t word;
+    int kind = replay_packets.size() % 3;
+    entry.mark = REPLAY_MARK + replay_packets.size();
+    entry.beamlet = -1 - kind;
+    entry.value = 0;
+    if (kind == 0) begin
+      entry.beamlet = (replay_packets.size() / 3) % REPLAY_BEAMLETS;
+      entry.value = new_calibration(entry.beamlet);
+      calibration_words[entry.beamlet] = entry.value;
+      word = packet_word(rng, calibration_payload(entry.beamlet, entry.value));
+    end else if (kind == 1) begin
+      replay_controls++;
+      entry.value = {27'h0, 4'((replay_controls % 15) + 1), 1'b1};
+      word = packet_word(rng, register_payload(REG_CONTROL, entry.value));
+    end else begin
+      word = packet_word(rng, read_payload(1, 16 + rng.below(16)));
+    end
+    word.action = ACTION_MARK_TIME;
+    word.argument = entry.mark;
+    replay_packets.push_back(entry);
+    push(word);
+    push_idle(rng.below(3));
+  endtask
+
+  // Reset the core in a run of packets: with pix_clk running, or with pix_clk stopped through the
+  // whole reset and run again after the core's release, alone or with a pixel reset released before
+  // or after pix_clk runs again. Then read CONTROL, which must hold its reset value, and the
+  // calibration of beamlets 0 to 5, which must hold the last word written, or for a packet that
+  // came within 250 ns of the reset, any word from there on.
+  task automatic core_reset_replay_case(int mode);
+    string how [4] = '{"with pix_clk running", "with pix_clk stopped", "and a pixel reset released with pix_clk stopped",
+                       "and a pixel reset held until pix_clk runs"};
+    int first = replay_packets.size();
+    int count = rng.range(12, 24);
+    bit [31:0] near [BEAMLETS][$];
+    bit [31:0] found [BEAMLETS];
+    int matched;
+    int near_count = 0;
+    bit [31:0] control;
+    real fall;
+
+    for (int k = 0; k < count; k++)
+      queue_replay_packet();
+    if (mode == REPLAY_RUNNING) begin
+      wait_mark(replay_packets[first + rng.range(6, count - 2)].mark);
+      pause(real'(rng.range(0, 9)));
+    end else begin
+      drain_bus();
+      repeat (8) @(negedge pix_clk);
+      stop_pix_clock();
+      pause(300.0);
+    end
+    core_assert_request = 1;
+    wait (!core_rst_n);
+    fall = $realtime;
+    bus_queue.delete();
+    if (mode == REPLAY_BOTH_RELEASED || mode == REPLAY_BOTH_HELD)
+      pix_reset_now();
+    repeat (rng.range(2, 5)) @(negedge core_clk);
+    core_release_request = 1;
+    wait (core_rst_n);
+    if (mode == REPLAY_BOTH_RELEASED)
+      pix_release_now();
+    note($sformatf("core reset %s after %0d packets, from %0.1f to %0.1f ns", how[mode], count, fall, $realtime));
+
+    // Run pix_clk again once the core has left reset
+    wait (core_edges >= 17);
+    pause(200.0);
+    if (mode != REPLAY_RUNNING)
+      start_pix_clock();
+    if (mode == REPLAY_BOTH_HELD) begin
+      repeat (rng.range(3, 5)) @(negedge pix_clk);
+      pix_release_request = 1;
+      wait (!pix_release_request);
+    end
+    wait (pix_edges >= 5);
+    push_idle(20);
+    drain_bus();
+    wait_scoreboard();
+
+    // List the words each entry may hold: the last one written more than 250 ns before the reset,
+    // or any written later before it
+    for (int i = first; i < replay_packets.size(); i++) begin
+      phase_packet_t entry = replay_packets[i];
+      real at;
+      if (entry.beamlet < 0 || !mark_times.exists(entry.mark))
+        continue;
+      at = mark_times[entry.mark];
+      if (at < fall - 250.0) begin
+        replay_last[entry.beamlet] = entry.value;
+        near[entry.beamlet] = {};
+      end else if (at < fall) begin
+        near[entry.beamlet].push_back(entry.value);
+        near_count++;
+      end
+    end
+    if (mode != REPLAY_RUNNING && near_count != 0)
+      fail($sformatf("bench: %0d calibration packets within 250 ns of a core reset with pix_clk stopped", near_count));
+
+    // Read CONTROL and the calibration back
+    read_quiet(0, REG_CONTROL);
+    control = scoreboard.last_readback;
+    if (control != 32'h1)
+      fail($sformatf("CONTROL reads %h after a core reset %s, not its reset value 00000001", control, how[mode]));
+    read_calibration_back(REPLAY_BEAMLETS, replay_last, matched, found);
+    for (int b = 0; b < REPLAY_BEAMLETS; b++) begin
+      if (found[b] != replay_last[b] && !(found[b] inside {near[b]}))
+        fail($sformatf("beamlet %0d reads %h after a core reset %s, not its last word %h", b, found[b], how[mode],
+                       replay_last[b]));
+      replay_last[b] = found[b];
+      calibration_words[b] = found[b];
+    end
+    note($sformatf("CONTROL %h, %0d of %0d calibration words the last written, %0d packets near the reset",
+                   control, matched, REPLAY_BEAMLETS, near_count));
+  endtask
+
+  task automatic core_reset_replay_phase();
+    int modes [4] = '{REPLAY_STOPPED, REPLAY_BOTH_RELEASED, REPLAY_BOTH_HELD, REPLAY_RUNNING};
+    settle();
+    note("calibration words for 32 beamlets, then core resets in runs of calibration, CONTROL and read packets");
+    set_control(1, 0, 0);
+    write_all_calibration(0, BEAMLETS);
+    wait_scoreboard();
+    for (int b = 0; b < BEAMLETS; b++)
+      replay_last[b] = calibration_words[b];
+    replay_packets = {};
+    foreach (modes[i])
+      repeat (2)
+        core_reset_replay_case(modes[i]);
   endtask
