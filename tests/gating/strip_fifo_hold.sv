@@ -10,6 +10,7 @@ module strip_fifo_hold_check;
   logic [3:0]       read_pointer;
   logic [3:0]       write_gray;
   logic             pix_reset_n;
+  logic             core_reset_n;
   logic             reset_previous = 1'bx;
 
   logic [DEPTH-1:0] visible = '0;
@@ -19,6 +20,7 @@ module strip_fifo_hold_check;
   bit               entry_known [DEPTH];
   int               widest = 0;
   longint           changes = 0;
+  longint           core_reset_changes = 0;
   longint           resets = 0;
   longint           resets_judged = 0;
   longint           entries_held = 0;
@@ -32,6 +34,7 @@ module strip_fifo_hold_check;
   assign read_pointer = u_strip_fifo.read_binary;
   assign write_gray = u_strip_fifo.write_gray_synced;
   assign pix_reset_n = u_strip_fifo.write_reset_n;
+  assign core_reset_n = u_strip_fifo.read_reset_n;
 
   initial begin
     phases_case = $test$plusargs("then=pixel_reset_phases");
@@ -42,11 +45,13 @@ module strip_fifo_hold_check;
   end
 
   // Mark the entries that the core may take, from its read pointer up to the write pointer it has synchronized
-  function automatic logic [DEPTH-1:0] visible_entries(logic [3:0] read_binary, logic [3:0] gray);
+  // The core takes none while it is in reset, when its read pointer follows the write pointer a
+  // cycle behind and the write side clears its entries.
+  function automatic logic [DEPTH-1:0] visible_entries(logic [3:0] read_binary, logic [3:0] gray, logic running);
     logic [3:0]       write_binary;
     logic [DEPTH-1:0] mask = '0;
     int               count;
-    if ($isunknown({read_binary, gray}))
+    if ($isunknown({read_binary, gray}) || running !== 1'b1)
       return '0;
     for (int b = 0; b < 4; b++)
       write_binary[b] = ^(gray >> b);
@@ -75,12 +80,12 @@ module strip_fifo_hold_check;
   // Follow the visible range
   // A pointer and an entry can change in one time step, in either order, so a change is judged
   // against the range before and after every pointer move of its own time step.
-  always @(read_pointer or write_gray) begin
+  always @(read_pointer or write_gray or core_reset_n) begin
     if ($realtime != visible_time) begin
       visible_before = visible;
       visible_time = $realtime;
     end
-    visible = visible_entries(read_pointer, write_gray);
+    visible = visible_entries(read_pointer, write_gray, core_reset_n);
     if (entry_count(visible) > widest)
       widest = entry_count(visible);
     for (int i = 0; i < DEPTH; i++)
@@ -93,6 +98,8 @@ module strip_fifo_hold_check;
     always @(entry[i]) begin
       if (entry_known[i]) begin
         changes++;
+        if (core_reset_n !== 1'b1)
+          core_reset_changes++;
         change_time[i] = $realtime;
         if (visible[i] || (visible_time == $realtime && visible_before[i]))
           report(i, $sformatf("at %0.3f ns while the core may take it", $realtime));
@@ -117,8 +124,8 @@ module strip_fifo_hold_check;
 
   // Report the verdict
   final begin
-    $display("GATING strip FIFO: %0d entry changes judged, %0d while visible to the core, %0d of %0d pixel resets with visible entries (%0d entries), widest visible range %0d",
-             changes, errors, resets_judged, resets, entries_held, widest);
+    $display("GATING strip FIFO: %0d entry changes judged (%0d in a core reset), %0d while visible to the core, %0d of %0d pixel resets with visible entries (%0d entries), widest visible range %0d",
+             changes, core_reset_changes, errors, resets_judged, resets, entries_held, widest);
     if (errors != 0)
       $display("GATING FAIL: strip FIFO: %0d visible entry changes", errors);
     else if (changes == 0)
