@@ -2180,21 +2180,30 @@
                    scoreboard.last_readback));
   endtask
 
-  // Lens resets after a marker change
-  localparam int MARKER_FIRST_NS = 20;
+  // Lens resets about a marker change
+  // The lens side sends a changed marker at the second lens_clk edge after the change and the core
+  // has staged it before the next, while the lens domain takes a reset at the second edge after its
+  // fall. Only a fall up to half a period either side of the change therefore meets the marker as it
+  // is sent, at the edge that takes the reset.
+  localparam int MARKER_FIRST_NS = -10;
   localparam int MARKER_LAST_NS = 60;
   localparam int MARKER_STEP_NS = 2;
   localparam real LENS_HOLD_NS = 400.0;
   localparam real MARKER_BURST_LAG = 200.0;
 
-  // Change the marker on a falling lens_clk edge to a value other than the present one, never
-  // zero, and return the time of the change
-  task automatic change_marker(output bit [1:0] value, output real at);
+  // Change the marker at a falling lens_clk edge to a value other than the present one, never zero,
+  // and drop lens_rst_n the given time after the change, or before it for a negative offset
+  task automatic change_marker_with_reset(int offset, output bit [1:0] value, output real changed, output real fall);
+    @(negedge lens_clk);
+    changed = $realtime + LENS_PERIOD;
+    pause(1.0);
     value = (lens_phase == 2'b11) ? 2'b01 : lens_phase + 2'b01;
     phase_request_value = value;
     phase_request = 1;
+    pause_until(changed + real'(offset));
+    lens_reset_now();
+    fall = $realtime;
     wait (!phase_request);
-    at = $realtime;
   endtask
 
   // Release the lens reset and note the marker that the lens side sends again once it has
@@ -2206,20 +2215,17 @@
     phase_event($realtime + 100.0, value[0], value[1], YES);
   endtask
 
-  // Reset the lens domain at a sweep of times after a marker change, some of them while the
-  // marker is on its way to the core, and read STATUS in the reset and after it
+  // Reset the lens domain at a sweep of times about a marker change, some of them taken as the
+  // marker is sent, and read STATUS in the reset and after it
   task automatic marker_sweep();
     int offsets = 0;
-    note($sformatf("lens resets %0d to %0d ns after a marker change, in steps of %0d ns", MARKER_FIRST_NS,
+    note($sformatf("lens resets from %0d to %0d ns about a marker change, in steps of %0d ns", MARKER_FIRST_NS,
                    MARKER_LAST_NS, MARKER_STEP_NS));
     for (int offset = MARKER_FIRST_NS; offset <= MARKER_LAST_NS; offset += MARKER_STEP_NS) begin
       bit [1:0] value;
       real changed;
       real fall;
-      change_marker(value, changed);
-      pause(real'(offset));
-      lens_reset_now();
-      fall = $realtime;
+      change_marker_with_reset(offset, value, changed, fall);
 
       // The core marks the phase unknown while the lens domain is in reset
       pause(120.0);
@@ -2231,11 +2237,11 @@
       pause(400.0);
       read_quiet(0, REG_STATUS);
       if (scoreboard.last_readback[2:0] != {value[1], value[0], 1'b1})
-        fail($sformatf("STATUS %h after a lens reset %0.1f ns after the marker changed to half %0d sign %0d",
+        fail($sformatf("STATUS %h after a lens reset at %0.1f ns from the marker change to half %0d sign %0d",
                        scoreboard.last_readback, fall - changed, value[0], value[1]));
       offsets++;
     end
-    note($sformatf("%0d lens resets after a marker change, STATUS read in each reset and after it", offsets));
+    note($sformatf("%0d lens resets about a marker change, STATUS read in each reset and after it", offsets));
   endtask
 
   // Restart a window of two by a lens reset in the flight of the next period's marker, with the
