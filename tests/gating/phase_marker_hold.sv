@@ -29,6 +29,8 @@ module phase_marker_hold_check;
   longint     changes = 0;
   longint     lens_resets = 0;
   longint     resets_in_flight = 0;
+  longint     load_edges = 0;
+  longint     load_mismatches = 0;
   int         errors = 0;
   bit         marker_case = 0;
 
@@ -58,7 +60,21 @@ module phase_marker_hold_check;
   endfunction
 
   // Start a flight at each send, sampled before the edge updates the lens side
+  // The condition is rebuilt from the lens side's registers, so that the check also runs on RTL
+  // before the marker_load net. Compiled without PHASE_MARKER_NO_LOAD_NET it is held to that net at
+  // every edge.
   always @(posedge lens_clock) begin
+`ifndef PHASE_MARKER_NO_LOAD_NET
+    if (!$isunknown({sending, u_lens_port.marker_load})) begin
+      load_edges++;
+      if (sending !== u_lens_port.marker_load) begin
+        load_mismatches++;
+        if (load_mismatches <= 10)
+          $error("phase marker: the rebuilt send condition is %b and marker_load %b at %0.3f ns", sending,
+                 u_lens_port.marker_load, $realtime);
+      end
+    end
+`endif
     if (sending === 1'b1) begin
       if (flight && phase_sample != phase_held)
         report($sformatf("a new marker %b replaced %b at %0.3f ns before the core staged it", phase_sample,
@@ -129,6 +145,14 @@ module phase_marker_hold_check;
   final begin
     $display("GATING phase marker: %0d sends, %0d staged by the core, %0d withdrawn, %0d stagings of a reset toggle, %0d held marker changes, %0d of %0d lens resets with a marker in flight, %0d errors",
              sends, staged, withdrawn, reset_stagings, changes, resets_in_flight, lens_resets, errors);
+`ifndef PHASE_MARKER_NO_LOAD_NET
+    $display("GATING phase marker load: %0d lens edges compared with marker_load, %0d differ", load_edges, load_mismatches);
+    if (load_mismatches != 0)
+      $display("GATING FAIL: phase marker: the rebuilt send condition differs from marker_load at %0d edges",
+               load_mismatches);
+    else if (load_edges == 0)
+      $display("GATING FAIL: phase marker: no lens edge compared with marker_load");
+`endif
     if (errors != 0)
       $display("GATING FAIL: phase marker: %0d changes of a marker in flight", errors);
     else if (staged == 0)
