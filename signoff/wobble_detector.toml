@@ -108,6 +108,22 @@ patch = "tests/faults/sram_output_gate_held.patch"
 command = "make check-gating"
 says = "GATING FAIL"
 
+# Crossing state faults
+# The strip FIFO entries and the held phase marker keep their values through a reset of their own
+# domain, because the core may be taking them then. A change under the core shows at no port in most
+# runs, so make check-gating holds them still with monitors bound into every testbench run.
+[[fault]]
+name = "fifo_entry_pixel_clear"
+patch = "tests/faults/fifo_entry_pixel_clear.patch"
+command = "make check-gating"
+says = "GATING FAIL"
+
+[[fault]]
+name = "phase_held_lens_reset"
+patch = "tests/faults/phase_held_lens_reset.patch"
+command = "make check-gating"
+says = "GATING FAIL"
+
 # Workload power at the 175 MHz grade, about 15% below release 2.1's 88.64 mW
 [[goal]]
 figure = "power_mw"
