@@ -148,12 +148,16 @@ check-equiv: $(CHECK_NETLIST) tools/equiv/wobble_detector.yaml scripts/edit_netl
 # the pins of every memory held to the rising edges of its clock, the strip FIFO entries that the core
 # may take held still, and the held phase marker held while it crosses to the core
 # GATING_BREAK=lane_in_use runs a copy of the RTL in which a lane never leaves use,
-# GATING_BREAK=test_enable one in which lane 2's gate takes an inverted test enable, and
-# GATING_BREAK=sram_output one in which memory 2's output gate is held open. All three must fail.
+# GATING_BREAK=test_enable one in which lane 2's gate takes an inverted test enable,
+# GATING_BREAK=sram_output one in which memory 2's output gate is held open,
+# GATING_BREAK=fifo_clear one whose strip FIFO entries clear at the pixel reset, and
+# GATING_BREAK=phase_held one whose held phase marker clears at the lens reset. All five must fail.
 # Each applies the fault patch that the sign-off's faults check plants, so the two share one copy.
 GATING_FAULT_lane_in_use := tests/faults/lane_in_use_held.patch
 GATING_FAULT_test_enable := tests/faults/lane_gate_test_inverted.patch
 GATING_FAULT_sram_output := tests/faults/sram_output_gate_held.patch
+GATING_FAULT_fifo_clear := tests/faults/fifo_entry_pixel_clear.patch
+GATING_FAULT_phase_held := tests/faults/phase_held_lens_reset.patch
 GATING_TIMEOUT ?= 300
 GATING_DIR := $(CHECK_DIR)/$(if $(GATING_BREAK),gating_break_$(GATING_BREAK),gating)
 GATING_BENCH := model/wobble_model.sv tb/wobble_bench_pkg.sv tb/wobble_detector_tb.sv tests/gating/lane_gate_check.sv \
@@ -169,7 +173,7 @@ check-gating: $(RTL_FILES) $(GATING_BENCH) design.json $(wildcard tests/faults/*
 	@sources="$(abspath $(RTL_FILES))"; \
 	if [ -n "$(GATING_BREAK)" ]; then \
 		fault="$(GATING_FAULT_$(GATING_BREAK))"; \
-		test -n "$$fault" || { echo "check-gating: GATING_BREAK is lane_in_use, test_enable or sram_output"; exit 1; }; \
+		test -n "$$fault" || { echo "check-gating: GATING_BREAK is lane_in_use, test_enable, sram_output, fifo_clear or phase_held"; exit 1; }; \
 		rm -rf $(GATING_DIR)/rtl; mkdir -p $(GATING_DIR)/rtl; cp $(RTL_FILES) $(GATING_DIR)/rtl/; \
 		patch -s -p1 -d $(GATING_DIR) < $$fault || { echo "check-gating: $$fault does not apply"; exit 1; }; \
 		if diff -q rtl $(GATING_DIR)/rtl > /dev/null; then \
