@@ -82,12 +82,12 @@
       "+test=workload +seed=1",
       "+test=resets +seed=2 +then=pixel_reset_phases +then_seed=19",
       "+test=resets +seed=3 +then=calibration_reset +then_seed=16",
-      "+test=phase +seed=4",
+      "+test=phase +seed=4 +then=lens_reset_window +then_seed=21",
       "+test=phase +seed=5 +then=lens_reset_marker +then_seed=20",
-      "+test=overlap +seed=6",
+      "+test=overlap +seed=6 +then=core_reset_replay +then_seed=23",
       "+test=window +seed=7 +then=calibration_rate +then_seed=14",
       "+test=drops +seed=8 +then=calibration_full +then_seed=18",
-      "+test=backpressure +seed=9",
+      "+test=backpressure +seed=9 +then=drops_reset +then_seed=22",
       "+test=invalid +seed=10 +then=window_convention +then_seed=17",
       "+test=edges +seed=11 +then=lags +then_seed=13",
       "+test=held +seed=12 +then=window_restart +then_seed=15"

@@ -24,6 +24,7 @@ module wobble_detector_tb;
   bit          settings_ready = 0;
   bit          resets_applied = 0;
   bit          core_stopped = 0;
+  bit          pix_stopped = 0;
 
   random_source       rng;
   detector_scoreboard scoreboard;
@@ -122,6 +123,7 @@ module wobble_detector_tb;
     wait (settings_ready && resets_applied);
     #(pix_offset);
     forever begin
+      wait (!pix_stopped);
       pix_clk = 1;
       #(PIX_PERIOD / 2.0);
       pix_clk = 0;
@@ -289,14 +291,29 @@ module wobble_detector_tb;
       if (time_pin >= start - 250.0 && time_pin < start - 15.0)
         result = MAYBE;
     end
-    // A word for the last pixel edge before pix_rst_n falls may still be stored, and a word still
-    // in the FIFO as the reset reaches the core is taken or dropped. Later words are never fed.
+    // A word for either of the two pixel edges before pix_rst_n falls may still be stored, and a
+    // word still in the FIFO as the reset reaches the core is taken or dropped. Later words are
+    // never fed. With core_clk stopped the FIFO keeps its words until the core runs again, so every
+    // word stored in the stop before the fall is in doubt.
     foreach (pix_reset_times[i]) begin
       real start = pix_reset_times[i];
       if (time_pin >= start - 250.0 && time_pin < start)
         result = MAYBE;
+      foreach (scoreboard.slow_windows[j])
+        if (scoreboard.slow_windows[j].stopped && time_pin >= scoreboard.slow_windows[j].start_time &&
+            time_pin < start && start <= scoreboard.slow_windows[j].end_time)
+          result = MAYBE;
     end
     return result;
+  endfunction
+
+  // Tell whether a word was presented for one of the two pixel edges before pix_rst_n fell, which
+  // the reset may take from the tap before the FIFO stores or drops it
+  function automatic bit cut_by_pixel_reset(real time_pin);
+    foreach (pix_reset_times[i])
+      if (time_pin >= pix_reset_times[i] - 2.0 * PIX_PERIOD && time_pin < pix_reset_times[i])
+        return 1;
+    return 0;
   endfunction
 
   task automatic process_feed(real limit);
@@ -320,7 +337,7 @@ module wobble_detector_tb;
         int known;
         phase_at(fed.time_pin, half, sign, known);
         scoreboard.bus_word(fed.time_pin, fed.word.pixel, fed.word.marker, fed.word.tag,
-                    stored_class(fed.time_pin), half, sign, known);
+                    stored_class(fed.time_pin), cut_by_pixel_reset(fed.time_pin), half, sign, known);
       end else if (arrival_time < limit) begin
         arrival_t arrival = arrivals.pop_front();
         if (arrival.kind == 1)
@@ -505,6 +522,20 @@ module wobble_detector_tb;
   real        first_access_time = 0.0;
   real        mark_times [int];
 
+  // Note a fall of pix_rst_n. The model places the words stored in a stop of core_clk against
+  // the fall only if it comes within its feed lag of the stop.
+  function automatic void pix_fall_noted();
+    pix_fall_edges = 0;
+    pix_reset_times.push_back($realtime);
+    reset_event(EVENT_PIX);
+    foreach (scoreboard.slow_windows[i])
+      if (scoreboard.slow_windows[i].stopped && scoreboard.slow_windows[i].start_time <= $realtime &&
+          scoreboard.slow_windows[i].end_time > $realtime &&
+          $realtime - scoreboard.slow_windows[i].start_time > FEED_LAG - 150.0)
+        fail($sformatf("bench: pixel reset at %0.1f ns, %0.0f ns into a stop of core_clk, too late for the model",
+                       $realtime, $realtime - scoreboard.slow_windows[i].start_time));
+  endfunction
+
   always @(posedge pix_clk) begin
     bit takes;
     fed_word_t fed;
@@ -516,10 +547,11 @@ module wobble_detector_tb;
     take_history = {take_history[0], takes};
 
     // Keep the port registers passing words for two edges after pix_rst_n falls, because the
-    // domain takes the reset at the second edge and clears them at the third
+    // domain takes the reset at the second edge and clears them at the third. With pix_clk stopped
+    // at the fall these are the first edges after it runs again, whether or not the port has risen.
     if (pix_fall_edges < 3)
       pix_fall_edges++;
-    pass_history = {pass_history[0], takes || (!pix_rst_n && pix_fall_edges <= 2 && pass_history[0])};
+    pass_history = {pass_history[0], takes || (pix_fall_edges <= 2 && pass_history[0])};
 
     // Note the third pixel edge after the core leaves reset, the first one stored
     if (core_wake_pending) begin
@@ -607,9 +639,7 @@ module wobble_detector_tb;
     if (pix_assert_request) begin
       pix_rst_n = 0;
       pix_assert_request = 0;
-      pix_fall_edges = 0;
-      pix_reset_times.push_back($realtime);
-      reset_event(EVENT_PIX);
+      pix_fall_noted();
     end else if (pix_release_request) begin
       pix_rst_n = 1;
       pix_release_request = 0;
@@ -650,11 +680,27 @@ module wobble_detector_tb;
   bit        lens_seen_word = 0;
   int        lens_rises = 0;
 
+  // Lens edges since lens_rst_n last fell, counted from the first edge after the fall. The domain
+  // takes the reset at the second and lens_valid clears at the third, so the handshake goes on
+  // until then.
+  int  lens_fall_edges = 3;
+  real lens_fall_time = -1.0;
+
+  function automatic void lens_fall_noted();
+    lens_fall_edges = 0;
+    lens_fall_time = $realtime;
+    reset_event(EVENT_LENS);
+    phase_event($realtime, -1, -1, NO);
+    scoreboard.lens_reset_falls.push_back($realtime);
+  endfunction
+
   always @(posedge lens_clk) begin
     if (!lens_rst_n)
       lens_edges = 0;
     else
       lens_edges++;
+    if (lens_fall_edges < 3 && $realtime > lens_fall_time)
+      lens_fall_edges++;
     if (phase_record && lens_rst_n && lens_edges >= 4) begin
       phase_event($realtime, lens_phase[0], lens_phase[1], YES);
     end
@@ -671,11 +717,15 @@ module wobble_detector_tb;
   endfunction
 
   always @(negedge lens_clk) begin
-    // Check the focus handshake
-    if (!lens_rst_n) begin
+    bit port_cleared;
+
+    // Check the focus handshake, with lens_valid held low from the third edge after lens_rst_n fell
+    // until the domain leaves reset
+    port_cleared = lens_fall_edges >= 3 && (!lens_rst_n || lens_edges <= 3);
+    if (port_cleared) begin
       if (lens_checks)
         assert (lens_valid === 1'b0)
-          else fail("lens_valid high while the lens domain is in reset");
+          else fail("lens_valid high from the third lens_clk edge after lens_rst_n fell, in the lens reset");
       if (lens_previous_valid)
         lens_fall();
       lens_previous_valid = 0;
@@ -718,8 +768,7 @@ module wobble_detector_tb;
     if (lens_assert_request || lens_pulse_request != 0) begin
       if (lens_rst_n) begin
         lens_rst_n = 0;
-        reset_event(EVENT_LENS);
-        phase_event($realtime, -1, -1, NO);
+        lens_fall_noted();
       end
       lens_assert_request = 0;
       if (lens_pulse_request > 0) begin
@@ -745,8 +794,8 @@ module wobble_detector_tb;
       phase_request = 0;
     end
 
-    // Drive the acknowledge
-    if (!lens_rst_n) begin
+    // Drive the acknowledge, at random once the domain ignores it, from the third edge after the fall
+    if (!lens_rst_n && lens_fall_edges >= 2) begin
       lens_ack = rng.chance(50);
     end else if (!lens_valid) begin
       lens_ack = 0;
@@ -757,15 +806,37 @@ module wobble_detector_tb;
       else
         ack_wait--;
     end
-    lens_previous_ack = lens_ack && lens_rst_n;
+    lens_previous_ack = lens_ack && (lens_rst_n || lens_fall_edges < 2);
   end
 
-  // Assert the lens reset at once, between lens_clk edges, since the lens domain takes it
-  // asynchronously. The release still comes at a falling lens_clk edge.
+  // Stop pix_clk low after a falling edge, and run it again from a rising edge
+  task automatic stop_pix_clock();
+    @(negedge pix_clk);
+    pix_stopped = 1;
+    pause(PIX_PERIOD);
+  endtask
+
+  task automatic start_pix_clock();
+    pix_stopped = 0;
+  endtask
+
+  // Drop and raise pix_rst_n while pix_clk is stopped. The domain takes the reset at the second
+  // edge after the clock runs again, so the edge counts start there.
+  task automatic pix_reset_now();
+    pix_rst_n = 0;
+    pix_edges = 0;
+    pix_fall_noted();
+  endtask
+
+  task automatic pix_release_now();
+    pix_rst_n = 1;
+  endtask
+
+  // Drop lens_rst_n at once, at any time between lens_clk edges. The domain still takes the reset
+  // at the second edge after the fall, and the release comes at a falling lens_clk edge.
   task automatic lens_reset_now();
     lens_rst_n = 0;
-    reset_event(EVENT_LENS);
-    phase_event($realtime, -1, -1, NO);
+    lens_fall_noted();
   endtask
 
   // Stimulus helpers

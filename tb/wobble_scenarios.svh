@@ -1384,6 +1384,9 @@
       "calibration_full":  calibration_full_phase();
       "pixel_reset_phases": pixel_reset_phases_phase();
       "lens_reset_marker": lens_reset_marker_phase();
+      "lens_reset_window": lens_reset_window_phase();
+      "drops_reset":       drops_reset_phase();
+      "core_reset_replay": core_reset_replay_phase();
       default:             fail($sformatf("unknown second test %s", second));
     endcase
   endtask
@@ -2177,21 +2180,30 @@
                    scoreboard.last_readback));
   endtask
 
-  // Lens resets after a marker change
-  localparam int MARKER_FIRST_NS = 20;
+  // Lens resets about a marker change
+  // The lens side sends a changed marker at the second lens_clk edge after the change and the core
+  // has staged it before the next, while the lens domain takes a reset at the second edge after its
+  // fall. Only a fall up to half a period either side of the change therefore meets the marker as it
+  // is sent, at the edge that takes the reset.
+  localparam int MARKER_FIRST_NS = -10;
   localparam int MARKER_LAST_NS = 60;
   localparam int MARKER_STEP_NS = 2;
   localparam real LENS_HOLD_NS = 400.0;
-  localparam real MARKER_BURST_LAG = 1000.0;
+  localparam real MARKER_BURST_LAG = 200.0;
 
-  // Change the marker on a falling lens_clk edge to a value other than the present one, never
-  // zero, and return the time of the change
-  task automatic change_marker(output bit [1:0] value, output real at);
+  // Change the marker at a falling lens_clk edge to a value other than the present one, never zero,
+  // and drop lens_rst_n the given time after the change, or before it for a negative offset
+  task automatic change_marker_with_reset(int offset, output bit [1:0] value, output real changed, output real fall);
+    @(negedge lens_clk);
+    changed = $realtime + LENS_PERIOD;
+    pause(1.0);
     value = (lens_phase == 2'b11) ? 2'b01 : lens_phase + 2'b01;
     phase_request_value = value;
     phase_request = 1;
+    pause_until(changed + real'(offset));
+    lens_reset_now();
+    fall = $realtime;
     wait (!phase_request);
-    at = $realtime;
   endtask
 
   // Release the lens reset and note the marker that the lens side sends again once it has
@@ -2203,20 +2215,17 @@
     phase_event($realtime + 100.0, value[0], value[1], YES);
   endtask
 
-  // Reset the lens domain at a sweep of times after a marker change, some of them while the
-  // marker is on its way to the core, and read STATUS in the reset and after it
+  // Reset the lens domain at a sweep of times about a marker change, some of them taken as the
+  // marker is sent, and read STATUS in the reset and after it
   task automatic marker_sweep();
     int offsets = 0;
-    note($sformatf("lens resets %0d to %0d ns after a marker change, in steps of %0d ns", MARKER_FIRST_NS,
+    note($sformatf("lens resets from %0d to %0d ns about a marker change, in steps of %0d ns", MARKER_FIRST_NS,
                    MARKER_LAST_NS, MARKER_STEP_NS));
     for (int offset = MARKER_FIRST_NS; offset <= MARKER_LAST_NS; offset += MARKER_STEP_NS) begin
       bit [1:0] value;
       real changed;
       real fall;
-      change_marker(value, changed);
-      pause(real'(offset));
-      lens_reset_now();
-      fall = $realtime;
+      change_marker_with_reset(offset, value, changed, fall);
 
       // The core marks the phase unknown while the lens domain is in reset
       pause(120.0);
@@ -2228,17 +2237,17 @@
       pause(400.0);
       read_quiet(0, REG_STATUS);
       if (scoreboard.last_readback[2:0] != {value[1], value[0], 1'b1})
-        fail($sformatf("STATUS %h after a lens reset %0.1f ns after the marker changed to half %0d sign %0d",
+        fail($sformatf("STATUS %h after a lens reset at %0.1f ns from the marker change to half %0d sign %0d",
                        scoreboard.last_readback, fall - changed, value[0], value[1]));
       offsets++;
     end
-    note($sformatf("%0d lens resets after a marker change, STATUS read in each reset and after it", offsets));
+    note($sformatf("%0d lens resets about a marker change, STATUS read in each reset and after it", offsets));
   endtask
 
   // Restart a window of two by a lens reset in the flight of the next period's marker, with the
   // last window's focus word still shown on lens_valid when it is not the first trial
-  // The marker changes 1 us after the strips end, once the burst has surely started, because a
-  // restart that the core takes in the burst's first cycle goes to that burst.
+  // The marker changes 200 ns after the strips end, too late to apply to their last word, so the
+  // lens reset falls more than 100 ns after that word and must go to the next burst.
   task automatic marker_restart_case(int trial);
     burst_record bursts [3];
     real last_time;
@@ -2312,4 +2321,394 @@
     wait (lens_valid);
     ack_policy = 0;
     read_quiet(0, REG_STATUS);
+  endtask
+
+  // Lens resets near the end of a frame's strips
+  localparam int  END_GAP_WORDS = 30;
+  localparam real RESTART_TAKEN_NS = 20.0;
+  localparam real RESTART_LEFT_NS = 100.0;
+
+  // Run one period of beamlets 0 to 7 with the live strips ended by a word below the window, 30
+  // idle words after the last strip word, and drop lens_rst_n at the given offset from the pin
+  // time of that word. The gap keeps the marker of every strip word clear of the reset.
+  task automatic lens_window_period(real offset, output burst_record burst);
+    frame_plan live;
+    int started = scoreboard.bursts_started;
+    int index;
+    real end_time;
+    real fall;
+    string side;
+    stimulus.make(current_sign);
+    send_reference(plan_of(0, 0, 0, 8, 0));
+    pause(400.0);
+    set_phase(PHASE_B, current_sign);
+    pause(400.0);
+    live = plan_of(0, 0, 0, 8, 1);
+    live.build(rng);
+    index = live.words.size() - 1;
+    for (int i = 0; i < END_GAP_WORDS; i++)
+      live.insert(index, idle_word(rng));
+    mark_word(live, index, MARK_LAST);
+    mark_times.delete(MARK_LAST);
+    foreach (live.words[i])
+      push(live.words[i]);
+    wait_mark(MARK_LAST);
+    end_time = mark_times[MARK_LAST] + real'(END_GAP_WORDS) * PIX_PERIOD;
+
+    // Drop the reset and release it at a falling lens_clk edge two to five periods later
+    pause_until(end_time + offset);
+    lens_reset_now();
+    fall = $realtime;
+    repeat (rng.range(3, 6)) @(negedge lens_clk);
+    lens_release_request = 1;
+    wait (!lens_release_request);
+    side = (fall > end_time) ? "after" : "before";
+    note($sformatf("lens_rst_n low from %0.1f ns %s the word that ends the strips, for %0.0f ns", (fall > end_time) ?
+                   fall - end_time : end_time - fall, side, $realtime - fall));
+    drain_bus();
+    wait_results(started);
+    burst = scoreboard.latest_burst;
+    if (scoreboard.bursts_started != started + 1)
+      fail($sformatf("%0d bursts from one live frame", scoreboard.bursts_started - started));
+    next_period_phase();
+  endtask
+
+  // Require a burst placed at a window index, with no restart left open since the last call
+  int placed_settled = 0;
+
+  function automatic void expect_placed(burst_record burst, int index, string cause);
+    int settled = scoreboard.restarts_taken + scoreboard.restarts_left;
+    if (burst == null)
+      return;
+    if (settled != placed_settled)
+      fail($sformatf("bench: the model left open the restart of burst %0d %s", burst.number, cause));
+    placed_settled = settled;
+    if (burst.window_index != index)
+      fail($sformatf("bench: burst %0d is placed at window index %0d %s, not %0d", burst.number, burst.window_index,
+                     cause, index));
+    else
+      note($sformatf("burst %0d at window index %0d %s", burst.number, index, cause));
+  endfunction
+
+  // Place lens resets more than 20 ns before the word that ends a frame's strips, which the burst of
+  // those strips must take, more than 100 ns after it, which must go to the next burst, and between
+  // the two, where either is accepted, in a window of two
+  task automatic lens_reset_window_phase();
+    burst_record burst;
+    burst_record last;
+    real offsets [3];
+    int taken_before;
+    int taken_start = scoreboard.restarts_taken;
+    int left_start = scoreboard.restarts_left;
+    int open_cases = 0;
+
+    settle();
+    placed_settled = taken_start + left_start;
+    note("calibration for beamlets 0 to 7, window of 2 at line 0, word 0");
+    write_all_calibration(0, 8);
+    set_window(0, 0);
+    drain_bus();
+    set_control(1, 1, 0);
+    stimulus.random_defocus(0, 8);
+    plain_period(0, 0, 0, 8);
+    expect_placed(scoreboard.latest_burst, 0, "after the CONTROL write");
+
+    // Take a reset that falls more than 20 ns before the strips end into their own burst
+    lens_window_period(-RESTART_TAKEN_NS - real'(rng.range(5, 60)), burst);
+    expect_placed(burst, 0, "restarted by the lens reset before its strips ended");
+    plain_period(0, 0, 0, 8);
+    expect_placed(scoreboard.latest_burst, 1, "closing the restarted window");
+
+    // Leave one that falls more than 100 ns after them to the next burst
+    lens_window_period(RESTART_LEFT_NS + real'(rng.range(5, 60)), burst);
+    expect_placed(burst, 0, "opening a window, with a lens reset after its strips ended");
+    plain_period(0, 0, 0, 8);
+    expect_placed(scoreboard.latest_burst, 0, "restarted by the lens reset after the last strips ended");
+    plain_period(0, 0, 0, 8);
+    expect_placed(scoreboard.latest_burst, 1, "closing the restarted window");
+
+    // Accept either burst for a reset between the two, after a burst at index 0
+    offsets[0] = -RESTART_TAKEN_NS + real'(rng.range(0, 10));
+    offsets[1] = real'(rng.range(30, 60));
+    offsets[2] = RESTART_LEFT_NS - real'(rng.range(0, 10));
+    foreach (offsets[i]) begin
+      last = scoreboard.latest_burst;
+      if (last != null && last.window_index != 0)
+        plain_period(0, 0, 0, 8);
+      taken_before = scoreboard.restarts_taken;
+      lens_window_period(offsets[i], burst);
+      if (burst != null) begin
+        open_cases++;
+        note($sformatf("burst %0d %s the lens reset at %0.0f ns from its strips' end, window index %0d", burst.number,
+                       scoreboard.restarts_taken != taken_before ? "took" : "left", offsets[i], burst.window_index));
+      end
+    end
+    plain_period(0, 0, 0, 8);
+    note($sformatf("%0d lens resets between %0.0f ns before and %0.0f ns after the strips' end: %0d taken by their burst, %0d left to the next",
+                   open_cases, RESTART_TAKEN_NS, RESTART_LEFT_NS, scoreboard.restarts_taken - taken_start,
+                   scoreboard.restarts_left - left_start));
+    if (scoreboard.restarts_taken - taken_start + scoreboard.restarts_left - left_start != open_cases)
+      fail($sformatf("bench: the model settled %0d open restarts, %0d were placed", scoreboard.restarts_taken -
+                     taken_start + scoreboard.restarts_left - left_start, open_cases));
+    read_quiet(0, REG_STATUS);
+  endtask
+
+  // FIFO drops across a pixel reset
+  localparam int DROPS_STOPPED = 0;
+  localparam int DROPS_RESTARTED = 1;
+  localparam int DROPS_RUNNING = 2;
+
+  // Stop core_clk on an empty FIFO in a reference frame of beamlets 0 to 7, send the eight strip
+  // words that fill the FIFO and some that it drops, and reset the pixel domain with the bus idle
+  // around the fall, so that the model knows every drop. core_clk runs again after the release
+  // (stopped), while the domain is in reset (restarted), or from the fall on (running). With the
+  // core still stopped after the release, a few more words of the new frame are dropped too.
+  task automatic drops_reset_case(int mode);
+    frame_plan reference;
+    bus_word_t word;
+    int first = rng.below(6);
+    int dropped = rng.range(3, 8);
+    int after = (mode == DROPS_STOPPED) ? rng.range(3, 8) : 0;
+    int index;
+    int low_before = scoreboard.fifo_drops_low;
+    string how [3] = '{"stopped through the reset", "restarted inside the reset", "running from the fall"};
+
+    stimulus.make(current_sign);
+    set_phase(PHASE_A, current_sign);
+    pause(400.0);
+    reference = plan_of(0, 0, 0, 8, 0);
+    reference.build(rng);
+    index = reference.position(first, 1, 0);
+    for (int i = 0; i < index; i++)
+      push(reference.words[i]);
+
+    // Stop the core with the FIFO empty, then fill it and drop the rest
+    push_idle(20);
+    word = idle_word(rng);
+    word.action = ACTION_STOP_CORE;
+    push(word);
+    push_idle(12);
+    for (int i = index; i < index + 8 + dropped; i++)
+      push(reference.words[i]);
+    push_idle(10);
+    while (bus_queue.size() != 0)
+      @(negedge pix_clk);
+
+    // Reset the pixel domain, with core_clk restarted at the fall when it runs through the reset
+    if (mode == DROPS_RUNNING) begin
+      word = idle_word(rng);
+      word.action = ACTION_START_CORE;
+      push(word);
+    end
+    pix_assert_request = 1;
+    wait (!pix_rst_n);
+    push_idle(2);
+    if (mode == DROPS_RESTARTED) begin
+      word = idle_word(rng);
+      word.action = ACTION_START_CORE;
+      push(word);
+    end
+    push_idle(2);
+    drain_bus();
+    pix_release_request = 1;
+    wait (!pix_release_request);
+    wait (pix_edges >= 5);
+
+    // Send strip words of the new frame, which a still full FIFO drops
+    push_idle(20);
+    for (int i = 0; i < 8; i++) begin
+      bit [7:0] bytes [8];
+      for (int k = 0; k < 8; k++)
+        bytes[k] = rng.next();
+      if (i < after || mode != DROPS_STOPPED)
+        push(pixel_word(rng, 8 + first, bytes, 0, 0));
+    end
+    push_idle(12);
+    if (mode == DROPS_STOPPED) begin
+      word = idle_word(rng);
+      word.action = ACTION_START_CORE;
+      push(word);
+    end
+    push_idle(28);
+    drain_bus();
+    pause(1000.0);
+
+    // Require the model to know every drop, then read FIFO_DROPS
+    wait_scoreboard();
+    note($sformatf("core_clk %s: %0d words dropped before the reset and %0d after it, model %0d to %0d in all",
+                   how[mode], dropped, after, scoreboard.fifo_drops_low, scoreboard.fifo_drops_high));
+    if (scoreboard.fifo_drops_low != scoreboard.fifo_drops_high || scoreboard.fifo_drops_low != low_before + dropped + after)
+      fail($sformatf("bench: the model counts %0d to %0d FIFO drops, not exactly %0d", scoreboard.fifo_drops_low,
+                     scoreboard.fifo_drops_high, low_before + dropped + after));
+    read_quiet(0, REG_FIFO_DROPS);
+    if (scoreboard.last_readback != 32'(scoreboard.fifo_drops_low))
+      fail($sformatf("FIFO_DROPS reads %0d after a pixel reset with core_clk %s, %0d words were dropped",
+                     scoreboard.last_readback, how[mode], scoreboard.fifo_drops_low));
+
+    // Store a whole period again
+    plain_period(0, 0, 0, 8);
+  endtask
+
+  task automatic drops_reset_phase();
+    settle();
+    note("calibration for beamlets 0 to 7, window at line 0, word 0, then FIFO drops across pixel resets");
+    write_all_calibration(0, 8);
+    set_window(0, 0);
+    drain_bus();
+    stimulus.random_defocus(0, 8);
+    plain_period(0, 0, 0, 8);
+    read_quiet(0, REG_FIFO_DROPS);
+    drops_reset_case(DROPS_STOPPED);
+    drops_reset_case(DROPS_RESTARTED);
+    drops_reset_case(DROPS_RUNNING);
+    check_counters();
+  endtask
+
+  // Core resets in runs of packets
+  localparam int REPLAY_RUNNING = 0;
+  localparam int REPLAY_STOPPED = 1;
+  localparam int REPLAY_BOTH_RELEASED = 2;
+  localparam int REPLAY_BOTH_HELD = 3;
+  localparam int REPLAY_MARK = 5000;
+  localparam int REPLAY_BEAMLETS = 6;
+
+  phase_packet_t replay_packets [$];
+  int            replay_controls = 0;
+  bit [31:0]     replay_last [BEAMLETS];
+
+  // Queue a calibration packet for the next of beamlets 0 to 5, a CONTROL write or a calibration
+  // read, in turn, and mark the time it is driven. Each CONTROL write keeps enable set and differs
+  // from the reset value, so a replayed one reads back. The reads take beamlets 16 up, because a
+  // read may pass a waiting write of its own beamlet.
+  task automatic queue_replay_packet();
+    phase_packet_t entry;
+    bus_word_t word;
+    int kind = replay_packets.size() % 3;
+    entry.mark = REPLAY_MARK + replay_packets.size();
+    entry.beamlet = -1 - kind;
+    entry.value = 0;
+    if (kind == 0) begin
+      entry.beamlet = (replay_packets.size() / 3) % REPLAY_BEAMLETS;
+      entry.value = new_calibration(entry.beamlet);
+      calibration_words[entry.beamlet] = entry.value;
+      word = packet_word(rng, calibration_payload(entry.beamlet, entry.value));
+    end else if (kind == 1) begin
+      replay_controls++;
+      entry.value = {27'h0, 4'((replay_controls % 15) + 1), 1'b1};
+      word = packet_word(rng, register_payload(REG_CONTROL, entry.value));
+    end else begin
+      word = packet_word(rng, read_payload(1, 16 + rng.below(16)));
+    end
+    word.action = ACTION_MARK_TIME;
+    word.argument = entry.mark;
+    replay_packets.push_back(entry);
+    push(word);
+    push_idle(rng.below(3));
+  endtask
+
+  // Reset the core in a run of packets: with pix_clk running, or with pix_clk stopped through the
+  // whole reset and run again after the core's release, alone or with a pixel reset released before
+  // or after pix_clk runs again. Then read CONTROL, which must hold its reset value, and the
+  // calibration of beamlets 0 to 5, which must hold the last word written, or for a packet that
+  // came within 250 ns of the reset, any word from there on.
+  task automatic core_reset_replay_case(int mode);
+    string how [4] = '{"with pix_clk running", "with pix_clk stopped", "and a pixel reset released with pix_clk stopped",
+                       "and a pixel reset held until pix_clk runs"};
+    int first = replay_packets.size();
+    int count = rng.range(12, 24);
+    bit [31:0] near [BEAMLETS][$];
+    bit [31:0] found [BEAMLETS];
+    int matched;
+    int near_count = 0;
+    bit [31:0] control;
+    real fall;
+
+    for (int k = 0; k < count; k++)
+      queue_replay_packet();
+    if (mode == REPLAY_RUNNING) begin
+      wait_mark(replay_packets[first + rng.range(6, count - 2)].mark);
+      pause(real'(rng.range(0, 9)));
+    end else begin
+      drain_bus();
+      repeat (8) @(negedge pix_clk);
+      stop_pix_clock();
+      pause(300.0);
+    end
+    core_assert_request = 1;
+    wait (!core_rst_n);
+    fall = $realtime;
+    bus_queue.delete();
+    if (mode == REPLAY_BOTH_RELEASED || mode == REPLAY_BOTH_HELD)
+      pix_reset_now();
+    repeat (rng.range(2, 5)) @(negedge core_clk);
+    core_release_request = 1;
+    wait (core_rst_n);
+    if (mode == REPLAY_BOTH_RELEASED)
+      pix_release_now();
+    note($sformatf("core reset %s after %0d packets, from %0.1f to %0.1f ns", how[mode], count, fall, $realtime));
+
+    // Run pix_clk again once the core has left reset
+    wait (core_edges >= 17);
+    pause(200.0);
+    if (mode != REPLAY_RUNNING)
+      start_pix_clock();
+    if (mode == REPLAY_BOTH_HELD) begin
+      repeat (rng.range(3, 5)) @(negedge pix_clk);
+      pix_release_request = 1;
+      wait (!pix_release_request);
+    end
+    wait (pix_edges >= 5);
+    push_idle(20);
+    drain_bus();
+    wait_scoreboard();
+
+    // List the words each entry may hold: the last one written more than 250 ns before the reset,
+    // or any written later before it
+    for (int i = first; i < replay_packets.size(); i++) begin
+      phase_packet_t entry = replay_packets[i];
+      real at;
+      if (entry.beamlet < 0 || !mark_times.exists(entry.mark))
+        continue;
+      at = mark_times[entry.mark];
+      if (at < fall - 250.0) begin
+        replay_last[entry.beamlet] = entry.value;
+        near[entry.beamlet] = {};
+      end else if (at < fall) begin
+        near[entry.beamlet].push_back(entry.value);
+        near_count++;
+      end
+    end
+    if (mode != REPLAY_RUNNING && near_count != 0)
+      fail($sformatf("bench: %0d calibration packets within 250 ns of a core reset with pix_clk stopped", near_count));
+
+    // Read CONTROL and the calibration back
+    read_quiet(0, REG_CONTROL);
+    control = scoreboard.last_readback;
+    if (control != 32'h1)
+      fail($sformatf("CONTROL reads %h after a core reset %s, not its reset value 00000001", control, how[mode]));
+    read_calibration_back(REPLAY_BEAMLETS, replay_last, matched, found);
+    for (int b = 0; b < REPLAY_BEAMLETS; b++) begin
+      if (found[b] != replay_last[b] && !(found[b] inside {near[b]}))
+        fail($sformatf("beamlet %0d reads %h after a core reset %s, not its last word %h", b, found[b], how[mode],
+                       replay_last[b]));
+      replay_last[b] = found[b];
+      calibration_words[b] = found[b];
+    end
+    note($sformatf("CONTROL %h, %0d of %0d calibration words the last written, %0d packets near the reset",
+                   control, matched, REPLAY_BEAMLETS, near_count));
+  endtask
+
+  task automatic core_reset_replay_phase();
+    int modes [4] = '{REPLAY_STOPPED, REPLAY_BOTH_RELEASED, REPLAY_BOTH_HELD, REPLAY_RUNNING};
+    settle();
+    note("calibration words for 32 beamlets, then core resets in runs of calibration, CONTROL and read packets");
+    set_control(1, 0, 0);
+    write_all_calibration(0, BEAMLETS);
+    wait_scoreboard();
+    for (int b = 0; b < BEAMLETS; b++)
+      replay_last[b] = calibration_words[b];
+    replay_packets = {};
+    foreach (modes[i])
+      repeat (2)
+        core_reset_replay_case(modes[i]);
   endtask
