@@ -14,7 +14,7 @@ step() {
 step "sign-off: lock, design, testbench, coverage and mutants"
 signoff run signoff/wobble_detector.toml --only lock,design,bench,coverage,mutants -j "$THREADS" --out build/signoff/ci_function
 
-step "sign-off faults: the gating check fails on each of its three planted faults"
+step "sign-off faults: the gating check fails on each of its five planted faults"
 signoff run signoff/wobble_detector.toml --only faults -j "$THREADS" --out build/signoff/ci_faults
 
 step "flow at full size through routing and GDS"
