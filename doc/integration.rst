@@ -119,8 +119,10 @@ models carry the clock tree paths of each clock at both corners.
 
 Each reset may be asserted at any time and held for at least two periods of
 its own clock. Each domain enters reset at the second edge of its own clock
-after the port falls, so a domain's clock must run for its reset to act. At
-power-up, assert all three resets with the three functional clocks running.
+after the port falls, so a domain's clock must run for its reset to act. Keep
+``core_clk`` and ``pix_clk`` running through every core or pixel reset as
+well, so that each of the two domains sees the other's reset. At power-up,
+assert all three resets with the three functional clocks running.
 The
 block releases each domain through its own synchronizer, as the interface
 document describes, so a reset needs no timing against the

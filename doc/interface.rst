@@ -451,6 +451,14 @@ that those strips start takes a lens reset whose port falls more than 20 ns
 before that word, and leaves one that falls more than 100 ns after it to a
 later burst. Between the two it may take the reset or leave it.
 
+The effects of a reset on the other domains need their clocks to run. A core
+reset reaches the pixel side only if ``pix_clk`` has at least four edges in
+it, and a pixel reset reaches the core only if ``core_clk`` has at least three
+edges in it. A domain whose clock is stopped through the other's reset does
+not see it: the pixel side then stores the words it still holds once
+``pix_clk`` runs again, and the core keeps its strips and the frame in
+progress. The strip FIFO still never gives a word twice.
+
 After each reset the first access (a bus word, a link word, a lens
 acknowledge) may come at the first edge that takes data (table in `Clocks and
 resets`_), and it is treated like any other. A bus word presented while the
