@@ -15,7 +15,7 @@ parameters latched as a burst starts, a calibration write in every free cycle)
 were reviewed before their layout, and added the findings V1 to V13. The
 reset changes of release 2.4 (every domain's reset taken at a clock edge, and
 the FIFO, the drop count and the phase marker kept through their own domain's
-reset) were reviewed before their layout, and added the findings W1 to W8.
+reset) were reviewed before their layout, and added the findings W1 to W9.
 
 Severity is serious where the case gives a wrong result or a timing failure
 that the plan would not catch, and minor where it affects a figure or a
@@ -305,3 +305,8 @@ budget.
      - minor
      - Each statement is corrected in the plan, the interface, the integration notes and this table.
      - None
+   * - W9
+     - A reset with the other domain's clock stopped through it: a packet still in the tap when ``pix_clk`` stops is performed after a core reset, a word for the second ``pix_clk`` edge after the clock runs again is stored, and a pixel reset that begins and ends while ``core_clk`` is stopped leaves the core's strips and frame as they were, so the frame in progress still starts a burst. Release 2.3 behaves the same.
+     - minor
+     - No change to the design. The interface states that a reset reaches the other domain only if that domain's clock runs through it, and the integration notes ask for ``core_clk`` and ``pix_clk`` to run through every core or pixel reset. The strip FIFO never gives a word twice in any of these cases.
+     - Scratch runs outside the testbench showed each case; ``core_reset_replay`` keeps its packets clear of them and checks that no packet is performed twice
