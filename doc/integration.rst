@@ -80,11 +80,11 @@ The grid inside the block was sized for a static drop of 3% of the supply on
 each rail with TopMetal2 straps every 200 um, and the sign-off measures the
 drop with the supply fed where such straps cross the pins. The rails reach
 the straps through two-cut via stacks at every other strap of each rail, which
-leaves the router room on Metal2 to Metal5. At release 2.3 the block draws
-62.9 mW on the workload run at 175 MHz (typical corner; release 2.1 drew 88.6
-mW), and the drop is 7.56 mV (0.63%) on ``VDD`` and 8.70 mV (0.73%) on
-``VSS``, worst beside a clock buffer at the inner end of the east SRAM wall
-(x 1,893 um, y 795 um). A wider
+leaves the router room on Metal2 to Metal5. At release 2.4 the block draws
+64.0 mW on the workload run at 175 MHz (typical corner; release 2.1 drew 88.6
+mW), and the drop is 6.68 mV (0.56%) on ``VDD`` and 9.17 mV (0.76%) on
+``VSS``, the larger at the inner end of the east SRAM wall (x 1,891 um,
+y 794 um). A wider
 TopMetal2 pitch raises the drop inside the block, and the chip's own drop adds
 to it, so the chip budget must leave the block its share.
 

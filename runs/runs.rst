@@ -56,6 +56,11 @@ Memory pins late (20)                19d9c4a routing                     -0.029 
 Memory pins late, reads only (20)    81f86b9 routing                     +0.036                   0      +0.066                     -        0   skew 0.727 ns
 Release 2.2 trims, second cell (20)  ded6cb4 routing                     +0.040                   0      +0.077                     1 adj.   0   skew 0.813 ns
 Release 2.3 (20)                     d73f359 release sign-off, PASS      +0.024                   0      +0.059 shift, +0.059 func  1 adj.   0   2,164,008 cells
+Reset repairs, first layout (21)     949d4e6 routing                     -0.037                   -0.932 +0.077                     1 adj.   0   core latest 3.207 ns
+Second reset round (21)              0d74f7a routing                     -0.020                   -0.345 +0.055                     1 adj.   0   -
+Entry trees upsized (21)             ed14e73 sign-off slack, PASS        +0.015                   0      +0.061                     1 adj.   0   core latest 2.837 ns
+Packed FIFO entries (21)             db67e61 sign-off slack, PASS        +0.046                   0      +0.073                     1 adj.   0   core latest 2.654 ns
+Release 2.4 (21)                     75f360a release sign-off, PASS      +0.046                   0      +0.073 shift, +0.073 func  1 adj.   0   2,169,756 cells
 ==================================== ======= =========================== ======================== ====== ========================== ======== === =====================
 
 The clock-tree and routed rows come from flow runs made while the clock-tree
