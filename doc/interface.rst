@@ -214,10 +214,11 @@ order through the block, a write presented at the west pins before the word
 that ends a frame's strips applies to the burst that those strips start, and a
 write presented after that word applies to a later burst. The exception is a
 write in the bus cycle right after a word 31 that ends the strips. The end of
-the strips then travels with the write, so the write also applies to the burst
-that those strips start. A held burst takes the values in force when it
-starts. A window cut short by a restart sends no focus packet and is not
-counted in FOCUS_SKIPS.
+the strips then travels with the write, so its restart, ``period_log2`` and
+``sign_invert`` also apply to the burst that those strips start. Its
+``enable`` takes effect only after that end, as a later write's does. A held
+burst takes the values in force when it starts. A window cut short by a
+restart sends no focus packet and is not counted in FOCUS_SKIPS.
 
 Set ``sign_invert`` for a lens whose coil is wound the other way, or for a
 driver with the opposite sign convention. Strips always keep the marker's own
