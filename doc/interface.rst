@@ -448,9 +448,12 @@ reset ends no frame, so the frame goes on in the half of its first word.
 
 A lens reset restarts the window from the next burst to start in the core.
 Counted from the word that ends a frame's strips at the west pins, the burst
-that those strips start takes a lens reset whose port falls more than 20 ns
-before that word, and leaves one that falls more than 100 ns after it to a
-later burst. Between the two it may take the reset or leave it.
+that those strips start, if it is not held, takes a lens reset whose port
+falls more than 20 ns before that word, and leaves one that falls more than
+100 ns after it to a later burst. A held burst takes a lens reset that falls
+more than 70 ns before the burst starts, and leaves one that falls less than
+20 ns before its start, or later, to a later burst. Between the bounds either
+burst may take the reset or leave it.
 
 The effects of a reset on the other domains need their clocks to run. A core
 reset reaches the pixel side only if ``pix_clk`` has at least four edges in
