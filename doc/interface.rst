@@ -431,20 +431,24 @@ core alone      Registers, counters, queues and the burst clear. ``res_valid`` i
 lens alone      ``lens_valid`` is low from the third ``lens_clk`` edge after ``lens_rst_n`` falls, and ``lens_ack`` is ignored from then on. The core withdraws its request, discards the waiting focus word, marks the phase unknown until a marker arrives after the release, and restarts the integration window from the next burst to start (the restart is taken as the reset begins). After release the lens side takes a new request only once it has seen the request low.
 =============== ==========================================================================
 
-At a pixel reset, a bus word presented for the first ``pix_clk`` edge after
-the fall of ``pix_rst_n`` or later is never stored, one presented for either of
-the two edges before the fall may be stored or not, and an earlier one is
-stored as usual. Words and packets that are still in the strip FIFO or the
-writer's input buffer when the reset reaches the core are each either taken
-whole or dropped, and none is taken twice. A calibration or register write in
-flight is therefore performed with its whole payload or not at all.
+At a pixel reset, a bus word or packet presented for the first ``pix_clk``
+edge after the fall of ``pix_rst_n`` or later is never taken, and one
+presented for the sixth edge before the fall or earlier is taken as usual.
+One presented in between is taken whole or dropped, and none is taken twice,
+so a calibration or register write is performed with its whole payload or not
+at all. These bounds hold for ``core_clk`` at 155 MHz or faster, at any
+``core_clk`` phase and with the strip FIFO and the writer busy with strip
+words. A fall inside the hold time of the edge before it (`Clocks and
+resets`_) moves the sixth edge to the seventh.
 
 After a core or a pixel reset, the frame that was in progress ends without
-starting a burst. At a pixel reset, a frame whose strips ended just before
-the reset may still start its burst if the core takes the end of its strips
-from the FIFO. The first strip word after the reset opens a new frame,
-which starts a burst when it ends if that word was taken in half B. A lens
-reset ends no frame, so the frame goes on in the half of its first word.
+starting a burst. At a pixel reset, a frame whose strips end at a word
+presented for the seventh ``pix_clk`` edge before the fall or earlier (the
+eighth for a fall inside the hold time) starts its burst as usual, and one
+whose strips end later may start it or not. The first strip word after the
+reset opens a new frame, which starts a burst when it ends if that word was
+taken in half B. A lens reset ends no frame, so the frame goes on in the half
+of its first word.
 
 A lens reset restarts the window from the next burst to start in the core.
 Counted from the word that ends a frame's strips at the west pins, the burst
